@@ -20,14 +20,13 @@ Both clocks must run while either reset is asserted. Each reset is taken into it
 ===================================== ==================================== ====================================
 Item                                  Core reset alone                     Bus reset alone
 ===================================== ==================================== ====================================
-Link registers, FIFOs, pipeline       emptied, events in them are lost    unchanged
+Link registers, FIFOs, pipeline       emptied, events in them are lost     unchanged
 Registers, counters, pointers         reset values                         unchanged
 Scan                                  stopped (``RUNNING`` = 0)            unchanged, keeps running
 Drain stream                          ``drain_tvalid`` low; a pixel being  unchanged
                                       streamed is cut off without
                                       ``drain_tlast``
-Image, matrix, calibration and        contents kept                        contents kept
-last-time tables
+SRAM contents                         contents kept                        contents kept
 AXI4-Lite slave                       ready outputs low; an accepted       returns to idle; a pending response
                                       access completes with SLVERR at the  is lost
                                       next bus edge
@@ -121,7 +120,7 @@ When no event has been merged for ``IDLE_LIMIT`` core cycles, T advances by 2^21
 
 The last-time table holds one row per pad: time in bits [19:0], a valid flag in bit 20 and the wrap count in bits [31:21], so that bits [31:21] and [19:0] together form an extended time s. An event whose pad is in range writes its extended time and valid = 1 to its pad's row, whether it is dropped or not. An event with pad below 384 is dropped for resolving time when the row is valid and (t - s) mod 2^31 is below ``RESOLVE_TIME``. A row that was cleared therefore never causes a drop.
 
-Rows that are not refreshed would alias after 2^31 ticks. Every merge slot that does not use the last-time table (drain, image clear, idle, and host accesses to other tables) also reads one row of it, in turn, and clears its valid flag when (T - s) mod 2^31 is 2^21 or more. Each row is visited at least once every 512 such slots, so a scan that drains pixels keeps every row valid only while it is younger than two wraps. A host read of the last-time table may find the valid flag cleared on a row that is two or more wraps old.
+Rows that are not refreshed would alias after 2^31 ticks. Every merge slot that carries no event and does not use the last-time table (drain, image clear, idle, and host accesses to other tables) also reads one row of it, in turn, and clears its valid flag when (T - s) mod 2^31 is 2^21 or more. Each row is visited at least once every 512 such slots, so a scan that drains pixels keeps every row valid only while it is younger than two wraps. A host read of the last-time table may find the valid flag cleared on a row that is two or more wraps old.
 
 Window and pixel range
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -154,11 +153,11 @@ There are three drain places: two 512-bit buffers and the lanes' drain registers
 Scan control
 ~~~~~~~~~~~~
 
-``START`` is taken only while the block is stopped. It loads D, R and P with ``START_PIXEL``, restarts the retirement wait and opens the links. Only a ``pos_valid`` received after the start changes P.
+``START`` is taken only while the block is stopped. It loads D, R and P with ``START_PIXEL``, restarts the retirement wait and opens the links. Only a ``pos_valid`` received after the start changes P, and one in the core cycle in which ``START`` takes effect is ignored.
 
-A jump is a position update to P with (P - R) mod 2^20 from 512 to 2^19 - 1. The links are closed from the next cycle, the merge issues every event already in the link registers and FIFOs, and then drains every remaining pixel of the window, D to R+511, without the 16-cycle wait. When the last of these drains reaches the range check, D and R are loaded with P, and the links open again. Events held at a link meanwhile are accepted afterwards and added to the new window. A position update during a jump changes P but does not start another jump until this one ends.
+A jump is a position update to P with (P - R) mod 2^20 from 512 to 2^19 - 1. The links are closed from the next cycle, the merge issues every event already in the link registers and FIFOs, and then drains every remaining pixel of the window, D to R+511, without the 16-cycle wait. When the last of these drains reaches the range check, D and R are loaded with the position that started the jump, and the links open again. Events held at a link meanwhile are accepted afterwards and added to the new window. A position update during a jump changes P but does not start another jump until this one ends.
 
-``FLUSH`` is taken only while the scan runs with no jump or flush in progress. The links are closed, the merge issues every event already accepted, and then drains every pixel from D up to ``FLUSH_PIXEL`` that lies in the window, without the position wait. If (``FLUSH_PIXEL`` - D) mod 2^20 is 2^19 or more, no pixel is drained. Then every image row is cleared, so that no count from beyond the last pixel stays in the images, and the scan stops.
+``FLUSH`` is taken only while the scan runs with no jump or flush in progress. The links are closed, the merge issues every event already accepted, and then drains every pixel from D up to ``FLUSH_PIXEL`` that lies in the window, without the position wait. If (``FLUSH_PIXEL`` - D) mod 2^20 is 2^19 or more, no pixel is drained. Then every image row is cleared, so that no count from beyond the last pixel stays in the images, and the scan stops. Events held at a link by their valid signal when a flush stops the scan are accepted after the next ``START`` and checked against the new window.
 
 After a core reset the scan is stopped, and no drain is issued until a new scan starts. While the scan is stopped the links are held not ready.
 
@@ -273,4 +272,4 @@ Bus reset during an access                          the response is lost; a star
 Test mode
 ---------
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1 and both clock ports carry the 25 MHz tester clock. ``test_mode`` takes the reset ports straight to the registers' reset pins, and ``scan_en`` opens every clock gate. The eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Before the chains are stitched in the layout, ``scan_out`` is driven low.
+In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1 and both clock ports carry the 25 MHz tester clock. ``test_mode`` takes the reset ports straight to the registers' reset pins, and ``scan_en`` opens every clock gate. The eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Before the chains are stitched in the layout, ``scan_out`` is driven low. SRAM contents are unknown after scan shift, as after power-up.

@@ -1,0 +1,104 @@
+Design review
+=============
+
+Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All four links deliver in one cycle. The fourth event is issued last and written 18 cycles after its link register (20 in ``quad``), and events queued behind full FIFOs when the position leaves their pixel are issued after its drain and lost.
+     - high
+     - The 16-cycle limit applies to an event that waits for no other (12 cycles base, 13 ``quad``, with the energy squared while the event waits). A pixel is drained only once every FIFO has issued each event that entered its link register before the position passed the pixel.
+     - test=basic, test=hazards, latency in both revisions
+   * - R2
+     - The position steps from p to p+1. The merge issues a drain for R = p, and two cycles later R still equals p, so p is drained twice, R advances twice and row p+1 is never cleared.
+     - high
+     - A drain pointer D advances when the drain is issued. R follows it at the range check.
+     - test=drain
+   * - R3
+     - The position moves two pixels, or ``drain_tready`` is low when a second drain arrives. The second pixel overwrites the single drain register before its eight beats have gone out.
+     - high
+     - A drain is issued only when a drain place will be free for it (three places since S1).
+     - test=drain
+   * - R4
+     - Scan 1 ends at pixel 999,999 and scan 2 starts at 0, so 48,576 stale pixels are drained. After a core reset alone R returns to 0 while the rows keep their sums, which stream out under the wrong pixel indices.
+     - high
+     - ``START`` loads D and R. ``FLUSH`` drains up to a given last pixel. "Beyond" is taken modulo 2^20 over half the range. A jump of more than 512 pixels drains the window and reloads D and R. No drain follows a core reset until a new scan starts.
+     - test=scans, test=reset_core
+   * - R5
+     - The slave accepts a counter read, and a core reset alone then clears the request. The slave waits forever, or answers OKAY to a write that was lost.
+     - high
+     - A core reset completes an accepted access with SLVERR at the next bus edge. The ready outputs are low while either reset is asserted.
+     - test=reset_core, test=reset_xfer
+   * - R6
+     - Four rows of image macros leave 175 um for both south-arm channels. About 77,000 um2 of lane cells then fill 56% of an 87 um channel before the clock tree and repair, and 73% of what the keep-outs leave of it.
+     - high
+     - The south arm is raised so that each channel is about 130 um. The drain buffers move to the east strip.
+     - placement density and congestion map of the first placed run
+   * - R7
+     - The west arm's 784 um macro column leaves 185 um for the link strip and the roughly 350 wires that cross between the arms on Metal2 and Metal4. Widening both arms puts the base near 37% utilization against 50%.
+     - high
+     - The weights cross as two 128-bit halves. Utilization is taken over the placeable area (the core less each macro and a 10 um keep-out). The notch edge is aligned with the column gap, so the buses between arms pass straight down it. The arms' proportions follow from placement, and if the outline cannot hold them the arrangement changes, not the target.
+     - placement density and congestion map of the first placed run, utilization of the placed base
+   * - R8
+     - When the scan stops, events still in the FIFOs and pipeline use every image and last-time port cycle, so a clear or host table access collides with an event.
+     - medium
+     - Clears and host table accesses take merge slots, as drains do. The links are held not ready while stopped, and a status bit reports an empty pipeline.
+     - test=tables
+   * - R9
+     - With the bit mask tied to ones, a 32-bit host write to a 64-bit calibration or matrix row replaces the other half, so a gain write changes the quadratic coefficient.
+     - medium
+     - Host writes set the bit mask from the word select and ``axil_wstrb``.
+     - test=tables
+   * - R10
+     - The last-time table has no empty value. After a clear to zero, a pad's first event at time 40 with a resolving time of 120 is dropped as pileup, and a pad idle for one timestamp wrap loses its next event.
+     - medium
+     - Bit 20 of a row is a valid flag, cleared by the clear, and the bits above it count wraps. An invalid row, or one more than one wrap old, causes no pileup drop.
+     - test=drops
+   * - R11
+     - The sum register drives ``A_DIN`` directly. With a slow clock-to-Q of about 0.4 ns, an SRAM clock 0.5 ns early and an ``A_DIN`` hold of 1.05 ns at the slow corner, every image data pin misses hold by about 0.2 ns.
+     - medium
+     - The SRAM clock pins run about 1.1 ns ahead of the lane and table registers, set from the first tree against both corners.
+     - hold at both corners after the first clock tree
+   * - R12
+     - The ``clk_core`` tree is about 3 ns deep and the small ``clk_bus`` tree about 1.3 ns. Bits from the bus domain to the core then miss hold by about 1.2 ns at the slow corner and 0.5 ns at the fast.
+     - medium
+     - A delay at the root of ``clk_bus`` matches its insertion delay to that of the ``clk_core`` registers, checked at both corners.
+     - timing of bus-to-core and core-to-bus paths at both corners after the tree
+   * - S1
+     - With two drain buffers, a pixel holds a buffer for at least 17 cycles from issue to its last beat, so one pixel every 8 cycles needs three. A drain issued on schedule finds both buffers full and, when ``drain_tready`` falls, a pixel is lost.
+     - high
+     - Three drain places: the two buffers and the lanes' drain registers. A place is reserved when the drain is issued and released after the pixel's last beat is accepted.
+     - test=drain
+   * - S2
+     - A core reset asserted between clock edges changes SRAM enables and addresses in mid-cycle and corrupts rows, and can change the AXI4-Lite ready outputs or the SLVERR answer out of step with ``clk_bus``, so that the host hangs.
+     - high
+     - Assertion is synchronized as well as release, in both domains, through two flops. SRAM controls and the AXI4-Lite ready and SLVERR logic see only synchronized resets. ``test_mode`` bypasses the synchronizers in shift.
+     - test=reset_core, test=reset_bus, test=reset_both, test=reset_xfer
+   * - S3
+     - A new scan starts while the held position is still the previous scan's last one, so the first pixels of the new scan look passed and are retired against it.
+     - high
+     - ``START`` also loads the held position and restarts the retirement wait. Only a ``pos_valid`` after the start moves the position.
+     - test=scans
+   * - S4
+     - During a long jump the links stay open while the window drains, so events at the new position are out of range against the old R and dropped.
+     - high
+     - At a jump the links close, the accepted events are issued and the window is drained. D and R are then loaded, the links reopen, and the events held at the links go into the new window.
+     - test=scans
+   * - S5
+     - A flush drains up to the last pixel while events are still queued, so the last pixel's events are lost, and rows beyond the last pixel keep counts that the next scan adds to.
+     - high
+     - A flush closes the links, issues the accepted events and drains up to the last pixel. It then clears all image rows before the scan stops.
+     - test=scans
+   * - S6
+     - The wrap count in the last-time rows has no defined source, so an event after a quiet period is compared against the wrong wrap and can be dropped as pileup, or a pileup missed.
+     - medium
+     - Fixed in part. Timestamps are extended to the nearest wrap of a reference time. ``IDLE_LIMIT`` advances the reference by two wraps after a quiet period. Each slot that does not use the last-time table scrubs one of its rows. Still open: a row can alias if the scrub does not reach it within 2^31 ticks of its last write, which takes events in nearly every slot with no drain for that long. This is listed as a known limit.
+     - test=drops (first event after a clear, event after a long idle, scrub of old rows). The open case has no test.

@@ -1,0 +1,370 @@
+Projector design specification
+==============================
+
+The projector (``dap_projector``) turns X-ray fluorescence events into element images while the sample is scanned. Four pulse-processor blocks deliver events over 64-bit valid/ready links. Each event is calibrated to one of 512 energy channels of 48 eV, checked for pileup and range, weighted by its channel's row of the element matrix and added into its pixel in each of the 16 element images. Pixels that the scan position has left are read, cleared and streamed to the DMA block over AXI4-Stream. The host loads the tables and the matrix over AXI4-Lite between scans and reads the counters at any time. The block is built flat in IHP SG13G2 at 118 MHz, in an L-shaped outline that holds 14 SRAM macros and about 30,000 standard cells.
+
+The behaviour at the ports and registers is specified in the interface specification (``interface.rst``) and is not repeated here. ``NUM_ELEMENTS`` (N) is 16 in the delivered design and may be set from 12 to 16. Figures below are for N = 16.
+
+::
+
+    link0..3 -> link_rx x4 -> event_merge -> calib -------> matrix_fetch -> image_lane x8 -> drain_stream -> drain
+                                  ^          u_cal, u_last   u_matrix[0:3]   u_image[0:7]
+                                  |
+    AXI4-Lite -> axil_slave -> ctrl_regs   (table access, clears, scan control, counters)
+
+============================ =======================================
+Status                       Value
+============================ =======================================
+Runs made                    none yet
+RTL freeze commit            to be filled from the runs
+Outline at freeze            to be filled from the runs
+============================ =======================================
+
+The outline is fixed at RTL freeze, which has not happened yet. The sizes below are derivations or estimates until the runs replace them.
+
+
+Clocks, resets and modes
+------------------------
+
+========= =========== ============ ===================================================
+Clock     Port        Period       Source
+========= =========== ============ ===================================================
+clk_core  clk_core    8.474 ns     chip clock generator (118 MHz)
+clk_bus   clk_bus     16.948 ns    clk_core divided by two in the chip clock generator
+shift     both ports  40 ns        tester (25 MHz), mode ``shift`` only
+========= =========== ============ ===================================================
+
+The chip delivers ``clk_bus`` with its rising edges aligned to those of ``clk_core`` at the block boundary, so the two clocks are synchronous. Paths between them are timed at their real relationship, which is one core period in either direction, and need no synchronizer. Only ``axil_slave`` runs on ``clk_bus``. Its requests reach ``ctrl_regs`` as registered signals, and answers return the same way.
+
+Each reset port is active low and feeds a two-flop synchronizer clocked by the clock of its domain. The port drives the data input of the first flop, not a reset pin, so assertion is synchronized as well as release. The internal reset falls at the second clock edge after the port falls and rises at the second edge after the port rises. It drives the reset pins of its domain's registers and changes only just after a clock edge, so it is timed for recovery and removal like a data path, and no register or SRAM control can change between edges. SRAM enables, the AXI4-Lite ready outputs and the SLVERR logic see only synchronized resets. In mode ``shift``, ``test_mode`` selects the reset port in place of the synchronizer output, so the tester drives every reset pin directly. Both clocks must run while either reset is asserted, because the synchronizers need their edges.
+
+A core reset empties the link registers, FIFOs and pipeline, returns registers, counters and pointers to their reset values, releases the drain places and stops the scan. The bus domain receives the synchronized core reset as a registered signal. While it is asserted, the AXI4-Lite ready outputs are held low, and an access that the slave has already accepted is answered with SLVERR at the next bus edge. A bus reset alone returns ``axil_slave`` to idle and leaves the core running. SRAM contents survive both resets. The effect of each reset at the ports is tabled in the interface specification.
+
+The minimum reset length of 16 bus cycles (32 core cycles) follows from the longest sequence that a reset must cover. A bus reset needs 2 bus cycles for its synchronizer and 1 more for the SLVERR answer. A host table access that the core started before a bus reset must end before the slave accepts a new one, and takes under 20 core cycles (10 bus cycles). That gives 13 bus cycles, rounded up to 16. The core synchronizer needs 2 core cycles, well inside that.
+
+======= ========= =========== ================================================================
+Mode    scan_en   test_mode   Operation
+======= ========= =========== ================================================================
+func    0         0           118 MHz and 59 MHz clocks, resets through their synchronizers
+shift   1         1           25 MHz tester clock on both ports, clock gates open, resets direct
+======= ========= =========== ================================================================
+
+
+Units and pipeline
+------------------
+
+================= ====== ===========================================================================
+Unit              Count  Contents
+================= ====== ===========================================================================
+``link_rx``       4      link input register, 8-entry FIFO with clock-gated entries, entry stamps
+``event_merge``   1      round-robin over the FIFOs, slot choice, idle counter
+``calib``         1      ``u_cal`` and ``u_last`` access, extended time, multiply-add, pad,
+                         pileup and channel checks, scrub of the last-time table
+``matrix_fetch``  1      ``u_matrix`` access, output registers, weight bus to the lanes
+``image_ctrl``    1      image address pipeline, pixel range check, forwarding flags, P, D and R,
+                         retirement wait, drain places, jump and flush sequences
+``image_lane``    8      one image macro, output register, forward select, two 32-bit saturating
+                         adders, sum register, drain register
+``drain_stream``  1      two 512-bit drain buffers, beat select, AXI4-Stream output registers
+``axil_slave``    1      AXI4-Lite slave on ``clk_bus``
+``ctrl_regs``     1      registers, counters, commands and table access on ``clk_core``
+================= ====== ===========================================================================
+
+The merge issues one slot on each even core cycle. A slot carries an event, a drain, one row of an image or last-time clear, a host table access, or nothing. Each memory is read and written at fixed edges after issue, and slots are two cycles apart, so each macro sees at most one read and one write per slot, on different cycles. The pipeline after the merge never stalls, and no SRAM port is ever asked for two things in one cycle.
+
+While a scan runs, an eligible drain takes the slot first, then the next event in round-robin order. While the block is stopped, a host table access comes first, then the next clear row. Events take every slot that a drain, clear or host access does not.
+
+Edges are counted from the link input register (E0). The ``quad`` revision adds one stage to the channel computation, so the steps after it move one edge later.
+
+========= ========= ===================================================================
+Base      ``quad``  Step
+========= ========= ===================================================================
+E0        E0        link input register
+E1        E1        FIFO entry written (``quad`` squares the energy while the event waits)
+E2        E2        merge register, slot issued
+E3        E3        ``u_cal`` and ``u_last`` read at the pad, extended time formed
+E4        E4        table outputs registered, ``u_last`` written with the event's time
+E5, E6    E5 to E7  multiply-add, resolving-time compare, pad, flag, pixel and channel
+                    checks (``quad`` adds the quadratic term in its extra stage)
+E7        E8        ``u_matrix`` read at the channel
+E8        E9        weights registered at the matrix pins
+E9        E10       first 128 weight bits registered at the lanes, ``u_image`` read at
+                    pixel mod 512
+E10       E11       second 128 weight bits registered at the lanes, image output registered
+E11       E12       sum register (add, saturate, forward)
+E12       E13       ``u_image`` written from the sum register
+========= ========= ===================================================================
+
+An image row is read 7 cycles after issue and written 10 cycles after it in the base revision (8 and 11 in ``quad``). The read and the write are three cycles apart, so they fall on cycles of opposite parity and cannot meet the next slot's read or write. ``u_last`` is read 1 cycle after issue and written 2 cycles after it, so an event reads the time that the previous slot wrote without a bypass.
+
+An event that waits for no other is written to its image row 12 core cycles after its link register (13 in ``quad``). One that arrives on an odd cycle waits one cycle more, and each slot issued ahead of it adds two.
+
+
+Ordering and hazards
+--------------------
+
+Forwarding
+~~~~~~~~~~
+
+The slot after slot N reads its image row before slot N has written it. When both address the same row and slot N writes, the lane takes slot N's sum register in place of the macro output. This holds for an event or a drain in the later slot, so a drain always reads the sum of all events issued before it. The slot after that reads once slot N has written, so forwarding spans one slot only. The comparison is made on the 9-bit row, not on the pixel index, because pixels p and p+512 share a row and only one of them can be in the window. A drain or an image clear writes zero and forwards zero, so an event for p+512 after the drain of p starts from zero. A dropped event writes nothing and forwards nothing, and the next slot reads the macro.
+
+Host accesses need no forwarding among themselves. The slave serves one access at a time, and a new access reaches the merge many cycles after the previous one has finished.
+
+Window, drain and retirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The image macros hold the pixels R to R+511, where R is the retire pointer in ``image_ctrl``. D names the next pixel to drain. D advances when the merge issues a drain slot, and R advances when that slot passes the pixel range check, in order with events. An event issued before a drain slot is therefore checked against the old R, and its sum is in what the drain reads, through forwarding when the two slots are adjacent. An event issued after the drain slot is out of range for the drained pixel.
+
+Pixel D is drained once the position has been beyond it for 16 cycles, no link register or FIFO holds an event that entered before the position passed D, and a drain place is free. To tell which events entered before that moment, ``link_rx`` stamps each event with the core cycle at which it entered its link register, and ``image_ctrl`` keeps the cycle at which the position passed D. An event that waits longer than the 16-cycle latency limit is thus still issued before the drain of its pixel.
+
+There are three drain places: the lanes' drain registers and the two buffers in ``drain_stream``. A place is reserved when the drain slot is issued and released when the pixel's last beat has been accepted, so the drain registers are free whenever a new drain reaches them, and no pixel is overwritten while ``drain_tready`` is low. Why three are needed is derived under `Sizes and margins`_.
+
+Scan start, jump and flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``START`` loads D, R and the held position P with the first pixel, restarts the retirement wait and opens the links. Only a ``pos_valid`` received after the start moves P, so a new scan cannot retire its first pixels against the previous scan's position.
+
+A jump closes the links, lets the merge issue the events already accepted, then drains the pixels left in the window without the 16-cycle wait. When the last of these drains passes the range check, D and R are loaded with the position that started the jump and the links open again. Events held at a link meanwhile are accepted afterwards and go into the new window.
+
+A flush closes the links, lets the merge issue the accepted events and drains up to the last pixel without the position wait. It then clears all image rows, so that no count from beyond the last pixel is left for the next scan, and stops the scan.
+
+Drains are issued only by the retirement wait, a jump or a flush. After a core reset no drain is issued until a new scan starts.
+
+Extended time and scrub
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``calib`` holds the 31-bit reference time T. At E3 each event's 20-bit timestamp is extended to the 31-bit value nearest to T, and T moves forward to it when it lies ahead. The extended time and a valid flag are written to the pad's last-time row at E4, and the resolving-time compare at E5 is made on extended times, so it does not alias across a wrap. ``event_merge`` counts core cycles with no event merged, and after ``IDLE_LIMIT`` of them advances T by two wraps. Because the host keeps ``IDLE_LIMIT`` below half a wrap, T does not fall behind the timestamps after a quiet period. T running ahead of time can only prevent a pileup drop, never cause one.
+
+A slot that does not use ``u_last`` (drains, image clears, idle slots and host accesses to other tables) reads one last-time row at a scrub pointer, in turn, and clears its valid flag when the row is two or more wraps older than T. The scrub uses the read and write edges of the slot that carries it, so it needs no extra port. One limit remains. A row can still alias if the scrub does not reach it within 2^31 ticks of its last write. That takes events in nearly every slot with no drain for that long, and is listed as a known limit.
+
+
+Memories
+--------
+
+=============== ================================ ===== ================ ============= ========================================== ================
+Instance        Macro                            Count Size (um)        Row address   Row contents                               Per slot
+=============== ================================ ===== ================ ============= ========================================== ================
+``u_cal``       RM_IHPSG13_1P_512x64_c2_bm_bist  1     784.48 x 191.34  pad           gain, offset, ``quad`` coefficient         1 read
+``u_last``      RM_IHPSG13_1P_512x32_c2_bm_bist  1     416.64 x 191.34  pad           extended time of the last event, valid     1 read, 1 write
+``u_matrix[m]`` RM_IHPSG13_1P_512x64_c2_bm_bist  4     784.48 x 191.34  channel       weights of elements 4m to 4m+3             1 read
+``u_image[k]``  RM_IHPSG13_1P_512x64_c2_bm_bist  8     784.48 x 191.34  pixel mod 512 sums of elements 2k and 2k+1               1 read, 1 write
+=============== ================================ ===== ================ ============= ========================================== ================
+
+Each macro sits behind a wrapper that ties the BIST inputs off and ``A_DLY`` to 1. Pipeline writes set the bit mask to all ones. Host writes set it from the word select and ``axil_wstrb``, so a partial write leaves the rest of the row unchanged. Each macro's ``A_DOUT`` goes straight into a register placed at its pins, because the access time leaves no room for logic in front of it.
+
+The figures below were read from the kit's Liberty views of the 512x64 macro and of the standard cells, at the corner of each column. Supply and temperature are those of each view's operating conditions. Times are in ns. The hold figures are at the sharpest slews in the tables and grow with the SRAM clock's slew (on ``A_DIN`` to 1.22 ns slow and 0.48 ns fast at the slowest clock slew in the tables).
+
+=================================== ================ ================ ================
+Figure                              slow_1p08V_125C  typ_1p20V_25C    fast_1p32V_m40C
+=================================== ================ ================ ================
+Supply, cells and SRAMs             1.08 V           1.20 V           1.32 V
+Temperature of the SRAM view        125 C            25 C             -55 C
+``A_CLK`` to ``A_DOUT``             6.31 to 6.73     3.77 to 4.03     2.32 to 2.48
+Hold on ``A_DIN`` and ``A_BM``      1.05             0.75             0.41
+Hold on ``A_ADDR``                  0.85             not used         0.34
+Setup on ``A_WEN``, ``A_MEN``, max  0.97             not used         0.51
+Scan flop clock-to-Q, minimum       0.27             not used         0.12
+Scan flop setup, sharp slews        0.34             not used         not used
+=================================== ================ ================ ================
+
+The kit has no SRAM view at -40 C, so the fast corner pairs the cells at -40 C with the SRAMs at -55 C. The 512x32 macro (``u_last``) is within these figures. The scan flop is ``sg13g2_sdfrbpq_1``.
+
+
+Floorplan
+---------
+
+The outline is an L. The south arm runs the full width of the block, and the west arm rises above its western part. The notch in the northeast is left to the chip's encoder and timing block, which sits there beside its pads. Nothing of the projector lies in the notch: no cell, wire or strap.
+
+The eight image macros fill the south arm in two columns of four rows. Rows face each other in pairs across a horizontal channel, the lower macro mirrored (MX) so that its pins face up and the upper one unmirrored (R0) so that its pins face down. Each channel holds the lanes of the four macros that face it, so each accumulate loop closes inside one channel. The channels of the two columns are aligned, and the gap between the columns carries the control and weight buses to them. The drain buffers, ``drain_stream``, ``axil_slave`` and ``ctrl_regs`` sit in a strip along the east edge of the south arm, next to their pins.
+
+The west arm holds the six other macros in one column above the west image column, facing in pairs, with the matrix macros at the bottom and ``u_cal`` and ``u_last`` at the top. ``calib`` sits in the channel between the calibration tables and beside the narrower ``u_last``. A strip along the west edge holds the link registers, the FIFOs and the merge, beside the link pins. The upright edge of the notch is aligned with the east side of the column gap, so the gap continues up the west arm and the buses between the arms pass straight down it. Only registered buses cross between the arms.
+
+========================== ======= ============= ===========
+Macros                     Arm     Column, rows  Orientation
+========================== ======= ============= ===========
+``u_image[0]``, ``[1]``    south   west, 1 and 2 MX, R0
+``u_image[2]``, ``[3]``    south   east, 1 and 2 MX, R0
+``u_image[4]``, ``[5]``    south   west, 3 and 4 MX, R0
+``u_image[6]``, ``[7]``    south   east, 3 and 4 MX, R0
+``u_matrix[0]``, ``[1]``   west    1 and 2       MX, R0
+``u_matrix[2]``, ``[3]``   west    3 and 4       MX, R0
+``u_cal``, ``u_last``      west    5 and 6       MX, R0
+========================== ======= ============= ===========
+
+Rows are counted from the south. Each macro keeps a 10 um keep-out for standard cells. Metal1 to Metal4 are blocked over the macros, so all vertical traffic passes through the strips and the column gap.
+
+The first-planned widths are a west strip of 90 um, a column gap of 110 um and an east strip of 130 um. The channels between macro edges are about 134 um in the south arm, about 62 um for the matrix pairs and about 81 um for the calibration pair. Neighbouring pairs stand back to back, 20 um apart. With a core inset of about 10 um this gives a bounding box of about 1,920 by 2,520 um. The south arm is about 1,100 um high and the west arm about 1,005 um wide. The notch is about 915 by 1,420 um, 27% of the box. The floorplan script holds the exact values, and the widths move at RTL freeze within the outline's fixed area, as placement shows what each region needs.
+
+=============================================== ============================ ===== ======
+Edge                                            Ports                        Pins  Layer
+=============================================== ============================ ===== ======
+West, along the west arm                        ``link0_*`` to ``link3_*``   264   Metal3
+Upright edge of the notch, above the corner     ``pos_valid``, ``pos_pixel`` 21    Metal3
+East, along the south arm                       ``drain_*``, ``axil_*``      201   Metal3
+South, at the foot of the column gap            clocks, resets, test         22    Metal4
+=============================================== ============================ ===== ======
+
+Signals use Metal1 to Metal5. The power grid has Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps. The Metal5 straps also cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and ``VDDARRAY!`` joins VDD. The TopMetal1 straps are the block's supply pins. There is no ring, and nothing of the block is drawn on TopMetal2, which belongs to the chip. The grid is designed for a static drop of 3% of the supply per rail, on the assumption that the chip feeds the TopMetal1 straps where its horizontal TopMetal2 straps cross them, at a pitch of 100 um or less. The drop is analysed with feed points at those crossings.
+
+
+Clock tree
+----------
+
+``clk_core`` enters on the south edge at the foot of the column gap, just below the inner corner. Its trunk runs up the gap, with branches along the channels to the lanes, east to the drain and control strip and north into the west arm. The tree is estimated at about 3 ns from port to registers at the slow corner.
+
+The SRAM clock pins are taken from the tree about 1.1 ns ahead of the lane and table registers at the slow corner. This lengthens each SRAM read path by that much and covers the macros' input hold, as derived below. The offset is set from the first tree against both corners' Liberty hold figures. The SRAM clock pins are driven with sharp slews, since the macros' hold grows with clock slew.
+
+The ``clk_bus`` tree serves only ``axil_slave`` and would be about 1.3 ns deep. A delay at its root brings its insertion delay to that of the ``clk_core`` registers, so that paths between the domains see little skew. The match is checked in timing at both corners.
+
+Clock nets keep to the kit's fanout limit of 8, which the Liberty sets as its default for all nets. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. They gate the link registers, FIFO entries and drain buffers, and their branches are balanced against the ungated ones.
+
+
+Test
+----
+
+All registers are replaced by scan flops after the floorplan. There are about 6,300 registers (estimate), which eight chains of about 790 flops each carry, so one load takes about 32 us at 25 MHz. The chains are stitched in placement order after the first global placement, which keeps their wires short. Where a chain passes between registers of ``clk_bus`` and ``clk_core``, a lockup latch (``sg13g2_dllrq_1`` with its reset tied off) is placed at the crossing. No chain ends on the first flop of a reset synchronizer. Until the chains are stitched, ``scan_out`` is driven low.
+
+The clock gates take ``scan_en`` on their test enable (``SCE``), so all gates are open during shift. ``scan_en`` is driven through a dedicated buffer tree, timed in mode ``shift``. ``test_mode`` takes the reset ports past their synchronizers. The SRAMs are not in the chains, and their contents are unknown after shift, as after power-up.
+
+
+Revisions
+---------
+
+The base revision is the design as frozen at RTL freeze. Revision ``quad`` adds a per-pad quadratic term to the channel computation, a signed coefficient from bits [47:32] of the calibration row times the energy squared. It is about 8% more logic and one more pipeline stage. It is kept as a patch in ``eco/`` that the build applies to a copy of the RTL, and it is built from the base revision's floorplan database with the same outline, pins, macros and grid.
+
+========= =============================== ============= ============== ================================
+Revision  Channel computation             Latency       Utilization    Sign-off configuration
+========= =============================== ============= ============== ================================
+base      gain and offset                 12 cycles     50% (target)   ``signoff/dap_projector.toml``
+``quad``  gain, offset, quadratic term    13 cycles     about 54%      ``signoff/dap_projector_quad.toml``
+========= =============================== ============= ============== ================================
+
+Both configurations include the same limits.
+
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area over the placeable area, which is the L-shaped core less each macro and its 10 um keep-out. About 0.55 mm2 of standard cells (estimate below) at 50% needs 1.10 mm2 of placeable area. The macros cover 13 x 784.48 x 191.34 + 416.64 x 191.34 um2 = 1.951 + 0.080 = 2.031 mm2 (sizes from their LEF). A 10 um keep-out adds 804.48 x 211.34 - 784.48 x 191.34 = 19,916 um2 for each large macro and 12,560 um2 for the small one, 0.271 mm2 in all. The core is therefore 1.10 + 2.031 + 0.271 = 3.40 mm2. ``quad`` adds about 8%, 0.594 mm2 in the same placeable area, which is 54%.
+
+The first-planned widths give a core of about 3.44 mm2, 1% above the derived figure. Its die is about 1,920 x 2,520 um = 4.83 mm2, less a notch of about 915 x 1,420 um = 1.30 mm2. Its placeable area is about 1.14 mm2, which 0.55 mm2 of cells would fill to 48%. RTL freeze sets the outline from the synthesized area.
+
+The cell area is estimated from the registers, which dominate. Each register becomes a scan flop of 63.5 um2, and the block has about 6,300 of them: 2,304 in the link registers and FIFOs, 1,792 in the lanes (output, sum and drain registers and 32 weight bits each), 1,024 in the drain buffers and about 1,200 elsewhere. That is 0.40 mm2, and the logic between them adds about 0.15 mm2.
+
+=========================== ============================================== ============== ===============
+Region                      Contents                                       Cells (mm2)    Placeable (mm2)
+=========================== ============================================== ============== ===============
+West strip, full height     link registers, FIFOs, merge                   0.18           0.20
+West arm channels           ``calib``, table and matrix output registers   0.05           0.18
+Column gap, full height     ``image_ctrl``, bus repeaters, clock trunk     0.03           0.24
+South arm channels          eight lanes                                    0.15           0.36
+East strip                  drain buffers, ``drain_stream``, control       0.13           0.13
+Elsewhere                   synchronizers, clock gates, scan enable tree   0.01
+Total                                                                      0.55           about 1.1
+=========================== ============================================== ============== ===============
+
+On these estimates the two strips are nearly full, while the west arm's channels and the column gap are lightly used. Placement may therefore move FIFO entries into the west arm's channels and the control registers into the column gap, and the first placed run settles the split. If the outline cannot hold what placement needs, the arrangement changes and the utilization target does not.
+
+South arm channels
+~~~~~~~~~~~~~~~~~~
+
+A lane holds 224 scan flops (14,200 um2) and about 5,000 um2 of adders and selects, about 19,000 um2 in all. Each channel holds the four lanes of the macros that face it, about 77,000 um2. A channel of 134 um between macro edges leaves 114 um of rows after the keep-outs, 2 x 784.48 x 114 = 178,000 um2 across both columns, so the lanes fill 43% of it before the clock tree and timing repair. Channels of 87 um, as four macro rows in a lower south arm would leave, are 56% full before either (row R6 of the design review table).
+
+Corner crossing
+~~~~~~~~~~~~~~~
+
+About 340 wires cross between the arms, all from registers.
+
+========================================================== =========
+Bus                                                        Wires
+========================================================== =========
+Weights, half a matrix row per cycle                       128
+Event pixel and slot controls                              about 30
+Scan position                                              21
+Retirement stamps and handshakes                           about 15
+Host table bus (address, write data, strobes, read data)   about 90
+Configuration and counter strobes                          about 60
+========================================================== =========
+
+Vertical wires use Metal2 and Metal4 at a 0.48 um pitch. The 110 um column gap has 229 tracks on each layer and the 90 um west strip 188, 834 in all where the arms meet. The weights, slot controls, position and retirement buses (about 195 wires) take the gap, and the host and configuration buses may take either. The crossing thus needs about 40% of the vertical tracks there, which leaves the rest to the nets of the cells there. Sending the weights as two halves of 128 bits in the slot's two cycles, rather than 256 bits in one, saves 128 of these wires (row R7). This is an estimate, and the global-route congestion map of the first placed run checks it.
+
+SRAM read at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================================= ========
+Item                                                              ns
+================================================================= ========
+Clock period                                                      8.474
+SRAM clock ahead of the capture register                          +1.10
+Setup uncertainty                                                 -0.25
+Setup of the capture register (scan flop)                         -0.34
+``A_CLK`` to ``A_DOUT``, worst entry of the slow table            -6.73
+5% late derate on the access                                      -0.34
+Derate on the tree branches that launch and capture do not share  -0.20
+Wire from ``A_DOUT`` to the register at the pins                  -0.05
+Slack (estimate)                                                  1.67
+================================================================= ========
+
+The read path closes without the early clock too (0.57 ns), so the offset serves the input hold below. It costs the paths into the SRAMs 1.1 ns. For the address and controls, 8.474 - 1.1 - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-Q with derate - 0.2 clock derate leaves about 5.5 ns for logic and wire, which is ample for registered addresses.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The sum register drives ``A_DIN`` directly. It is clocked 1.1 ns after the SRAM, so its output first changes 1.1 ns plus its clock-to-Q after the SRAM's edge.
+
+========================================================== ============== ==============
+Item (ns)                                                  Slow           Fast
+========================================================== ============== ==============
+SRAM clock ahead of the sum register                       1.10           about 0.50
+Clock-to-Q of the sum register, minimum, 5% early derate   0.26           0.11
+Hold on ``A_DIN``                                          -1.05          -0.41
+Hold uncertainty                                           -0.05          -0.05
+Margin before clock derate (estimate)                      0.26           0.15
+========================================================== ============== ==============
+
+The fast offset assumes that the tree's delay scales like the cells' clock-to-Q from slow to fast (0.12 / 0.27). Where the first tree leaves a miss, delay is added on ``A_DIN``, whose setup slack is several ns because its setup requirement is negative. With the SRAM clock only 0.5 ns early, the same sum misses by 0.2 to 0.35 ns at the slow corner on every image data pin, depending on the sum register's load (row R11 of the design review table).
+
+Latency
+~~~~~~~
+
+========= ============================================= ======= =======
+Revision  Link register to image write, no waiting      Limit   Margin
+========= ============================================= ======= =======
+base      12 cycles (E0 to E12)                         16      4
+``quad``  13 cycles (E0 to E13)                         16      3
+========= ============================================= ======= =======
+
+Events that wait behind others take longer (all four links at once put the fourth event 6 cycles later). The retirement rule, not this limit, keeps them from being drained early.
+
+Drain rate
+~~~~~~~~~~
+
+A drain place is busy from the slot's issue at E2 to the acceptance of the pixel's last beat. The row is read at E9 and reaches the drain registers at E11, and the eighth beat is accepted no earlier than E19 (the first at E12), so a place is busy for at least 17 cycles. Sustaining one pixel every 8 cycles with a busy time of B cycles needs ceil(B / 8) places. B is at least 17, so two places cannot sustain the rate, and the third drain would have to wait or overwrite a pixel while ``drain_tready`` is low (row S1 of the design review table). Three places serve while B is 24 cycles or less.
+
+Supply drop
+~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail. At the typical corner, where the drop is judged, that is 36 mV of 1.20 V, and at the slow corner 32.4 mV of 1.08 V. It applies to the drop inside the block, from the TopMetal1 feed points to the cell rails. The chip's drop down to those points adds to it.
+
+Throughput
+~~~~~~~~~~
+
+The merge issues one slot every two cycles, and events take all slots that drains do not, so the core spends 2.0 cycles per accepted event outside drain slots while events wait. That is 59 M events/s. With drains at their full rate of one pixel every 8 cycles, one slot in four drains and events get 44 M/s. The sign-off figure ``bench_cycles_per_event`` (at most 2.0) is measured by the testbench's sustained workload run.
+
+
+Sign-off names
+--------------
+
+=============================== =====================================================================
+Item                            Name
+=============================== =====================================================================
+Level and limits                ``dap_projector``, ``signoff/dap_projector.limits.toml``
+Revision configurations         ``signoff/dap_projector.toml``, ``signoff/dap_projector_quad.toml``
+Modes                           ``func``, ``shift``
+Clocks                          ``clk_core``, ``clk_bus``
+Corners                         slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+Throughput figure               ``bench_cycles_per_event``, at most 2.0
+=============================== =====================================================================
