@@ -1,0 +1,79 @@
+TOP := dap_projector
+BUILD := build
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# sources
+design = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+DESIGN_FILES := $(call design,d['files'])
+DESIGN_BENCH_TOP := $(call design,[d['bench']['top']])
+DESIGN_BENCH_FILES := $(call design,d['bench']['files'])
+DESIGN_BENCH_INC := $(call design,d['bench']['inc'])
+RTL_FILES ?= $(DESIGN_FILES)
+BENCH_TOP ?= $(DESIGN_BENCH_TOP)
+BENCH_FILES ?= $(DESIGN_BENCH_FILES)
+BENCH_INC ?= $(DESIGN_BENCH_INC)
+SIM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# constraints
+FUNC_SDC := constraints/func.sdc
+
+# build folders
+SYNTH_DIR := $(BUILD)/synth
+EQ_DIR := $(BUILD)/eq
+BENCH_DIR := $(BUILD)/bench
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# content stamps
+# a stage runs again when the content of its inputs changes, not their dates
+comma := ,
+space := $(subst ,, )
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth eq early bench test signoff signoff-quick clean FORCE
+all: synth
+
+-include flow/layout.mk
+
+# equivalence proves the last netlist of the placement flow once it exists, and the synthesized one before
+EQ_NETLIST = $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
+
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+eq: $(EQ_DIR)/pass
+
+bench: $(BENCH_DIR)/pass
+
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early:
+	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF, the layout stages define none yet" >&2; exit 1; }
+	$(MAKE) $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ifeq ($(wildcard flow/layout.mk),)
+place floorplan-check layout:
+	@echo "$@: the layout stages (flow/layout.mk) do not exist yet" >&2
+	@exit 1
+endif
+
+# continuous integration
+test: signoff-quick place eq early floorplan-check
+
+signoff: $(SYNTH_NETLIST) layout
+	signoff run $(SIGNOFF_CONFIG)
+
+clean::
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR)
