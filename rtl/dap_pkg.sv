@@ -17,15 +17,10 @@ package dap_pkg;
   // sizes
   localparam int NUM_LINKS = 4;
   localparam int NUM_PADS = 384;
-  localparam int NUM_CHANNELS = 512;
   localparam int ROWS = 512;
-  localparam int ROW_W = 9;
-  localparam int WEIGHT_W = 16;
-  localparam int SUM_W = 32;
   localparam int FIFO_DEPTH = 8;
   localparam int DRAIN_WAIT = 16;
-  localparam int WRAP_W = 11;
-  localparam int STAMP_W = 8;
+  localparam int DRAIN_PLACES = 3;
 
   // merge slot kinds
   typedef enum logic [2:0] {
@@ -35,8 +30,7 @@ package dap_pkg;
     SLOT_CLEAR_IMAGE = 3'd3,
     SLOT_CLEAR_LAST = 3'd4,
     SLOT_HOST_READ = 3'd5,
-    SLOT_HOST_WRITE = 3'd6,
-    SLOT_SCRUB = 3'd7
+    SLOT_HOST_WRITE = 3'd6
   } slot_kind_t;
 
   // host table select

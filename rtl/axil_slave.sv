@@ -1,0 +1,164 @@
+module axil_slave (
+  input  logic        clk_bus,
+  input  logic        rst_n,
+  input  logic        core_active,
+  input  logic        ready_enable,
+
+  // control bus
+  input  logic        axil_awvalid,
+  output logic        axil_awready,
+  input  logic [15:0] axil_awaddr,
+  input  logic        axil_wvalid,
+  output logic        axil_wready,
+  input  logic [31:0] axil_wdata,
+  input  logic [3:0]  axil_wstrb,
+  output logic        axil_bvalid,
+  input  logic        axil_bready,
+  output logic [1:0]  axil_bresp,
+  input  logic        axil_arvalid,
+  output logic        axil_arready,
+  input  logic [15:0] axil_araddr,
+  output logic        axil_rvalid,
+  input  logic        axil_rready,
+  output logic [31:0] axil_rdata,
+  output logic [1:0]  axil_rresp,
+
+  // access to the core
+  output logic        access_req,
+  output logic        access_write,
+  output logic [13:0] access_addr,
+  output logic [31:0] access_wdata,
+  output logic [3:0]  access_wstrb,
+  input  logic        access_busy,
+  input  logic        access_done,
+  input  logic        access_error,
+  input  logic [31:0] access_rdata
+);
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  typedef enum logic [2:0] {
+    BUS_IDLE,
+    BUS_READ_ACCEPT,
+    BUS_WRITE_ACCEPT,
+    BUS_WAIT,
+    BUS_READ_RESPONSE,
+    BUS_WRITE_RESPONSE
+  } bus_state_t;
+
+  bus_state_t state;
+
+  logic core_ready;
+  logic read_taken;
+  logic write_taken;
+  logic arready_held;
+  logic awready_held;
+  logic wready_held;
+
+  // the core's reset state gates the ready outputs directly, so no transfer is taken while the core is in reset;
+  // ready_enable can change in the middle of a bus cycle, so this path has about 1.7 ns and its register sits at the pins
+  assign axil_arready = arready_held & ready_enable;
+  assign axil_awready = awready_held & ready_enable;
+  assign axil_wready = wready_held & ready_enable;
+
+  // core_active and the access_* inputs are core registers, timed across one core cycle
+  assign core_ready = core_active & ~access_busy;
+
+  assign read_taken = axil_arvalid & axil_arready;
+  assign write_taken = axil_awvalid & axil_awready & axil_wvalid & axil_wready;
+
+  always_ff @(posedge clk_bus or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= BUS_IDLE;
+      arready_held <= 1'b0;
+      awready_held <= 1'b0;
+      wready_held <= 1'b0;
+      axil_rvalid <= 1'b0;
+      axil_rdata <= '0;
+      axil_rresp <= RESP_OKAY;
+      axil_bvalid <= 1'b0;
+      axil_bresp <= RESP_OKAY;
+      access_req <= 1'b0;
+      access_write <= 1'b0;
+      access_addr <= '0;
+      access_wdata <= '0;
+      access_wstrb <= '0;
+    end else begin
+      case (state)
+        // ready is raised for one cycle after valid is seen, so no input reaches a ready output
+        BUS_IDLE: begin
+          if (core_ready && axil_arvalid) begin
+            arready_held <= 1'b1;
+            state <= BUS_READ_ACCEPT;
+          end else if (core_ready && axil_awvalid && axil_wvalid) begin
+            awready_held <= 1'b1;
+            wready_held <= 1'b1;
+            state <= BUS_WRITE_ACCEPT;
+          end
+        end
+
+        BUS_READ_ACCEPT: begin
+          arready_held <= 1'b0;
+          if (read_taken) begin
+            access_req <= 1'b1;
+            access_write <= 1'b0;
+            access_addr <= axil_araddr[15:2];
+            state <= BUS_WAIT;
+          end else begin
+            state <= BUS_IDLE;
+          end
+        end
+
+        BUS_WRITE_ACCEPT: begin
+          awready_held <= 1'b0;
+          wready_held <= 1'b0;
+          if (write_taken) begin
+            access_req <= 1'b1;
+            access_write <= 1'b1;
+            access_addr <= axil_awaddr[15:2];
+            access_wdata <= axil_wdata;
+            access_wstrb <= axil_wstrb;
+            state <= BUS_WAIT;
+          end else begin
+            state <= BUS_IDLE;
+          end
+        end
+
+        // a core reset ends the access with SLVERR so the host never waits on it
+        BUS_WAIT: begin
+          if (!core_active || access_done) begin
+            access_req <= 1'b0;
+            if (access_write) begin
+              axil_bvalid <= 1'b1;
+              axil_bresp <= (!core_active || access_error) ? RESP_SLVERR : RESP_OKAY;
+              state <= BUS_WRITE_RESPONSE;
+            end else begin
+              axil_rvalid <= 1'b1;
+              axil_rdata <= access_rdata;
+              axil_rresp <= (!core_active || access_error) ? RESP_SLVERR : RESP_OKAY;
+              state <= BUS_READ_RESPONSE;
+            end
+          end
+        end
+
+        BUS_READ_RESPONSE: begin
+          if (axil_rready) begin
+            axil_rvalid <= 1'b0;
+            state <= BUS_IDLE;
+          end
+        end
+
+        BUS_WRITE_RESPONSE: begin
+          if (axil_bready) begin
+            axil_bvalid <= 1'b0;
+            state <= BUS_IDLE;
+          end
+        end
+
+        default: state <= BUS_IDLE;
+      endcase
+    end
+  end
+
+endmodule
