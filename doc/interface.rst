@@ -169,7 +169,7 @@ The merge issues one slot every two cycles. Events take every slot that a drain,
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned byte addresses. Writes to read-write registers honour ``axil_wstrb``. Fields not listed read as zero and ignore writes.
+Registers are 32 bits wide at word-aligned byte addresses. Writes to read-write registers honour ``axil_wstrb``. Fields not listed read as zero and ignore writes. A write to a read-only register is answered OKAY and changes nothing.
 
 ========= ================= ====== ======== =========================================================
 Address   Name              Access Reset    Fields
@@ -196,15 +196,15 @@ Address   Name              Access Reset    Fields
 
 Counters are 32 bits and wrap. They are cleared by a core reset and by ``CLEAR_COUNTERS``, which also clears ``MAX_LATENCY``. An event counted in the cycle of a clear may or may not be kept; the order is free. A counter read returns its value at one clock edge.
 
-``CONTROL`` bits are commands. A write whose commands are not all allowed at that moment has no effect and returns SLVERR.
+``CONTROL`` bits are commands, taken only when ``axil_wstrb[0]`` is set. A write whose commands are not all allowed at that moment has no effect and returns SLVERR.
 
 ===== =================== ==================================================================
 Bit   Command             Allowed
 ===== =================== ==================================================================
 0     ``START``           stopped (``RUNNING`` = 0) and no clear in progress, alone
 1     ``FLUSH``           running with no jump or flush in progress, alone or with bit 4
-2     ``CLEAR_IMAGE``     stopped, with or without bit 3 and bit 4
-3     ``CLEAR_LAST``      stopped, with or without bit 2 and bit 4
+2     ``CLEAR_IMAGE``     stopped with no clear in progress, with or without bit 3 and bit 4
+3     ``CLEAR_LAST``      stopped with no clear in progress, with or without bit 2 and bit 4
 4     ``CLEAR_COUNTERS``  always
 ===== =================== ==================================================================
 
