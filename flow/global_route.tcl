@@ -1,0 +1,28 @@
+source [file dirname [info script]]/load.tcl
+load_stage 10_cts
+source $flow_dir/plan.tcl
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $layout_dir/11_global_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# as after the tree, the test controls are free so that the shift paths keep their hold repair
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas
+check_placement
+global_connect
+
+save_stage 11_global_route

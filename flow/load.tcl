@@ -1,0 +1,74 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set layout_dir $::env(LAYOUT_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
+
+# memories come from the kit's own folder: the platform's copy of the 512x64 Liberty
+# gives A_DOUT a capacitance limit in farads, which no driver can meet
+proc sram_view {master kind {corner ""}} {
+  if {$kind eq "lef"} {
+    set path $::sram_dir/lef/$master.lef
+  } else {
+    set path [lindex [glob -nocomplain $::sram_dir/lib/${master}_${corner}_*.lib] 0]
+  }
+  if {$path eq "" || ![file exists $path]} {
+    error "no $kind view of $master"
+  }
+  return $path
+}
+
+proc read_physical_views {} {
+  read_lef $::platform_dir/lef/sg13g2_tech.lef
+  read_lef $::platform_dir/lef/sg13g2_stdcell.lef
+  foreach master $::sram_masters {
+    read_lef [sram_view $master lef]
+  }
+}
+
+# slow corner for setup, fast corner for hold
+proc read_timing_views {} {
+  define_corners slow fast
+  read_liberty -corner slow $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach master $::sram_masters {
+    read_liberty -corner slow [sram_view $master lib slow_1p08V]
+    read_liberty -corner fast [sram_view $master lib fast_1p32V]
+  }
+}
+
+# messages of the constraints are kept, so that a later check can fail on a name that matches nothing
+proc read_constraints {} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $::env(SDC)} problem]
+  set ::sdc_messages [utl::redirectStringEnd]
+  puts -nonewline $::sdc_messages
+  if {$failed} {
+    error $problem
+  }
+  source $::platform_dir/setRC.tcl
+  # plain flops are barred so that repair never undoes the scan swap
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*}
+}
+
+# once the memory clock net exists the trees are built: port budgets then count from the
+# registers' mean clock arrival, which the constraints read when clock_tree_built is set
+proc load_stage {name} {
+  read_timing_views
+  read_db $::layout_dir/$name.odb
+  set ::clock_tree_built [expr {[[ord::get_db_block] findNet clk_core_sram] ne "NULL"}]
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc save_stage {name} {
+  write_db $::layout_dir/$name.odb
+  write_def $::layout_dir/$name.def
+}

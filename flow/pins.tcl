@@ -1,0 +1,50 @@
+source [file dirname [info script]]/load.tcl
+load_stage 3_macros
+source $flow_dir/plan.tcl
+
+# scan position on the notch's upright edge, just above the inner corner
+set y [expr {$die_south_top + 20.16}]
+foreach port [lsort -dictionary [lmap port [get_ports pos_*] {get_name $port}]] {
+  place_pin -pin_name $port -layer $side_pin_layer -location [list [expr {$die_notch_x - 0.36}] $y] -pin_size {0.72 0.2}
+  set y [expr {$y + 2.52}]
+}
+
+# event links along the whole west edge, beside the fenced strip of their FIFOs, link0 lowest
+set west_begin 600.0
+set west_span [expr {($die_y1 - 40 - $west_begin) / 4}]
+foreach link {link0 link1 link2 link3} {
+  set top [expr {$west_begin + $west_span}]
+  set_io_pin_constraint -pin_names [get_ports ${link}_*] -region left:$west_begin-$top
+  set west_begin $top
+}
+
+# drain stream and control bus on the east edge of the south arm
+set_io_pin_constraint -pin_names [get_ports drain_*] -region right:*
+set_io_pin_constraint -pin_names [get_ports drain_*] -group
+set_io_pin_constraint -pin_names [get_ports axil_*] -region right:*
+set_io_pin_constraint -pin_names [get_ports axil_*] -group
+
+# clocks, resets and test on the south edge, below the gap between the image columns
+set south_begin [expr {$image_west_x + $macro_width + $keep_out}]
+set south_end [expr {$image_east_x - $keep_out}]
+set south_ports [get_ports {clk_core clk_bus rst_core_n rst_bus_n scan_en test_mode scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:$south_begin-$south_end
+
+# every port must belong to one of the groups above
+set known {link* drain_* axil_* pos_* clk_core clk_bus rst_core_n rst_bus_n scan_en test_mode scan_in* scan_out*}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  set matched 0
+  foreach pattern $known {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    error "port $name has no edge in the plan"
+  }
+}
+
+place_pins -hor_layers $side_pin_layer -ver_layers $end_pin_layer -min_distance 2 -min_distance_in_tracks
+
+save_stage 4_pins
