@@ -93,3 +93,113 @@ $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sha256
 	  grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || { tail -20 $$log; exit 1; }; \
 	done < $(BENCH_DIR)/runs.txt
 	touch $@
+
+# design-for-test checks
+DFT_DIR := $(BUILD)/dft
+DFT_SIM_OPTIONS := --seed 1 --threads 4 --build-threads 4
+SRAM_SIM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CLOCK_GATE_MODEL := sim/sg13g2_slgcp_1.sv
+milliseconds = $$(( ($$(date +%s%N) - $(1)) / 1000000 ))
+
+.PHONY: four-state four-state-rtl four-state-netlist four-state-fault scan-sim scan-sim-pass scan-sim-fault
+.NOTPARALLEL: four-state scan-sim
+
+# four-state reset check
+FOUR_STATE_DIR := $(DFT_DIR)/four_state
+FOUR_STATE_BENCH := tests/four_state/four_state_tb.sv
+FOUR_STATE_FAULT_FILE := axil_slave.sv
+FOUR_STATE_FAULT_LINE := axil_bvalid <= 1'b0;
+FOUR_STATE_FAULT_PORT := axil_bvalid
+
+# name, design files, models, expected outcome (pass or fail)
+define four_state_run
+	@mkdir -p $(FOUR_STATE_DIR)
+	@printf '%s\n' +define+FUNCTIONAL -nospecify $(2) $(addprefix -v ,$(3)) $(FOUR_STATE_BENCH) > $(FOUR_STATE_DIR)/$(1).f
+	@start=$$(date +%s%N); \
+	  $(SIM) sim -f $(FOUR_STATE_DIR)/$(1).f --top four_state_tb $(DFT_SIM_OPTIONS) > $(FOUR_STATE_DIR)/$(1).log 2>&1; \
+	  status=$$?; \
+	  echo "four-state $(1): exit $$status after $(call milliseconds,$$start) ms, expected to $(4)"; \
+	  grep -E "^(resets released|[0-9]+ core cycles|FOUR-STATE)" $(FOUR_STATE_DIR)/$(1).log; \
+	  grep "^FAIL" $(FOUR_STATE_DIR)/$(1).log | head -3; \
+	  if [ $(4) = pass ]; then \
+	    test $$status -eq 0 && grep -qx "FOUR-STATE PASS" $(FOUR_STATE_DIR)/$(1).log; \
+	  else \
+	    test $$status -ne 0 && grep -q "^FOUR-STATE FAIL" $(FOUR_STATE_DIR)/$(1).log \
+	      && grep -q "$(FOUR_STATE_FAULT_PORT) is unknown" $(FOUR_STATE_DIR)/$(1).log; \
+	  fi || { tail -5 $(FOUR_STATE_DIR)/$(1).log; echo "four-state $(1): FAIL"; exit 1; }
+endef
+
+four-state: four-state-rtl four-state-netlist four-state-fault
+
+four-state-rtl:
+	$(call four_state_run,rtl,$(RTL_FILES) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),pass)
+
+four-state-netlist: $(SYNTH_NETLIST)
+	$(call four_state_run,netlist,$(SYNTH_NETLIST),$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),pass)
+
+# a copy of the source and of the netlist, each with the reset of one control register taken out, must fail
+four-state-fault: $(SYNTH_NETLIST)
+	rm -rf $(FOUR_STATE_DIR)/broken_rtl
+	mkdir -p $(FOUR_STATE_DIR)/broken_rtl
+	cp $(RTL_FILES) $(FOUR_STATE_DIR)/broken_rtl/
+	sed -i "0,/$(FOUR_STATE_FAULT_LINE)/{//d}" $(FOUR_STATE_DIR)/broken_rtl/$(FOUR_STATE_FAULT_FILE)
+	! cmp -s $(filter %/$(FOUR_STATE_FAULT_FILE),$(RTL_FILES)) $(FOUR_STATE_DIR)/broken_rtl/$(FOUR_STATE_FAULT_FILE) \
+	  || { echo "four-state: no reset line '$(FOUR_STATE_FAULT_LINE)' in $(FOUR_STATE_FAULT_FILE)"; exit 1; }
+	$(call four_state_run,broken_rtl,$(addprefix $(FOUR_STATE_DIR)/broken_rtl/,$(notdir $(RTL_FILES))) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),fail)
+	python3 tests/four_state/tie_reset.py $(SYNTH_NETLIST) $(FOUR_STATE_DIR)/broken_netlist.v $(FOUR_STATE_FAULT_PORT)
+	$(call four_state_run,broken_netlist,$(FOUR_STATE_DIR)/broken_netlist.v,$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),fail)
+
+# scan shift simulation
+# the chain lengths come from the stitching stage's report, one line a chain
+SCAN_DIR := $(DFT_DIR)/scan_shift
+SCAN_BENCH := tests/scan_shift/scan_shift_tb.sv
+SCAN_REPORT = $(LAYOUT_DIR)/8_scan_chains.log
+SCAN_CHAINS := 8
+SCAN_FAULT_CHAIN := 3
+SCAN_FAULT_DONOR := 5
+
+# name, netlist, expected outcome (pass or fail)
+define scan_run
+	@printf '%s\n' +define+FUNCTIONAL -nospecify $(2) $(addprefix -v ,$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS)) $(SCAN_BENCH) \
+	  > $(SCAN_DIR)/$(1).f
+	@start=$$(date +%s%N); \
+	  $(SIM) sim -f $(SCAN_DIR)/$(1).f --top scan_shift_tb $(DFT_SIM_OPTIONS) $$(cat $(SCAN_DIR)/lengths.txt) \
+	    > $(SCAN_DIR)/$(1).log 2>&1; \
+	  status=$$?; \
+	  echo "scan-sim $(1): exit $$status after $(call milliseconds,$$start) ms, expected to $(3)"; \
+	  grep -E "^(chain [0-9]|[0-9]+ shift cycles|SCAN)" $(SCAN_DIR)/$(1).log; \
+	  grep "^FAIL" $(SCAN_DIR)/$(1).log | head -5; \
+	  if [ $(3) = pass ]; then \
+	    test $$status -eq 0 && grep -qx "SCAN PASS" $(SCAN_DIR)/$(1).log \
+	      && test $$(grep -c "^chain [0-9]*: length" $(SCAN_DIR)/$(1).log) -eq $(SCAN_CHAINS); \
+	  else \
+	    test $$status -ne 0 && grep -q "^SCAN FAIL" $(SCAN_DIR)/$(1).log \
+	      && grep -q "^FAIL chain $(SCAN_FAULT_CHAIN):" $(SCAN_DIR)/$(1).log; \
+	  fi || { tail -5 $(SCAN_DIR)/$(1).log; echo "scan-sim $(1): FAIL"; exit 1; }
+endef
+
+scan-sim: scan-sim-pass scan-sim-fault
+
+$(SCAN_DIR)/lengths.txt: $(PLACED_NETLIST)
+	@test -n "$(PLACED_NETLIST)" || { echo "scan-sim: the layout stages define no placed netlist" >&2; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	sed -nE 's/^scan chain ([0-9]+): clock [a-z_]+, ([0-9]+) registers$$/+chain\1=\2/p' $(SCAN_REPORT) > $@.new
+	@test $$(wc -l < $@.new) -eq $(SCAN_CHAINS) \
+	  || { echo "scan-sim: $(SCAN_REPORT) lists $$(wc -l < $@.new) chains, not $(SCAN_CHAINS)" >&2; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+scan-sim-pass: $(SCAN_DIR)/lengths.txt
+	$(call scan_run,placed,$(PLACED_NETLIST),pass)
+
+# a copy of the netlist in which the middle flop of one chain takes its scan input from another chain must fail
+scan-sim-fault: $(SCAN_DIR)/lengths.txt
+	python3 tests/scan_shift/break_chain.py $(PLACED_NETLIST) $(SCAN_DIR)/broken.v \
+	  --chain $(SCAN_FAULT_CHAIN) --wrong-chain $(SCAN_FAULT_DONOR)
+	$(call scan_run,broken,$(SCAN_DIR)/broken.v,fail)
+
+clean::
+	rm -rf $(DFT_DIR)
