@@ -116,7 +116,7 @@ Resolving time and extended time
 
 Timestamps wrap every 2^20 ticks. The block keeps a 31-bit reference time T, 11 wrap bits above 20 time bits, which is 0 after a core reset. Each event, in the order of the merge, is given the extended time t, the unique 31-bit value with t mod 2^20 equal to its timestamp and (t - T) mod 2^31 either below 2^19 or at least 2^31 - 2^19. T then becomes t if (t - T) mod 2^31 is below 2^19. Every event updates T, dropped ones included.
 
-When no event has been merged for ``IDLE_LIMIT`` core cycles, T advances by 2^21 (two wraps) and the count starts again. ``IDLE_LIMIT`` = 0 turns this off. The host sets ``IDLE_LIMIT`` below the number of core cycles in half a wrap, so that a quiet period never leaves T behind the timestamps.
+When no event has been merged for ``IDLE_LIMIT`` core cycles, T advances by 2^21 (two wraps) and the count starts again. The count runs whether the scan runs or not, and a new ``IDLE_LIMIT`` applies to the count in progress. ``IDLE_LIMIT`` = 0 turns this off. The host sets ``IDLE_LIMIT`` below the number of core cycles in half a wrap, so that a quiet period never leaves T behind the timestamps.
 
 The last-time table holds one row per pad: time in bits [19:0], a valid flag in bit 20 and the wrap count in bits [31:21], so that bits [31:21] and [19:0] together form an extended time s. An event whose pad is in range writes its extended time and valid = 1 to its pad's row, whether it is dropped or not. An event with pad below 384 is dropped for resolving time when the row is valid and (t - s) mod 2^31 is below ``RESOLVE_TIME``. A row that was cleared therefore never causes a drop.
 
@@ -146,7 +146,7 @@ A drain slot reads the pixel's row in every image macro, writes zero to it and f
 Drain stream
 ~~~~~~~~~~~~
 
-Each drained pixel is sent as ceil(N/2) beats. Beat k carries the sum of element 2k in ``drain_tdata[31:0]`` and of element 2k+1 in ``drain_tdata[63:32]``. When N is odd, the upper half of the last beat is zero. ``drain_tlast`` is high on the last beat and ``drain_tuser`` holds the pixel index on every beat. Pixels are sent in the order they are drained, which is increasing pixel index modulo 2^20. The stream keeps to AXI4-Stream: data, user and last are stable while valid is high and ready is low.
+Each drained pixel is sent as ceil(N/2) beats. Beat k carries the sum of element 2k in ``drain_tdata[31:0]`` and of element 2k+1 in ``drain_tdata[63:32]``. When N is odd, the upper half of the last beat is zero. ``drain_tlast`` is high on the last beat and ``drain_tuser`` holds the pixel index on every beat. Pixels are sent in the order they are drained, which is increasing pixel index modulo 2^20. The stream keeps to AXI4-Stream: data, user and last are stable while valid is high and ready is low. While ``drain_tvalid`` is low, the other stream outputs carry no meaning.
 
 There are three drain places: two 512-bit buffers and the lanes' drain registers. A place is reserved when a drain slot is issued and released when the pixel's last beat is accepted, so no pixel is ever lost while ``drain_tready`` is low.
 
@@ -155,16 +155,16 @@ Scan control
 
 ``START`` is taken only while the block is stopped. It loads D, R and P with ``START_PIXEL``, restarts the retirement wait and opens the links. Only a ``pos_valid`` received after the start changes P, and one in the core cycle in which ``START`` takes effect is ignored.
 
-A jump is a position update to P with (P - R) mod 2^20 from 512 to 2^19 - 1. The links are closed from the next cycle, the merge issues every event already in the link registers and FIFOs, and then drains every remaining pixel of the window, D to R+511, without the 16-cycle wait. When the last of these drains reaches the range check, D and R are loaded with the position that started the jump, and the links open again. Events held at a link meanwhile are accepted afterwards and added to the new window. A position update during a jump changes P but does not start another jump until this one ends.
+A jump is a position update to P with (P - R) mod 2^20 from 512 to 2^19 - 1. Every ``linkN_ready`` is low from the cycle after the update, the merge issues every event already in the link registers and FIFOs, and then drains every remaining pixel of the window, D to R+511, without the 16-cycle wait. When the last of these drains reaches the range check, D and R are loaded with the position that started the jump, and the links open again. Events held at a link meanwhile are accepted afterwards and added to the new window. A position update during a jump changes P but does not start another jump, even when P is then more than 512 pixels beyond the new window. Pixels then drain at the normal pace.
 
-``FLUSH`` is taken only while the scan runs with no jump or flush in progress. The links are closed, the merge issues every event already accepted, and then drains every pixel from D up to ``FLUSH_PIXEL`` that lies in the window, without the position wait. If (``FLUSH_PIXEL`` - D) mod 2^20 is 2^19 or more, no pixel is drained. Then every image row is cleared, so that no count from beyond the last pixel stays in the images, and the scan stops. Events held at a link by their valid signal when a flush stops the scan are accepted after the next ``START`` and checked against the new window.
+``FLUSH`` is taken only while the scan runs with no jump or flush in progress. The links are closed, the merge issues every event already accepted, and then drains every pixel from D up to ``FLUSH_PIXEL`` that lies in the window, without the position wait. If (``FLUSH_PIXEL`` - D) mod 2^20 is 2^19 or more, no pixel is drained. Then every image row is cleared, so that no count from beyond the last pixel stays in the images, and the scan stops. After a flush, D and R name the pixel after the last one drained, and ``CLEARING`` stays low during the flush's own clear. Events held at a link by their valid signal when a flush stops the scan are accepted after the next ``START`` and checked against the new window.
 
 After a core reset the scan is stopped, and no drain is issued until a new scan starts. While the scan is stopped the links are held not ready.
 
 Throughput and latency
 ----------------------
 
-The merge issues one slot every two cycles. Events take every slot that a drain, clear or host access does not, so the core spends at most 2.0 cycles per accepted event outside drain slots while events wait. An event that waits for no other is written to its image row 12 core cycles after it enters its link register (13 in revision ``quad``). An event that arrives on an odd cycle waits one cycle more, and each slot issued ahead of it adds two. ``MAX_LATENCY`` reports the longest such time seen.
+The merge issues one slot every two cycles. Events take every slot that a drain, clear or host access does not, so the core spends at most 2.0 cycles per accepted event outside drain slots while events wait. An event that waits for no other is written to its image row 12 core cycles after it enters its link register (13 in revision ``quad``). An event that arrives on an odd cycle waits one cycle more, and each slot issued ahead of it adds two. ``MAX_LATENCY`` reports the longest such time seen over the events added to the images.
 
 Registers
 ---------
@@ -196,7 +196,7 @@ Address   Name              Access Reset    Fields
 
 Counters are 32 bits and wrap. They are cleared by a core reset and by ``CLEAR_COUNTERS``, which also clears ``MAX_LATENCY``. An event counted in the cycle of a clear may or may not be kept; the order is free. A counter read returns its value at one clock edge.
 
-``CONTROL`` bits are commands, taken only when ``axil_wstrb[0]`` is set. A write whose commands are not all allowed at that moment has no effect and returns SLVERR.
+``CONTROL`` bits are commands, taken only when ``axil_wstrb[0]`` is set. Bits 31 to 5 are ignored. A write whose commands are not all allowed at that moment has no effect and returns SLVERR. A command has taken effect in the core when its write response is given.
 
 ===== =================== ==================================================================
 Bit   Command             Allowed
@@ -242,7 +242,7 @@ Matrix row c of ``u_matrix[m]`` holds the signed 16-bit weights of elements 4m t
 AXI4-Lite slave
 ---------------
 
-The slave serves one access at a time. A write is accepted when ``axil_awvalid`` and ``axil_wvalid`` are both high, with ``axil_awready`` and ``axil_wready`` high together for one cycle. When a read and a write wait together, the read is served first. Responses are OKAY (0) or SLVERR (2). Addresses are word aligned, and ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` are ignored.
+The slave serves one access at a time. A write is accepted when ``axil_awvalid`` and ``axil_wvalid`` are both high, with ``axil_awready`` and ``axil_wready`` high together for one cycle. When a read and a write wait together, the read is served first. Responses are OKAY (0) or SLVERR (2). Addresses are word aligned, and ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` are ignored. ``axil_rdata``, ``axil_rresp`` and ``axil_bresp`` carry no meaning while their valid is low.
 
 Requests that meet
 ------------------
