@@ -10,8 +10,11 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_bus_n", "active": "low", "sync": false}],
-  "bench": {"top": "dap_projector_tb", "files": ["model/projector_model.sv", "tb/dap_projector_tb.sv"], "inc": [], "data": [], "seconds": null,
-            "plusargs": []},
+  "bench": {"top": "dap_projector_tb", "files": ["model/projector_model.sv", "tb/dap_projector_tb.sv"], "inc": ["tb"], "data": [],
+            "seconds": 10, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload", "+test=drops", "+test=tables", "+test=position", "+test=scans", "+test=burst",
+                         "+test=reset_core", "+test=reset_bus", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+                         "+test=random +seed=1", "+test=random +seed=2"]},
   "spec": "doc/interface.rst",
   "model": "model/projector_model.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
