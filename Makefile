@@ -56,7 +56,7 @@ eq: $(EQ_DIR)/pass
 bench: $(BENCH_DIR)/pass
 
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/quick
 
 early:
 	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF, the layout stages define none yet" >&2; exit 1; }
@@ -70,7 +70,7 @@ place floorplan-check layout:
 endif
 
 # continuous integration
-test: signoff-quick place eq early floorplan-check
+test: signoff-quick four-state place eq early floorplan-check scan-sim
 
 signoff: $(SYNTH_NETLIST) layout
 	signoff run $(SIGNOFF_CONFIG)
