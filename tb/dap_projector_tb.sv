@@ -9,6 +9,11 @@ module dap_projector_tb;
   // The 16 cycles of a position's lead count from the edge after it is sampled.
   localparam int DRAIN_WAIT_EDGES = 17;
 
+  // A position that falls behind a pixel this many cycles before its earliest drain has
+  // certainly stopped the wait, so the wait starts again at the next pass.
+  localparam int RESTART_MARGIN = 4;
+  localparam longint WAIT_RESTARTED = 64'h7FFF_FFFF_FFFF_FFFF;
+
   // Inputs change 1 ns after the clock edge, within their port budgets, so that no input
   // races a clock edge in a simulator.
   localparam realtime INPUT_DELAY = 1.0;
@@ -631,7 +636,21 @@ module dap_projector_tb;
 
   function automatic void note_scheduled(int first_index, longint since);
     for (int i = first_index; i < model.due.size(); i++)
-      if (!earliest_beat.exists(model.due[i].pixel)) earliest_beat[model.due[i].pixel] = since;
+      if (!earliest_beat.exists(model.due[i].pixel) || earliest_beat[model.due[i].pixel] == WAIT_RESTARTED)
+        earliest_beat[model.due[i].pixel] = since;
+  endfunction
+
+  // wait restarts behind a pixel
+  function automatic void restart_waits(bit [19:0] position, int count);
+    for (int i = 0; i < count; i++) begin
+      bit [19:0] pixel;
+      pixel = model.due[i].pixel;
+      if (model.due[i].taken || !earliest_beat.exists(pixel)) continue;
+      if (!is_beyond(position, pixel) && cycle + RESTART_MARGIN < earliest_beat[pixel])
+        earliest_beat[pixel] = WAIT_RESTARTED;
+      else if (is_beyond(position, pixel) && earliest_beat[pixel] == WAIT_RESTARTED)
+        earliest_beat[pixel] = cycle + DRAIN_WAIT_EDGES;
+    end
   endfunction
 
   // start of the position's lead
@@ -672,11 +691,14 @@ module dap_projector_tb;
       completed_at_jump = completed_pixels;
       for (int i = first_new; i < model.due.size(); i++)
         earliest_beat[model.due[i].pixel] = cycle;
+      note_scheduled(0, cycle);
       return;
     end
-    if (kind == POSITION_STEP)
+    if (kind == POSITION_STEP) begin
+      restart_waits(pixel, first_new);
       for (int i = first_new; i < model.due.size(); i++)
         earliest_beat[model.due[i].pixel] = cycle + DRAIN_WAIT_EDGES;
+    end
   endfunction
 
   function automatic void handshake(int link, bit [63:0] word);
@@ -736,6 +758,8 @@ module dap_projector_tb;
         fail($sformatf("drained pixel %0d expected %0d", drain_tuser, current.pixel));
       if (!earliest_beat.exists(current.pixel))
         fail($sformatf("pixel %0d drained with no drain due", current.pixel));
+      else if (earliest_beat[current.pixel] == WAIT_RESTARTED)
+        fail($sformatf("pixel %0d drained before the position passed it again", current.pixel));
       else if (cycle < earliest_beat[current.pixel])
         fail($sformatf("pixel %0d drained at cycle %0d, earliest %0d", current.pixel, cycle,
                        earliest_beat[current.pixel]));

@@ -423,6 +423,7 @@
 
     // read and write together
     read_write_together(ADDR_FLUSH_PIXEL, 32'h0001_2345);
+    host_write(16'(BASE_MATRIX + 8 * 5), 32'h0F0F_3C3C);
     read_write_together(16'(BASE_MATRIX + 8 * 5), 32'h5555_AAAA);
 
     // commands while stopped
@@ -619,6 +620,10 @@
     // positions behind R
     backward_positions();
 
+    // position back behind D before its wait ends
+    pass_twice(0, 0);
+    pass_twice(3, 1);
+
     // jump, stream ready
     jump_with_events(512, READY_HIGH, 0);
 
@@ -648,6 +653,27 @@
     step_position(3);
     wait_quiet();
     check_quiet_pointers("after the position came back");
+  endtask
+
+  // Link 0 fills while the position is behind D, with an event for D last, and the
+  // position then passes D again, straight away or once the link is empty.
+  task automatic pass_twice(int back, bit settle);
+    bit [19:0] pixel;
+    wait_quiet();
+    pixel = model.schedule_next;
+    set_position(pixel_add(pixel, 1));
+    set_position(pixel_add(pixel, -back));
+    wait_core(60);
+    send_events(0, 20, pixel_add(pixel, 1), 6);
+    send(0, good_event(0, pixel));
+    while (link_queue[0].size() != 0) @(negedge clk_core);
+    if (settle) begin
+      wait_links();
+      wait_core(40);
+    end
+    set_position(pixel_add(pixel, 1));
+    wait_quiet();
+    check_quiet_pointers("after a second pass");
   endtask
 
   task automatic jump_with_events(int distance, ready_mode_t mode, int late_step);
@@ -905,6 +931,8 @@
     check_conservation();
   endtask
 
+  bit [15:0] read_write_registers [4] = '{ADDR_START_PIXEL, ADDR_FLUSH_PIXEL, ADDR_RESOLVE_TIME, ADDR_IDLE_LIMIT};
+
   // reset runs
   task automatic test_reset_core();
     watchdog_cycles = 400000;
@@ -919,6 +947,18 @@
       reset_pulse(1, 0);
       model.core_reset(0);
       clear_host_state();
+      check_reset_values();
+    end
+
+    // each register written last, then read after the core has idled
+    foreach (read_write_registers[i]) begin
+      host_write(read_write_registers[i], 32'h000C_3A5F);
+      reset_pulse(1, 0);
+      model.core_reset(0);
+      clear_host_state();
+      wait_bus(12);
+      expect_register(read_write_registers[i], 0, $sformatf("register 0x%04h written last before a reset",
+                                                             read_write_registers[i]));
       check_reset_values();
     end
   endtask
