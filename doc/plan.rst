@@ -175,9 +175,9 @@ Floorplan
 
 The outline is an L. The south arm runs the full width of the block, and the west arm rises above its western part. The notch in the northeast is left to the chip's encoder and timing block, which sits there beside its pads. Nothing of the projector lies in the notch: no cell, wire or strap.
 
-The eight image macros fill the south arm in two columns of four rows. Rows face each other in pairs across a horizontal channel, the lower macro mirrored (MX) so that its pins face up and the upper one unmirrored (R0) so that its pins face down. Each channel holds the lanes of the four macros that face it, so each accumulate loop closes inside one channel. The channels of the two columns are aligned, and the gap between the columns carries the control and weight buses to them. The drain buffers, ``drain_stream``, ``axil_slave`` and ``ctrl_regs`` sit in a strip along the east edge of the south arm, next to their pins.
+The eight image macros fill the south arm in two columns of four rows. Rows face each other in pairs across a horizontal channel, the lower macro mirrored (MX) so that its pins face up and the upper one unmirrored (R0) so that its pins face down. Each channel holds the lanes of the four macros that face it, so each accumulate loop closes inside one channel. The channels of the two columns are aligned, and the gap between the columns carries the control and weight buses to them. ``drain_stream`` and ``axil_slave`` sit in a strip along the east edge of the south arm, next to their pins. ``ctrl_regs`` is placed freely and settles in the column gap, because its table buses run to every arm (first placement record).
 
-The west arm holds the six other macros in one column above the west image column, facing in pairs, with the matrix macros at the bottom and ``u_cal`` and ``u_last`` at the top. ``calib`` sits in the channel between the calibration tables and beside the narrower ``u_last``. A strip along the west edge holds the link registers, the FIFOs and the merge, beside the link pins. The upright edge of the notch is aligned with the east side of the column gap, so the gap continues up the west arm and the buses between the arms pass straight down it. Only registered buses cross between the arms.
+The west arm holds the six other macros in one column above the west image column, facing in pairs, with the matrix macros at the bottom and ``u_cal`` and ``u_last`` at the top. ``calib`` sits in the channels between the tables. A strip along the west edge, and the room beside the narrower ``u_last``, hold the link registers, the FIFOs and the merge beside the link pins. The upright edge of the notch is aligned with the east side of the column gap, and the west arm's column ends a corridor short of it, so buses from the west arm drop straight into the gap. Only registered buses cross between the arms.
 
 ========================== ======= ============= ===========
 Macros                     Arm     Column, rows  Orientation
@@ -193,7 +193,21 @@ Macros                     Arm     Column, rows  Orientation
 
 Rows are counted from the south. Each macro keeps a 10 um keep-out for standard cells. Metal1 to Metal4 are blocked over the macros, so all vertical traffic passes through the strips and the column gap.
 
-The first-planned widths are a west strip of 90 um, a column gap of 110 um and an east strip of 130 um. The channels between macro edges are about 134 um in the south arm, about 62 um for the matrix pairs and about 81 um for the calibration pair. Neighbouring pairs stand back to back, 20 um apart. With a core inset of about 10 um this gives a bounding box of about 1,920 by 2,520 um. The south arm is about 1,100 um high and the west arm about 1,005 um wide. The notch is about 915 by 1,420 um, 27% of the box. The floorplan script holds the exact values, and the widths move at RTL freeze within the outline's fixed area, as placement shows what each region needs.
+The widths below were set from fifteen placements judged at global routing (first placement record). The channels are measured between macro edges, and neighbouring pairs stand back to back, 20 um apart.
+
+======================================= ===========
+Region                                  Width (um)
+======================================= ===========
+West strip, to the west image column    120
+Column gap                              200
+Corridor, west arm column to the notch  200
+East strip, from the east image column  150
+Image channels                          130
+Matrix channels                         60
+Calibration channel                     70
+======================================= ===========
+
+This gives a die of 2,059.2 by 2,509.9 um with a notch of 934.6 by 1,409.9 um (25.5% of the bounding box), a core of 3.754 mm2 and a placeable area of 1.451 mm2. The placed base design fills 49.0% of it. The placed standard cells take 0.711 mm2, more than the planned 0.55 mm2, because every register is a scan flop, every SRAM BIST input is held by a tie cell and placement adds buffers.
 
 =============================================== ============================ ===== ======
 Edge                                            Ports                        Pins  Layer
@@ -222,7 +236,7 @@ Clock nets keep to the kit's fanout limit of 8, which the Liberty sets as its de
 Test
 ----
 
-All registers are replaced by scan flops after the floorplan. There are about 6,300 registers (estimate), which eight chains of about 790 flops each carry, so one load takes about 32 us at 25 MHz. The chains are stitched in placement order after the first global placement, which keeps their wires short. Where a chain passes between registers of ``clk_bus`` and ``clk_core``, a lockup latch (``sg13g2_dllrq_1`` with its reset tied off) is placed at the crossing. No chain ends on the first flop of a reset synchronizer. Until the chains are stitched, ``scan_out`` is driven low.
+All registers are replaced by scan flops after the floorplan. The 7,775 registers of the base netlist are stitched into eight chains in placement order after the first global placement, which keeps their wires short. Each chain keeps to one clock, so no chain needs a lockup latch: chain 0 holds the 98 ``clk_bus`` registers and chains 1 to 7 hold 1,096 or 1,097 ``clk_core`` registers each. One load of the longest chain takes 1,097 shift cycles, about 44 us at 25 MHz. No chain ends on the first flop of a reset synchronizer. Until the chains are stitched, ``scan_out`` is driven low.
 
 The clock gates take ``scan_en`` on their test enable (``SCE``), so all gates are open during shift. ``scan_en`` is driven through a dedicated buffer tree, timed in mode ``shift``. ``test_mode`` takes the reset ports past their synchronizers. The SRAMs are not in the chains, and their contents are unknown after shift, as after power-up.
 
