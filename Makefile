@@ -72,7 +72,12 @@ endif
 # continuous integration
 test: signoff-quick four-state place eq early floorplan-check scan-sim
 
-signoff: $(SYNTH_NETLIST) layout
+# supply feed points follow the routed grid
+signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
+	python3 signoff/power_sources.py $< > $@.new
+	mv $@.new $@
+
+signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG)
 
 clean::

@@ -1,4 +1,5 @@
-include = "signoff/dap_projector.limits.toml"
+# the feed points assume the chip's TopMetal2 straps cross the TopMetal1 straps every 100 um
+include = ["signoff/dap_projector.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 # the bus clock is the core clock divided by two with rising edges aligned, and the tester drives both ports in shift
 related_clocks = [["clk_bus", "clk_core"], ["shift_bus", "shift_core"]]
