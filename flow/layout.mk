@@ -1,13 +1,15 @@
 BUILD ?= build
 SYNTH_NETLIST ?= $(BUILD)/synth/dap_projector.v
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 OPENROAD ?= openroad
 
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_THREADS ?= 8
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  LAYOUT_THREADS=$(LAYOUT_THREADS)
 LAYOUT_COMMON = flow/load.tcl flow/plan.tcl
 
 PLACED_DEF := $(LAYOUT_DIR)/9_detail_place.def
@@ -17,7 +19,7 @@ define layout_stage
 $(LAYOUT_DIR)/$(1).odb: $(2) flow/$(3).tcl $(LAYOUT_COMMON)
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
-	@$(LAYOUT_ENV) $$(PNR) -exit flow/$(3).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	@$$(LAYOUT_ENV) $$(PNR) -exit flow/$(3).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
 $(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).odb ;
 endef
@@ -34,11 +36,48 @@ $(eval $(call layout_stage,8_scan_chains,$(LAYOUT_DIR)/7_global_place.odb,scan_c
 $(eval $(call layout_stage,9_detail_place,$(LAYOUT_DIR)/8_scan_chains.odb,detail_place))
 $(eval $(call layout_stage,10_cts,$(LAYOUT_DIR)/9_detail_place.odb,cts))
 $(eval $(call layout_stage,11_global_route,$(LAYOUT_DIR)/10_cts.odb,global_route))
+$(eval $(call layout_stage,12_detail_route,$(LAYOUT_DIR)/11_global_route.odb,detail_route))
+$(eval $(call layout_stage,12_1_eco,$(LAYOUT_DIR)/12_detail_route.odb $(LAYOUT_DIR)/12_detail_route.spef $(SHIFT_SDC),eco))
+$(eval $(call layout_stage,13_fill,$(LAYOUT_DIR)/12_1_eco.odb,fill))
+$(LAYOUT_DIR)/12_detail_route.odb $(LAYOUT_DIR)/12_1_eco.odb: flow/routing.tcl
+
+# the repair after routing times the routed wires as the report extracted and scaled them
+$(LAYOUT_DIR)/12_detail_route.spef: $(LAYOUT_DIR)/12_detail_route_timing.log ;
+
+# final database, DEF and netlist
+FINAL_FILES := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/13_fill.odb flow/final.tcl $(LAYOUT_COMMON)
+	@echo "layout: final"
+	@$(LAYOUT_ENV) $(PNR) -exit flow/final.tcl > $(LAYOUT_DIR)/14_final.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/14_final.log; exit 1; }
+	@grep -E "check_drc|ANT-000[12]" $(LAYOUT_DIR)/14_final.log
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+
+# the GDS: routing from the DEF, cells from the kit's GDS
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(LAYOUT_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(LAYOUT_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+# leaf cells of the memories that hold no shapes of their own
+LAYOUT_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds_merge.py
+	@echo "layout: final.gds"
+	@$(LAYOUT_PYTHON) flow/gds_merge.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --cells ,$(LAYOUT_GDS)) \
+	  --map $(PLATFORM_DIR)/sg13g2.map --top $(TOP) --allow-empty '$(LAYOUT_EMPTY_CELLS)' $@ > $(LAYOUT_DIR)/final_gds.log 2>&1 \
+	  || { grep -v "^Warning" $(LAYOUT_DIR)/final_gds.log | tail -20; rm -f $@; exit 1; }
+	@grep "^gds:" $(LAYOUT_DIR)/final_gds.log
 
 $(PLACED_NETLIST): $(LAYOUT_DIR)/9_detail_place.odb ;
 
+# microns a pixel; the routed picture is kept near 1000 pixels high
+PICTURE_RESOLUTION ?= 2.0
+$(LAYOUT_DIR)/final.png: private PICTURE_RESOLUTION = 2.5
+
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
-	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1; }
 
@@ -51,16 +90,23 @@ $(LAYOUT_DIR)/11_global_route_congestion.rpt: $(LAYOUT_DIR)/11_global_route.odb 
 $(LAYOUT_DIR)/%_congestion.png: $(LAYOUT_DIR)/%_congestion.rpt $(LAYOUT_DIR)/%.def flow/congestion_picture.py
 	python3 flow/congestion_picture.py $(LAYOUT_DIR)/$*.def $< $@
 
-$(LAYOUT_DIR)/%_timing.log: $(LAYOUT_DIR)/%.odb flow/report.tcl
-	@$(LAYOUT_ENV) REPORT_STAGE=$* REPORT_ESTIMATE=$(if $(filter 11_%,$*),global_routing,placement) \
+$(LAYOUT_DIR)/%_timing.log: $(LAYOUT_DIR)/%.odb flow/report.tcl flow/scale_spef.py
+	@$(LAYOUT_ENV) REPORT_STAGE=$* \
+	  REPORT_ESTIMATE=$(if $(filter 11_%,$*),global_routing,$(if $(filter 12_% 13_% final,$*),extraction,placement)) \
 	  $(PNR) -exit flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E "^timing|^Design area" $@
+
+# shift mode on the parasitics that the functional report extracted
+$(LAYOUT_DIR)/%_shift_timing.log: $(LAYOUT_DIR)/%_timing.log
+	@$(LAYOUT_ENV) SDC=$(SHIFT_SDC) REPORT_STAGE=$* REPORT_ESTIMATE=extracted \
+	  $(PNR) -exit flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@grep -E "^timing" $@
 
 $(LAYOUT_DIR)/%_ir.log: $(LAYOUT_DIR)/%.odb flow/ir_drop.tcl
 	@$(LAYOUT_ENV) REPORT_STAGE=$* $(PNR) -exit flow/ir_drop.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E "^Net|Percentage drop" $@
 
-.PHONY: place place-checks layout layout-picture layout-report floorplan-check
+.PHONY: place place-checks global-route layout layout-picture layout-report floorplan-check
 place: $(PLACED_DEF) $(PLACED_NETLIST) place-checks
 
 place-checks: $(PLACED_DEF) flow/check_place.tcl
@@ -69,13 +115,16 @@ place-checks: $(PLACED_DEF) flow/check_place.tcl
 	  status=$$?; grep -E "^(FAIL|placement checks)|^Error" $(LAYOUT_DIR)/check_place.log; \
 	  grep -q "^placement checks: PASS" $(LAYOUT_DIR)/check_place.log && test $$status -eq 0
 
-layout: $(LAYOUT_DIR)/11_global_route.odb
+global-route: $(LAYOUT_DIR)/11_global_route.odb
 
-layout-picture: $(LAYOUT_DIR)/9_detail_place.png
+layout: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
+
+layout-picture: $(LAYOUT_DIR)/9_detail_place.png $(LAYOUT_DIR)/final.png
 
 layout-report: $(LAYOUT_DIR)/9_detail_place_congestion.png $(LAYOUT_DIR)/11_global_route_congestion.png \
   $(LAYOUT_DIR)/9_detail_place_timing.log $(LAYOUT_DIR)/10_cts_timing.log $(LAYOUT_DIR)/11_global_route_timing.log \
-  $(LAYOUT_DIR)/11_global_route_ir.log
+  $(LAYOUT_DIR)/11_global_route_ir.log $(LAYOUT_DIR)/12_detail_route_timing.log $(LAYOUT_DIR)/12_detail_route_shift_timing.log \
+  $(LAYOUT_DIR)/final_timing.log $(LAYOUT_DIR)/final_shift_timing.log
 
 floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 	@LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$(PLACED_DEF) SDC=$(LAYOUT_SDC) \
@@ -84,4 +133,5 @@ floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 	  grep -q "^floorplan check: PASS" $(LAYOUT_DIR)/check_floorplan.log && test $$status -eq 0
 
 clean::
-	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.v $(LAYOUT_DIR)/*.log $(LAYOUT_DIR)/*.png
+	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.v $(LAYOUT_DIR)/*.log $(LAYOUT_DIR)/*.png \
+	  $(LAYOUT_DIR)/*.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/*.guide

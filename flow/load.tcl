@@ -31,11 +31,17 @@ proc read_physical_views {} {
 # slow corner for setup, fast corner for hold
 proc read_timing_views {} {
   define_corners slow fast
-  read_liberty -corner slow $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  set ::corner_libraries [dict create \
+    slow [list $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+    fast [list $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
   foreach master $::sram_masters {
-    read_liberty -corner slow [sram_view $master lib slow_1p08V]
-    read_liberty -corner fast [sram_view $master lib fast_1p32V]
+    dict lappend ::corner_libraries slow [sram_view $master lib slow_1p08V]
+    dict lappend ::corner_libraries fast [sram_view $master lib fast_1p32V]
+  }
+  dict for {corner files} $::corner_libraries {
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -48,6 +54,10 @@ proc read_constraints {} {
   if {$failed} {
     error $problem
   }
+  read_layout_settings
+}
+
+proc read_layout_settings {} {
   source $::platform_dir/setRC.tcl
   # plain flops are barred so that repair never undoes the scan swap
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*}

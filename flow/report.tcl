@@ -3,16 +3,29 @@ load_stage $::env(REPORT_STAGE)
 source $flow_dir/plan.tcl
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
-if {[info exists ::env(REPORT_ESTIMATE)] && $::env(REPORT_ESTIMATE) eq "global_routing"} {
-  estimate_parasitics -global_routing
+set stage $::env(REPORT_STAGE)
+set estimate [expr {[info exists ::env(REPORT_ESTIMATE)] ? $::env(REPORT_ESTIMATE) : "placement"}]
+if {$estimate eq "extraction"} {
+  # sign-off extracts the slow corner with the rules' capacitance 12% up and the fast one 12% down
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/$stage.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 $flow_dir/scale_spef.py $layout_dir/$stage.spef $factor $layout_dir/${stage}_$corner.spef
+    read_spef -corner $corner $layout_dir/${stage}_$corner.spef
+  }
+} elseif {$estimate eq "extracted"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/${stage}_$corner.spef
+  }
 } else {
-  estimate_parasitics -placement
+  estimate_parasitics -$estimate
 }
 
 report_design_area
 
 # worst and total slack by capture clock, setup at the slow corner and hold at the fast
-foreach clock {clk_core clk_bus} {
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+foreach clock $clocks {
   foreach {corner delay} {slow max fast min} {
     set worst [find_timing_paths -path_delay $delay -corner $corner -path_group $clock -group_path_count 1]
     set failing [find_timing_paths -path_delay $delay -corner $corner -path_group $clock \
@@ -26,7 +39,7 @@ foreach clock {clk_core clk_bus} {
   }
 }
 
-foreach clock {clk_core clk_bus} {
+foreach clock $clocks {
   report_checks -path_delay max -corner slow -path_group $clock -group_path_count 20 -endpoint_path_count 1 -format end
   report_checks -path_delay max -corner slow -path_group $clock -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 }
