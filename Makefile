@@ -77,8 +77,9 @@ signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
 	python3 signoff/power_sources.py $< > $@.new
 	mv $@.new $@
 
-signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG)
+# the project's own checks run first, then the whole sign-off; SIGNOFF_ARGS=--record renews runs/signoff.csv
+signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state scan-sim floorplan-check eq
+	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS)
 
 clean::
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR)
