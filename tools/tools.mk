@@ -105,7 +105,7 @@ CELL_SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 CLOCK_GATE_MODEL := sim/sg13g2_slgcp_1.sv
 milliseconds = $$(( ($$(date +%s%N) - $(1)) / 1000000 ))
 
-.PHONY: four-state four-state-rtl four-state-netlist four-state-fault scan-sim scan-sim-pass scan-sim-fault
+.PHONY: four-state four-state-rtl four-state-rtl12 four-state-netlist four-state-fault scan-sim scan-sim-pass scan-sim-fault
 .NOTPARALLEL: four-state scan-sim
 
 # four-state reset check
@@ -120,7 +120,7 @@ define four_state_run
 	@mkdir -p $(FOUR_STATE_DIR)
 	@printf '%s\n' +define+FUNCTIONAL -nospecify $(2) $(addprefix -v ,$(3)) $(FOUR_STATE_BENCH) > $(FOUR_STATE_DIR)/$(1).f
 	@start=$$(date +%s%N); \
-	  $(SIM) sim -f $(FOUR_STATE_DIR)/$(1).f --top four_state_tb $(DFT_SIM_OPTIONS) > $(FOUR_STATE_DIR)/$(1).log 2>&1; \
+	  $(SIM) sim -f $(FOUR_STATE_DIR)/$(1).f --top four_state_tb $(DFT_SIM_OPTIONS) $(5) > $(FOUR_STATE_DIR)/$(1).log 2>&1; \
 	  status=$$?; \
 	  echo "four-state $(1): exit $$status after $(call milliseconds,$$start) ms, expected to $(4)"; \
 	  grep -E "^(resets released|[0-9]+ core cycles|FOUR-STATE)" $(FOUR_STATE_DIR)/$(1).log; \
@@ -133,10 +133,14 @@ define four_state_run
 	  fi || { tail -5 $(FOUR_STATE_DIR)/$(1).log; echo "four-state $(1): FAIL"; exit 1; }
 endef
 
-four-state: four-state-rtl four-state-netlist four-state-fault
+four-state: four-state-rtl four-state-rtl12 four-state-netlist four-state-fault
 
 four-state-rtl:
 	$(call four_state_run,rtl,$(RTL_FILES) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),pass)
+
+# the smallest element count that the design accepts, elaborated and run the same way
+four-state-rtl12:
+	$(call four_state_run,rtl12,$(RTL_FILES) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),pass,-G ELEMENTS=12)
 
 four-state-netlist: $(SYNTH_NETLIST)
 	$(call four_state_run,netlist,$(SYNTH_NETLIST),$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),pass)
