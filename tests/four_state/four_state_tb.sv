@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module four_state_tb;
+module four_state_tb #(
+  parameter int ELEMENTS = 16
+);
 
   localparam realtime CORE_HALF = 4.237ns;
   localparam realtime BUS_PERIOD = 4 * CORE_HALF;
@@ -72,7 +74,9 @@ module four_state_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  dap_projector u_dut (.*);
+  dap_projector #(
+    .NUM_ELEMENTS (ELEMENTS)
+  ) u_dut (.*);
 
   // clk_bus toggles on every clk_core rise, in the same time step and without a delta between them
   initial begin
@@ -267,6 +271,9 @@ module four_state_tb;
     // registers with reset values
     bus_read(ADDRESS_ID, value);
     $display("ID 0x%08h", value);
+    if (value[7:0] != 8'(ELEMENTS)) begin
+      $error("ID reports %0d elements, the design was built with %0d", value[7:0], ELEMENTS);
+    end
     bus_read(ADDRESS_STATUS, value);
     $display("STATUS 0x%08h", value);
     bus_read(ADDRESS_ACCEPTED, value);
