@@ -16,17 +16,17 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - All four links deliver in one cycle. The fourth event is issued last and written 18 cycles after its link register (20 in ``quad``), and events queued behind full FIFOs when the position leaves their pixel are issued after its drain and lost.
      - high
      - The 16-cycle limit applies to an event that waits for no other (12 cycles base, 13 ``quad``, with the energy squared while the event waits). A pixel is drained only once every FIFO has issued each event that entered its link register before the position passed the pixel.
-     - test=basic, test=hazards, latency in both revisions
+     - test=burst (lone events, four links at once, full FIFOs at a pixel change, latency 12 in base and 13 in ``quad``), test=position
    * - R2
      - The position steps from p to p+1. The merge issues a drain for R = p, and two cycles later R still equals p, so p is drained twice, R advances twice and row p+1 is never cleared.
      - high
      - A drain pointer D advances when the drain is issued. R follows it at the range check.
-     - test=drain
+     - test=position
    * - R3
      - The position moves two pixels, or ``drain_tready`` is low when a second drain arrives. The second pixel overwrites the single drain register before its eight beats have gone out.
      - high
      - A drain is issued only when a drain place will be free for it (three places since S1).
-     - test=drain
+     - test=position (drain_tready held low and toggling)
    * - R4
      - Scan 1 ends at pixel 999,999 and scan 2 starts at 0, so 48,576 stale pixels are drained. After a core reset alone R returns to 0 while the rows keep their sums, which stream out under the wrong pixel indices.
      - high
@@ -36,7 +36,7 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - The slave accepts a counter read, and a core reset alone then clears the request. The slave waits forever, or answers OKAY to a write that was lost.
      - high
      - A core reset completes an accepted access with SLVERR at the next bus edge. The ready outputs are low while either reset is asserted.
-     - test=reset_core, test=reset_xfer
+     - test=reset_core, test=reset_both (each swept across every cycle of table and register accesses)
    * - R6
      - Four rows of image macros leave 175 um for both south-arm channels. About 77,000 um2 of lane cells then fill 56% of an 87 um channel before the clock tree and repair, and 73% of what the keep-outs leave of it.
      - high
@@ -66,22 +66,22 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - The sum register drives ``A_DIN`` directly. With a slow clock-to-Q of about 0.4 ns, an SRAM clock 0.5 ns early and an ``A_DIN`` hold of 1.05 ns at the slow corner, every image data pin misses hold by about 0.2 ns.
      - medium
      - The SRAM clock pins run about 1.1 ns ahead of the lane and table registers, set from the first tree against both corners.
-     - hold at both corners after the first clock tree
+     - first placement record (memory clock pins 1.14 ns ahead at the slow corner, 0.49 ns at the fast), sign-off hold at both corners
    * - R12
      - The ``clk_core`` tree is about 3 ns deep and the small ``clk_bus`` tree about 1.3 ns. Bits from the bus domain to the core then miss hold by about 1.2 ns at the slow corner and 0.5 ns at the fast.
      - medium
      - A delay at the root of ``clk_bus`` matches its insertion delay to that of the ``clk_core`` registers, checked at both corners.
-     - timing of bus-to-core and core-to-bus paths at both corners after the tree
+     - first placement record (``clk_bus`` within 0.03 ns of the core registers at both corners), sign-off setup and hold at both corners
    * - S1
      - With two drain buffers, a pixel holds a buffer for at least 17 cycles from issue to its last beat, so one pixel every 8 cycles needs three. A drain issued on schedule finds both buffers full and, when ``drain_tready`` falls, a pixel is lost.
      - high
      - Three drain places: the two buffers and the lanes' drain registers. A place is reserved when the drain is issued and released after the pixel's last beat is accepted.
-     - test=drain
+     - test=position (three places with drain_tready held low)
    * - S2
      - A core reset asserted between clock edges changes SRAM enables and addresses in mid-cycle and corrupts rows, and can change the AXI4-Lite ready outputs or the SLVERR answer out of step with ``clk_bus``, so that the host hangs.
      - high
      - Assertion is synchronized as well as release, in both domains, through two flops. SRAM controls and the AXI4-Lite ready and SLVERR logic see only synchronized resets. ``test_mode`` bypasses the synchronizers in shift.
-     - test=reset_core, test=reset_bus, test=reset_both, test=reset_xfer
+     - test=reset_core, test=reset_bus, test=reset_both, sign-off crossings
    * - S3
      - A new scan starts while the held position is still the previous scan's last one, so the first pixels of the new scan look passed and are retired against it.
      - high
@@ -91,7 +91,7 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - During a long jump the links stay open while the window drains, so events at the new position are out of range against the old R and dropped.
      - high
      - At a jump the links close, the accepted events are issued and the window is drained. D and R are then loaded, the links reopen, and the events held at the links go into the new window.
-     - test=scans
+     - test=scans, test=position (events held during a jump and added afterwards)
    * - S5
      - A flush drains up to the last pixel while events are still queued, so the last pixel's events are lost, and rows beyond the last pixel keep counts that the next scan adds to.
      - high

@@ -12,15 +12,19 @@ The behaviour at the ports and registers is specified in the interface specifica
                                   |
     AXI4-Lite -> axil_slave -> ctrl_regs   (table access, clears, scan control, counters)
 
-============================ =======================================
+============================ ==============================================================
 Status                       Value
-============================ =======================================
-Runs made                    none yet
-RTL freeze commit            to be filled from the runs
-Outline at freeze            to be filled from the runs
-============================ =======================================
+============================ ==============================================================
+RTL freeze                   commit a24fbe0 (base revision)
+Die, bounding box            2,059.2 by 2,509.9 um (5.168 mm2)
+Notch                        934.6 by 1,409.9 um, 25.5% of the box
+Die, L-shaped area           3.851 mm2
+South arm                    2,059.2 by 1,100.0 um
+West arm above it            1,124.6 by 1,409.9 um
+Utilization at placement     49.0% of the placeable area (first placement record)
+============================ ==============================================================
 
-The outline is fixed at RTL freeze, which has not happened yet. The sizes below are derivations or estimates until the runs replace them.
+The RTL was frozen at commit a24fbe0. Later changes to the RTL need a reason from a report, a review or a failing test. The outline above was derived for 50% utilization of the base netlist on the placeable area, and the base was built and placed in it. Sizes further below that are not taken from a run are derivations or estimates.
 
 
 Clocks, resets and modes

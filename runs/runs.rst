@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow, or one sign-off run, on the base revision. Slack is in ns, setup at slow_1p08V_125C and hold at fast_1p32V_m40C, both modes. Overflow is global-route overflow in tracks against the adjusted capacity. Area is the standard-cell area in mm2. The record named in the first column gives the cause, the fix and the reports.
+
+========================================= ============================ ======== ======== ======== ================ ======== ========
+Run                                       Stage reached                WNS      TNS      Hold     Overflow         DRC      Area
+========================================= ============================ ======== ======== ======== ================ ======== ========
+001 first synthesis                       synthesis                    n/a      n/a      n/a      n/a              n/a      0.538
+002 run 1 (130 um gap, no fences)         global route                 n/a      n/a      n/a      22,869           n/a      n/a
+002 run 2 (200 um gap)                    global route                 n/a      n/a      n/a      9,376            n/a      n/a
+002 run 7 (fenced strips kept)            clock tree, global route     n/a      n/a      n/a      failed           n/a      n/a
+002 first placement, placed               detailed placement           -0.119   -0.463   -0.258   10,313           n/a      0.711
+002 first placement, tree                 clock tree                   +0.392   0        +0.037   10,758           n/a      n/a
+002 first placement, routed globally      global route                 +0.039   0        +0.041   10,812           n/a      n/a
+003 first route (router's report)         detailed route               -0.106   -0.350   -0.006   n/a              21       n/a
+003 first final (sign-off timing)         final                        -0.050   -0.096   -0.036   n/a              0        n/a
+003 final after routed repair             final                        +0.206   0        +0.063   n/a              0        0.751
+004 first whole sign-off, clean checkout  sign-off                     +0.206   0        +0.063   n/a              0        0.751
+========================================= ============================ ======== ======== ======== ================ ======== ========
+
+Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers in record 003 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there.
