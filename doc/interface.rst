@@ -272,4 +272,4 @@ Bus reset during an access                          the response is lost; a star
 Test mode
 ---------
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1 and both clock ports carry the 25 MHz tester clock. ``test_mode`` takes the reset ports straight to the registers' reset pins, and ``scan_en`` opens every clock gate. The eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Before the chains are stitched in the layout, ``scan_out`` is driven low. SRAM contents are unknown after scan shift, as after power-up.
+In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1 and both clock ports carry the 25 MHz tester clock. ``test_mode`` takes the reset ports straight to the registers' reset pins, and ``scan_en`` opens every clock gate. The eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. In functional mode ``scan_out`` follows the last register of its chain and carries no meaning, so it is timed only in shift mode. Before the chains are stitched in the layout, ``scan_out`` is driven low. SRAM contents are unknown after scan shift, as after power-up.
