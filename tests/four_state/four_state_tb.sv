@@ -74,9 +74,14 @@ module four_state_tb #(
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  dap_projector #(
-    .NUM_ELEMENTS (ELEMENTS)
-  ) u_dut (.*);
+  // a netlist has no parameter, so only another element count names one
+  if (ELEMENTS == 16) begin : g_default
+    dap_projector u_dut (.*);
+  end else begin : g_elements
+    dap_projector #(
+      .NUM_ELEMENTS (ELEMENTS)
+    ) u_dut (.*);
+  end
 
   // clk_bus toggles on every clk_core rise, in the same time step and without a delta between them
   initial begin
