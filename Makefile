@@ -69,6 +69,52 @@ place floorplan-check layout:
 	@exit 1
 endif
 
+# revision quad: the final RTL drop is patched into a copy of the source and laid out by the same stages
+# in a folder of its own, with the base's outline, macros, pins and grid
+QUAD_DIR := $(BUILD)/quad
+QUAD_LAYOUT_DIR := $(BUILD)/layout_quad
+QUAD_CONFIG := signoff/$(TOP)_quad.toml
+QUAD_RTL_FILES := $(patsubst rtl/%,$(QUAD_DIR)/rtl/%,$(DESIGN_FILES))
+QUAD_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(QUAD_DIR)/synth LAYOUT_DIR=$(QUAD_LAYOUT_DIR) \
+  EQ_DIR=$(QUAD_DIR)/eq BENCH_DIR=$(QUAD_DIR)/bench DFT_DIR=$(QUAD_DIR)/dft RTL_FILES="$(QUAD_RTL_FILES)" \
+  SIGNOFF_CONFIG=$(QUAD_CONFIG) UTILIZATION_TARGET=54 LAYOUT_PIN_DEF=$(BUILD)/layout/4_pins.def \
+  LAYOUT_SETUP_MARGIN=0.15
+
+$(QUAD_DIR)/rtl.done: $(wildcard rtl/*) eco/quad.patch
+	rm -rf $(QUAD_DIR)/rtl $@
+	mkdir -p $(QUAD_DIR)/rtl
+	cp -p rtl/* $(QUAD_DIR)/rtl/
+	patch -p1 -s -d $(QUAD_DIR) --no-backup-if-mismatch < eco/quad.patch
+	touch $@
+
+.PHONY: quad-rtl quad-synth quad-layout quad-checks quad-same-floorplan quad-signoff
+quad-rtl: $(QUAD_DIR)/rtl.done
+
+quad-synth: quad-rtl
+	$(QUAD_MAKE) synth
+
+quad-layout: quad-synth $(BUILD)/layout/4_pins.def
+	$(QUAD_MAKE) layout
+
+# the project's own checks on the quad netlists
+quad-checks: quad-synth
+	$(QUAD_MAKE) four-state floorplan-check scan-sim eq
+
+# outline, macros, pins and grid of the two final layouts must match exactly; a copy of the quad DEF
+# with one pin moved must fail
+quad-same-floorplan: $(BUILD)/layout/final.def quad-layout flow/same_floorplan.py
+	python3 flow/same_floorplan.py $(BUILD)/layout/final.def $(QUAD_LAYOUT_DIR)/final.def
+	sed '/^PINS /,/^END PINS/{0,/PLACED ( \([0-9]*\) /s//PLACED ( 1\1 /}' $(QUAD_LAYOUT_DIR)/final.def \
+	  > $(QUAD_LAYOUT_DIR)/moved_pin.def
+	! python3 flow/same_floorplan.py $(BUILD)/layout/final.def $(QUAD_LAYOUT_DIR)/moved_pin.def
+	rm -f $(QUAD_LAYOUT_DIR)/moved_pin.def
+
+quad-signoff: quad-layout quad-same-floorplan signoff/power_sources.toml
+	signoff run $(QUAD_CONFIG) -j 12 --out $(BUILD)/signoff/quad $(SIGNOFF_ARGS)
+
+clean::
+	rm -rf $(QUAD_DIR) $(QUAD_LAYOUT_DIR)
+
 # continuous integration
 test: signoff-quick four-state place eq early floorplan-check scan-sim
 
@@ -77,9 +123,12 @@ signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
 	python3 signoff/power_sources.py $< > $@.new
 	mv $@.new $@
 
-# the project's own checks run first, then the whole sign-off; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the project's own checks run first, then the whole sign-off, of the base and then of quad;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state scan-sim floorplan-check eq
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory quad-signoff
+	$(MAKE) --no-print-directory quad-checks
 
 clean::
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR)

@@ -41,8 +41,11 @@ global_route -start_incremental
 # a buffer on each port that switches, which sign-off asks for
 buffer_ports
 
+# a revision can ask for setup slack in hand, because the nets laid again below lose some of it
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.0}]
+
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 

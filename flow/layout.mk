@@ -8,8 +8,13 @@ LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_THREADS ?= 8
+# a revision on the base's floorplan names the base layout's pin DEF, and may keep setup slack in
+# hand at the repair after routing
+LAYOUT_PIN_DEF ?=
+LAYOUT_SETUP_MARGIN ?=
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-  LAYOUT_THREADS=$(LAYOUT_THREADS)
+  LAYOUT_THREADS=$(LAYOUT_THREADS) $(if $(LAYOUT_PIN_DEF),PIN_DEF=$(LAYOUT_PIN_DEF)) \
+  $(if $(LAYOUT_SETUP_MARGIN),SETUP_MARGIN=$(LAYOUT_SETUP_MARGIN))
 LAYOUT_COMMON = flow/load.tcl flow/plan.tcl
 
 PLACED_DEF := $(LAYOUT_DIR)/9_detail_place.def
@@ -28,7 +33,7 @@ endef
 $(eval $(call layout_stage,1_setup,$(LAYOUT_NETLIST) $(LAYOUT_SDC),setup))
 $(eval $(call layout_stage,2_floorplan,$(LAYOUT_DIR)/1_setup.odb,floorplan))
 $(eval $(call layout_stage,3_macros,$(LAYOUT_DIR)/2_floorplan.odb,macros))
-$(eval $(call layout_stage,4_pins,$(LAYOUT_DIR)/3_macros.odb,pins))
+$(eval $(call layout_stage,4_pins,$(LAYOUT_DIR)/3_macros.odb $(LAYOUT_PIN_DEF),pins))
 $(eval $(call layout_stage,5_scan,$(LAYOUT_DIR)/4_pins.odb,scan))
 $(eval $(call layout_stage,6_grid,$(LAYOUT_DIR)/5_scan.odb,grid))
 $(eval $(call layout_stage,7_global_place,$(LAYOUT_DIR)/6_grid.odb,global_place))

@@ -45,6 +45,40 @@ foreach port [get_ports *] {
   }
 }
 
-place_pins -hor_layers $side_pin_layer -ver_layers $end_pin_layer -min_distance 2 -min_distance_in_tracks
+# a later revision takes every pin from the base layout's DEF, since the pin placer follows the
+# netlist and would move pins between revisions
+if {[info exists ::env(PIN_DEF)]} {
+  set block [ord::get_db_block]
+  set file [open $::env(PIN_DEF)]
+  set text [read $file]
+  close $file
+  if {![regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> units] || $units != $dbu} {
+    error "$::env(PIN_DEF) is not in the database's units"
+  }
+  set pins [lindex [regexp -inline {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text] 1]
+  set count 0
+  foreach entry [regexp -all -inline {\n\s+- [^;]*;} $pins] {
+    if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (\d+) (\d+) \) N ;} \
+      $entry -> name layer x1 y1 x2 y2 status x y]} {
+      error "pin entry not understood in $::env(PIN_DEF): [string range $entry 0 80]"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "port $name of $::env(PIN_DEF) is not in the netlist"
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $pin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr count
+  }
+  if {$count != [llength [$block getBTerms]]} {
+    error "$::env(PIN_DEF) places $count pins for [llength [$block getBTerms]] ports"
+  }
+} else {
+  place_pins -hor_layers $side_pin_layer -ver_layers $end_pin_layer -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage 4_pins

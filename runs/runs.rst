@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow, or one sign-off run, on the base revision. Slack is in ns, setup at slow_1p08V_125C and hold at fast_1p32V_m40C, both modes. Overflow is global-route overflow in tracks against the adjusted capacity. Area is the standard-cell area in mm2. The record named in the first column gives the cause, the fix and the reports.
+Each row is one run of the flow, or one sign-off run, on the base revision, or on ``quad`` where the first column names it. Slack is in ns, setup at slow_1p08V_125C and hold at fast_1p32V_m40C, both modes. Overflow is global-route overflow in tracks against the adjusted capacity. Area is the standard-cell area in mm2. The record named in the first column gives the cause, the fix and the reports.
 
 ========================================= ============================ ======== ======== ======== ================ ======== ========
 Run                                       Stage reached                WNS      TNS      Hold     Overflow         DRC      Area
@@ -17,6 +17,10 @@ Run                                       Stage reached                WNS      
 003 first final (sign-off timing)         final                        -0.050   -0.096   -0.036   n/a              0        n/a
 003 final after routed repair             final                        +0.206   0        +0.063   n/a              0        0.751
 004 first whole sign-off, clean checkout  sign-off                     +0.206   0        +0.063   n/a              0        0.751
+005 quad synthesis                        synthesis                    n/a      n/a      n/a      n/a              n/a      0.569
+005 quad routed (router's report)         detailed route               -0.196   -0.652   -0.005   9,788            21       n/a
+005 quad first final (sign-off)           final                        -0.080   -0.080   met      n/a              not run  n/a
+005 quad final, setup margin 0.15 ns      sign-off                     +0.257   0        +0.028   n/a              0        0.804
 ========================================= ============================ ======== ======== ======== ================ ======== ========
 
 Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers in record 003 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there.

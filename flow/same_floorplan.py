@@ -1,0 +1,46 @@
+import re
+import sys
+
+MACRO_MASTER = re.compile(r"^\s*- \S+ RM_IHPSG13_\S+ ")
+
+
+def section(lines, name):
+    start = next((i for i, line in enumerate(lines) if line.startswith(name + " ")), None)
+    if start is None:
+        return []
+    end = next(i for i in range(start, len(lines)) if lines[i].startswith("END " + name))
+    return lines[start:end + 1]
+
+
+def macros(lines):
+    return [line.strip() for line in section(lines, "COMPONENTS") if MACRO_MASTER.match(line)]
+
+
+def parts(path):
+    lines = open(path).read().splitlines()
+    return {
+        "outline": [line for line in lines if line.startswith("DIEAREA")],
+        "macros": macros(lines),
+        "pins": section(lines, "PINS"),
+        "grid": section(lines, "SPECIALNETS"),
+    }
+
+
+base = parts(sys.argv[1])
+other = parts(sys.argv[2])
+failed = False
+for name in base:
+    if not base[name]:
+        print(f"FAIL {name}: nothing found in {sys.argv[1]}")
+        failed = True
+        continue
+    differ = [pair for pair in zip(base[name], other[name]) if pair[0] != pair[1]]
+    if differ or len(base[name]) != len(other[name]):
+        failed = True
+        print(f"FAIL {name}: {len(base[name])} and {len(other[name])} lines, {len(differ)} differ")
+        for first, second in differ[:3]:
+            print(f"  {first.strip()}\n  {second.strip()}")
+    else:
+        print(f"ok {name}: {len(base[name])} lines equal")
+print("same floorplan: " + ("FAIL" if failed else "PASS"))
+sys.exit(1 if failed else 0)
