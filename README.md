@@ -26,7 +26,9 @@ Figures are from the whole sign-off run of commit 3f485aa, made by `make signoff
 | DRC and LVS (kit decks, no waiver) | 0 | 0 |
 | Coverage, lines and branches | 90% | 99.5% and 99.0% |
 
-The base revision is signed off: the run above ended in `SIGNOFF PASS` with no pending item. Its RTL was frozen at commit a24fbe0, and its outline (a 2,059.2 by 2,509.9 um box with a 934.6 by 1,409.9 um notch) is given in doc/plan.rst. The final RTL drop (revision `quad`, eco/quad.patch) passes the testbench but has not yet been built into a layout or signed off.
+The base revision is signed off: the run above ended in `SIGNOFF PASS` with no pending item. Its RTL was frozen at commit a24fbe0, and its outline (a 2,059.2 by 2,509.9 um box with a 934.6 by 1,409.9 um notch) is given in doc/plan.rst.
+
+The final RTL drop (revision `quad`, eco/quad.patch) is built by `make quad-layout` on the base's outline, macros, pins and grid, and judged by signoff/dap_projector_quad.toml. Its sign-off run (runs/005-quad-revision.rst) ended in `SIGNOFF PASS`: setup +0.257 ns, hold +0.028 ns, no DRC or LVS fault, 0.18% static drop, latency 13 cycles. One of the project's own checks misses: it places at 51.4% of the placeable area against the 54% that the plan expects, and stands in signoff/pending. That quad run was made with separate make targets in the working tree of commit c50a506, not by one `make signoff` from a clean checkout.
 
 ## Building and testing
 
@@ -34,7 +36,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check on the placed design, the floorplan target check and the scan shift simulation. `make layout` builds the routed design and its GDS in `build/layout`, and `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off after the project's own checks.
+It runs sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check on the placed design, the floorplan target check and the scan shift simulation. `make layout` builds the routed design and its GDS in `build/layout`, and `make signoff` rebuilds both revisions from a clean checkout and runs the whole sign-off of each, with the project's own checks.
 
 The tools the project needs are the installed `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, reports and the GDS merge, Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every build product and is never committed.
 
