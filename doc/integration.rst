@@ -47,12 +47,12 @@ The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps.
 Test
 ----
 
-Full scan runs through eight chains, from ``scan_in[k]`` to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are both 1. In functional mode both must be held at 0. The chain lengths will be entered from the stitched netlist (about 790 flops each, estimated). The SRAMs are not in the chains, and their contents are unknown after scan test.
+Full scan runs through eight chains, from ``scan_in[k]`` to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are both 1. In functional mode both must be held at 0. Chain 0 holds the 98 ``clk_bus`` registers and chains 1 to 7 hold 1,096 or 1,097 ``clk_core`` registers each in the base revision, as the stitching stage reports and the scan shift simulation confirms. The SRAMs are not in the chains, and their contents are unknown after scan test.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both revisions from a clean checkout, into ``build/handoff/dap_projector/`` and ``build/handoff/dap_projector_quad/``.
+``make layout`` writes the GDS, the routed netlist and the extracted parasitics of the base into ``build/layout`` (``final.gds``, ``final.v``, ``final_slow.spef`` and ``final_fast.spef``), and ``make quad-layout`` those of ``quad`` into ``build/layout_quad``. The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``. A make target that also writes the LEF abstract and the Liberty timing models, and gathers every view of both revisions in one folder, is not written yet.
 
 ================== ========================================================================
 View               Contents
