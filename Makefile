@@ -115,6 +115,12 @@ quad-signoff: quad-layout quad-same-floorplan signoff/power_sources.toml
 clean::
 	rm -rf $(QUAD_DIR) $(QUAD_LAYOUT_DIR)
 
+# GDS, LEF, Liberty and SPEF of each corner, netlist and constraints of both revisions, in build/handoff
+.PHONY: handoff
+handoff: layout quad-layout
+	$(MAKE) --no-print-directory handoff-views
+	$(QUAD_MAKE) handoff-views HANDOFF_NAME=$(TOP)_quad
+
 # continuous integration
 test: signoff-quick four-state place eq early floorplan-check scan-sim
 

@@ -52,7 +52,7 @@ Full scan runs through eight chains, from ``scan_in[k]`` to ``scan_out[k]``. In 
 Hand-off views
 --------------
 
-``make layout`` writes the GDS, the routed netlist and the extracted parasitics of the base into ``build/layout`` (``final.gds``, ``final.v``, ``final_slow.spef`` and ``final_fast.spef``), and ``make quad-layout`` those of ``quad`` into ``build/layout_quad``. The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``. A make target that also writes the LEF abstract and the Liberty timing models, and gathers every view of both revisions in one folder, is not written yet.
+``make handoff`` builds every view of both revisions, into ``build/handoff/dap_projector/`` and ``build/handoff/dap_projector_quad/``. Each corner's timing model is written in a session of its own, with that corner's parasitics, from the functional constraints without their driving cells.
 
 ================== ========================================================================
 View               Contents

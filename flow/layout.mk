@@ -140,3 +140,29 @@ floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 clean::
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.v $(LAYOUT_DIR)/*.log $(LAYOUT_DIR)/*.png \
 	  $(LAYOUT_DIR)/*.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/*.guide
+
+# hand-off views: the timing model of each corner is written in a session of its own, from
+# constraints without the driving cells, which the model would otherwise count into every arc
+HANDOFF_NAME ?= dap_projector
+HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_NAME)
+HANDOFF_CORNERS := slow_1p08V_125C:final_slow typ_1p20V_25C:final fast_1p32V_m40C:final_fast
+
+.PHONY: handoff-views
+handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds flow/handoff.tcl
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v set_driving_cell $(LAYOUT_SDC) > $(HANDOFF_DIR)/model.sdc
+	@for entry in $(HANDOFF_CORNERS); do \
+	  corner=$${entry%%:*}; spef=$${entry##*:}; \
+	  echo "hand-off: timing model $$corner"; \
+	  $(LAYOUT_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(LAYOUT_DIR)/$$spef.spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	  test -s $(HANDOFF_DIR)/dap_projector_$$corner.lib || { echo "no timing model for $$corner"; exit 1; }; \
+	  cp $(LAYOUT_DIR)/$$spef.spef $(HANDOFF_DIR)/dap_projector_$$corner.spef; \
+	done
+	test -s $(HANDOFF_DIR)/dap_projector.lef
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/dap_projector.gds
+	cp $(LAYOUT_SDC) $(HANDOFF_DIR)/func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/shift.sdc
+	rm $(HANDOFF_DIR)/model.sdc

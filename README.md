@@ -36,7 +36,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check on the placed design, the floorplan target check and the scan shift simulation. `make layout` builds the routed design and its GDS in `build/layout`, and `make signoff` rebuilds both revisions from a clean checkout and runs the whole sign-off of each, with the project's own checks.
+It runs sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check on the placed design, the floorplan target check and the scan shift simulation. `make layout` builds the routed design and its GDS in `build/layout`, `make signoff` rebuilds both revisions from a clean checkout and runs the whole sign-off of each, with the project's own checks, and `make handoff` writes the views for the chip (GDS, LEF, Liberty and SPEF of each corner, netlist, constraints) into `build/handoff`.
 
 The tools the project needs are the installed `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, reports and the GDS merge, Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every build product and is never committed.
 
