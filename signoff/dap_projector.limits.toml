@@ -1,7 +1,7 @@
 # dap_projector: the specification's limits for the projector block, both revisions
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000                  # ceiling: twice the planned 30,000 placed cells
+cells = 30000                  # planned size; synthesized cells may reach 1.5 times it
 
 [limits]
 ir_drop_pct = 3                # static drop on each supply net
@@ -69,3 +69,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 2.0
+
+# outline fixed at RTL freeze: 2,059.2 x 2,509.9 um bounding box with the northeast notch,
+# the base netlist placed at 50% of the placeable area; both revisions keep it
+[[goal]]
+figure = "die_area_um2"
+min = 5168300
+max = 5168500
