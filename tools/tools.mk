@@ -105,7 +105,7 @@ CELL_SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 CLOCK_GATE_MODEL := sim/sg13g2_slgcp_1.sv
 milliseconds = $$(( ($$(date +%s%N) - $(1)) / 1000000 ))
 
-.PHONY: four-state four-state-rtl four-state-rtl12 four-state-netlist four-state-fault scan-sim scan-sim-pass scan-sim-fault
+.PHONY: four-state four-state-rtl four-state-rtl12 four-state-netlist four-state-fault four-state-final scan-sim scan-sim-pass scan-sim-fault
 .NOTPARALLEL: four-state scan-sim
 
 # four-state reset check
@@ -156,6 +156,14 @@ four-state-fault: $(SYNTH_NETLIST)
 	$(call four_state_run,broken_rtl,$(addprefix $(FOUR_STATE_DIR)/broken_rtl/,$(notdir $(RTL_FILES))) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),fail)
 	python3 tests/four_state/tie_reset.py $(SYNTH_NETLIST) $(FOUR_STATE_DIR)/broken_netlist.v $(FOUR_STATE_FAULT_PORT)
 	$(call four_state_run,broken_netlist,$(FOUR_STATE_DIR)/broken_netlist.v,$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),fail)
+
+# the routed netlist, with scan, clock trees and repairs, and a copy of it with the same register's reset tied off
+FINAL_NETLIST = $(LAYOUT_DIR)/final.v
+
+four-state-final: $(FINAL_NETLIST)
+	$(call four_state_run,final,$(FINAL_NETLIST),$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),pass)
+	python3 tests/four_state/tie_reset.py $(FINAL_NETLIST) $(FOUR_STATE_DIR)/broken_final.v $(FOUR_STATE_FAULT_PORT)
+	$(call four_state_run,broken_final,$(FOUR_STATE_DIR)/broken_final.v,$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),fail)
 
 # scan shift simulation
 # the chain lengths come from the stitching stage's report, one line a chain
