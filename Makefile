@@ -43,6 +43,7 @@ endef
 all: synth
 
 -include flow/layout.mk
+-include flow/handoff.mk
 
 # equivalence proves the last netlist of the placement flow once it exists, and the synthesized one before
 EQ_NETLIST = $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
@@ -52,6 +53,11 @@ include tools/tools.mk
 synth: $(SYNTH_NETLIST)
 
 eq: $(EQ_DIR)/pass
+
+# the routed netlist, proved in a folder of its own
+.PHONY: eq-final
+eq-final: $(LAYOUT_DIR)/final.v
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_DIR=$(EQ_DIR)_final
 
 bench: $(BENCH_DIR)/pass
 
@@ -77,8 +83,7 @@ QUAD_CONFIG := signoff/$(TOP)_quad.toml
 QUAD_RTL_FILES := $(patsubst rtl/%,$(QUAD_DIR)/rtl/%,$(DESIGN_FILES))
 QUAD_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(QUAD_DIR)/synth LAYOUT_DIR=$(QUAD_LAYOUT_DIR) \
   EQ_DIR=$(QUAD_DIR)/eq BENCH_DIR=$(QUAD_DIR)/bench DFT_DIR=$(QUAD_DIR)/dft RTL_FILES="$(QUAD_RTL_FILES)" \
-  SIGNOFF_CONFIG=$(QUAD_CONFIG) UTILIZATION_TARGET=54 LAYOUT_PIN_DEF=$(BUILD)/layout/4_pins.def \
-  LAYOUT_SETUP_MARGIN=0.15
+  SIGNOFF_CONFIG=$(QUAD_CONFIG) UTILIZATION_TARGET=52 LAYOUT_PIN_DEF=$(BUILD)/layout/4_pins.def
 
 $(QUAD_DIR)/rtl.done: $(wildcard rtl/*) eco/quad.patch
 	rm -rf $(QUAD_DIR)/rtl $@
@@ -90,6 +95,15 @@ $(QUAD_DIR)/rtl.done: $(wildcard rtl/*) eco/quad.patch
 .PHONY: quad-rtl quad-synth quad-layout quad-checks quad-same-floorplan quad-signoff
 quad-rtl: $(QUAD_DIR)/rtl.done
 
+# any other phony target of the quad revision, such as quad-do-layout-report
+quad-do-%: quad-rtl
+	$(QUAD_MAKE) $*
+
+# timing of the final quad layout in both modes, as the flow reads it
+.PHONY: quad-report
+quad-report: quad-rtl
+	$(QUAD_MAKE) $(QUAD_LAYOUT_DIR)/final_timing.log $(QUAD_LAYOUT_DIR)/final_shift_timing.log
+
 quad-synth: quad-rtl
 	$(QUAD_MAKE) synth
 
@@ -97,8 +111,8 @@ quad-layout: quad-synth $(BUILD)/layout/4_pins.def
 	$(QUAD_MAKE) layout
 
 # the project's own checks on the quad netlists
-quad-checks: quad-synth
-	$(QUAD_MAKE) four-state floorplan-check scan-sim eq
+quad-checks: quad-layout
+	$(QUAD_MAKE) four-state four-state-final floorplan-check scan-sim eq eq-final
 
 # outline, macros, pins and grid of the two final layouts must match exactly; a copy of the quad DEF
 # with one pin moved must fail
@@ -121,6 +135,15 @@ handoff: layout quad-layout
 	$(MAKE) --no-print-directory handoff-views
 	$(QUAD_MAKE) handoff-views HANDOFF_NAME=$(TOP)_quad
 
+# figures of the integration notes, from both final layouts and their sign-off reports
+.PHONY: integration-figures
+integration-figures: layout quad-layout
+	$(MAKE) --no-print-directory clock-insertion
+	$(QUAD_MAKE) clock-insertion
+	python3 flow/integration_figures.py doc/integration_figures.rst \
+	  --revision base $(LAYOUT_DIR) $(BUILD)/signoff/$(TOP)/report.json \
+	  --revision quad $(QUAD_LAYOUT_DIR) $(BUILD)/signoff/quad/report.json
+
 # continuous integration
 test: signoff-quick four-state place eq early floorplan-check scan-sim
 
@@ -131,7 +154,7 @@ signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
 
 # the project's own checks run first, then the whole sign-off, of the base and then of quad;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state scan-sim floorplan-check eq
+signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-state-final scan-sim floorplan-check eq eq-final
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory quad-signoff
 	$(MAKE) --no-print-directory quad-checks

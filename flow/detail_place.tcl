@@ -12,7 +12,12 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# a buffer at each port that switches, placed at its pin, so that the tree, global routing and
+# the repairs see each port's wire from here on; repair_design then sizes it for that wire. The
+# test inputs are held by case analysis in this mode, and buffer_ports would pass them over
 set_routing_layers -signal $signal_layers -clock $signal_layers
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

@@ -38,15 +38,12 @@ proc layout_state {} {
 set before [layout_state]
 global_route -start_incremental
 
-# a buffer on each port that switches, which sign-off asks for
-buffer_ports
-
-# a revision can ask for setup slack in hand, because the nets laid again below lose some of it
-set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.0}]
+# setup slack in hand, because the nets that are laid again below lose some of it
+set setup_margin $::env(SETUP_MARGIN)
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
 # nets whose pins were added, removed, resized or moved lose their wires, and the incremental

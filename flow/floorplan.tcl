@@ -10,14 +10,23 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 
-# placer and router work on the bounding box, so the notch is closed to them on every layer;
-# the obstructions stand off the die's edge to keep the notch pins clear of them
+# placer and router work on the bounding box, so the notch is closed to them on every layer
 set block [ord::get_db_block]
 create_blockage -region [list $die_notch_x $die_south_top $die_x1 $die_y1]
+
+# the polygon die brings its own obstructions, flush with the notch edge, and the router counts
+# every notch pin that touches one as a short; on the pin layer that one is removed, and each
+# layer's own obstruction starts one minimum spacing off the edge, so no metal can cross it
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction isSystemReserved] && [[[$obstruction getBBox] getTechLayer] getName] eq $side_pin_layer} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer [expr {round(($die_notch_x + 1.0) * $dbu)}] \
-      [expr {round(($die_south_top + 1.0) * $dbu)}] [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]
+    set clearance [$layer getSpacing]
+    odb::dbObstruction_create $block $layer [expr {round($die_notch_x * $dbu) + $clearance}] \
+      [expr {round($die_south_top * $dbu) + $clearance}] [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]
   }
 }
 

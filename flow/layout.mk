@@ -8,20 +8,29 @@ LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_THREADS ?= 8
-# a revision on the base's floorplan names the base layout's pin DEF, and may keep setup slack in
-# hand at the repair after routing
+# a revision on the base's floorplan names the base layout's pin DEF
 LAYOUT_PIN_DEF ?=
-LAYOUT_SETUP_MARGIN ?=
+
+# slack that the repair after routing keeps in hand, the same for both revisions. On the same
+# layout the flow's worst setup reads 0.04 to 0.05 ns below sign-off's and its worst hold equals
+# sign-off's, and the nets that the repair changes are routed again, which moved the worst setup
+# and hold by under 0.01 ns (run record 006)
+LAYOUT_SETUP_MARGIN := 0.05
+LAYOUT_HOLD_MARGIN := 0.03
+
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   LAYOUT_THREADS=$(LAYOUT_THREADS) $(if $(LAYOUT_PIN_DEF),PIN_DEF=$(LAYOUT_PIN_DEF)) \
-  $(if $(LAYOUT_SETUP_MARGIN),SETUP_MARGIN=$(LAYOUT_SETUP_MARGIN))
+  SETUP_MARGIN=$(LAYOUT_SETUP_MARGIN) HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN)
 LAYOUT_COMMON = flow/load.tcl flow/plan.tcl
 
 PLACED_DEF := $(LAYOUT_DIR)/9_detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/9_detail_place.v
 
+# a stage runs again when the content of its inputs or its settings change, not their dates
 define layout_stage
-$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(3).tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/$(1).inputs: $(2) flow/$(3).tcl $(LAYOUT_COMMON) $(4) FORCE
+	$$(call stamp,$(2) flow/$(3).tcl $(LAYOUT_COMMON) $(4),$$(LAYOUT_ENV))
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
 	@$$(LAYOUT_ENV) $$(PNR) -exit flow/$(3).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
@@ -29,7 +38,7 @@ $(LAYOUT_DIR)/$(1).odb: $(2) flow/$(3).tcl $(LAYOUT_COMMON)
 $(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).odb ;
 endef
 
-# stage, input, script
+# stage, input, script, further scripts
 $(eval $(call layout_stage,1_setup,$(LAYOUT_NETLIST) $(LAYOUT_SDC),setup))
 $(eval $(call layout_stage,2_floorplan,$(LAYOUT_DIR)/1_setup.odb,floorplan))
 $(eval $(call layout_stage,3_macros,$(LAYOUT_DIR)/2_floorplan.odb,macros))
@@ -41,17 +50,18 @@ $(eval $(call layout_stage,8_scan_chains,$(LAYOUT_DIR)/7_global_place.odb,scan_c
 $(eval $(call layout_stage,9_detail_place,$(LAYOUT_DIR)/8_scan_chains.odb,detail_place))
 $(eval $(call layout_stage,10_cts,$(LAYOUT_DIR)/9_detail_place.odb,cts))
 $(eval $(call layout_stage,11_global_route,$(LAYOUT_DIR)/10_cts.odb,global_route))
-$(eval $(call layout_stage,12_detail_route,$(LAYOUT_DIR)/11_global_route.odb,detail_route))
-$(eval $(call layout_stage,12_1_eco,$(LAYOUT_DIR)/12_detail_route.odb $(LAYOUT_DIR)/12_detail_route.spef $(SHIFT_SDC),eco))
+$(eval $(call layout_stage,12_detail_route,$(LAYOUT_DIR)/11_global_route.odb,detail_route,flow/routing.tcl))
+$(eval $(call layout_stage,12_1_eco,$(LAYOUT_DIR)/12_detail_route.odb $(LAYOUT_DIR)/12_detail_route.spef $(SHIFT_SDC),eco,flow/routing.tcl))
 $(eval $(call layout_stage,13_fill,$(LAYOUT_DIR)/12_1_eco.odb,fill))
-$(LAYOUT_DIR)/12_detail_route.odb $(LAYOUT_DIR)/12_1_eco.odb: flow/routing.tcl
 
 # the repair after routing times the routed wires as the report extracted and scaled them
 $(LAYOUT_DIR)/12_detail_route.spef: $(LAYOUT_DIR)/12_detail_route_timing.log ;
 
 # final database, DEF and netlist
 FINAL_FILES := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/13_fill.odb flow/final.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/13_fill.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(LAYOUT_DIR)/13_fill.odb flow/final.tcl $(LAYOUT_COMMON),$(LAYOUT_ENV))
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.inputs
 	@echo "layout: final"
 	@$(LAYOUT_ENV) $(PNR) -exit flow/final.tcl > $(LAYOUT_DIR)/14_final.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/14_final.log; exit 1; }
@@ -98,18 +108,33 @@ $(LAYOUT_DIR)/%_congestion.png: $(LAYOUT_DIR)/%_congestion.rpt $(LAYOUT_DIR)/%.d
 $(LAYOUT_DIR)/%_timing.log: $(LAYOUT_DIR)/%.odb flow/report.tcl flow/scale_spef.py
 	@$(LAYOUT_ENV) REPORT_STAGE=$* \
 	  REPORT_ESTIMATE=$(if $(filter 11_%,$*),global_routing,$(if $(filter 12_% 13_% final,$*),extraction,placement)) \
+	  $(if $(filter final,$*),REPORT_ENDPOINTS=$(LAYOUT_DIR)/final_endpoints.tsv) \
 	  $(PNR) -exit flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E "^timing|^Design area" $@
 
 # shift mode on the parasitics that the functional report extracted
 $(LAYOUT_DIR)/%_shift_timing.log: $(LAYOUT_DIR)/%_timing.log
 	@$(LAYOUT_ENV) SDC=$(SHIFT_SDC) REPORT_STAGE=$* REPORT_ESTIMATE=extracted \
+	  $(if $(filter final,$*),REPORT_ENDPOINTS=$(LAYOUT_DIR)/final_shift_endpoints.tsv) \
 	  $(PNR) -exit flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E "^timing" $@
 
 $(LAYOUT_DIR)/%_ir.log: $(LAYOUT_DIR)/%.odb flow/ir_drop.tcl
 	@$(LAYOUT_ENV) REPORT_STAGE=$* $(PNR) -exit flow/ir_drop.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E "^Net|Percentage drop" $@
+
+# clock insertion delay of each tree at each corner, one corner a session, on the final layout
+CLOCK_CORNERS := slow_1p08V_125C:final_slow typ_1p20V_25C:final fast_1p32V_m40C:final_fast
+
+.PHONY: clock-insertion
+clock-insertion: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/clock_insertion.tcl
+	@for entry in $(CLOCK_CORNERS); do \
+	  corner=$${entry%%:*}; spef=$${entry##*:}; \
+	  $(LAYOUT_ENV) CLOCK_CORNER=$$corner CLOCK_SPEF=$(LAYOUT_DIR)/$$spef.spef \
+	    $(PNR) -exit flow/clock_insertion.tcl > $(LAYOUT_DIR)/clock_insertion_$$corner.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/clock_insertion_$$corner.log; exit 1; }; \
+	  grep "^clock_insertion" $(LAYOUT_DIR)/clock_insertion_$$corner.log; \
+	done
 
 .PHONY: place place-checks global-route layout layout-picture layout-report floorplan-check
 place: $(PLACED_DEF) $(PLACED_NETLIST) place-checks
@@ -140,29 +165,3 @@ floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 clean::
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.v $(LAYOUT_DIR)/*.log $(LAYOUT_DIR)/*.png \
 	  $(LAYOUT_DIR)/*.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/*.guide
-
-# hand-off views: the timing model of each corner is written in a session of its own, from
-# constraints without the driving cells, which the model would otherwise count into every arc
-HANDOFF_NAME ?= dap_projector
-HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_NAME)
-HANDOFF_CORNERS := slow_1p08V_125C:final_slow typ_1p20V_25C:final fast_1p32V_m40C:final_fast
-
-.PHONY: handoff-views
-handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds flow/handoff.tcl
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v set_driving_cell $(LAYOUT_SDC) > $(HANDOFF_DIR)/model.sdc
-	@for entry in $(HANDOFF_CORNERS); do \
-	  corner=$${entry%%:*}; spef=$${entry##*:}; \
-	  echo "hand-off: timing model $$corner"; \
-	  $(LAYOUT_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(LAYOUT_DIR)/$$spef.spef HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	  test -s $(HANDOFF_DIR)/dap_projector_$$corner.lib || { echo "no timing model for $$corner"; exit 1; }; \
-	  cp $(LAYOUT_DIR)/$$spef.spef $(HANDOFF_DIR)/dap_projector_$$corner.spef; \
-	done
-	test -s $(HANDOFF_DIR)/dap_projector.lef
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/dap_projector.gds
-	cp $(LAYOUT_SDC) $(HANDOFF_DIR)/func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/shift.sdc
-	rm $(HANDOFF_DIR)/model.sdc

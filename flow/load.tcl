@@ -57,8 +57,39 @@ proc read_constraints {} {
   read_layout_settings
 }
 
+# cut resistances as the technology LEF states them
+proc cut_resistances {} {
+  set file [open $::platform_dir/lef/sg13g2_tech.lef]
+  set cuts {}
+  set layer ""
+  set type ""
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { lassign [list [lindex $words 1] ""] layer type }
+      TYPE { set type [lindex $words 1] }
+      RESISTANCE {
+        if {$layer ne "" && $type eq "CUT"} {
+          dict set cuts $layer [lindex $words 1]
+        }
+      }
+      END { if {[lindex $words 1] eq $layer} { set layer "" } }
+    }
+  }
+  close $file
+  if {[dict size $cuts] == 0} {
+    error "no cut resistance in the technology LEF"
+  }
+  return $cuts
+}
+
 proc read_layout_settings {} {
   source $::platform_dir/setRC.tcl
+  # the platform's settings give the cuts a tenth of the LEF's resistance, and the database keeps
+  # that for extraction too; sign-off extracts with the LEF's, so estimates and extraction take them
+  dict for {layer ohms} [cut_resistances] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
   # plain flops are barred so that repair never undoes the scan swap
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 }

@@ -39,6 +39,17 @@ foreach clock $clocks {
   }
 }
 
+# worst slack of every endpoint, for a comparison with sign-off's timing of the same layout
+if {[info exists ::env(REPORT_ENDPOINTS)]} {
+  set file [open $::env(REPORT_ENDPOINTS) w]
+  foreach {corner delay} {slow max fast min} {
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 10000000 -endpoint_path_count 1] {
+      puts $file [join [list $corner $delay [get_full_name [get_property $path endpoint]] [get_property $path slack]] \t]
+    }
+  }
+  close $file
+}
+
 foreach clock $clocks {
   report_checks -path_delay max -corner slow -path_group $clock -group_path_count 20 -endpoint_path_count 1 -format end
   report_checks -path_delay max -corner slow -path_group $clock -group_path_count 3 -fields {fanout capacitance slew} -digits 3
