@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-load_stage 10_cts
+load_stage 10_cts 0
 source $flow_dir/plan.tcl
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -8,6 +8,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $layout_dir/11_global_route_congestion.rpt
 estimate_parasitics -global_routing
+read_timed_constraints
 
 # as after the tree, the test controls are free so that the shift paths keep their hold repair
 unset_case_analysis [get_ports scan_en]

@@ -96,10 +96,20 @@ proc read_layout_settings {} {
 
 # once the memory clock net exists the trees are built: port budgets then count from the
 # registers' mean clock arrival, which the constraints read when clock_tree_built is set
-proc load_stage {name} {
+# a stage that times routed or extracted wires reads the constraints itself once their parasitics
+# are in, because each budget's reference register is picked by its arrival when they are read
+proc load_stage {name {constraints 1}} {
   read_timing_views
   read_db $::layout_dir/$name.odb
   set ::clock_tree_built [expr {[[ord::get_db_block] findNet clk_core_sram] ne "NULL"}]
+  if {$constraints} {
+    read_timed_constraints
+  } else {
+    read_layout_settings
+  }
+}
+
+proc read_timed_constraints {} {
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-load_stage $::env(REPORT_STAGE)
+load_stage $::env(REPORT_STAGE) 0
 source $flow_dir/plan.tcl
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -20,6 +20,7 @@ if {$estimate eq "extraction"} {
 } else {
   estimate_parasitics -$estimate
 }
+read_timed_constraints
 
 report_design_area
 
