@@ -134,6 +134,10 @@ clean::
 handoff: layout quad-layout
 	$(MAKE) --no-print-directory handoff-views
 	$(QUAD_MAKE) handoff-views HANDOFF_NAME=$(TOP)_quad
+	$(MAKE) --no-print-directory handoff-check-fault
+	$(MAKE) --no-print-directory handoff-compare
+	$(MAKE) --no-print-directory handoff-model
+	$(QUAD_MAKE) handoff-model HANDOFF_NAME=$(TOP)_quad
 
 # figures of the integration notes, from both final layouts and their sign-off reports
 .PHONY: integration-figures
