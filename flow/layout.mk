@@ -12,9 +12,9 @@ LAYOUT_THREADS ?= 8
 LAYOUT_PIN_DEF ?=
 
 # slack that the repair after routing keeps in hand, the same for both revisions. On the same
-# layout the flow's worst setup reads 0.04 to 0.05 ns below sign-off's and its worst hold equals
-# sign-off's, and the nets that the repair changes are routed again, which moved the worst setup
-# and hold by under 0.01 ns (run record 006)
+# layout the flow's worst setup reads 0.03 to 0.08 ns below sign-off's and its worst hold within
+# 0.001 ns of it, so the hold margin covers only the nets that the repair changes and routes again
+# (run record 006)
 LAYOUT_SETUP_MARGIN := 0.05
 LAYOUT_HOLD_MARGIN := 0.03
 
