@@ -1,64 +1,204 @@
 Integration notes
 =================
 
-The projector (``dap_projector``) is a flat hard block in IHP SG13G2 with an L-shaped outline. It is placed with the chip's encoder and timing block in its northeast notch. Two revisions (base and ``quad``) share the outline, pins, macros and power grid, so the chip can take either without change. The outline is fixed at RTL freeze, which has not happened yet, and its size will be entered here from the runs (about 1,920 by 2,520 um as first planned).
+The projector (``dap_projector``) is a flat hard block in IHP SG13G2 with an L-shaped outline. The chip's encoder and timing block sits in the notch in its northeast corner, beside its pads, and drives the scan position into the notch's upright edge. Two revisions are delivered, the base revision and revision ``quad``. They have the same outline, pins, macro places and power grid (``flow/same_floorplan.py`` compares the final DEFs of both), so the chip takes either one in the same place. They differ only inside, as described under `Revisions`_.
 
-Nothing of the block lies in the notch, neither cells nor wires nor straps. The encoder and timing block sits there beside its pads and drives the scan position into the notch's upright edge.
+The measured figures in the tables below (clock insertion delay, scan chains, supply drop) are generated into ``integration_figures.rst`` by ``flow/integration_figures.py`` from the final layouts of both revisions and their sign-off reports, by ``make integration-figures``. `Source of the figures`_ names the layouts and runs that made them.
 
-Ports and sides
----------------
 
-============================= ================================ ====== ======= ========== =====================
-Interface                     Edge                             Pins   Layer   Clock      External delay (func)
-============================= ================================ ====== ======= ========== =====================
-Event links 0 to 3            west, along the west arm         264    Metal3  clk_core   3.8 ns in and out
-Scan position                 notch, upright edge near the     21     Metal3  clk_core   4.2 ns in
-                              inner corner
-Drain (AXI4-Stream)           east, along the south arm        87     Metal3  clk_core   3.4 ns in and out
-Control (AXI4-Lite)           east, along the south arm        114    Metal3  clk_bus    6.8 ns in and out
-Clocks and resets             south, below the inner corner    4      Metal4
-Test                          south, below the inner corner    18     Metal4  shift      10 ns in and out
-============================= ================================ ====== ======= ========== =====================
+Outline
+-------
 
-Delays count from the mean clock arrival at the block's registers. Each port is driven as by an ``sg13g2_buf_4`` and loaded with 20 fF. The signals and registers are specified in the interface specification.
+The outline was frozen at RTL freeze and is the same in both revisions, and sign-off holds the die area of each to 5,168,300 to 5,168,500 um2 (bounding box). The origin is the lower-left corner of the die, which is also the origin of the abstract (``FOREIGN dap_projector 0 0``). The polygon below is the ``DIEAREA`` of the final DEF, vertex by vertex.
+
+====== ============ ============
+Vertex x (um)       y (um)
+====== ============ ============
+1      0            0
+2      0            2,509.92
+3      1,124.64     2,509.92
+4      1,124.64     1,099.98
+5      2,059.20     1,099.98
+6      2,059.20     0
+====== ============ ============
+
+============================ =========================================== ===============
+Item                         Extent (um)                                 Area (um2)
+============================ =========================================== ===============
+Bounding box                 2,059.20 by 2,509.92                        5,168,427
+Notch (northeast)            x 1,124.64 to 2,059.20, y 1,099.98 to       1,317,674
+                             2,509.92, that is 934.56 by 1,409.94
+L-shaped die                 south arm 2,059.20 by 1,099.98, west arm    3,850,754
+                             1,124.64 by 1,409.94 above it
+============================ =========================================== ===============
+
+Nothing of the block lies in the notch, neither cells nor wires nor straps. Cell rows keep 10.08 um from the upright edges (west, east and the notch's) and 11.34 um from the horizontal ones. Pins lie on the die edge.
+
+
+Ports
+-----
+
+================= ============================ ==================================== ====== ========= ========== ============
+Interface         Ports                        Edge and position (um)               Pins   Layer     Clock      Budget
+================= ============================ ==================================== ====== ========= ========== ============
+Event links       ``link0_*`` to ``link3_*``   west, y 635.88 to 2,467.08, link0    264    Metal3    clk_core   3.8 ns
+                                               lowest, 66 pins each
+Scan position     ``pos_pixel``, ``pos_valid`` notch upright edge (x 1,124.64),     21     Metal3    clk_core   4.2 ns in
+                                               y 1,120.14 to 1,170.54
+Drain stream      ``drain_*``                  east, y 441.84 to 514.08             87     Metal3    clk_core   3.4 ns
+Control           ``axil_*``                   east, y 1,002.96 to 1,097.88         114    Metal3    clk_bus    6.8 ns
+Clocks            ``clk_core``, ``clk_bus``    south, x 956.16 and 1,104.00         2      Metal4
+Resets            ``rst_core_n``,              south, x 1,090.56 and 1,103.04       2      Metal4    none
+                  ``rst_bus_n``
+Test              ``scan_en``, ``test_mode``,  south, x 926.40 to 1,101.12          18     Metal4    shift      10 ns
+                  ``scan_in``, ``scan_out``
+Supply            ``VDD``, ``VSS``             20 TopMetal1 straps each, see        2      TopMetal1
+                                               `Power`_
+================= ============================ ==================================== ====== ========= ========== ============
+
+Signal pins are 0.72 by 0.20 um rectangles on the edge, long side across it. The budget is the external delay that the block allows for each direction of the interface in functional mode (shift mode for the test ports), counted from the mean clock arrival at the block's registers as described under `Clocks`_. The block is timed with each input driven as by an ``sg13g2_buf_4`` and each output loaded with 20 fF. The reset ports are asynchronous. Inside the block, each reaches the first stage of its synchronizer within one period of its clock. The signals and registers are specified in the interface specification.
+
 
 Clocks
 ------
 
-``clk_core`` runs at 118 MHz (8.474 ns). ``clk_bus`` (16.948 ns) must be ``clk_core`` divided by two in the chip's clock generator, with its rising edges aligned to those of ``clk_core`` at the block boundary, because the block times paths between them as synchronous and has no synchronizer on them. Both clocks must run whenever either reset is asserted. In shift, the tester clock of 25 MHz drives both clock ports.
+``clk_core`` runs at 118 MHz (8.474 ns). ``clk_bus`` (16.948 ns) must be ``clk_core`` divided by two in the chip's clock generator, with its rising edges aligned to those of ``clk_core`` at the block's two clock ports, because the block times the paths between the two domains as synchronous and has no synchronizer on them. Inside the block, a delay at the root of the ``clk_bus`` tree brings its registers level with the ``clk_core`` registers. Both clocks must run whenever either reset is asserted. In shift mode the tester's 25 MHz clock drives both clock ports.
+
+The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SRAM clock pins (``A_CLK``). The SRAM tree runs ahead of the registers by design, which covers the macros' input hold. It concerns only the block's own timing. The insertion delays below are measured on the final layout of each revision by ``flow/clock_insertion.tcl``, one corner in a session of its own, with that corner's Liberty and extracted parasitics and propagated clocks. The arrival at each pin is taken midway between its early and late arrival under the 5% derate, as the block's constraints take it.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: clocks
+   :end-before: .. figures: end clocks
+
+Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The revisions have trees of their own, so the balance is set for the revision that is built in.
+
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_bus_n`` are active low and may be asserted and released at any time. Each is synchronized inside the block, assertion and release alike, so the block reacts two clock edges after a change. Each must stay low for at least 16 ``clk_bus`` cycles (32 ``clk_core`` cycles).
+``rst_core_n`` and ``rst_bus_n`` are active low and may be asserted and released at any time, independently of each other and of the clocks. Each is synchronized inside the block by a two-flop synchronizer in its own clock domain, assertion and release alike, so the block reacts two clock edges after a change.
 
-A core reset empties the event path, stops the scan, clears the counters and ends any AXI4-Lite access in progress with SLVERR. A bus reset returns the AXI4-Lite slave to idle and leaves the scan running. While the core is in reset the links and the drain accept no transfer, and while either is in reset the AXI4-Lite ready outputs are low.
+============== ========= =============================================== =========================================
+Port           Domain    Minimum low time                                While low
+============== ========= =============================================== =========================================
+``rst_core_n`` clk_core  16 ``clk_bus`` cycles (32 ``clk_core`` cycles)  links and drain accept no transfer, AXI4-Lite
+                                                                         ready outputs low
+``rst_bus_n``  clk_bus   16 ``clk_bus`` cycles (32 ``clk_core`` cycles)  AXI4-Lite ready outputs low
+============== ========= =============================================== =========================================
+
+A core reset empties the event path, stops the scan, clears the counters and ends any AXI4-Lite access in progress with SLVERR. A bus reset returns the AXI4-Lite slave to idle and leaves the scan running. Once both ports are high, the slave accepts an access presented in any later bus cycle. In shift mode, ``test_mode`` takes both ports past their synchronizers to the registers' reset pins.
+
 
 Power
 -----
 
-The supply pins are the vertical TopMetal1 straps of VDD and VSS. The chip must cross them with its horizontal TopMetal2 straps at a pitch of 100 um or less and connect at each crossing, because the block's grid is designed and analysed with feed points there. The static drop limit is 3% of the supply on each rail (36 mV at 1.20 V). This is the block's share, measured from those crossings. The chip's drop down to them adds to it, so the chip must plan its part so that the sum stays within its own limit for a cell in this block.
+The supply pins are the vertical TopMetal1 straps of VDD and VSS. The grid is built by ``flow/grid.tcl`` and is the same in both revisions.
 
-Routing layers
---------------
+=========== =========== ========== ============================= =================================================
+Layer       Direction   Width (um) Pitch (um)                    Extent
+=========== =========== ========== ============================= =================================================
+Metal1      horizontal  0.44       every cell row (3.78)         rails of the standard-cell rows
+Metal5      horizontal  2.0        20 for each net, VDD and VSS  over the 14 macros, across their Metal4 supply
+                                   10 apart                      pins, with vias to Metal4 and TopMetal1
+TopMetal1   vertical    3.2        100.8 for each net, VDD and   20 straps of each net, VDD first at x = 35.28,
+                                   VSS 50.4 apart                VSS at 85.68 (centres); full height in the west
+                                                                 arm, to the top of the south arm east of it
+=========== =========== ========== ============================= =================================================
 
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps. TopMetal2 belongs to the chip, which may route and strap over the block on it.
+There is no ring, and nothing of the block is drawn on TopMetal2, which belongs to the chip. The SRAMs' ``VDDARRAY!`` is joined to VDD inside the block, so the block has one supply.
+
+The chip must feed the block through horizontal TopMetal2 straps of VDD and VSS that cross the TopMetal1 straps at a pitch of 100 um or less, connected by vias at every crossing with a strap of the same net. The static drop analysis of sign-off assumes exactly this. Its ideal sources sit on every TopMetal1 strap at y = 50, 150, ... 2,450 um wherever the strap runs, 374 points on each net, as ``signoff/power_sources.py`` writes them from the final DEF into ``signoff/power_sources.toml``. The analysis was made with these positions only. Straps at the same pitch with another offset leave every point of a TopMetal1 strap within 50 um of a feed, as here, but were not analysed.
+
+The block's share of the static drop is 3% of the supply on each rail (36 mV at 1.20 V), measured from these feed points to the cell rails. The chip's own drop down to the feed points adds to it, so the chip must keep that part within what its budget leaves for a cell in this block.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: supply
+   :end-before: .. figures: end supply
+
+
+Routing layers and the abstract
+-------------------------------
+
+The block routes signals on Metal1 to Metal5 and draws its supply straps on Metal5 and TopMetal1. The chip may route and strap over the block on TopMetal2 only.
+
+The abstract (``dap_projector.lef``) is written by ``flow/handoff.tcl`` with ``write_abstract_lef -bloat_occupied_layers`` and is then cut to the outline by ``flow/abstract_outline.py``. It is the same for both revisions (``make handoff`` compares them). It holds:
+
+* the macro ``dap_projector``, class ``BLOCK``, ``SIZE 2059.2 BY 2509.92``, which is the bounding box,
+* two ``OVERLAP`` rectangles that describe the L-shaped outline, the south arm (0, 0 to 2,059.2, 1,099.98) and the west arm above it (0, 1,099.98 to 1,124.64, 2,509.92),
+* 508 signal pins, 486 on Metal3 and 22 on Metal4, with their antenna figures,
+* ``VDD`` and ``VSS`` as 20 TopMetal1 rectangles each, the straps of `Power`_,
+* obstructions over the L-shaped outline (the same two rectangles) on GatPoly, Metal1 to Metal5, TopMetal1 and the technology's placeholder layers ``LOCKED``, ``LOCKED1`` and ``LOCKED2``.
+
+Nothing of the abstract lies in the notch, and TopMetal2 carries no obstruction, so the chip can place the encoder and timing block in the notch, route to the scan-position pins from it, and strap over the block on TopMetal2. The signal pins lie on the die edge within the obstructions of their layer, and the chip reaches them from outside the outline.
+
+
+Metal fill
+----------
+
+The block's GDS contains filler cells in its rows but no metal, Activ or GatPoly fill, and its density was not checked against the kit's rules. The chip's fill run covers the block.
+
+The 14 SRAM macros draw their own metal up to Metal4 (the kit's datasheets of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist``, section Physical Layout), and the kit's LEF of each macro obstructs Metal1 and Metal3 over the whole macro and Metal2 and Metal4 by their drawn shapes (its ``OBS`` section). The macros' GDS carries no no-fill marking layer, so the chip's fill run must keep its Activ, GatPoly and Metal1 to Metal4 fill out of the macro outlines below. The datasheets name no restriction above Metal4, so fill on Metal5 and the top metals over the macros is limited only by the kit's spacing to the block's straps and wires.
+
+=========================================== ========================= =========================
+Macros                                      Lower left (um)           Upper right (um)
+=========================================== ========================= =========================
+``u_image[0]``                              130.08, 22.68             914.56, 214.02
+``u_image[1]``                              130.08, 347.76            914.56, 539.10
+``u_image[4]``                              130.08, 559.44            914.56, 750.78
+``u_image[5]``                              130.08, 884.52            914.56, 1,075.86
+``u_image[2]``                              1,114.56, 22.68           1,899.04, 214.02
+``u_image[3]``                              1,114.56, 347.76          1,899.04, 539.10
+``u_image[6]``                              1,114.56, 559.44          1,899.04, 750.78
+``u_image[7]``                              1,114.56, 884.52          1,899.04, 1,075.86
+``u_matrix[0]``                             130.08, 1,099.98          914.56, 1,291.32
+``u_matrix[1]``                             130.08, 1,353.24          914.56, 1,544.58
+``u_matrix[2]``                             130.08, 1,564.92          914.56, 1,756.26
+``u_matrix[3]``                             130.08, 1,818.18          914.56, 2,009.52
+``u_cal``                                   130.08, 2,029.86          914.56, 2,221.20
+``u_last`` (512x32 macro)                   497.92, 2,294.46          914.56, 2,485.80
+=========================================== ========================= =========================
+
+The other 13 macros are ``RM_IHPSG13_1P_512x64_c2_bm_bist``. In the netlist the instances are ``u_image[k].u_sram.u_macro``, ``u_matrix[m].u_sram.u_macro``, ``u_cal.u_macro`` and ``u_last.u_macro``.
+
 
 Test
 ----
 
-Full scan runs through eight chains, from ``scan_in[k]`` to ``scan_out[k]``. In shift, ``scan_en`` and ``test_mode`` are both 1. In functional mode both must be held at 0. Chain 0 holds the 98 ``clk_bus`` registers and chains 1 to 7 hold 1,096 or 1,097 ``clk_core`` registers each in the base revision, as the stitching stage reports and the scan shift simulation confirms. The SRAMs are not in the chains, and their contents are unknown after scan test.
+Full scan runs through eight chains, from ``scan_in[k]`` to ``scan_out[k]``. In shift mode ``scan_en`` and ``test_mode`` are both 1, and both clock ports carry the tester's 25 MHz clock. In functional mode both must be held at 0, and ``scan_out`` then carries no meaning. Each chain keeps to one clock and needs no lockup latch. The SRAMs are not in the chains, and their contents are unknown after scan test. The lengths below are those that the stitching stage of each revision reports.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: scan
+   :end-before: .. figures: end scan
+
+
+Revisions
+---------
+
+The two revisions have the same ports, pins, register map and tables. Revision ``quad`` only changes the calibration arithmetic inside the block: it adds a per-pad quadratic term, a signed coefficient in bits [47:32] of the calibration row times the energy squared, in one more pipeline stage. Software tells the revisions apart by the ``ID`` register.
+
+====================================== ======================= =========================
+Item                                   Base                    ``quad``
+====================================== ======================= =========================
+``ID`` bits [11:8]                     0                       1
+Calibration row bits [47:32]           ignored                 quadratic coefficient
+Link register to image write, alone    12 core cycles          13 core cycles
+Clock trees, scan chains, timing       built on the base       built on the ``quad``
+models                                 netlist                 netlist
+====================================== ======================= =========================
+
+The port budgets, constraints and limits are the same for both. The clock insertion delays are not, because each revision's tree is built on its own netlist, so the chip's clock balance follows the revision it takes.
+
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both revisions, into ``build/handoff/dap_projector/`` and ``build/handoff/dap_projector_quad/``. Each corner's timing model is written in a session of its own, with that corner's parasitics, from the functional constraints without their driving cells.
+``make handoff`` builds every view of both revisions, into ``build/handoff/dap_projector/`` and ``build/handoff/dap_projector_quad/``, with the same file names in each. Each corner's timing model is written in a session of its own, with that corner's parasitics, from the functional constraints without their driving cells.
 
 ================== ========================================================================
 View               Contents
 ================== ========================================================================
-GDS                the routed block, cells and macros merged
-LEF                abstract with pins, supply straps and routing blockages
+GDS                the routed block, cells and macros merged, no fill
+LEF                the abstract described above
 Liberty            timing model, one per corner: slow_1p08V_125C, typ_1p20V_25C,
                    fast_1p32V_m40C
 Netlist            Verilog of the routed block, with scan
@@ -68,9 +208,18 @@ SDC                constraints of modes ``func`` and ``shift``
 
 The sign-off report of each revision is handed over with its views.
 
+
 Duties of the host
 ------------------
 
-SRAM contents are unknown after power-up and survive both resets. After power-up, and after every core reset, the host must clear the images and the last-time table (``CLEAR_IMAGE`` and ``CLEAR_LAST``) before the next scan starts, and load the calibration table and the matrix if they were not loaded before.
+SRAM contents are unknown after power-up and survive both resets. After power-up, and after every core reset, the host must clear the images and the last-time table (``CLEAR_IMAGE`` and ``CLEAR_LAST``) before the next scan starts, and load the calibration table and the matrix if they were not loaded before. In revision ``quad`` the calibration rows also carry the quadratic coefficients, zero where no term is wanted.
 
 The host must set ``IDLE_LIMIT`` below half a timestamp wrap in core cycles, that is below 2^19 x 118 MHz / f, where f is the rate at which the front end's timestamps count. Otherwise a quiet period can leave the block's reference time behind the timestamps, and events after it can be dropped as pileup. Zero turns the advance off.
+
+
+Source of the figures
+---------------------
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: sources
+   :end-before: .. figures: end sources
