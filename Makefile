@@ -133,7 +133,7 @@ clean::
 .PHONY: handoff
 handoff: layout quad-layout
 	$(MAKE) --no-print-directory handoff-views
-	$(QUAD_MAKE) handoff-views HANDOFF_NAME=$(TOP)_quad
+	$(QUAD_MAKE) handoff-views HANDOFF_NAME=$(TOP)_quad HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff/quad/report.json
 	$(MAKE) --no-print-directory handoff-check-fault
 	$(MAKE) --no-print-directory handoff-compare
 	$(MAKE) --no-print-directory handoff-model
@@ -146,7 +146,8 @@ integration-figures: layout quad-layout
 	$(QUAD_MAKE) clock-insertion
 	python3 flow/integration_figures.py doc/integration_figures.rst \
 	  --revision base $(LAYOUT_DIR) $(BUILD)/signoff/$(TOP)/report.json \
-	  --revision quad $(QUAD_LAYOUT_DIR) $(BUILD)/signoff/quad/report.json
+	  --revision quad $(QUAD_LAYOUT_DIR) $(BUILD)/signoff/quad/report.json \
+	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
 # continuous integration
 test: signoff-quick four-state place eq early floorplan-check scan-sim

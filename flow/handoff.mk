@@ -2,6 +2,7 @@
 # constraints without the driving cells, which the model would otherwise count into every arc
 HANDOFF_NAME ?= dap_projector
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_NAME)
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 HANDOFF_CORNERS := slow_1p08V_125C:final_slow typ_1p20V_25C:final fast_1p32V_m40C:final_fast
 
 .PHONY: handoff-views
@@ -23,6 +24,10 @@ handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing
 	rm $(HANDOFF_DIR)/abstract_raw.lef
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/dap_projector.gds
 	cp $(LAYOUT_SDC) $(HANDOFF_DIR)/func.sdc
+	@test -s $(HANDOFF_SIGNOFF_REPORT) || { echo "no sign-off report $(HANDOFF_SIGNOFF_REPORT): run make signoff first"; exit 1; }
+	cp $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_DIR)/signoff_report.json
+	@python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	  print('hand-off: sign-off report of', report['name'], 'with verdict', report['verdict'])" $(HANDOFF_DIR)/signoff_report.json
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/shift.sdc
 	rm $(HANDOFF_DIR)/model.sdc
 	$(call handoff_readback,views,$(HANDOFF_DIR),pass)
