@@ -21,7 +21,7 @@ Notch                        934.6 by 1,409.9 um, 25.5% of the box
 Die, L-shaped area           3.851 mm2
 South arm                    2,059.2 by 1,100.0 um
 West arm above it            1,124.6 by 1,409.9 um
-Utilization at placement     49.0% of the placeable area (first placement record)
+Utilization at placement     49.5% of the placeable area, base (whole-run record 007)
 ============================ ==============================================================
 
 The RTL was frozen at commit a24fbe0. Later changes to the RTL need a reason from a report, a review or a failing test. The outline above was derived for 50% utilization of the base netlist on the placeable area, and the base was built and placed in it. The outline is frozen with the RTL and is the same for both revisions. The specification's limits hold the die area of each revision to 5,168,300 to 5,168,500 um2, the bounding box above. Sizes further below that are not taken from a run are derivations or estimates.
@@ -211,7 +211,7 @@ Matrix channels                         60
 Calibration channel                     70
 ======================================= ===========
 
-This gives a die of 2,059.2 by 2,509.9 um with a notch of 934.6 by 1,409.9 um (25.5% of the bounding box), a core of 3.754 mm2 and a placeable area of 1.451 mm2. The placed base design fills 49.0% of it. The placed standard cells take 0.711 mm2, more than the planned 0.55 mm2, because every register is a scan flop, every SRAM BIST input is held by a tie cell and placement adds buffers.
+This gives a die of 2,059.2 by 2,509.9 um with a notch of 934.6 by 1,409.9 um (25.5% of the bounding box), a core of 3.754 mm2 and a placeable area of 1.451 mm2. The placed base design fills 49.5% of it (run record 007). The placed standard cells take 0.719 mm2, more than the planned 0.55 mm2, because every register is a scan flop, every SRAM BIST input is held by a tie cell and placement adds buffers.
 
 =============================================== ============================ ===== ======
 Edge                                            Ports                        Pins  Layer
@@ -266,7 +266,7 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-Utilization is the standard-cell area over the placeable area, which is the L-shaped core less each macro and its 10 um keep-out. About 0.55 mm2 of standard cells (estimate below) at 50% needs 1.10 mm2 of placeable area. The macros cover 13 x 784.48 x 191.34 + 416.64 x 191.34 um2 = 1.951 + 0.080 = 2.031 mm2 (sizes from their LEF). A 10 um keep-out adds 804.48 x 211.34 - 784.48 x 191.34 = 19,916 um2 for each large macro and 12,560 um2 for the small one, 0.271 mm2 in all. The core is therefore 1.10 + 2.031 + 0.271 = 3.40 mm2. The first estimate of about 8% more logic for ``quad`` gave 54% in the same placeable area. Synthesis measured 5.8% more logic area (31,033 um2, run record 005), and the placed cell area grows by 4.6% (run record 006), because scan flops, tie cells and buffers are the same in both revisions. At the base's 50% that is 52.3%, so ``quad`` is expected at 52% of the same placeable area, within 1 point as for the base.
+Utilization is the standard-cell area over the placeable area, which is the L-shaped core less each macro and its 10 um keep-out. About 0.55 mm2 of standard cells (estimate below) at 50% needs 1.10 mm2 of placeable area. The macros cover 13 x 784.48 x 191.34 + 416.64 x 191.34 um2 = 1.951 + 0.080 = 2.031 mm2 (sizes from their LEF). A 10 um keep-out adds 804.48 x 211.34 - 784.48 x 191.34 = 19,916 um2 for each large macro and 12,560 um2 for the small one, 0.271 mm2 in all. The core is therefore 1.10 + 2.031 + 0.271 = 3.40 mm2. The first estimate of about 8% more logic for ``quad`` gave 54% in the same placeable area. Synthesis measured 5.8% more logic area (31,033 um2, run record 005), and the placed cell area grows by 4.6% (run records 006 and 007), because scan flops, tie cells and buffers are the same in both revisions. At the base's 50% that is 52.3%, so ``quad`` is expected at 52% of the same placeable area, within 1 point as for the base.
 
 The first-planned widths give a core of about 3.44 mm2, 1% above the derived figure. Its die is about 1,920 x 2,520 um = 4.83 mm2, less a notch of about 915 x 1,420 um = 1.30 mm2. Its placeable area is about 1.14 mm2, which 0.55 mm2 of cells would fill to 48%. RTL freeze sets the outline from the synthesized area.
 

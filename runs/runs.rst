@@ -21,6 +21,12 @@ Run                                       Stage reached                WNS      
 005 quad routed (router's report)         detailed route               -0.196   -0.652   -0.005   9,788            21       n/a
 005 quad first final (sign-off)           final                        -0.080   -0.080   met      n/a              not run  n/a
 005 quad final, setup margin 0.15 ns      sign-off                     +0.257   0        +0.028   n/a              0        0.804
+006 trial base, flow's final report       final                        +0.054   0        +0.060   n/a              0        n/a
+006 trial base, sign-off timing           final                        +0.085   0        +0.060   n/a              n/a      n/a
+006 trial quad, flow's final report       final                        +0.044   0        +0.063   n/a              0        n/a
+006 trial quad, sign-off timing           final                        +0.123   0        +0.064   n/a              n/a      n/a
+007 whole run, base                      sign-off                     +0.085   0        +0.060   n/a              0        0.784
+007 whole run, quad                      sign-off                     +0.123   0        +0.064   n/a              0        0.802
 ========================================= ============================ ======== ======== ======== ================ ======== ========
 
-Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers in record 003 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there.
+Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count.
