@@ -27,6 +27,8 @@ Run                                       Stage reached                WNS      
 006 trial quad, sign-off timing           final                        +0.123   0        +0.064   n/a              n/a      n/a
 007 whole run, base                      sign-off                     +0.085   0        +0.060   n/a              0        0.784
 007 whole run, quad                      sign-off                     +0.123   0        +0.064   n/a              0        0.802
+008 release 1.0, base                    sign-off, release bars       +0.085   0        +0.060   n/a              0        0.784
+008 release 1.0, quad                    sign-off, release bars       +0.123   0        +0.064   n/a              0        0.802
 ========================================= ============================ ======== ======== ======== ================ ======== ========
 
 Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count.

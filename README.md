@@ -4,11 +4,13 @@ The projector (`dap_projector`) builds element images of a scanning X-ray fluore
 
 <img src="doc/images/layout.png" width="360" alt="routed base layout">
 
-The picture is the routed base layout of the whole run of commit 8379556 (`make signoff`); doc/images/layout_quad.png is revision `quad` from the same run. The notch in the northeast is left empty for the chip's encoder and timing block.
+The picture is the routed base layout (`make signoff`); doc/images/layout_quad.png is revision `quad`. The notch in the northeast is left empty for the chip's encoder and timing block.
+
+This is release 1.0, commit 9361de2. Both revisions are signed off: `make signoff SIGNOFF_ARGS=--release` in a clean checkout of that commit ended in `SIGNOFF PASS` for each, with nothing open (runs/008-release.rst).
 
 ## Targets and results
 
-Every figure is from the whole run of commit 8379556, made by `make signoff SIGNOFF_ARGS=--record` in a clean checkout (runs/007-whole-run.rst), which rebuilt both revisions and ended in `SIGNOFF PASS` for each.
+Every figure is from the release run of commit 9361de2 (runs/008-release.rst), which rebuilt both revisions from a clean checkout. The whole run of commit 8379556 (runs/007-whole-run.rst), which differs from it only in documents and the hand-off rules, gave the same figures.
 
 | Target | Limit | Base | `quad` |
 |---|---|---|---|
@@ -31,11 +33,11 @@ The drop is measured with the chip's TopMetal2 straps crossing the block's TopMe
 
 ## Status
 
-Closed: both revisions pass every sign-off check from one clean checkout, with the project's own checks (four-state reset check on the source and on the synthesized and final netlists, scan shift through every chain, floorplan check, equivalence of the placed and final netlists, same floorplan for `quad`). The RTL was frozen at commit a24fbe0 and the outline with it. The flow's timing reads within 0.08 ns of sign-off's setup and 0.01 ns of its hold on the same layout (runs/006-closure-changes.rst).
+Closed: both revisions pass every sign-off check under the release bars from one clean checkout, the locked limits compared, with the project's own checks (four-state reset check on the source and on the synthesized and final netlists, scan shift through every chain, floorplan check, equivalence of the placed and final netlists, same floorplan for `quad`). The RTL was frozen at commit a24fbe0 and the outline with it. The flow's timing reads within 0.08 ns of sign-off's setup and 0.01 ns of its hold on the same layout (runs/006-closure-changes.rst). `make handoff` writes and checks the views of both revisions: read-back of every view, equal abstracts and timing models, and the timing models meeting every port budget in a small top whose registers are clocked at the block's mean register arrival.
 
 Open or not run:
 
-- In that run the checkout lay outside the project's parent folder, so sign-off could not compare the locked limits and marked its lock check not applicable; `signoff lock` passes in the project.
+- Sign-off's rebuilt, levels and faults checks have nothing to judge: no view is committed, the block holds no hardened block and no project fault is listed.
 - Control mutant 103 (a `START_PIXEL` write landing one cycle later within the same access) survives; no test that the specification allows can see it.
 - The rtl check rests 22 compare points of the calibration product on random cycles.
 - Metal density is not checked and no metal fill is added; the chip's fill run covers the block (doc/integration.rst).
