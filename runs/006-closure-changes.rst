@@ -60,6 +60,20 @@ Nets routed again after the repair           1,491             278              
 
 The ``link3_valid`` input, which failed ``quad``'s first sign-off through an ``sg13g2_buf_1`` placed after routing, is now driven by an ``sg13g2_buf_2`` at its pin in ``quad``.
 
+At placement and global routing the change was judged on the base before routing. The figures below are the flow's, before from records 002 and 003 and after from the whole run of record 007 (the trial layouts gave the same).
+
+============================================ ===================== =====================
+Base                                         Before                After
+============================================ ===================== =====================
+Setup after detailed placement (ideal clock) -0.119 ns             -0.254 ns
+Setup and hold after global routing          +0.039, +0.041 ns     +0.110, +0.026 ns
+Global-route overflow (tracks, gcell edges)  10,812 on 6,386       13,146 on 4,844
+Detailed route, first pass                   16,012                18,208
+Detailed route, last pass                    21 (notch pins)       0
+============================================ ===================== =====================
+
+The overflow grew by a fifth while it gathered on fewer edges, in the same three places as before (east end of the lower matrix channel, the column gap beside the back-to-back image rows, the west strip beside the matrix channels), and the detailed router closed it. ``quad`` reads 11,507 tracks on 4,954 edges, against 9,788 on 4,688 before.
+
 Notch pins
 ----------
 
