@@ -1,4 +1,4 @@
-# dap_projector: the specification's limits for the projector block, both revisions
+# dap_projector: the specification's limits for the projector block, base revision
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 30000                  # planned size; synthesized cells may reach 1.5 times it
@@ -76,3 +76,9 @@ max = 2.0
 figure = "die_area_um2"
 min = 5168300
 max = 5168500
+
+# power at the typical corner on the sustained workload: release 1.0 drew 58.2 mW,
+# release 1.1 recovers at least 10% at the same function, timing, outline and pins
+[[goal]]
+figure = "power_mw"
+max = 52.4

@@ -1,5 +1,5 @@
 # the feed points assume the chip's TopMetal2 straps cross the TopMetal1 straps every 100 um
-include = ["signoff/dap_projector.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/dap_projector_quad.limits.toml", "signoff/power_sources.toml"]
 # the final RTL drop, patched by make into build/quad/rtl from the frozen source and eco/quad.patch
 design = "designs/dap_projector_quad.json"
 # the bus clock is the core clock divided by two with rising edges aligned, and the tester drives both ports in shift
