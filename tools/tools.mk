@@ -106,7 +106,8 @@ CLOCK_GATE_MODEL := sim/sg13g2_slgcp_1.sv
 milliseconds = $$(( ($$(date +%s%N) - $(1)) / 1000000 ))
 
 .PHONY: four-state four-state-rtl four-state-rtl12 four-state-netlist four-state-fault four-state-final scan-sim scan-sim-pass scan-sim-fault
-.NOTPARALLEL: four-state scan-sim
+.PHONY: scan-sim-final
+.NOTPARALLEL: four-state scan-sim scan-sim-final
 
 # four-state reset check
 FOUR_STATE_DIR := $(DFT_DIR)/four_state
@@ -212,6 +213,13 @@ scan-sim-fault: $(SCAN_DIR)/lengths.txt
 	python3 tests/scan_shift/break_chain.py $(PLACED_NETLIST) $(SCAN_DIR)/broken.v \
 	  --chain $(SCAN_FAULT_CHAIN) --wrong-chain $(SCAN_FAULT_DONOR)
 	$(call scan_run,broken,$(SCAN_DIR)/broken.v,fail)
+
+# the routed netlist, after the clock tree, hold repair and the repairs after routing, with the same broken chain
+scan-sim-final: $(SCAN_DIR)/lengths.txt $(FINAL_NETLIST)
+	$(call scan_run,final,$(FINAL_NETLIST),pass)
+	python3 tests/scan_shift/break_chain.py $(FINAL_NETLIST) $(SCAN_DIR)/broken_final.v \
+	  --chain $(SCAN_FAULT_CHAIN) --wrong-chain $(SCAN_FAULT_DONOR)
+	$(call scan_run,broken_final,$(SCAN_DIR)/broken_final.v,fail)
 
 clean::
 	rm -rf $(DFT_DIR)
