@@ -112,7 +112,7 @@ quad-layout: quad-synth $(BUILD)/layout/4_pins.def
 
 # the project's own checks on the quad netlists
 quad-checks: quad-layout
-	$(QUAD_MAKE) four-state four-state-final floorplan-check scan-sim eq eq-final
+	$(QUAD_MAKE) four-state four-state-final floorplan-check scan-sim scan-sim-final eq eq-final
 
 # outline, macros, pins and grid of the two final layouts must match exactly; a copy of the quad DEF
 # with one pin moved must fail
@@ -159,7 +159,8 @@ signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
 
 # the project's own checks run first, then the whole sign-off, of the base and then of quad;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-state-final scan-sim floorplan-check eq eq-final
+signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-state-final scan-sim scan-sim-final \
+  floorplan-check eq eq-final
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory quad-signoff
 	$(MAKE) --no-print-directory quad-checks

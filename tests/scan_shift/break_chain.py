@@ -13,7 +13,7 @@ text = open(arguments.netlist).read()
 instance_pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.DOTALL | re.MULTILINE)
 pin_pattern = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
-# scan flops by the net on their scan input, and buffers by their input net
+# scan flops by the net on their scan input, and buffers, delay cells and inverters by their input net
 flop_on_scan_net = {}
 output_net = {}
 span = {}
@@ -25,17 +25,21 @@ for match in instance_pattern.finditer(text):
         flop_on_scan_net.setdefault(pins["SCD"], []).append(name)
         output_net[name] = pins.get("Q")
         span[name] = match.span(3)
-    elif master.startswith("sg13g2_buf_") and "A" in pins and "X" in pins:
-        buffer_outputs.setdefault(pins["A"], []).append(pins["X"])
+    elif master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and "A" in pins and "X" in pins:
+        buffer_outputs.setdefault(pins["A"], []).append((pins["X"], 0))
+    elif master.startswith("sg13g2_inv_") and "A" in pins and "Y" in pins:
+        buffer_outputs.setdefault(pins["A"], []).append((pins["Y"], 1))
 
 
+# repairs may split a scan connection with buffers, delay cells or a pair of inverters
 def next_flop(net):
     found = []
-    pending = [net]
+    pending = [(net, 0)]
     while pending:
-        current = pending.pop()
-        found += flop_on_scan_net.get(current, [])
-        pending += buffer_outputs.get(current, [])
+        current, inverted = pending.pop()
+        if not inverted:
+            found += flop_on_scan_net.get(current, [])
+        pending += [(output, inverted ^ flip) for output, flip in buffer_outputs.get(current, [])]
     if len(found) > 1:
         sys.exit("net %s feeds %d scan inputs" % (net, len(found)))
     return found[0] if found else None
@@ -61,7 +65,8 @@ wrong_net = output_net[donor[len(donor) // 2]]
 
 start, end = span[flop]
 block = text[start:end]
-broken, count = re.subn(r"\.SCD\(\s*[^()]*?\s*\)", ".SCD(%s)" % wrong_net.replace("\\", "\\\\"), block)
+# an escaped name ends at white space
+broken, count = re.subn(r"\.SCD\(\s*[^()]*?\s*\)", ".SCD(%s )" % wrong_net.replace("\\", "\\\\"), block)
 if count != 1:
     sys.exit("instance %s has %d scan inputs" % (flop, count))
 open(arguments.output, "w").write(text[:start] + broken + text[end:])
