@@ -13,6 +13,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # design rules
+# the cell libraries' own fanout limit (default_max_fanout 8 at every corner), which sign-off's electrical
+# check applies; stated here so that every repair keeps it
 set_max_fanout 8 [current_design]
 
 # test controls
