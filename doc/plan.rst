@@ -21,10 +21,10 @@ Notch                        934.6 by 1,409.9 um, 25.5% of the box
 Die, L-shaped area           3.851 mm2
 South arm                    2,059.2 by 1,100.0 um
 West arm above it            1,124.6 by 1,409.9 um
-Utilization at placement     49.5% of the placeable area, base (whole-run record 007)
+Utilization at placement     49.5% of the placeable area, base at freeze (whole-run record 007)
 ============================ ==============================================================
 
-The RTL was frozen at commit a24fbe0. Later changes to the RTL need a reason from a report, a review or a failing test. The outline above was derived for 50% utilization of the base netlist on the placeable area, and the base was built and placed in it. The outline is frozen with the RTL and is the same for both revisions. The specification's limits hold the die area of each revision to 5,168,300 to 5,168,500 um2, the bounding box above. Sizes further below that are not taken from a run are derivations or estimates.
+The RTL was frozen at commit a24fbe0. Later changes to the RTL need a reason from a report, a review or a failing test. The outline above was derived for 50% utilization of the base netlist on the placeable area, and the base was built and placed in it. The outline is frozen with the RTL and is the same for both revisions. After the freeze the floorplan check holds the placed utilization of either revision at or below 53%, the highest figure at which a revision has routed clean (``quad``, 51.8%) with one point to spare. Area recovered after the freeze lowers the figure, and cell area is not driven back to 50%. The specification's limits hold the die area of each revision to 5,168,300 to 5,168,500 um2, the bounding box above. Sizes further below that are not taken from a run are derivations or estimates.
 
 
 Clocks, resets and modes
@@ -253,11 +253,11 @@ The base revision is the design as frozen at RTL freeze. Revision ``quad`` adds 
 ========= =============================== ============= ============== ================================
 Revision  Channel computation             Latency       Utilization    Sign-off configuration
 ========= =============================== ============= ============== ================================
-base      gain and offset                 12 cycles     50% (target)   ``signoff/dap_projector.toml``
-``quad``  gain, offset, quadratic term    13 cycles     about 52%      ``signoff/dap_projector_quad.toml``
+base      gain and offset                 12 cycles     50% at freeze  ``signoff/dap_projector.toml``
+``quad``  gain, offset, quadratic term    13 cycles     52% (1.0)      ``signoff/dap_projector_quad.toml``
 ========= =============================== ============= ============== ================================
 
-Both configurations include the same limits.
+Each configuration includes its own limits file. The two files hold the same limits apart from the power goal, which is 10% below each revision's release 1.0 figure.
 
 
 Sizes and margins

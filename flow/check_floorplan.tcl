@@ -11,8 +11,9 @@ source $flow_dir/plan.tcl
 
 # targets from the specification and the plan
 set target_keep_out 10.0
-set target_utilization [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 50.0}]
-set utilization_tolerance 1.0
+# the outline was sized at freeze for 50% on the base netlist; after the freeze only an upper bound holds,
+# the highest utilization at which a revision has routed clean (quad, 51.8%), with one point to spare
+set utilization_limit [expr {[info exists ::env(UTILIZATION_LIMIT)] ? $::env(UTILIZATION_LIMIT) : 53.0}]
 set least_image_channel 120.0
 set least_west_channel 40.0
 set corner_reach 200.0
@@ -193,9 +194,9 @@ foreach ring $keep_outs {
 }
 set placeable [expr {$core_area - [union_area $clipped]}]
 set utilization [expr {100.0 * $cell_area / $placeable}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization [format \
-  "%.1f%% (%.0f um2 of cells on %.0f um2 placeable, core %.0f um2), target %.0f%% within %.0f" \
-  $utilization $cell_area $placeable $core_area $target_utilization $utilization_tolerance]
+verdict [expr {$utilization <= $utilization_limit}] utilization [format \
+  "%.1f%% (%.0f um2 of cells on %.0f um2 placeable, core %.0f um2), at most %.0f%%" \
+  $utilization $cell_area $placeable $core_area $utilization_limit]
 
 # arrangement: pins face a channel across which a mirrored memory faces back
 set unit_pattern {(?:^|[./])u_(cal|last|matrix|image)(?:\\?\[|_)?([0-9]*)\\?\]?(?=[./]|$)}
