@@ -156,6 +156,17 @@ layout-report: $(LAYOUT_DIR)/9_detail_place_congestion.png $(LAYOUT_DIR)/11_glob
   $(LAYOUT_DIR)/11_global_route_ir.log $(LAYOUT_DIR)/12_detail_route_timing.log $(LAYOUT_DIR)/12_detail_route_shift_timing.log \
   $(LAYOUT_DIR)/final_timing.log $(LAYOUT_DIR)/final_shift_timing.log
 
+# power of the final layout by group, from a sign-off run of it. Both are read as they stand and not
+# rebuilt, because the power belongs to the layout that sign-off saw. The script fails if their instances differ
+POWER_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+
+.PHONY: power-groups
+power-groups: flow/power_groups.py
+	python3 flow/power_groups.py $(LAYOUT_DIR)/final.v $(POWER_SIGNOFF_DIR) > $(LAYOUT_DIR)/power_groups.rst.new \
+	  || { rm -f $(LAYOUT_DIR)/power_groups.rst.new; exit 1; }
+	mv $(LAYOUT_DIR)/power_groups.rst.new $(LAYOUT_DIR)/power_groups.rst
+	@cat $(LAYOUT_DIR)/power_groups.rst
+
 floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 	@LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$(PLACED_DEF) SDC=$(LAYOUT_SDC) \
 	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
@@ -164,4 +175,4 @@ floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 
 clean::
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.v $(LAYOUT_DIR)/*.log $(LAYOUT_DIR)/*.png \
-	  $(LAYOUT_DIR)/*.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/*.guide
+	  $(LAYOUT_DIR)/*.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/*.guide $(LAYOUT_DIR)/*.rst

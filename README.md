@@ -50,7 +50,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check on the placed design, the floorplan target check and the scan shift simulation. `make layout` builds the routed base design and its GDS in `build/layout`, and `make quad-layout` revision `quad` in `build/layout_quad`. `make signoff` rebuilds both revisions and runs the project's own checks and the whole sign-off of each. After it, `make handoff` writes the views for the chip (GDS, LEF, Liberty and SPEF of each corner, netlist, constraints and the sign-off report) of both revisions into `build/handoff` and checks them, and `make integration-figures` renews the measured tables of the integration notes.
+It runs sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check on the placed design, the floorplan target check and the scan shift simulation. `make layout` builds the routed base design and its GDS in `build/layout`, and `make quad-layout` revision `quad` in `build/layout_quad`. `make signoff` rebuilds both revisions and runs the project's own checks and the whole sign-off of each. After it, `make handoff` writes the views for the chip (GDS, LEF, Liberty and SPEF of each corner, netlist, constraints and the sign-off report) of both revisions into `build/handoff` and checks them, and `make integration-figures` renews the measured tables of the integration notes. `make power-groups` splits the power of a sign-off run (folder `POWER_SIGNOFF_DIR`, by default `build/signoff/dap_projector`) by group: each SRAM table, the registers of each unit, gated and ungated, the clock tree, clock gates, hold cells, buffers, tie and filler cells and other logic. It writes the table to `build/layout/power_groups.rst`, and `make quad-do-power-groups` does the same for revision `quad` from `build/signoff/quad`.
 
 The tools the project needs are the installed `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, reports and the GDS merge, Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every build product and is never committed.
 
