@@ -182,7 +182,7 @@
    localparam int NUM_LINKS = 4;
 --- a/rtl/dap_projector.sv
 +++ b/rtl/dap_projector.sv
-@@ -158,6 +158,7 @@
+@@ -160,6 +160,7 @@
    logic                      slot_last_read;
    logic [8:0]                slot_row;
    logic [13:0]               slot_energy;
@@ -190,7 +190,7 @@
    logic                      slot_pileup;
    logic [19:0]               slot_time;
    logic [19:0]               slot_pixel;
-@@ -295,6 +296,7 @@
+@@ -299,6 +300,7 @@
      .slot_last_read      (slot_last_read),
      .slot_row            (slot_row),
      .slot_energy         (slot_energy),
@@ -198,7 +198,7 @@
      .slot_pileup         (slot_pileup),
      .slot_time           (slot_time),
      .slot_pixel          (slot_pixel),
-@@ -320,6 +322,7 @@
+@@ -324,6 +326,7 @@
      .slot_last_read       (slot_last_read),
      .slot_row             (slot_row),
      .slot_energy          (slot_energy),
@@ -208,7 +208,7 @@
      .slot_pixel           (slot_pixel),
 --- a/rtl/event_merge.sv
 +++ b/rtl/event_merge.sv
-@@ -39,6 +39,7 @@
+@@ -41,6 +41,7 @@
    output logic                 slot_last_read,
    output logic [8:0]           slot_row,
    output logic [13:0]          slot_energy,
@@ -216,15 +216,15 @@
    output logic                 slot_pileup,
    output logic [19:0]          slot_time,
    output logic [19:0]          slot_pixel,
-@@ -73,6 +74,7 @@
+@@ -75,6 +76,7 @@
    logic [9:0]  clear_last_left;
    logic [8:0]  scrub_row;
    logic [63:0] head_data;
 +  logic [13:0] head_energy;
    logic [7:0]  head_stamp;
    slot_kind_t  kind;
- 
-@@ -103,6 +105,9 @@
+   logic        slot_clock;
+@@ -109,6 +111,9 @@
      end
    end
  
@@ -234,13 +234,13 @@
    // host and clear slots come only while stopped, apart from the image clear that ends a flush
    assign host_ok = host_req & ~running & (host_hold == '0);
  
-@@ -152,7 +157,8 @@
-   // merge register data
-   always_ff @(posedge clk_core) begin
-     if (issue) begin
--      slot_energy <= head_data[ENERGY_LSB +: ENERGY_W];
-+      slot_energy <= head_energy;
-+      slot_energy_squared <= head_energy * head_energy;
-       slot_pileup <= head_data[PILEUP_BIT];
-       slot_time <= head_data[TIME_LSB +: TIME_W];
-       slot_stamp <= head_stamp;
+@@ -164,7 +169,8 @@
+   );
+ 
+   always_ff @(posedge slot_clock) begin
+-    slot_energy <= head_data[ENERGY_LSB +: ENERGY_W];
++    slot_energy <= head_energy;
++    slot_energy_squared <= head_energy * head_energy;
+     slot_pileup <= head_data[PILEUP_BIT];
+     slot_time <= head_data[TIME_LSB +: TIME_W];
+     slot_stamp <= head_stamp;

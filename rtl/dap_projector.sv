@@ -152,6 +152,7 @@ module dap_projector #(
   logic                      image_events;
 
   // merge register
+  logic                      slot_load;
   slot_kind_t                slot_kind;
   logic                      slot_scrub;
   logic                      slot_cal_enable;
@@ -266,6 +267,7 @@ module dap_projector #(
   event_merge u_merge (
     .clk_core            (clk_core),
     .rst_n               (rst_core_sync_n),
+    .scan_en             (scan_en),
     .fifo_valid          (fifo_valid),
     .fifo_data           (fifo_data),
     .fifo_stamps         (fifo_stamps),
@@ -289,6 +291,7 @@ module dap_projector #(
     .host_wdata          (host_wdata),
     .host_wstrb          (host_wstrb),
     .host_ack            (host_ack),
+    .slot_load           (slot_load),
     .slot_kind           (slot_kind),
     .slot_scrub          (slot_scrub),
     .slot_cal_enable     (slot_cal_enable),

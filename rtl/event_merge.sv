@@ -1,6 +1,7 @@
 module event_merge (
   input  logic                 clk_core,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // link fifos
   input  logic [3:0]           fifo_valid,
@@ -32,6 +33,7 @@ module event_merge (
   output logic                 host_ack,
 
   // merge register
+  output logic                 slot_load,
   output dap_pkg::slot_kind_t  slot_kind,
   output logic                 slot_scrub,
   output logic                 slot_cal_enable,
@@ -75,9 +77,13 @@ module event_merge (
   logic [63:0] head_data;
   logic [7:0]  head_stamp;
   slot_kind_t  kind;
+  logic        slot_clock;
+  logic        host_clock;
+  logic        clear_clock;
 
   // one slot every two cycles
   assign issue = cycle[0];
+  assign slot_load = issue;
 
   // round robin over the link fifos
   always_comb begin
@@ -150,43 +156,61 @@ module event_merge (
   end
 
   // merge register data
-  always_ff @(posedge clk_core) begin
-    if (issue) begin
-      slot_energy <= head_data[ENERGY_LSB +: ENERGY_W];
-      slot_pileup <= head_data[PILEUP_BIT];
-      slot_time <= head_data[TIME_LSB +: TIME_W];
-      slot_stamp <= head_stamp;
+  clock_gate u_slot_gate (
+    .clk     (clk_core),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (slot_clock)
+  );
 
-      case (kind)
-        SLOT_EVENT: slot_row <= head_data[PAD_LSB +: PAD_W];
-        SLOT_HOST_READ, SLOT_HOST_WRITE: slot_row <= host_row;
-        SLOT_CLEAR_LAST: slot_row <= clear_last_left[8:0];
-        default: slot_row <= scrub_row;
-      endcase
+  always_ff @(posedge slot_clock) begin
+    slot_energy <= head_data[ENERGY_LSB +: ENERGY_W];
+    slot_pileup <= head_data[PILEUP_BIT];
+    slot_time <= head_data[TIME_LSB +: TIME_W];
+    slot_stamp <= head_stamp;
 
-      case (kind)
-        SLOT_DRAIN: slot_pixel <= drain_pointer;
-        SLOT_CLEAR_IMAGE: slot_pixel <= {11'd0, clear_image_left[8:0]};
-        SLOT_HOST_READ, SLOT_HOST_WRITE: slot_pixel <= {11'd0, host_row};
-        default: slot_pixel <= head_data[PIXEL_LSB +: PIXEL_W];
-      endcase
-    end
+    case (kind)
+      SLOT_EVENT: slot_row <= head_data[PAD_LSB +: PAD_W];
+      SLOT_HOST_READ, SLOT_HOST_WRITE: slot_row <= host_row;
+      SLOT_CLEAR_LAST: slot_row <= clear_last_left[8:0];
+      default: slot_row <= scrub_row;
+    endcase
+
+    case (kind)
+      SLOT_DRAIN: slot_pixel <= drain_pointer;
+      SLOT_CLEAR_IMAGE: slot_pixel <= {11'd0, clear_image_left[8:0]};
+      SLOT_HOST_READ, SLOT_HOST_WRITE: slot_pixel <= {11'd0, host_row};
+      default: slot_pixel <= head_data[PIXEL_LSB +: PIXEL_W];
+    endcase
   end
 
   // held host access
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  clock_gate u_host_gate (
+    .clk     (clk_core),
+    .enable  (issue & host_slot),
+    .scan_en (scan_en),
+    .gclk    (host_clock)
+  );
+
+  always_ff @(posedge host_clock or negedge rst_n) begin
     if (!rst_n) begin
       slot_host_table <= TABLE_CAL;
       slot_host_macro <= '0;
       slot_host_byte_mask <= '0;
       slot_host_wdata <= '0;
+    end else begin
+      slot_host_table <= host_table;
+      slot_host_macro <= host_macro;
+      slot_host_byte_mask <= host_word ? {host_wstrb, 4'd0} : {4'd0, host_wstrb};
+      slot_host_wdata <= host_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       host_hold <= '0;
     end else begin
       if (issue && host_slot) begin
-        slot_host_table <= host_table;
-        slot_host_macro <= host_macro;
-        slot_host_byte_mask <= host_word ? {host_wstrb, 4'd0} : {4'd0, host_wstrb};
-        slot_host_wdata <= host_wdata;
         host_hold <= HOST_SPACING;
       end else if (issue && host_hold != '0) begin
         host_hold <= host_hold - 1'b1;
@@ -198,18 +222,10 @@ module event_merge (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       round_robin <= '0;
-      scrub_row <= '0;
       credits <= 2'(DRAIN_PLACES);
-      clear_image_left <= '0;
-      clear_last_left <= '0;
     end else begin
       if (issue && kind == SLOT_EVENT) begin
         round_robin <= grant_index + 1'b1;
-      end
-
-      // a slot that leaves the last-time table free scrubs its next row
-      if (issue && !uses_last) begin
-        scrub_row <= scrub_row + 1'b1;
       end
 
       if (drain_issue && !drain_release) begin
@@ -217,7 +233,33 @@ module event_merge (
       end else if (drain_release && !drain_issue) begin
         credits <= credits + 1'b1;
       end
+    end
+  end
 
+  // a slot that leaves the last-time table free scrubs its next row
+  always_ff @(posedge slot_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_row <= '0;
+    end else begin
+      if (!uses_last) begin
+        scrub_row <= scrub_row + 1'b1;
+      end
+    end
+  end
+
+  // clear counts, clocked while a clear is requested or running
+  clock_gate u_clear_gate (
+    .clk     (clk_core),
+    .enable  (cmd_clear_image | flush_clear | cmd_clear_last | image_clear_busy | (clear_last_left != '0)),
+    .scan_en (scan_en),
+    .gclk    (clear_clock)
+  );
+
+  always_ff @(posedge clear_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_image_left <= '0;
+      clear_last_left <= '0;
+    end else begin
       // a clear slot takes the count left modulo 512 as its row
       if ((cmd_clear_image && !running) || flush_clear) begin
         clear_image_left <= 10'(ROWS);
