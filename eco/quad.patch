@@ -1,6 +1,6 @@
 --- a/rtl/calib.sv
 +++ b/rtl/calib.sv
-@@ -14,6 +14,7 @@
+@@ -16,6 +16,7 @@
    input  logic                 slot_last_read,
    input  logic [8:0]           slot_row,
    input  logic [13:0]          slot_energy,
@@ -8,7 +8,22 @@
    input  logic                 slot_pileup,
    input  logic [19:0]          slot_time,
    input  logic [19:0]          slot_pixel,
-@@ -97,6 +98,7 @@
+@@ -106,12 +107,14 @@
+   logic        s3_load;
+   logic        s4_load;
+   logic        s5_load;
++  logic        s6_load;
+   logic        checked_load;
+   logic        cal_read_q;
+   logic        reference_clock;
+   logic        s3_clock;
+   logic        s4_clock;
+   logic        s5_clock;
++  logic        s6_clock;
+   logic        checked_clock;
+   logic        cal_clock;
+   logic        data_clock;
+@@ -122,6 +125,7 @@
    logic        s3_pad_ok;
    logic        s3_pileup;
    logic [13:0] s3_energy;
@@ -16,7 +31,7 @@
    logic [19:0] s3_pixel;
    logic [7:0]  s3_stamp;
    logic [30:0] s3_time;
-@@ -109,6 +111,7 @@
+@@ -134,6 +138,7 @@
    logic        s4_pad_ok;
    logic        s4_pileup;
    logic [13:0] s4_energy;
@@ -24,7 +39,7 @@
    logic [19:0] s4_pixel;
    logic [7:0]  s4_stamp;
    logic [30:0] s4_time;
-@@ -128,11 +131,23 @@
+@@ -153,11 +158,23 @@
    logic        s5_resolve_hit;
    logic [29:0] s5_product;
    logic [15:0] s5_offset;
@@ -49,7 +64,39 @@
    logic        pass_pad;
    logic        pass_flag;
    logic        pass_resolve;
-@@ -266,6 +281,7 @@
+@@ -321,6 +338,7 @@
+       mask_write_q <= 1'b1;
+       s4_load <= 1'b1;
+       s5_load <= 1'b1;
++      s6_load <= 1'b1;
+       checked_load <= 1'b1;
+       cal_read_q <= 1'b1;
+     end else begin
+@@ -330,7 +348,8 @@
+       mask_write_q <= mask_write;
+       s4_load <= s3_load;
+       s5_load <= s4_load;
+-      checked_load <= s5_load;
++      s6_load <= s5_load;
++      checked_load <= s6_load;
+       cal_read_q <= cal_enable & ~cal_write;
+     end
+   end
+@@ -359,6 +378,13 @@
+     .gclk    (s5_clock)
+   );
+ 
++  clock_gate u_s6_gate (
++    .clk     (clk_core),
++    .enable  (s6_load),
++    .scan_en (scan_en),
++    .gclk    (s6_clock)
++  );
++
+   clock_gate u_checked_gate (
+     .clk     (clk_core),
+     .enable  (checked_load),
+@@ -386,6 +412,7 @@
      s3_pad_ok <= pad_ok;
      s3_pileup <= slot_pileup;
      s3_energy <= slot_energy;
@@ -57,7 +104,7 @@
      s3_pixel <= slot_pixel;
      s3_stamp <= slot_stamp;
      s3_time <= time_ext;
-@@ -293,17 +309,22 @@
+@@ -425,17 +452,22 @@
      s4_pad_ok <= s3_pad_ok;
      s4_pileup <= s3_pileup;
      s4_energy <= s3_energy;
@@ -81,8 +128,8 @@
    always_ff @(posedge clk_core or negedge rst_n) begin
      if (!rst_n) begin
        s5_kind <= SLOT_IDLE;
-@@ -328,21 +349,41 @@
-     s5_resolve_hit <= last_q[20] & (since_last < {12'd0, resolve_time});
+@@ -477,21 +509,44 @@
+     s5_pileup <= s4_pileup;
      s5_product <= s4_energy * cal_q[15:0];
      s5_offset <= cal_q[31:16];
 +    s5_quad <= quad_product[43:14];
@@ -102,9 +149,12 @@
 +  end
 +
 +  always_ff @(posedge clk_core) begin
++    s6_resolve_hit <= s5_resolve_hit;
++  end
++
++  always_ff @(posedge s6_clock) begin
 +    s6_pad_ok <= s5_pad_ok;
 +    s6_pileup <= s5_pileup;
-+    s6_resolve_hit <= s5_resolve_hit;
 +    s6_value <= value;
 +    s6_pixel <= s5_pixel;
 +    s6_stamp <= s5_stamp;
@@ -132,7 +182,7 @@
  
    always_ff @(posedge clk_core or negedge rst_n) begin
      if (!rst_n) begin
-@@ -356,13 +397,13 @@
+@@ -505,13 +560,13 @@
        cnt_drop_pixel <= 1'b0;
        cnt_drop_channel <= 1'b0;
      end else begin
@@ -152,14 +202,17 @@
        cnt_drop_pixel <= pass_resolve & (window_offset >= 20'd512);
        cnt_drop_channel <= pass_pixel & ~channel_ok;
      end
-@@ -370,12 +411,12 @@
+@@ -519,15 +574,15 @@
  
    // a host matrix access takes its row through the channel register
    always_ff @(posedge clk_core) begin
 -    checked_channel <= (s5_kind == SLOT_EVENT) ? value[24:16] : s5_pixel[8:0];
++    checked_channel <= (s6_kind == SLOT_EVENT) ? s6_value[24:16] : s6_pixel[8:0];
+   end
+ 
+   always_ff @(posedge checked_clock) begin
 -    checked_pixel <= s5_pixel;
 -    checked_stamp <= s5_stamp;
-+    checked_channel <= (s6_kind == SLOT_EVENT) ? s6_value[24:16] : s6_pixel[8:0];
 +    checked_pixel <= s6_pixel;
 +    checked_stamp <= s6_stamp;
    end
@@ -198,7 +251,7 @@
      .slot_pileup         (slot_pileup),
      .slot_time           (slot_time),
      .slot_pixel          (slot_pixel),
-@@ -324,6 +326,7 @@
+@@ -326,6 +328,7 @@
      .slot_last_read       (slot_last_read),
      .slot_row             (slot_row),
      .slot_energy          (slot_energy),

@@ -1,12 +1,14 @@
 module calib (
   input  logic                 clk_core,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // settings
   input  logic [18:0]          resolve_time,
   input  logic [23:0]          idle_limit,
 
   // merge register
+  input  logic                 slot_load,
   input  dap_pkg::slot_kind_t  slot_kind,
   input  logic                 slot_scrub,
   input  logic                 slot_cal_enable,
@@ -92,6 +94,29 @@ module calib (
   logic [8:0]  last_waddr_q;
   logic [31:0] last_wdata_q;
   logic [31:0] last_wmask_q;
+  logic [23:0] idle_next;
+  logic        idle_expired;
+  logic        idle_advance;
+  logic        advanced;
+  logic        data_write;
+  logic        data_write_q;
+  logic        mask_write;
+  logic        mask_write_q;
+  logic        slot_loaded;
+  logic        s3_load;
+  logic        s4_load;
+  logic        s5_load;
+  logic        checked_load;
+  logic        cal_read_q;
+  logic        reference_clock;
+  logic        s3_clock;
+  logic        s4_clock;
+  logic        s5_clock;
+  logic        checked_clock;
+  logic        cal_clock;
+  logic        data_clock;
+  logic        mask_clock;
+  logic        host_clock;
 
   slot_kind_t  s3_kind;
   logic        s3_pad_ok;
@@ -156,7 +181,19 @@ module calib (
   assign time_delta = slot_time - reference[19:0];
   assign time_ext = reference + {{11{time_delta[19]}}, time_delta};
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // idle advance of the reference
+  assign idle_next = idle_count + 1'b1;
+  assign idle_expired = idle_next >= idle_limit;
+  assign idle_advance = ~slot_event & (idle_limit != '0) & idle_expired;
+
+  clock_gate u_reference_gate (
+    .clk     (clk_core),
+    .enable  (slot_event | (idle_limit != '0)),
+    .scan_en (scan_en),
+    .gclk    (reference_clock)
+  );
+
+  always_ff @(posedge reference_clock or negedge rst_n) begin
     if (!rst_n) begin
       reference <= '0;
       idle_count <= '0;
@@ -166,13 +203,11 @@ module calib (
         if (!time_delta[19]) begin
           reference <= time_ext;
         end
-      end else if (idle_limit != '0) begin
-        if (idle_count + 1'b1 >= idle_limit) begin
-          idle_count <= '0;
-          reference <= reference + IDLE_ADVANCE;
-        end else begin
-          idle_count <= idle_count + 1'b1;
-        end
+      end else if (idle_expired) begin
+        idle_count <= '0;
+        reference <= reference + IDLE_ADVANCE;
+      end else begin
+        idle_count <= idle_next;
       end
     end
   end
@@ -214,15 +249,24 @@ module calib (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      pending_row <= '0;
     end else begin
       if (slot_scrub) begin
         pending <= 1'b0;
       end else if (scrub_clear) begin
         pending <= ~(write_next & (waddr_next == s4_row));
-        pending_row <= s4_row;
       end else if (write_next && waddr_next == pending_row) begin
         pending <= 1'b0;
+      end
+    end
+  end
+
+  // s4_scrub is set only two cycles after a slot load, when s5's clock runs
+  always_ff @(posedge s5_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_row <= '0;
+    end else begin
+      if (!slot_scrub && scrub_clear) begin
+        pending_row <= s4_row;
       end
     end
   end
@@ -235,9 +279,29 @@ module calib (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    last_waddr_q <= waddr_next;
+  // write data and mask return to zero and all ones in the cycle after a write that set them
+  assign data_write = slot_event | host_last_write;
+  assign mask_write = host_last_write | writeback;
+
+  clock_gate u_data_gate (
+    .clk     (clk_core),
+    .enable  (data_write | data_write_q),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  clock_gate u_mask_gate (
+    .clk     (clk_core),
+    .enable  (mask_write | mask_write_q),
+    .scan_en (scan_en),
+    .gclk    (mask_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     last_wdata_q <= wdata_next;
+  end
+
+  always_ff @(posedge mask_clock) begin
     last_wmask_q <= wmask_next;
   end
 
@@ -246,6 +310,61 @@ module calib (
   assign last_addr = last_write_q ? last_waddr_q : slot_row;
   assign last_wdata = last_wdata_q;
   assign last_wmask = last_wmask_q;
+
+  // stage clock enables
+  // these are set by reset, so that registers without reset follow their sources through a reset as before
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_loaded <= 1'b1;
+      advanced <= 1'b1;
+      data_write_q <= 1'b1;
+      mask_write_q <= 1'b1;
+      s4_load <= 1'b1;
+      s5_load <= 1'b1;
+      checked_load <= 1'b1;
+      cal_read_q <= 1'b1;
+    end else begin
+      slot_loaded <= slot_load;
+      advanced <= idle_advance;
+      data_write_q <= data_write;
+      mask_write_q <= mask_write;
+      s4_load <= s3_load;
+      s5_load <= s4_load;
+      checked_load <= s5_load;
+      cal_read_q <= cal_enable & ~cal_write;
+    end
+  end
+
+  // an event moves the reference to time_ext itself, which leaves time_ext unchanged
+  assign s3_load = slot_loaded | advanced | mask_write_q;
+
+  clock_gate u_s3_gate (
+    .clk     (clk_core),
+    .enable  (s3_load),
+    .scan_en (scan_en),
+    .gclk    (s3_clock)
+  );
+
+  clock_gate u_s4_gate (
+    .clk     (clk_core),
+    .enable  (s4_load),
+    .scan_en (scan_en),
+    .gclk    (s4_clock)
+  );
+
+  clock_gate u_s5_gate (
+    .clk     (clk_core),
+    .enable  (s5_load),
+    .scan_en (scan_en),
+    .gclk    (s5_clock)
+  );
+
+  clock_gate u_checked_gate (
+    .clk     (clk_core),
+    .enable  (checked_load),
+    .scan_en (scan_en),
+    .gclk    (checked_clock)
+  );
 
   // table access stage
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -262,7 +381,8 @@ module calib (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // the write address leaves the slot's row only in a write-back, which mask_write_q follows
+  always_ff @(posedge s3_clock) begin
     s3_pad_ok <= pad_ok;
     s3_pileup <= slot_pileup;
     s3_energy <= slot_energy;
@@ -270,6 +390,7 @@ module calib (
     s3_stamp <= slot_stamp;
     s3_time <= time_ext;
     s3_row <= slot_row;
+    last_waddr_q <= waddr_next;
   end
 
   // table output stage
@@ -287,8 +408,19 @@ module calib (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // a macro output changes only at a read edge, and the last-time table is read only in a slot's first cycle
+  clock_gate u_cal_gate (
+    .clk     (clk_core),
+    .enable  (cal_read_q),
+    .scan_en (scan_en),
+    .gclk    (cal_clock)
+  );
+
+  always_ff @(posedge cal_clock) begin
     cal_q <= cal_rdata;
+  end
+
+  always_ff @(posedge s4_clock) begin
     last_q <= last_rdata;
     s4_pad_ok <= s3_pad_ok;
     s4_pileup <= s3_pileup;
@@ -308,10 +440,23 @@ module calib (
     if (!rst_n) begin
       s5_kind <= SLOT_IDLE;
       host_rvalid <= 1'b0;
-      host_rdata <= '0;
     end else begin
       s5_kind <= s4_kind;
       host_rvalid <= s4_read_cal | s4_read_last;
+    end
+  end
+
+  clock_gate u_host_gate (
+    .clk     (clk_core),
+    .enable  (s4_read_cal | s4_read_last | host_rvalid),
+    .scan_en (scan_en),
+    .gclk    (host_clock)
+  );
+
+  always_ff @(posedge host_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else begin
       if (s4_read_cal) begin
         host_rdata <= cal_q;
       end else if (s4_read_last) begin
@@ -322,10 +467,14 @@ module calib (
     end
   end
 
+  // the resolve time is a setting that the host can change in any cycle
   always_ff @(posedge clk_core) begin
+    s5_resolve_hit <= last_q[20] & (since_last < {12'd0, resolve_time});
+  end
+
+  always_ff @(posedge s5_clock) begin
     s5_pad_ok <= s4_pad_ok;
     s5_pileup <= s4_pileup;
-    s5_resolve_hit <= last_q[20] & (since_last < {12'd0, resolve_time});
     s5_product <= s4_energy * cal_q[15:0];
     s5_offset <= cal_q[31:16];
     s5_pixel <= s4_pixel;
@@ -371,6 +520,9 @@ module calib (
   // a host matrix access takes its row through the channel register
   always_ff @(posedge clk_core) begin
     checked_channel <= (s5_kind == SLOT_EVENT) ? value[24:16] : s5_pixel[8:0];
+  end
+
+  always_ff @(posedge checked_clock) begin
     checked_pixel <= s5_pixel;
     checked_stamp <= s5_stamp;
   end

@@ -315,8 +315,10 @@ module dap_projector #(
   calib u_calib (
     .clk_core             (clk_core),
     .rst_n                (rst_core_sync_n),
+    .scan_en              (scan_en),
     .resolve_time         (resolve_time),
     .idle_limit           (idle_limit),
+    .slot_load            (slot_load),
     .slot_kind            (slot_kind),
     .slot_scrub           (slot_scrub),
     .slot_cal_enable      (slot_cal_enable),
