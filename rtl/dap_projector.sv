@@ -391,6 +391,7 @@ module dap_projector #(
   ) u_matrix_fetch (
     .clk_core             (clk_core),
     .rst_n                (rst_core_sync_n),
+    .scan_en              (scan_en),
     .checked_accept       (checked_accept),
     .checked_matrix_host  (checked_matrix_host),
     .checked_matrix_write (checked_matrix_write),

@@ -3,6 +3,7 @@ module matrix_fetch #(
 ) (
   input  logic                               clk_core,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // slot after the checks
   input  logic                               checked_accept,
@@ -42,6 +43,9 @@ module matrix_fetch #(
   logic                 s7_host_read;
   logic                 s8_host_read;
   logic [63:0]          host_macro_data;
+  logic                 read_q;
+  logic                 matrix_clock;
+  logic                 host_clock;
 
   // the held host access selects its macro well ahead of the slot
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -68,7 +72,24 @@ module matrix_fetch #(
   end
 
   // macro output registers
-  always_ff @(posedge clk_core) begin
+  // a macro output changes only at a read edge. The enable is set by reset, so that the
+  // registers follow the outputs through a reset as before
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b1;
+    end else begin
+      read_q <= checked_accept | (checked_matrix_host & ~checked_matrix_write);
+    end
+  end
+
+  clock_gate u_matrix_gate (
+    .clk     (clk_core),
+    .enable  (read_q),
+    .scan_en (scan_en),
+    .gclk    (matrix_clock)
+  );
+
+  always_ff @(posedge matrix_clock) begin
     matrix_q <= matrix_rdata;
   end
 
@@ -107,9 +128,22 @@ module matrix_fetch #(
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       host_rvalid <= 1'b0;
-      host_rdata <= '0;
     end else begin
       host_rvalid <= s8_host_read;
+    end
+  end
+
+  clock_gate u_host_gate (
+    .clk     (clk_core),
+    .enable  (s8_host_read | host_rvalid),
+    .scan_en (scan_en),
+    .gclk    (host_clock)
+  );
+
+  always_ff @(posedge host_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else begin
       host_rdata <= s8_host_read ? host_macro_data : '0;
     end
   end
