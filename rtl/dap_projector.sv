@@ -503,6 +503,7 @@ module dap_projector #(
       .clk_core      (clk_core),
       .rst_n         (rst_core_sync_n),
       .scan_en       (scan_en),
+      .image_read    (image_enable[k] & ~image_write[k]),
       .image_rdata   (rdata),
       .image_wdata   (wdata),
       .weight_load   ((k < 4) ? weight_load_low : weight_load_high),

@@ -6,6 +6,7 @@ module image_lane #(
   input  logic                     scan_en,
 
   // image macro
+  input  logic                     image_read,
   input  logic [63:0]              image_rdata,
   output logic [63:0]              image_wdata,
 
@@ -33,6 +34,8 @@ module image_lane #(
   logic                   op_host;
   logic                   forward;
   logic                   drain_capture;
+  logic                   read_issued;
+  logic                   image_clock;
   logic                   weight_clock;
   logic                   sum_clock;
   logic                   drain_clock;
@@ -67,7 +70,24 @@ module image_lane #(
   end
 
   // macro output register
-  always_ff @(posedge clk_core) begin
+  // the macro output changes only at a read edge, so the register loads on the edge after a read,
+  // and on every edge while the lane is in reset
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b1;
+    end else begin
+      read_issued <= image_read;
+    end
+  end
+
+  clock_gate u_image_gate (
+    .clk     (clk_core),
+    .enable  (read_issued),
+    .scan_en (scan_en),
+    .gclk    (image_clock)
+  );
+
+  always_ff @(posedge image_clock) begin
     image_q <= image_rdata;
   end
 
