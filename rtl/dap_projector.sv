@@ -430,6 +430,7 @@ module dap_projector #(
   ) u_image_ctrl (
     .clk_core           (clk_core),
     .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
     .start_pixel        (start_pixel),
     .flush_pixel        (flush_pixel),
     .cmd_start          (cmd_start),

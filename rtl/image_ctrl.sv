@@ -3,6 +3,7 @@ module image_ctrl #(
 ) (
   input  logic                       clk_core,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // settings and commands
   input  logic [19:0]                start_pixel,
@@ -80,6 +81,9 @@ module image_ctrl #(
   localparam int LANES = (NUM_ELEMENTS + 1) / 2;
   localparam logic [4:0] WAIT_DONE = 5'(DRAIN_WAIT);
 
+  // edges from the merge register to s7, one more with the quadratic stage
+  localparam int SLOT_TO_S7 = (REVISION == 0) ? 5 : 6;
+
   // a record of one forward move of the position
   typedef struct packed {
     logic        valid;
@@ -128,6 +132,12 @@ module image_ctrl #(
   passing_t    fresh;
   passing_t    record_a_next;
   passing_t    record_b_next;
+  logic        position_load;
+  logic        pointer_load;
+  logic        record_load;
+  logic        position_clock;
+  logic        pointer_clock;
+  logic        record_clock;
 
   function automatic logic beyond(input logic [19:0] ahead, input logic [19:0] pixel);
     logic [19:0] distance;
@@ -179,12 +189,6 @@ module image_ctrl #(
       flushing <= 1'b0;
       flush_clearing <= 1'b0;
       jump_reloaded <= 1'b0;
-      jump_target <= '0;
-      jump_end <= '0;
-      flush_end <= '0;
-      position <= '0;
-      retire <= '0;
-      drain <= '0;
       pos_moved <= 1'b0;
       pos_forward <= 1'b0;
     end else begin
@@ -202,11 +206,6 @@ module image_ctrl #(
 
       if (flush_take) begin
         flushing <= 1'b1;
-        if (flush_ahead >= 20'h8_0000) begin
-          flush_end <= drain_next;
-        end else begin
-          flush_end <= flush_last + 1'b1;
-        end
       end
 
       if (flush_clear) begin
@@ -215,10 +214,42 @@ module image_ctrl #(
 
       if (jump_detect) begin
         jump <= 1'b1;
-        jump_target <= pos_pixel;
-        jump_end <= retire + 20'd512;
       end else if (jump_finish) begin
         jump <= 1'b0;
+      end
+    end
+  end
+
+  // position and scan limits
+  // gates of registers with a reset stay open while it is asserted, since a reset held low from
+  // power-up has no falling edge and acts in simulation only on a clock edge
+  assign position_load = ~rst_n | cmd_start | pos_take | flush_take;
+
+  clock_gate u_position_gate (
+    .clk     (clk_core),
+    .enable  (position_load),
+    .scan_en (scan_en),
+    .gclk    (position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      jump_target <= '0;
+      jump_end <= '0;
+      flush_end <= '0;
+      position <= '0;
+    end else begin
+      if (flush_take) begin
+        if (flush_ahead >= 20'h8_0000) begin
+          flush_end <= drain_next;
+        end else begin
+          flush_end <= flush_last + 1'b1;
+        end
+      end
+
+      if (jump_detect) begin
+        jump_target <= pos_pixel;
+        jump_end <= retire + 20'd512;
       end
 
       if (start_take) begin
@@ -226,7 +257,24 @@ module image_ctrl #(
       end else if (pos_take) begin
         position <= pos_pixel;
       end
+    end
+  end
 
+  // drain and retire pointers, where a jump ends only while jump is set
+  assign pointer_load = ~rst_n | cmd_start | jump | drain_issue | range_drain;
+
+  clock_gate u_pointer_gate (
+    .clk     (clk_core),
+    .enable  (pointer_load),
+    .scan_en (scan_en),
+    .gclk    (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      retire <= '0;
+      drain <= '0;
+    end else begin
       if (start_take) begin
         drain <= start_pixel;
       end else if (jump_finish) begin
@@ -302,7 +350,19 @@ module image_ctrl #(
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // a record changes only by an event, a start, a promotion, or while it ages or waits for a link
+  assign record_load = ~rst_n | record_event | cmd_start | promote
+                     | (record_a.age != WAIT_DONE) | ~&record_a.caught
+                     | (record_b.age != WAIT_DONE) | ~&record_b.caught;
+
+  clock_gate u_record_gate (
+    .clk     (clk_core),
+    .enable  (record_load),
+    .scan_en (scan_en),
+    .gclk    (record_clock)
+  );
+
+  always_ff @(posedge record_clock or negedge rst_n) begin
     if (!rst_n) begin
       record_a <= '0;
       record_b <= '0;
@@ -371,6 +431,12 @@ module image_ctrl #(
   logic [LANES-1:0] host_lane;
   logic [7:0] byte_mask;
   logic [63:0] host_lane_data;
+  logic       stage_odd_load;
+  logic       stage_even_load;
+  logic       stage_odd_clock;
+  logic       stage_even_clock;
+  logic       drain_pixel_clock;
+  logic       host_read_clock;
 
   assign host_image = host_table == TABLE_IMAGE;
 
@@ -442,17 +508,40 @@ module image_ctrl #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // the merge loads a slot's pixel and stamp only on edges where cycle[0] is 1, so the stage N edges
+  // after it can change only when cycle[0] was 1 N edges earlier. Within N edges of a reset or a wrap
+  // of the cycle count that is not known, and the stage loads on every edge.
+  assign stage_odd_load = (cycle < 8'(SLOT_TO_S7 + 4)) | (cycle[0] ^ 1'(SLOT_TO_S7 % 2));
+  assign stage_even_load = (cycle < 8'(SLOT_TO_S7 + 3)) | (cycle[0] ^ 1'((SLOT_TO_S7 + 1) % 2));
+
+  clock_gate u_stage_odd_gate (
+    .clk     (clk_core),
+    .enable  (stage_odd_load),
+    .scan_en (scan_en),
+    .gclk    (stage_odd_clock)
+  );
+
+  clock_gate u_stage_even_gate (
+    .clk     (clk_core),
+    .enable  (stage_even_load),
+    .scan_en (scan_en),
+    .gclk    (stage_even_clock)
+  );
+
+  always_ff @(posedge stage_odd_clock) begin
     s7_pixel <= checked_pixel;
     s7_stamp <= checked_stamp;
-    s8_pixel <= s7_pixel;
-    s8_stamp <= s7_stamp;
     s9_pixel <= s8_pixel;
     s9_stamp <= s8_stamp;
-    s10_pixel <= s9_pixel;
-    s10_stamp <= s9_stamp;
     s11_row <= s10_pixel[8:0];
     s11_stamp <= s10_stamp;
+  end
+
+  always_ff @(posedge stage_even_clock) begin
+    s8_pixel <= s7_pixel;
+    s8_stamp <= s7_stamp;
+    s10_pixel <= s9_pixel;
+    s10_stamp <= s9_stamp;
   end
 
   // image macro controls, reads on odd edges and writes on even edges
@@ -498,12 +587,23 @@ module image_ctrl #(
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       drain_load <= 1'b0;
-      drain_pixel <= '0;
     end else begin
       drain_load <= s10_drain;
-      if (s10_drain) begin
-        drain_pixel <= s10_pixel;
-      end
+    end
+  end
+
+  clock_gate u_drain_pixel_gate (
+    .clk     (clk_core),
+    .enable  (~rst_n | s10_drain),
+    .scan_en (scan_en),
+    .gclk    (drain_pixel_clock)
+  );
+
+  always_ff @(posedge drain_pixel_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_pixel <= '0;
+    end else begin
+      drain_pixel <= s10_pixel;
     end
   end
 
@@ -520,9 +620,23 @@ module image_ctrl #(
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       host_rvalid <= 1'b0;
-      host_rdata <= '0;
     end else begin
       host_rvalid <= s10_host_read;
+    end
+  end
+
+  // the data is zero again one edge after the read, and then holds
+  clock_gate u_host_read_gate (
+    .clk     (clk_core),
+    .enable  (~rst_n | s10_host_read | host_rvalid),
+    .scan_en (scan_en),
+    .gclk    (host_read_clock)
+  );
+
+  always_ff @(posedge host_read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else begin
       host_rdata <= s10_host_read ? host_lane_data : '0;
     end
   end
