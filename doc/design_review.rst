@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
+Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, reviewed the same way. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,8 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - medium
      - Fixed in part. Timestamps are extended to the nearest wrap of a reference time. ``IDLE_LIMIT`` advances the reference by two wraps after a quiet period. Each slot that does not use the last-time table scrubs one of its rows. Still open: a row can alias if the scrub does not reach it within 2^31 ticks of its last write, which takes events in nearly every slot with no drain for that long. This is listed as a known limit.
      - test=drops (first event after a clear, event after a long idle, scrub of old rows). The open case has no test.
+   * - P1
+     - An image read is dropped for a slot that the lane will forward to. An image clear of a row followed two cycles later by a host read of that row would match the same comparison, and a dropped host read would return the macro output of an older read, since the host read path takes the output register and not the forward select.
+     - high
+     - The comparison drops only the read of an event or drain slot (``s7_read_all``). Host reads always read, and writes are never dropped. The comparison uses the same registers as ``lane_forward`` two stages earlier, so a read is dropped exactly when its slot forwards, in both revisions and after a core reset.
+     - every bench run, both revisions (test=burst drops 134 of 427 reads per macro, test=position 98 of 3,330)

@@ -141,7 +141,7 @@ A drain pointer D names the next pixel to drain. Pixel D is drained when all of 
 
 The block may wait longer than this, but it sustains one drain every 8 cycles while the position leads and ``drain_tready`` is high. An event that enters a link register after the position passed its pixel is either added to that pixel or dropped as out of range; the order is free. An event that enters after the drain of its pixel was issued is dropped as out of range.
 
-A drain slot reads the pixel's row in every image macro, writes zero to it and forwards zero to a following event on the same row. D advances when the slot is issued, and R when it reaches the range check.
+A drain slot reads the pixel's row in every image macro, writes zero to it and forwards zero to a following event on the same row. A drain or event slot that follows a full-row write of the same row takes the written sum and issues no read. D advances when the slot is issued, and R when it reaches the range check.
 
 Drain stream
 ~~~~~~~~~~~~

@@ -110,7 +110,7 @@ Ordering and hazards
 Forwarding
 ~~~~~~~~~~
 
-The slot after slot N reads its image row before slot N has written it. When both address the same row and slot N writes, the lane takes slot N's sum register in place of the macro output. This holds for an event or a drain in the later slot, so a drain always reads the sum of all events issued before it. The slot after that reads once slot N has written, so forwarding spans one slot only. The comparison is made on the 9-bit row, not on the pixel index, because pixels p and p+512 share a row and only one of them can be in the window. A drain or an image clear writes zero and forwards zero, so an event for p+512 after the drain of p starts from zero. A dropped event writes nothing and forwards nothing, and the next slot reads the macro.
+The slot after slot N reads its image row before slot N has written it. When both address the same row and slot N writes, the lane takes slot N's sum register in place of the macro output. The controller knows this two cycles before the read, from the same registers, so an event or drain slot that will be forwarded issues no image read. A host read always reads. This holds for an event or a drain in the later slot, so a drain always reads the sum of all events issued before it. The slot after that reads once slot N has written, so forwarding spans one slot only. The comparison is made on the 9-bit row, not on the pixel index, because pixels p and p+512 share a row and only one of them can be in the window. A drain or an image clear writes zero and forwards zero, so an event for p+512 after the drain of p starts from zero. A dropped event writes nothing and forwards nothing, and the next slot reads the macro.
 
 Host accesses need no forwarding among themselves. The slave serves one access at a time, and a new access reaches the merge many cycles after the previous one has finished.
 

@@ -437,6 +437,7 @@ module image_ctrl #(
   logic       stage_even_clock;
   logic       drain_pixel_clock;
   logic       host_read_clock;
+  logic       read_forwarded;
 
   assign host_image = host_table == TABLE_IMAGE;
 
@@ -544,6 +545,10 @@ module image_ctrl #(
     s10_stamp <= s9_stamp;
   end
 
+  // a slot that the lane will forward to (lane_forward two cycles early) skips its read, because neither
+  // the sum nor the drain capture uses the macro output then; host reads always read
+  assign read_forwarded = s9_write_all & (s9_pixel[8:0] == s7_pixel[8:0]);
+
   // image macro controls, reads on odd edges and writes on even edges
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -552,7 +557,8 @@ module image_ctrl #(
       byte_mask <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
-        image_enable[k] <= s7_read_all | (s7_host_read & host_lane[k]) | s10_write_all | (s10_host_write & host_lane[k]);
+        image_enable[k] <= (s7_read_all & ~read_forwarded) | (s7_host_read & host_lane[k]) | s10_write_all
+                         | (s10_host_write & host_lane[k]);
         image_write[k] <= s10_write_all | (s10_host_write & host_lane[k]);
       end
       byte_mask <= s10_host_write ? host_byte_mask : 8'hff;
