@@ -3,6 +3,7 @@ module ctrl_regs #(
 ) (
   input  logic            clk_core,
   input  logic            rst_n,
+  input  logic            scan_en,
   output logic            core_active,
   output logic            ready_enable,
 
@@ -115,9 +116,13 @@ module ctrl_regs #(
   logic        counters_clear;
   logic        access_start;
   logic        control_write;
+  logic        access_load;
+  logic        access_clock;
   logic [31:0] counter [NUM_COUNTERS];
   logic [NUM_COUNTERS-1:0] counter_event;
   logic [7:0]  max_latency;
+  logic        latency_load;
+  logic        latency_clock;
   logic [31:0] status;
 
   // the bus slave reads this register, not the reset net
@@ -209,20 +214,7 @@ module ctrl_regs #(
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       state <= ACCESS_IDLE;
-      access_error <= 1'b0;
-      access_rdata <= '0;
       host_req <= 1'b0;
-      host_write <= 1'b0;
-      host_table <= TABLE_CAL;
-      host_macro <= '0;
-      host_row <= '0;
-      host_word <= 1'b0;
-      host_wdata <= '0;
-      host_wstrb <= '0;
-      start_pixel <= '0;
-      flush_pixel <= '0;
-      resolve_time <= '0;
-      idle_limit <= '0;
       cmd_start <= 1'b0;
       cmd_flush <= 1'b0;
       cmd_clear_image <= 1'b0;
@@ -238,11 +230,82 @@ module ctrl_regs #(
       case (state)
         ACCESS_IDLE: begin
           if (access_req) begin
-            access_rdata <= '0;
-            access_error <= 1'b0;
             state <= ACCESS_DONE;
             if (table_hit && !st_running) begin
               host_req <= 1'b1;
+              state <= ACCESS_TABLE;
+            end else if (reg_hit && !table_hit && control_write) begin
+              cmd_start <= command_ok & command[0];
+              cmd_flush <= command_ok & command[1];
+              cmd_clear_image <= command_ok & command[2];
+              cmd_clear_last <= command_ok & command[3];
+              counters_clear <= command_ok & command[4];
+            end
+          end
+        end
+
+        ACCESS_TABLE: begin
+          if (host_ack) begin
+            host_req <= 1'b0;
+            if (host_write) begin
+              state <= ACCESS_DONE;
+            end else begin
+              state <= ACCESS_READ;
+            end
+          end
+        end
+
+        ACCESS_READ: begin
+          if (host_rvalid) begin
+            state <= ACCESS_DONE;
+          end
+        end
+
+        ACCESS_DONE: begin
+          if (!access_req) begin
+            state <= ACCESS_IDLE;
+          end
+        end
+
+        default: state <= ACCESS_IDLE;
+      endcase
+    end
+  end
+
+  // access data, settings and table request fields
+  // these load only when an access starts or while a table read is awaited; every gate below
+  // also opens in reset, so that a reset already asserted when simulation starts is applied
+  assign access_load = access_start | (state == ACCESS_READ) | ~rst_n;
+
+  clock_gate u_access_gate (
+    .clk     (clk_core),
+    .enable  (access_load),
+    .scan_en (scan_en),
+    .gclk    (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      access_error <= 1'b0;
+      access_rdata <= '0;
+      host_write <= 1'b0;
+      host_table <= TABLE_CAL;
+      host_macro <= '0;
+      host_row <= '0;
+      host_word <= 1'b0;
+      host_wdata <= '0;
+      host_wstrb <= '0;
+      start_pixel <= '0;
+      flush_pixel <= '0;
+      resolve_time <= '0;
+      idle_limit <= '0;
+    end else begin
+      case (state)
+        ACCESS_IDLE: begin
+          if (access_req) begin
+            access_rdata <= '0;
+            access_error <= 1'b0;
+            if (table_hit && !st_running) begin
               host_write <= access_write;
               host_wdata <= access_wdata;
               host_wstrb <= access_wstrb;
@@ -267,18 +330,12 @@ module ctrl_regs #(
                 host_row <= access_addr[9:1];
                 host_word <= access_addr[0];
               end
-              state <= ACCESS_TABLE;
             end else if (table_hit || !reg_hit) begin
               access_error <= 1'b1;
             end else if (!access_write) begin
               access_rdata <= reg_value;
             end else if (control_write) begin
               access_error <= ~command_ok;
-              cmd_start <= command_ok & command[0];
-              cmd_flush <= command_ok & command[1];
-              cmd_clear_image <= command_ok & command[2];
-              cmd_clear_last <= command_ok & command[3];
-              counters_clear <= command_ok & command[4];
             end else begin
               case (access_addr[9:0])
                 REG_START_PIXEL[11:2]: start_pixel <= (start_pixel & ~write_mask[19:0]) | (access_wdata[19:0] & write_mask[19:0]);
@@ -291,31 +348,13 @@ module ctrl_regs #(
           end
         end
 
-        ACCESS_TABLE: begin
-          if (host_ack) begin
-            host_req <= 1'b0;
-            if (host_write) begin
-              state <= ACCESS_DONE;
-            end else begin
-              state <= ACCESS_READ;
-            end
-          end
-        end
-
         ACCESS_READ: begin
           if (host_rvalid) begin
             access_rdata <= host_word ? host_rdata[63:32] : host_rdata[31:0];
-            state <= ACCESS_DONE;
           end
         end
 
-        ACCESS_DONE: begin
-          if (!access_req) begin
-            state <= ACCESS_IDLE;
-          end
-        end
-
-        default: state <= ACCESS_IDLE;
+        default: ;
       endcase
     end
   end
@@ -327,26 +366,48 @@ module ctrl_regs #(
   assign counter_event = {cnt_drained, cnt_drop_pixel, cnt_drop_channel, cnt_drop_pad,
                           cnt_drop_resolve, cnt_drop_flag, cnt_accepted};
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < NUM_COUNTERS; i++) begin
-        counter[i] <= '0;
+  // one gate for each counter, opened by its event or a clear
+  for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_counter
+    logic        counter_clock;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk     (clk_core),
+      .enable  (counters_clear | counter_event[i] | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (counters_clear) begin
+        value <= '0;
+      end else begin
+        value <= value + 1'b1;
       end
+    end
+
+    assign counter[i] = value;
+  end
+
+  // latency peak
+  assign latency_load = counters_clear | (lat_valid & (lat_cycles > max_latency)) | ~rst_n;
+
+  clock_gate u_latency_gate (
+    .clk     (clk_core),
+    .enable  (latency_load),
+    .scan_en (scan_en),
+    .gclk    (latency_clock)
+  );
+
+  always_ff @(posedge latency_clock or negedge rst_n) begin
+    if (!rst_n) begin
       max_latency <= '0;
     end else if (counters_clear) begin
-      for (int i = 0; i < NUM_COUNTERS; i++) begin
-        counter[i] <= '0;
-      end
       max_latency <= '0;
     end else begin
-      for (int i = 0; i < NUM_COUNTERS; i++) begin
-        if (counter_event[i]) begin
-          counter[i] <= counter[i] + 1'b1;
-        end
-      end
-      if (lat_valid && lat_cycles > max_latency) begin
-        max_latency <= lat_cycles;
-      end
+      max_latency <= lat_cycles;
     end
   end
 

@@ -583,6 +583,7 @@ module dap_projector #(
   ) u_regs (
     .clk_core         (clk_core),
     .rst_n            (rst_core_sync_n),
+    .scan_en          (scan_en),
     .core_active      (core_active),
     .ready_enable     (ready_enable),
     .access_req       (access_req),
