@@ -1,6 +1,7 @@
 module axil_slave (
   input  logic        clk_bus,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_active,
   input  logic        ready_enable,
 
@@ -55,6 +56,8 @@ module axil_slave (
   logic arready_held;
   logic awready_held;
   logic wready_held;
+  logic transfer_load;
+  logic transfer_clock;
 
   // the core's reset state gates the ready outputs directly, so no transfer is taken while the core is in reset;
   // ready_enable can change in the middle of a bus cycle, so this path has about 1.7 ns and its register sits at the pins
@@ -75,15 +78,8 @@ module axil_slave (
       awready_held <= 1'b0;
       wready_held <= 1'b0;
       axil_rvalid <= 1'b0;
-      axil_rdata <= '0;
-      axil_rresp <= RESP_OKAY;
       axil_bvalid <= 1'b0;
-      axil_bresp <= RESP_OKAY;
       access_req <= 1'b0;
-      access_write <= 1'b0;
-      access_addr <= '0;
-      access_wdata <= '0;
-      access_wstrb <= '0;
     end else begin
       case (state)
         // ready is raised for one cycle after valid is seen, so no input reaches a ready output
@@ -102,8 +98,6 @@ module axil_slave (
           arready_held <= 1'b0;
           if (read_taken) begin
             access_req <= 1'b1;
-            access_write <= 1'b0;
-            access_addr <= axil_araddr[15:2];
             state <= BUS_WAIT;
           end else begin
             state <= BUS_IDLE;
@@ -115,10 +109,6 @@ module axil_slave (
           wready_held <= 1'b0;
           if (write_taken) begin
             access_req <= 1'b1;
-            access_write <= 1'b1;
-            access_addr <= axil_awaddr[15:2];
-            access_wdata <= axil_wdata;
-            access_wstrb <= axil_wstrb;
             state <= BUS_WAIT;
           end else begin
             state <= BUS_IDLE;
@@ -131,12 +121,9 @@ module axil_slave (
             access_req <= 1'b0;
             if (access_write) begin
               axil_bvalid <= 1'b1;
-              axil_bresp <= (!core_active || access_error) ? RESP_SLVERR : RESP_OKAY;
               state <= BUS_WRITE_RESPONSE;
             end else begin
               axil_rvalid <= 1'b1;
-              axil_rdata <= access_rdata;
-              axil_rresp <= (!core_active || access_error) ? RESP_SLVERR : RESP_OKAY;
               state <= BUS_READ_RESPONSE;
             end
           end
@@ -157,6 +144,61 @@ module axil_slave (
         end
 
         default: state <= BUS_IDLE;
+      endcase
+    end
+  end
+
+  // request and response fields
+  // these load only in the accept and wait states, and the gate also opens in reset
+  // so that a reset already asserted when simulation starts is applied
+  assign transfer_load = (state == BUS_READ_ACCEPT) | (state == BUS_WRITE_ACCEPT) | (state == BUS_WAIT) | ~rst_n;
+
+  clock_gate u_transfer_gate (
+    .clk     (clk_bus),
+    .enable  (transfer_load),
+    .scan_en (scan_en),
+    .gclk    (transfer_clock)
+  );
+
+  always_ff @(posedge transfer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      axil_rdata <= '0;
+      axil_rresp <= RESP_OKAY;
+      axil_bresp <= RESP_OKAY;
+      access_write <= 1'b0;
+      access_addr <= '0;
+      access_wdata <= '0;
+      access_wstrb <= '0;
+    end else begin
+      case (state)
+        BUS_READ_ACCEPT: begin
+          if (read_taken) begin
+            access_write <= 1'b0;
+            access_addr <= axil_araddr[15:2];
+          end
+        end
+
+        BUS_WRITE_ACCEPT: begin
+          if (write_taken) begin
+            access_write <= 1'b1;
+            access_addr <= axil_awaddr[15:2];
+            access_wdata <= axil_wdata;
+            access_wstrb <= axil_wstrb;
+          end
+        end
+
+        BUS_WAIT: begin
+          if (!core_active || access_done) begin
+            if (access_write) begin
+              axil_bresp <= (!core_active || access_error) ? RESP_SLVERR : RESP_OKAY;
+            end else begin
+              axil_rdata <= access_rdata;
+              axil_rresp <= (!core_active || access_error) ? RESP_SLVERR : RESP_OKAY;
+            end
+          end
+        end
+
+        default: ;
       endcase
     end
   end

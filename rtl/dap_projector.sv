@@ -548,6 +548,7 @@ module dap_projector #(
   axil_slave u_axil (
     .clk_bus      (clk_bus),
     .rst_n        (rst_bus_sync_n),
+    .scan_en      (scan_en),
     .core_active  (core_active),
     .ready_enable (ready_enable),
     .axil_awvalid (axil_awvalid),
