@@ -28,6 +28,7 @@ module drain_stream #(
   logic                       out_free;
   logic                       send;
   logic                       send_last;
+  logic                       send_clock;
   logic [BEATS*64-1:0]        buffer_sums [2];
   logic [19:0]                buffer_pixel [2];
   logic [BEATS*64-1:0]        lane_beats;
@@ -74,10 +75,9 @@ module drain_stream #(
     if (!rst_n) begin
       lanes_pending <= 1'b0;
       fill_select <= 1'b0;
-      send_select <= 1'b0;
       full <= '0;
-      beat <= '0;
       drain_release <= 1'b0;
+      drain_tvalid <= 1'b0;
     end else begin
       lanes_pending <= (drain_load | lanes_pending) & ~copy;
       if (copy) begin
@@ -93,35 +93,41 @@ module drain_stream #(
         end
       end
 
-      if (send) begin
-        if (send_last) begin
-          beat <= '0;
-          send_select <= ~send_select;
-        end else begin
-          beat <= beat + 1'b1;
-        end
-      end
-
       drain_release <= drain_tvalid & drain_tready & drain_tlast;
+
+      if (out_free) begin
+        drain_tvalid <= full[send_select];
+      end
     end
   end
 
-  // output register
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // beat counter and output register, clocked when a beat is sent
+  // the gate also opens in reset, so that a reset already asserted when simulation starts is applied
+  clock_gate u_send_gate (
+    .clk     (clk_core),
+    .enable  (send | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (send_clock)
+  );
+
+  always_ff @(posedge send_clock or negedge rst_n) begin
     if (!rst_n) begin
-      drain_tvalid <= 1'b0;
+      send_select <= 1'b0;
+      beat <= '0;
       drain_tdata <= '0;
       drain_tlast <= 1'b0;
       drain_tuser <= '0;
     end else begin
-      if (out_free) begin
-        drain_tvalid <= full[send_select];
+      if (send_last) begin
+        beat <= '0;
+        send_select <= ~send_select;
+      end else begin
+        beat <= beat + 1'b1;
       end
-      if (send) begin
-        drain_tdata <= send_sums[beat*64 +: 64];
-        drain_tlast <= send_last;
-        drain_tuser <= buffer_pixel[send_select];
-      end
+
+      drain_tdata <= send_sums[beat*64 +: 64];
+      drain_tlast <= send_last;
+      drain_tuser <= buffer_pixel[send_select];
     end
   end
 
