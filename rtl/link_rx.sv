@@ -29,6 +29,7 @@ module link_rx (
   logic [PTR_W:0]   count_next;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
+  logic             pointer_clock;
   logic             room;
   logic [71:0]      entry [DEPTH];
 
@@ -59,13 +60,31 @@ module link_rx (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
+      room <= 1'b0;
+    end else begin
+      held_valid <= held_valid_next;
+
+      // ready comes from a register so no input reaches it in the same cycle
+      room <= ~held_valid_next | (count_next != DEPTH[PTR_W:0]);
+    end
+  end
+
+  // the count, pointers and accept count change only on an accept, push or pop; the gate also
+  // opens in reset, so that a reset already asserted when simulation starts is applied
+  clock_gate u_pointer_gate (
+    .clk     (clk_core),
+    .enable  (accept | push | fifo_pop | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
+    if (!rst_n) begin
       count <= '0;
       write_ptr <= '0;
       read_ptr <= '0;
-      room <= 1'b0;
       accept_count <= '0;
     end else begin
-      held_valid <= held_valid_next;
       count <= count_next;
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
@@ -73,10 +92,6 @@ module link_rx (
       if (fifo_pop) begin
         read_ptr <= read_ptr + 1'b1;
       end
-
-      // ready comes from a register so no input reaches it in the same cycle
-      room <= ~held_valid_next | (count_next != DEPTH[PTR_W:0]);
-
       if (accept) begin
         accept_count <= accept_count + 1'b1;
       end
