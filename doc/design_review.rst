@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, reviewed the same way. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
+Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, reviewed the same way. The clock gates added to the pipeline registers in release 1.1 were also worked through by cases (host writes to the tables, scrub write-backs, ``IDLE_LIMIT`` written at any cycle, a core reset at any cycle, the wrap of the cycle count that times the image stages, and revision ``quad``'s extra stage), and no case was found in which a register or port differs from release 1.0's. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
 
 .. list-table::
    :header-rows: 1
