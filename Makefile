@@ -164,6 +164,7 @@ signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-stat
 	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory quad-signoff
 	$(MAKE) --no-print-directory quad-checks
+	$(MAKE) --no-print-directory clock-agreement
 
 clean::
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR)

@@ -8,13 +8,11 @@ set block [ord::get_db_block]
 # memories leave the register tree: their clock pins get a tree of their own, built after it
 set memory_clock [odb::dbNet_create $block clk_core_sram]
 $memory_clock setSigType CLOCK
-set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm A_CLK]
     $pin disconnect
     $pin connect $memory_clock
-    lappend memories [$inst getName]/A_CLK
   }
 }
 
@@ -37,69 +35,16 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# mean arrival at a list of clock pins, midway between early and late, at one corner
-proc mean_pin_arrival {pins corner} {
-  set sum 0.0
-  foreach pin $pins {
-    utl::redirectStringBegin
-    report_arrival -scene $corner -digits 4 [get_pins $pin]
-    set text [utl::redirectStringEnd]
-    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      error "no clock arrival at $pin"
-    }
-    set sum [expr {$sum + ($early + $late) / 2}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
+source $flow_dir/clock_delay.tcl
+set memories [memory_clock_pins]
 
-# delay cells go in ahead of a tree's root until its mean arrival reaches the target at the
-# slow corner; the largest cell that does not overshoot is taken each time
-proc delay_tree {root_pin measure target} {
-  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-    while 1 {
-      set before [uplevel #0 $measure]
-      if {$before >= $target - 0.05} {
-        return $before
-      }
-      set inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $root_pin] \
-        -buffer_name clock_delay -net_name clock_delay]
-      estimate_parasitics -placement
-      if {[uplevel #0 $measure] > $target + 0.05} {
-        remove_buffers [list [get_full_name $inserted]]
-        estimate_parasitics -placement
-        break
-      }
-    }
-  }
-  return [uplevel #0 $measure]
-}
-
-# the root pin of a tree: the one load of the clock port's net that belongs to it
-proc tree_root {port exclude} {
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]]] {
-    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne $exclude} {
-      return [get_full_name $pin]
-    }
-  }
-  error "no tree below $port"
-}
-
-# memory clocks run 1.1 ns ahead of the registers: the read path gains that much, and the
-# hold of A_DIN and A_BM (1.05 ns at the slow corner) is covered by it; whichever tree is
-# early gets the delay
-set memory_lead 1.1
-set core_latency [mean_clock_arrival clk_core slow]
-set memory_latency [mean_pin_arrival $memories slow]
-if {$memory_latency > $core_latency - $memory_lead} {
-  set core_latency [delay_tree [tree_root clk_core clk_core_sram_root/A] {mean_clock_arrival clk_core slow} \
-    [expr {$memory_latency + $memory_lead}]]
-} else {
-  set memory_latency [delay_tree clk_core_sram_root/A {mean_pin_arrival $memories slow} \
-    [expr {$core_latency - $memory_lead}]]
-}
-
-# the bus tree is small, so delay at its root brings it level with the core registers
-set bus_latency [delay_tree [tree_root clk_bus ""] {mean_clock_arrival clk_bus slow} $core_latency]
+# every tree to the insertion targets on estimates, and again on the extracted wires after routing
+set register_targets [list slow $::env(INSERTION_SLOW) fast $::env(INSERTION_FAST)]
+set core_root [tree_root clk_core clk_core_sram_root/A]
+delay_tree $core_root {mean_clock_arrival clk_core} $register_targets
+delay_tree clk_core_sram_root/A {mean_pin_arrival $memories} [list slow [expr {$::env(INSERTION_SLOW) - $::env(MEMORY_LEAD)}]]
+delay_tree [tree_root clk_bus ""] {mean_clock_arrival clk_bus} $register_targets
+estimate_parasitics -placement
 
 foreach corner {slow fast} {
   puts [format "clock latency %s: clk_core %.3f, clk_bus %.3f, memories %.3f ns" $corner \

@@ -18,9 +18,20 @@ LAYOUT_PIN_DEF ?=
 LAYOUT_SETUP_MARGIN := 0.05
 LAYOUT_HOLD_MARGIN := 0.03
 
+# mean clock arrival of the registers at the slow and the fast corner, the same for every clock
+# and revision, so that a chip takes either revision without balancing its clocks again. They lie
+# above the latest tree that the flow builds, with room to spare (at 2.70 ns revision quad's tree
+# came out 58 ps late), and the fast one is the slow one scaled as the trees scale on average
+LAYOUT_INSERTION_SLOW := 2.90
+LAYOUT_INSERTION_FAST := 1.27
+# memory clocks run this far ahead of the registers: the read path gains that much, and the
+# hold of A_DIN and A_BM (1.05 ns at the slow corner) is covered by it
+LAYOUT_MEMORY_LEAD := 1.1
+
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   LAYOUT_THREADS=$(LAYOUT_THREADS) $(if $(LAYOUT_PIN_DEF),PIN_DEF=$(LAYOUT_PIN_DEF)) \
-  SETUP_MARGIN=$(LAYOUT_SETUP_MARGIN) HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN)
+  SETUP_MARGIN=$(LAYOUT_SETUP_MARGIN) HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN) \
+  INSERTION_SLOW=$(LAYOUT_INSERTION_SLOW) INSERTION_FAST=$(LAYOUT_INSERTION_FAST) MEMORY_LEAD=$(LAYOUT_MEMORY_LEAD)
 LAYOUT_COMMON = flow/load.tcl flow/plan.tcl
 
 PLACED_DEF := $(LAYOUT_DIR)/9_detail_place.def
@@ -48,10 +59,10 @@ $(eval $(call layout_stage,6_grid,$(LAYOUT_DIR)/5_scan.odb,grid))
 $(eval $(call layout_stage,7_global_place,$(LAYOUT_DIR)/6_grid.odb,global_place))
 $(eval $(call layout_stage,8_scan_chains,$(LAYOUT_DIR)/7_global_place.odb,scan_chains))
 $(eval $(call layout_stage,9_detail_place,$(LAYOUT_DIR)/8_scan_chains.odb,detail_place))
-$(eval $(call layout_stage,10_cts,$(LAYOUT_DIR)/9_detail_place.odb,cts))
+$(eval $(call layout_stage,10_cts,$(LAYOUT_DIR)/9_detail_place.odb,cts,flow/clock_delay.tcl))
 $(eval $(call layout_stage,11_global_route,$(LAYOUT_DIR)/10_cts.odb,global_route))
 $(eval $(call layout_stage,12_detail_route,$(LAYOUT_DIR)/11_global_route.odb,detail_route,flow/routing.tcl))
-$(eval $(call layout_stage,12_1_eco,$(LAYOUT_DIR)/12_detail_route.odb $(LAYOUT_DIR)/12_detail_route.spef $(SHIFT_SDC),eco,flow/routing.tcl))
+$(eval $(call layout_stage,12_1_eco,$(LAYOUT_DIR)/12_detail_route.odb $(LAYOUT_DIR)/12_detail_route.spef $(SHIFT_SDC),eco,flow/routing.tcl flow/clock_delay.tcl))
 $(eval $(call layout_stage,13_fill,$(LAYOUT_DIR)/12_1_eco.odb,fill))
 
 # the repair after routing times the routed wires as the report extracted and scaled them
@@ -135,6 +146,11 @@ clock-insertion: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/clock_insert
 	    || { tail -5 $(LAYOUT_DIR)/clock_insertion_$$corner.log; exit 1; }; \
 	  grep "^clock_insertion" $(LAYOUT_DIR)/clock_insertion_$$corner.log; \
 	done
+
+# both revisions must clock their registers alike, so that a chip takes either one
+.PHONY: clock-agreement
+clock-agreement: clock-insertion quad-do-clock-insertion flow/clock_agreement.py
+	python3 flow/clock_agreement.py $(LAYOUT_DIR) $(QUAD_LAYOUT_DIR)
 
 .PHONY: place place-checks global-route layout layout-picture layout-report floorplan-check
 place: $(PLACED_DEF) $(PLACED_NETLIST) place-checks
