@@ -64,13 +64,13 @@ Clocks
 
 ``clk_core`` runs at 118 MHz (8.474 ns). ``clk_bus`` (16.948 ns) must be ``clk_core`` divided by two in the chip's clock generator, with its rising edges aligned to those of ``clk_core`` at the block's two clock ports, because the block times the paths between the two domains as synchronous and has no synchronizer on them. Inside the block, a delay at the root of the ``clk_bus`` tree brings its registers level with the ``clk_core`` registers. Both clocks must run whenever either reset is asserted. In shift mode the tester's 25 MHz clock drives both clock ports.
 
-The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SRAM clock pins (``A_CLK``). The SRAM tree runs ahead of the registers by design, which covers the macros' input hold. It concerns only the block's own timing. The insertion delays below are measured on the final layout of each revision by ``flow/clock_insertion.tcl``, one corner in a session of its own, with that corner's Liberty and extracted parasitics and propagated clocks. The arrival at each pin is taken midway between its early and late arrival under the 5% derate, as the block's constraints take it.
+The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SRAM clock pins (``A_CLK``). The SRAM tree runs ahead of the registers by design, which covers the macros' input hold. It concerns only the block's own timing. Both revisions' register trees, of ``clk_core`` and of ``clk_bus``, are built to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one. The flow pads each tree's root to it after routing, on the extracted wires, and ``make clock-agreement`` fails if the two revisions' means differ by more than 50 ps at any corner. The insertion delays below are measured on the final layout of each revision by ``flow/clock_insertion.tcl``, one corner in a session of its own, with that corner's Liberty and extracted parasitics and propagated clocks. The arrival at each pin is taken midway between its early and late arrival under the 5% derate, as the block's constraints take it.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: clocks
    :end-before: .. figures: end clocks
 
-Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The revisions have trees of their own, so the balance is set for the revision that is built in.
+Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision. Each revision lies within the tolerance given there.
 
 ``make handoff`` checks this on the views. It links each revision's timing model alone in a small top (``tests/model_top``), clocks the top's registers at the block's mean register arrival measured on the hand-off netlist and parasitics, and applies the port budgets above. In the release run every budget was met at the slow corner, with at least 0.18 ns of setup slack (base, ``pos_pixel[2]``), and hold at the fast corner, with at least 0.11 ns (base, ``axil_bvalid``). The same check with the top's registers clocked at the clock port fails hold on the inputs by up to 1.0 ns, which is the alignment the chip must provide.
 
@@ -188,7 +188,7 @@ Clock trees, scan chains, timing       built on the base       built on the ``qu
 models                                 netlist                 netlist
 ====================================== ======================= =========================
 
-The port budgets, constraints and limits are the same for both. The clock insertion delays are not, because each revision's tree is built on its own netlist, so the chip's clock balance follows the revision it takes.
+The port budgets, constraints and limits are the same for both, and so are the mean register arrivals of both clocks within the tolerance of the clock tables, so the chip's clock balance serves either revision. Each revision's tree is built on its own netlist, so the spread of the arrivals and the SRAM tree differ.
 
 
 Hand-off views

@@ -173,6 +173,17 @@ def clock_section(revisions):
                     "SRAM lead", "``clk_core`` spread"], rows)
 
     if len(revisions) > 1:
+        rows = []
+        for corner in CORNERS:
+            row = [corner]
+            for clock in ("clk_core", "clk_bus"):
+                means = [revision["corners"][corner]["sinks"][(clock, "registers")]["mean"] for revision in revisions]
+                middle = (max(means) + min(means)) / 2
+                row += [number(middle), number((max(means) - min(means)) / 2)]
+            rows.append(row)
+        lines += table("Mean register arrival for the chip, both revisions (ns)",
+                       ["Corner", "``clk_core``", "within", "``clk_bus``", "within"], rows)
+
         base = revisions[0]
         rows = []
         for other in revisions[1:]:
