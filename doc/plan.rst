@@ -234,6 +234,8 @@ The SRAM clock pins are taken from the tree about 1.1 ns ahead of the lane and t
 
 The ``clk_bus`` tree serves only ``axil_slave`` and would be about 1.3 ns deep. A delay at its root brings its insertion delay to that of the ``clk_core`` registers, so that paths between the domains see little skew. The match is checked in timing at both corners.
 
+Both register trees of both revisions are padded at the root to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one, so that the chip balances its clocks once for either revision. The padding is set after the tree on estimates and again after routing on the extracted wires, and the revisions' means must agree within 50 ps at every corner.
+
 Clock nets keep to the kit's fanout limit of 8, which the Liberty sets as its default for all nets. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and their branches are balanced against the ungated ones. Every register group that holds its value on most cycles of the workload has a gate: the link FIFO entries and counts, the merge register, the calibration and image pipeline stages, the SRAM output registers, the image controller's pointers and records, the host read data, the drain buffers and beat registers, the settings and counters, and the AXI4-Lite slave's access registers. Release 1.1 gated about 2,600 more flops, which lowered the workload's power from 58.2 to about 47 mW in the base (run record 009).
 
 A gate's enable is the group's own load condition, or the load of its sources at the edge before. An SRAM output register loads on the edge after a read, because the macro output changes only at a read edge, and a pipeline stage loads one edge after the stage that feeds it. Gating therefore changes no register's value. The image controller's pixel and stamp stages load on the edges where the merge's slot can have reached them, which the parity of the cycle count gives. Enables in front of registers with a reset hold the gate open while the reset is asserted, because a reset held low from power-up has no falling edge in simulation and acts there only at a clock edge.
