@@ -3,6 +3,9 @@ PNR = laypnr
 SIM = poppy
 EQCHECK = eqcheck
 
+# settings of the place-and-route tool's own, sourced by every layout stage
+LAYOUT_HOOKS := tools/estimates.tcl
+
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>&1)
 SIM_VERSION := $(shell $(SIM) --version 2>&1)
