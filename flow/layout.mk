@@ -31,7 +31,8 @@ LAYOUT_MEMORY_LEAD := 1.1
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   LAYOUT_THREADS=$(LAYOUT_THREADS) $(if $(LAYOUT_PIN_DEF),PIN_DEF=$(LAYOUT_PIN_DEF)) \
   SETUP_MARGIN=$(LAYOUT_SETUP_MARGIN) HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN) \
-  INSERTION_SLOW=$(LAYOUT_INSERTION_SLOW) INSERTION_FAST=$(LAYOUT_INSERTION_FAST) MEMORY_LEAD=$(LAYOUT_MEMORY_LEAD)
+  INSERTION_SLOW=$(LAYOUT_INSERTION_SLOW) INSERTION_FAST=$(LAYOUT_INSERTION_FAST) MEMORY_LEAD=$(LAYOUT_MEMORY_LEAD) \
+  $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS="$(LAYOUT_HOOKS)")
 LAYOUT_COMMON = flow/load.tcl flow/plan.tcl
 
 PLACED_DEF := $(LAYOUT_DIR)/9_detail_place.def
@@ -40,7 +41,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/9_detail_place.v
 # a stage runs again when the content of its inputs or its settings change, not their dates
 define layout_stage
 $(LAYOUT_DIR)/$(1).inputs: $(2) flow/$(3).tcl $(LAYOUT_COMMON) $(4) FORCE
-	$$(call stamp,$(2) flow/$(3).tcl $(LAYOUT_COMMON) $(4),$$(LAYOUT_ENV))
+	$$(call stamp,$(2) flow/$(3).tcl $(LAYOUT_COMMON) $$(LAYOUT_HOOKS) $(4),$$(LAYOUT_ENV))
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"

@@ -90,10 +90,12 @@ proc read_layout_settings {} {
   dict for {layer ohms} [cut_resistances] {
     set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
   }
-  # estimates take the rules of the extraction too: with the platform's values per length the
-  # tree was balanced on trunks that routed faster and branches that routed slower than estimated,
-  # and hold was repaired against skew that the routed layout did not have
-  set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+  # settings that only the place-and-route tool has, such as wire estimates from the extraction rules
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    foreach hook $::env(LAYOUT_HOOKS) {
+      source $hook
+    }
+  }
   # plain flops are barred so that repair never undoes the scan swap
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 }
