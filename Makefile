@@ -83,7 +83,7 @@ QUAD_CONFIG := signoff/$(TOP)_quad.toml
 QUAD_RTL_FILES := $(patsubst rtl/%,$(QUAD_DIR)/rtl/%,$(DESIGN_FILES))
 QUAD_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(QUAD_DIR)/synth LAYOUT_DIR=$(QUAD_LAYOUT_DIR) \
   EQ_DIR=$(QUAD_DIR)/eq BENCH_DIR=$(QUAD_DIR)/bench DFT_DIR=$(QUAD_DIR)/dft RTL_FILES="$(QUAD_RTL_FILES)" \
-  SIGNOFF_CONFIG=$(QUAD_CONFIG) LAYOUT_PIN_DEF=$(BUILD)/layout/4_pins.def POWER_SIGNOFF_DIR=$(BUILD)/signoff/quad
+  SIGNOFF_CONFIG=$(QUAD_CONFIG) POWER_SIGNOFF_DIR=$(BUILD)/signoff/quad
 
 $(QUAD_DIR)/rtl.done: $(wildcard rtl/*) eco/quad.patch
 	rm -rf $(QUAD_DIR)/rtl $@

@@ -8,8 +8,9 @@ LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_THREADS ?= 8
-# a revision on the base's floorplan names the base layout's pin DEF
-LAYOUT_PIN_DEF ?=
+# both revisions keep release 1.0's pins, which the chip was planned for; the pin placer follows the
+# netlist and would move them (flow/pins_1v0.def is written from release 1.0's pin stage by flow/pin_file.py)
+LAYOUT_PIN_DEF ?= flow/pins_1v0.def
 
 # slack that the repair after routing keeps in hand, the same for both revisions. On the same
 # layout the flow's worst setup reads 0.03 to 0.08 ns below sign-off's and its worst hold within

@@ -45,8 +45,8 @@ foreach port [get_ports *] {
   }
 }
 
-# a later revision takes every pin from the base layout's DEF, since the pin placer follows the
-# netlist and would move pins between revisions
+# every pin comes from the DEF named, when one is, since the pin placer follows the netlist and would
+# move pins between revisions and releases
 if {[info exists ::env(PIN_DEF)]} {
   set block [ord::get_db_block]
   set file [open $::env(PIN_DEF)]
