@@ -72,7 +72,7 @@ The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SR
 
 Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision. Each revision lies within the tolerance given there.
 
-``make handoff`` checks this on the views. It links each revision's timing model alone in a small top (``tests/model_top``), clocks the top's registers at the block's mean register arrival measured on the hand-off netlist and parasitics, and applies the port budgets above. In the release run every budget was met at the slow corner, with at least 0.18 ns of setup slack (base, ``pos_pixel[2]``), and hold at the fast corner, with at least 0.11 ns (base, ``axil_bvalid``). The same check with the top's registers clocked at the clock port fails hold on the inputs by up to 1.0 ns, which is the alignment the chip must provide.
+``make handoff`` checks this on the views. It links each revision's timing model alone in a small top (``tests/model_top``), clocks the top's registers at the block's mean register arrival measured on the hand-off netlist and parasitics, and applies the port budgets above. In the release 1.1 run every budget was met at the slow corner, with at least 0.34 ns of setup slack (``quad``, ``axil_arready``; base 0.38 ns, ``pos_pixel[2]``), and hold at the fast corner, with at least 0.09 ns (both revisions, ``axil_bvalid``). The same check with the top's registers clocked at the clock port fails hold on the inputs by up to 1.2 ns, which is the alignment the chip must provide.
 
 
 Resets

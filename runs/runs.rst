@@ -1,34 +1,45 @@
 Runs
 ====
 
-Each row is one run of the flow, or one sign-off run, on the base revision, or on ``quad`` where the first column names it. Slack is in ns, setup at slow_1p08V_125C and hold at fast_1p32V_m40C, both modes. Overflow is global-route overflow in tracks against the adjusted capacity. Area is the standard-cell area in mm2. The record named in the first column gives the cause, the fix and the reports.
+Each row is one run of the flow, or one sign-off run, on the base revision, or on ``quad`` where the first column names it. Slack is in ns, setup at slow_1p08V_125C and hold at fast_1p32V_m40C, both modes. Overflow is global-route overflow in tracks against the adjusted capacity. Area is the standard-cell area in mm2, and power is sign-off's figure in mW at the typical corner on the workload run. The record named in the first column gives the cause, the fix and the reports.
 
-========================================= ============================ ======== ======== ======== ================ ======== ========
-Run                                       Stage reached                WNS      TNS      Hold     Overflow         DRC      Area
-========================================= ============================ ======== ======== ======== ================ ======== ========
-001 first synthesis                       synthesis                    n/a      n/a      n/a      n/a              n/a      0.538
-002 run 1 (130 um gap, no fences)         global route                 n/a      n/a      n/a      22,869           n/a      n/a
-002 run 2 (200 um gap)                    global route                 n/a      n/a      n/a      9,376            n/a      n/a
-002 run 7 (fenced strips kept)            clock tree, global route     n/a      n/a      n/a      failed           n/a      n/a
-002 first placement, placed               detailed placement           -0.119   -0.463   -0.258   10,313           n/a      0.711
-002 first placement, tree                 clock tree                   +0.392   0        +0.037   10,758           n/a      n/a
-002 first placement, routed globally      global route                 +0.039   0        +0.041   10,812           n/a      n/a
-003 first route (router's report)         detailed route               -0.106   -0.350   -0.006   n/a              21       n/a
-003 first final (sign-off timing)         final                        -0.050   -0.096   -0.036   n/a              0        n/a
-003 final after routed repair             final                        +0.206   0        +0.063   n/a              0        0.751
-004 first whole sign-off, clean checkout  sign-off                     +0.206   0        +0.063   n/a              0        0.751
-005 quad synthesis                        synthesis                    n/a      n/a      n/a      n/a              n/a      0.569
-005 quad routed (router's report)         detailed route               -0.196   -0.652   -0.005   9,788            21       n/a
-005 quad first final (sign-off)           final                        -0.080   -0.080   met      n/a              not run  n/a
-005 quad final, setup margin 0.15 ns      sign-off                     +0.257   0        +0.028   n/a              0        0.804
-006 trial base, flow's final report       final                        +0.054   0        +0.060   n/a              0        n/a
-006 trial base, sign-off timing           final                        +0.085   0        +0.060   n/a              n/a      n/a
-006 trial quad, flow's final report       final                        +0.044   0        +0.063   n/a              0        n/a
-006 trial quad, sign-off timing           final                        +0.123   0        +0.064   n/a              n/a      n/a
-007 whole run, base                      sign-off                     +0.085   0        +0.060   n/a              0        0.784
-007 whole run, quad                      sign-off                     +0.123   0        +0.064   n/a              0        0.802
-008 release 1.0, base                    sign-off, release bars       +0.085   0        +0.060   n/a              0        0.784
-008 release 1.0, quad                    sign-off, release bars       +0.123   0        +0.064   n/a              0        0.802
-========================================= ============================ ======== ======== ======== ================ ======== ========
+======================================== ======================== ======== ======== ======== ======== ======== ======== ========
+Run                                      Stage reached            WNS      TNS      Hold     Overflow DRC      Area     Power
+======================================== ======================== ======== ======== ======== ======== ======== ======== ========
+001 first synthesis                      synthesis                n/a      n/a      n/a      n/a      n/a      0.538    n/a
+002 run 1 (130 um gap, no fences)        global route             n/a      n/a      n/a      22,869   n/a      n/a      n/a
+002 run 2 (200 um gap)                   global route             n/a      n/a      n/a      9,376    n/a      n/a      n/a
+002 run 7 (fenced strips kept)           clock tree, global route n/a      n/a      n/a      failed   n/a      n/a      n/a
+002 first placement, placed              detailed placement       -0.119   -0.463   -0.258   10,313   n/a      0.711    n/a
+002 first placement, tree                clock tree               +0.392   0        +0.037   10,758   n/a      n/a      n/a
+002 first placement, routed globally     global route             +0.039   0        +0.041   10,812   n/a      n/a      n/a
+003 first route (router's report)        detailed route           -0.106   -0.350   -0.006   n/a      21       n/a      n/a
+003 first final (sign-off timing)        final                    -0.050   -0.096   -0.036   n/a      0        n/a      n/a
+003 final after routed repair            final                    +0.206   0        +0.063   n/a      0        0.751    n/a
+004 first whole sign-off, clean checkout sign-off                 +0.206   0        +0.063   n/a      0        0.751    n/a
+005 quad synthesis                       synthesis                n/a      n/a      n/a      n/a      n/a      0.569    n/a
+005 quad routed (router's report)        detailed route           -0.196   -0.652   -0.005   9,788    21       n/a      n/a
+005 quad first final (sign-off)          final                    -0.080   -0.080   met      n/a      not run  n/a      n/a
+005 quad final, setup margin 0.15 ns     sign-off                 +0.257   0        +0.028   n/a      0        0.804    n/a
+006 trial base, flow's final report      final                    +0.054   0        +0.060   n/a      0        n/a      n/a
+006 trial base, sign-off timing          final                    +0.085   0        +0.060   n/a      n/a      n/a      n/a
+006 trial quad, flow's final report      final                    +0.044   0        +0.063   n/a      0        n/a      n/a
+006 trial quad, sign-off timing          final                    +0.123   0        +0.064   n/a      n/a      n/a      n/a
+007 whole run, base                      sign-off                 +0.085   0        +0.060   n/a      0        0.784    58.2
+007 whole run, quad                      sign-off                 +0.123   0        +0.064   n/a      0        0.802    59.5
+008 release 1.0, base                    sign-off, release bars   +0.085   0        +0.060   n/a      0        0.784    58.2
+008 release 1.0, quad                    sign-off, release bars   +0.123   0        +0.064   n/a      0        0.802    59.5
+009 trial base, three units gated        power only               n/a      n/a      n/a      n/a      n/a      n/a      54.5
+009 trial base, image units gated        power only               n/a      n/a      n/a      n/a      n/a      n/a      50.8
+009 trial base, every unit gated         power only               n/a      n/a      n/a      n/a      n/a      n/a      47.0
+009 trial base, insertion target         final, sign-off timing   +0.142   0        +0.055   n/a      0        n/a      46.5
+009 trial quad, insertion target         final, sign-off timing   +0.208   0        +0.054   n/a      0        n/a      47.7
+010 first whole run, base (not released) sign-off                 +0.142   0        +0.055   n/a      0        0.757    46.5
+010 first whole run, quad (not released) sign-off                 +0.208   0        +0.054   n/a      0        0.794    47.7
+010 whole run, base                      sign-off                 +0.265   0        +0.031   n/a      0        0.767    46.2
+010 whole run, quad                      sign-off                 +0.445   0        +0.057   n/a      0        0.798    48.0
+010 release 1.1, base                    sign-off, release bars   +0.265   0        +0.031   n/a      0        0.767    46.2
+010 release 1.1, quad                    sign-off, release bars   +0.445   0        +0.057   n/a      0        0.798    48.0
+======================================== ======================== ======== ======== ======== ======== ======== ======== ========
 
-Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count.
+Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count. The 009 rows are trial layouts of the working tree, judged by sign-off's power check and, for the last two, by its timing, routing and antenna checks. The first whole run of record 010 passed sign-off but moved the pins, and its layouts were not released.
