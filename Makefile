@@ -21,6 +21,10 @@ SIM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 
 # constraints
 FUNC_SDC := constraints/func.sdc
+# core period of the speed grade that synthesis and layout close. Both revisions are laid out once, for
+# 130 MHz, and the same layouts are signed off at 118 MHz as well
+CORE_PERIOD ?= 7.692
+export CORE_PERIOD
 
 # build folders
 SYNTH_DIR := $(BUILD)/synth

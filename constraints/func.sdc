@@ -1,8 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk_core -period 8.474 [get_ports clk_core]
-create_clock -name clk_bus -period 16.948 [get_ports clk_bus]
+# the speed grade sets the core period (CORE_PERIOD, in ns): 8.474 at 118 MHz, 7.692 at 130 MHz.
+# The bus clock is the core clock divided by two
+set core_period $::env(CORE_PERIOD)
+set bus_period [expr {2 * $core_period}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_bus -period $bus_period [get_ports clk_bus]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -57,10 +61,10 @@ set_output_delay {*}$bus -min 0.0 $axil_outputs
 # resets
 # rst_core_n is asynchronous to clk_core and reaches only the first stage of its two-flop synchronizer,
 # so hold is not checked and the bound keeps the port's delay within one core period
-set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_bus_n likewise reaches only the first stage of its own synchronizer, on clk_bus
-set_max_delay 16.948 -ignore_clock_latency -from [get_ports rst_bus_n]
+set_max_delay $bus_period -ignore_clock_latency -from [get_ports rst_bus_n]
 set_false_path -hold -from [get_ports rst_bus_n]
 
 # scan chains

@@ -12,6 +12,7 @@ gds = "build/layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.474" }
 
 [[mode]]
 name = "shift"

@@ -19,6 +19,7 @@ reason = "the revision is laid out on the base's floorplan, and the chip takes e
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "8.474" }
 
 [[mode]]
 name = "shift"
