@@ -14,7 +14,7 @@ SIM_VERSION := $(shell $(SIM) --version 2>&1)
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(RTL_FILES))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(RTL_FILES) CORE_PERIOD=$(CORE_PERIOD))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $@
