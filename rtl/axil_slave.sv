@@ -2,8 +2,8 @@ module axil_slave (
   input  logic        clk_bus,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        core_rst_n,
   input  logic        core_active,
-  input  logic        ready_enable,
 
   // control bus
   input  logic        axil_awvalid,
@@ -59,8 +59,18 @@ module axil_slave (
   logic transfer_load;
   logic transfer_clock;
 
-  // the core's reset state gates the ready outputs directly, so no transfer is taken while the core is in reset;
-  // ready_enable can change in the middle of a bus cycle, so this path has about 1.7 ns and its register sits at the pins
+  // the core's reset clears this bus register at once, so no transfer is taken while the core is in reset, and the
+  // ready outputs are timed in the bus clock alone. After a core reset they open at the next bus edge
+  logic ready_enable;
+
+  always_ff @(posedge clk_bus or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready_enable <= 1'b0;
+    end else begin
+      ready_enable <= 1'b1;
+    end
+  end
+
   assign axil_arready = arready_held & ready_enable;
   assign axil_awready = awready_held & ready_enable;
   assign axil_wready = wready_held & ready_enable;

@@ -5,7 +5,6 @@ module ctrl_regs #(
   input  logic            rst_n,
   input  logic            scan_en,
   output logic            core_active,
-  output logic            ready_enable,
 
   // access from the bus slave
   input  logic            access_req,
@@ -131,15 +130,6 @@ module ctrl_regs #(
       core_active <= 1'b0;
     end else begin
       core_active <= 1'b1;
-    end
-  end
-
-  // copy for the bus ready outputs alone, so it can sit at the east pins with a light load
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      ready_enable <= 1'b0;
-    end else begin
-      ready_enable <= 1'b1;
     end
   end
 

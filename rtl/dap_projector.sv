@@ -86,7 +86,6 @@ module dap_projector #(
 
   // bus to core access
   logic                      core_active;
-  logic                      ready_enable;
   logic                      access_req;
   logic                      access_write;
   logic [13:0]               access_addr;
@@ -549,8 +548,8 @@ module dap_projector #(
     .clk_bus      (clk_bus),
     .rst_n        (rst_bus_sync_n),
     .scan_en      (scan_en),
+    .core_rst_n   (rst_core_sync_n),
     .core_active  (core_active),
-    .ready_enable (ready_enable),
     .axil_awvalid (axil_awvalid),
     .axil_awready (axil_awready),
     .axil_awaddr  (axil_awaddr),
@@ -586,7 +585,6 @@ module dap_projector #(
     .rst_n            (rst_core_sync_n),
     .scan_en          (scan_en),
     .core_active      (core_active),
-    .ready_enable     (ready_enable),
     .access_req       (access_req),
     .access_write     (access_write),
     .access_addr      (access_addr),
