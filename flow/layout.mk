@@ -132,6 +132,18 @@ $(LAYOUT_DIR)/%_shift_timing.log: $(LAYOUT_DIR)/%_timing.log
 	  $(PNR) -exit flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E "^timing" $@
 
+# setup endpoints at or below PATH_CLASSES_SLACK at the slow corner, by class of path, on the final layout
+# with the flow's extraction or another slow-corner SPEF of it (CLASSES_SPEF, such as sign-off's)
+PATH_CLASSES_SLACK ?= 0.0
+CLASSES_SPEF ?= $(LAYOUT_DIR)/final_slow.spef
+
+.PHONY: path-classes
+path-classes: $(LAYOUT_DIR)/final_timing.log flow/path_classes.tcl
+	@$(LAYOUT_ENV) CLASSES_ODB=$(LAYOUT_DIR)/final.odb CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_SLACK=$(PATH_CLASSES_SLACK) \
+	  CLASSES_OUT=$(LAYOUT_DIR)/path_classes.tsv $(PNR) -exit flow/path_classes.tcl > $(LAYOUT_DIR)/path_classes.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/path_classes.log; exit 1; }
+	@grep -E "^(path classes|class)" $(LAYOUT_DIR)/path_classes.log
+
 $(LAYOUT_DIR)/%_ir.log: $(LAYOUT_DIR)/%.odb flow/ir_drop.tcl
 	@$(LAYOUT_ENV) REPORT_STAGE=$* $(PNR) -exit flow/ir_drop.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E "^Net|Percentage drop" $@
