@@ -59,31 +59,58 @@ proc path_class {path} {
   return other
 }
 
-# cell and wire delay of the data path, and the clock arrival at both ends
+# late clock arrival at the clock pin of the register or macro that starts a path, at the slow corner
+proc launch_clock_arrival {path} {
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} {
+    return ""
+  }
+  set clock_pins [get_pins -of_objects [get_cells [get_full_name [$start instance]]] -filter "is_clock == 1"]
+  if {[llength $clock_pins] != 1} {
+    error "[get_full_name $start]: [llength $clock_pins] clock pins"
+  }
+  utl::redirectStringBegin
+  report_arrival -scene slow -digits 4 $clock_pins
+  set text [utl::redirectStringEnd]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no clock arrival at [get_full_name $clock_pins]"
+  }
+  return $late
+}
+
+# cell and wire delay of the data path, the start's clock-to-output included, and the launch and capture
+# times: the start's clock arrival, or for an input the reference register's arrival and the port's delay,
+# and the end's clock arrival one period on
 proc path_split {path} {
-  set cells 0.0
+  set points [get_property $path points]
+  set first [get_property [lindex $points 0] arrival]
+  set clock [launch_clock_arrival $path]
+  if {$clock eq ""} {
+    set cells 0.0
+    set launch $first
+  } else {
+    set cells [expr {$first - $clock}]
+    set launch $clock
+  }
   set wires 0.0
   set previous ""
-  foreach point [get_property $path points] {
+  foreach point $points {
     set arrival [get_property $point arrival]
+    set pin [get_property $point pin]
     if {$previous ne ""} {
       set step [expr {$arrival - [lindex $previous 1]}]
-      set pin [get_property $point pin]
-      set previous_pin [lindex $previous 0]
-      if {[$pin instance] ne "NULL" && [$pin instance] eq [$previous_pin instance]} {
+      if {[$pin instance] ne "NULL" && [$pin instance] eq [[lindex $previous 0] instance]} {
         set cells [expr {$cells + $step}]
       } else {
         set wires [expr {$wires + $step}]
       }
     }
-    set previous [list [get_property $point pin] $arrival]
+    set previous [list $pin $arrival]
   }
-  return [list $cells $wires]
+  return [list $cells $wires $launch [expr {[$path target_clk_arrival] * 1e9}]]
 }
 
 set file [open $::env(CLASSES_OUT) w]
-# the launch time is the start's clock arrival, or for an input the reference register's arrival and the
-# port's delay; the capture time is the end's clock arrival, one period on
 puts $file [join {class slack startpoint endpoint launch capture cells_ns wires_ns launch_ns capture_ns} \t]
 set paths [find_timing_paths -path_delay max -corner slow -group_path_count 10000000 -endpoint_path_count 1 \
   -slack_max $limit]
@@ -97,11 +124,9 @@ foreach path $paths {
       || [get_property $path slack] < [get_property [dict get $classes $class] slack]} {
     dict set classes $class $path
   }
-  lassign [path_split $path] cells wires
+  lassign [path_split $path] cells wires launch_arrival capture_arrival
   set launch_clock [get_property $path startpoint_clock]
   set capture_clock [get_property $path endpoint_clock]
-  set launch_arrival [get_property [lindex [get_property $path points] 0] arrival]
-  set capture_arrival [expr {[$path target_clk_arrival] * 1e9}]
   puts $file [join [list $class [format %.4f [get_property $path slack]] \
     [get_full_name $start] [get_full_name $end] [get_name $launch_clock] [get_name $capture_clock] \
     [format %.4f $cells] [format %.4f $wires] [format %.4f $launch_arrival] [format %.4f $capture_arrival]] \t]
@@ -111,9 +136,8 @@ close $file
 # count and worst path of each class
 puts "path classes: [llength $paths] endpoints at or below $limit ns"
 dict for {class path} $classes {
-  lassign [path_split $path] cells wires
+  lassign [path_split $path] cells wires launch capture
   puts [format "class %-18s %5d endpoints, worst %+.3f ns, %s to %s, cells %.3f ns, wires %.3f ns, launch %.3f ns, capture %.3f ns" \
     $class [dict get $count $class] [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]] $cells $wires [get_property [lindex [get_property $path points] 0] arrival] \
-    [expr {[$path target_clk_arrival] * 1e9}]]
+    [get_full_name [get_property $path endpoint]] $cells $wires $launch $capture]
 }
