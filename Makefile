@@ -2,6 +2,7 @@ TOP := dap_projector
 BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_130_CONFIG := signoff/$(TOP)_130.toml
 
 # sources
 design = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
@@ -65,13 +66,28 @@ eq-final: $(LAYOUT_DIR)/final.v
 
 bench: $(BENCH_DIR)/pass
 
+# the two grades of one layout side by side, each with its own folder and log; configurations 118 and 130 MHz,
+# then their folders
+define signoff_grades
+	@rm -f $(3).log $(4).log
+	@signoff run $(1) -j 7 --out $(3) $(SIGNOFF_ARGS) > $(3).log 2>&1 & first=$$!; \
+	  signoff run $(2) -j 7 --out $(4) $(SIGNOFF_ARGS) > $(4).log 2>&1 & second=$$!; \
+	  wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	  tail -1 $(3).log; tail -1 $(4).log; \
+	  test $$first_status -eq 0 && test $$second_status -eq 0
+endef
+
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/quick
+	signoff run $(SIGNOFF_130_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/quick_130
+	signoff run $(QUAD_CONFIG) --only lock -j 4 --out $(BUILD)/signoff/quick_quad
+	signoff run $(QUAD_130_CONFIG) --only lock -j 4 --out $(BUILD)/signoff/quick_quad_130
 
 early:
 	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF, the layout stages define none yet" >&2; exit 1; }
 	$(MAKE) $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_130_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early_130
 
 ifeq ($(wildcard flow/layout.mk),)
 place floorplan-check layout:
@@ -84,6 +100,7 @@ endif
 QUAD_DIR := $(BUILD)/quad
 QUAD_LAYOUT_DIR := $(BUILD)/layout_quad
 QUAD_CONFIG := signoff/$(TOP)_quad.toml
+QUAD_130_CONFIG := signoff/$(TOP)_quad_130.toml
 QUAD_RTL_FILES := $(patsubst rtl/%,$(QUAD_DIR)/rtl/%,$(DESIGN_FILES))
 QUAD_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(QUAD_DIR)/synth LAYOUT_DIR=$(QUAD_LAYOUT_DIR) \
   EQ_DIR=$(QUAD_DIR)/eq BENCH_DIR=$(QUAD_DIR)/bench DFT_DIR=$(QUAD_DIR)/dft RTL_FILES="$(QUAD_RTL_FILES)" \
@@ -127,8 +144,16 @@ quad-same-floorplan: $(BUILD)/layout/final.def quad-layout flow/same_floorplan.p
 	! python3 flow/same_floorplan.py $(BUILD)/layout/final.def $(QUAD_LAYOUT_DIR)/moved_pin.def
 	rm -f $(QUAD_LAYOUT_DIR)/moved_pin.def
 
+# both grades of the quad layout
 quad-signoff: quad-layout quad-same-floorplan signoff/power_sources.toml
-	signoff run $(QUAD_CONFIG) -j 12 --out $(BUILD)/signoff/quad $(SIGNOFF_ARGS)
+	$(call signoff_grades,$(QUAD_CONFIG),$(QUAD_130_CONFIG),$(BUILD)/signoff/quad,$(BUILD)/signoff/quad_130)
+
+# the placed quad revision against both grades' constraints
+.PHONY: quad-early
+quad-early: quad-rtl
+	$(QUAD_MAKE) $(QUAD_LAYOUT_DIR)/9_detail_place.def
+	signoff run $(QUAD_CONFIG) --early $(QUAD_LAYOUT_DIR)/9_detail_place.def --out $(BUILD)/signoff/early_quad
+	signoff run $(QUAD_130_CONFIG) --early $(QUAD_LAYOUT_DIR)/9_detail_place.def --out $(BUILD)/signoff/early_quad_130
 
 clean::
 	rm -rf $(QUAD_DIR) $(QUAD_LAYOUT_DIR)
@@ -154,7 +179,7 @@ integration-figures: layout quad-layout
 	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
 # continuous integration
-test: signoff-quick four-state place eq early floorplan-check scan-sim
+test: signoff-quick four-state place eq early floorplan-check scan-sim quad-early
 
 # supply feed points follow the routed grid
 signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
@@ -165,7 +190,7 @@ signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-state-final scan-sim scan-sim-final \
   floorplan-check eq eq-final
-	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS)
+	$(call signoff_grades,$(SIGNOFF_CONFIG),$(SIGNOFF_130_CONFIG),$(BUILD)/signoff/$(TOP),$(BUILD)/signoff/$(TOP)_130)
 	$(MAKE) --no-print-directory quad-signoff
 	$(MAKE) --no-print-directory quad-checks
 	$(MAKE) --no-print-directory clock-agreement
