@@ -158,24 +158,29 @@ quad-early: quad-rtl
 clean::
 	rm -rf $(QUAD_DIR) $(QUAD_LAYOUT_DIR)
 
-# GDS, LEF, Liberty and SPEF of each corner, netlist and constraints of both revisions, in build/handoff
+# GDS, LEF, Liberty and SPEF of each corner, netlist, and constraints and sign-off report of each speed grade,
+# of both revisions, in build/handoff
+QUAD_SIGNOFF_REPORTS := HANDOFF_SIGNOFF_REPORT_118=$(BUILD)/signoff/quad/report.json \
+  HANDOFF_SIGNOFF_REPORT_130=$(BUILD)/signoff/quad_130/report.json
+
 .PHONY: handoff
 handoff: layout quad-layout
 	$(MAKE) --no-print-directory handoff-views
-	$(QUAD_MAKE) handoff-views HANDOFF_NAME=$(TOP)_quad HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff/quad/report.json
+	$(QUAD_MAKE) handoff-views HANDOFF_NAME=$(TOP)_quad $(QUAD_SIGNOFF_REPORTS)
 	$(MAKE) --no-print-directory handoff-check-fault
 	$(MAKE) --no-print-directory handoff-compare
 	$(MAKE) --no-print-directory handoff-model
 	$(QUAD_MAKE) handoff-model HANDOFF_NAME=$(TOP)_quad
 
-# figures of the integration notes, from both final layouts and their sign-off reports
+# figures of the integration notes, from both final layouts and the sign-off reports of both speed grades
 .PHONY: integration-figures
 integration-figures: layout quad-layout
 	$(MAKE) --no-print-directory clock-insertion
 	$(QUAD_MAKE) clock-insertion
 	python3 flow/integration_figures.py doc/integration_figures.rst \
-	  --revision base $(LAYOUT_DIR) $(BUILD)/signoff/$(TOP)/report.json \
-	  --revision quad $(QUAD_LAYOUT_DIR) $(BUILD)/signoff/quad/report.json \
+	  --revision base $(LAYOUT_DIR) --revision quad $(QUAD_LAYOUT_DIR) \
+	  --signoff base $(BUILD)/signoff/$(TOP)/report.json --signoff base $(BUILD)/signoff/$(TOP)_130/report.json \
+	  --signoff quad $(BUILD)/signoff/quad/report.json --signoff quad $(BUILD)/signoff/quad_130/report.json \
 	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
 # continuous integration

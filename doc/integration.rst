@@ -3,7 +3,9 @@ Integration notes
 
 The projector (``dap_projector``) is a flat hard block in IHP SG13G2 with an L-shaped outline. The chip's encoder and timing block sits in the notch in its northeast corner, beside its pads, and drives the scan position into the notch's upright edge. Two revisions are delivered, the base revision and revision ``quad``. They have the same outline, pins, macro places and power grid (``flow/same_floorplan.py`` compares the final DEFs of both), so the chip takes either one in the same place. They differ only inside, as described under `Revisions`_.
 
-The measured figures in the tables below (clock insertion delay, scan chains, supply drop) are generated into ``integration_figures.rst`` by ``flow/integration_figures.py`` from the final layouts of both revisions and their sign-off reports, by ``make integration-figures``. `Source of the figures`_ names the layouts and runs that made them.
+Each revision is delivered in two speed grades, 118 MHz and 130 MHz. Both grades of a revision are signed off on one layout, which is built for 130 MHz, so they share every view but the functional constraints and the sign-off report.
+
+The measured figures in the tables below (clock insertion delay, scan chains, sign-off slack, supply drop) are generated into ``integration_figures.rst`` by ``flow/integration_figures.py`` from the final layouts of both revisions and their sign-off reports, by ``make integration-figures``. `Source of the figures`_ names the layouts and runs that made them.
 
 
 Outline
@@ -56,15 +58,24 @@ Supply            ``VDD``, ``VSS``             20 TopMetal1 straps each, see    
                                                `Power`_
 ================= ============================ ==================================== ====== ========= ========== ============
 
-Signal pins are 0.72 by 0.20 um rectangles on the edge, long side across it. The budget is the external delay that the block allows for each direction of the interface in functional mode (shift mode for the test ports), counted from the mean clock arrival at the block's registers as described under `Clocks`_. The block is timed with each input driven as by an ``sg13g2_buf_4`` and each output loaded with 20 fF. The reset ports are asynchronous. Inside the block, each reaches the first stage of its synchronizer within one period of its clock. The signals and registers are specified in the interface specification.
+Signal pins are 0.72 by 0.20 um rectangles on the edge, long side across it. The budget is the external delay that the block allows for each direction of the interface in functional mode (shift mode for the test ports), counted from the mean clock arrival at the block's registers as described under `Clocks`_. The budgets are the same in nanoseconds at both speed grades. The block is timed with each input driven as by an ``sg13g2_buf_4`` and each output loaded with 20 fF. The reset ports are asynchronous. Inside the block, each reaches the first stage of its synchronizer within one period of its clock. The signals and registers are specified in the interface specification.
 
 
 Clocks
 ------
 
-``clk_core`` runs at 118 MHz (8.474 ns). ``clk_bus`` (16.948 ns) must be ``clk_core`` divided by two in the chip's clock generator, with its rising edges aligned to those of ``clk_core`` at the block's two clock ports, because the block times the paths between the two domains as synchronous and has no synchronizer on them. Inside the block, a delay at the root of the ``clk_bus`` tree brings its registers level with the ``clk_core`` registers. Both clocks must run whenever either reset is asserted. In shift mode the tester's 25 MHz clock drives both clock ports.
+The speed grade sets the periods of both clocks. Each grade has its own functional constraints in the hand-off views, with the period written in, and the shift constraints are common to both.
 
-The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SRAM clock pins (``A_CLK``). The SRAM tree runs ahead of the registers by design, which covers the macros' input hold. It concerns only the block's own timing. Both revisions' register trees, of ``clk_core`` and of ``clk_bus``, are built to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one. The flow pads each tree's root to it after routing, on the extracted wires, and ``make clock-agreement`` fails if the two revisions' means differ by more than 50 ps at any corner. The insertion delays below are measured on the final layout of each revision by ``flow/clock_insertion.tcl``, one corner in a session of its own, with that corner's Liberty and extracted parasitics and propagated clocks. The arrival at each pin is taken midway between its early and late arrival under the 5% derate, as the block's constraints take it.
+========= ============== ============== ===================== ==================================================
+Grade     ``clk_core``   ``clk_bus``    Constraints           Sign-off configurations (base, ``quad``)
+========= ============== ============== ===================== ==================================================
+118 MHz   8.474 ns       16.948 ns      ``func_118.sdc``      ``dap_projector``, ``dap_projector_quad``
+130 MHz   7.692 ns       15.384 ns      ``func_130.sdc``      ``dap_projector_130``, ``dap_projector_quad_130``
+========= ============== ============== ===================== ==================================================
+
+``clk_bus`` must be ``clk_core`` divided by two in the chip's clock generator, with its rising edges aligned to those of ``clk_core`` at the block's two clock ports, because the block times the paths between the two domains as synchronous and has no synchronizer on them. Inside the block, a delay at the root of the ``clk_bus`` tree brings its registers level with the ``clk_core`` registers. Both clocks must run whenever either reset is asserted. In shift mode the tester's 25 MHz clock drives both clock ports.
+
+The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SRAM clock pins (``A_CLK``). The SRAM tree runs ahead of the registers by design, which covers the macros' input hold. It concerns only the block's own timing. Both revisions' register trees, of ``clk_core`` and of ``clk_bus``, are built to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one. The flow pads each tree's root to it after routing, on the extracted wires, and ``make clock-agreement`` fails if the two revisions' means differ by more than 50 ps at any corner. Both grades share the trees, so the figures below hold for either. The insertion delays are measured on the final layout of each revision by ``flow/clock_insertion.tcl``, one corner in a session of its own, with that corner's Liberty and extracted parasitics and propagated clocks. The arrival at each pin is taken midway between its early and late arrival under the 5% derate, as the block's constraints take it.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: clocks
@@ -72,7 +83,13 @@ The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SR
 
 Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision. Each revision lies within the tolerance given there.
 
-``make handoff`` checks this on the views. It links each revision's timing model alone in a small top (``tests/model_top``), clocks the top's registers at the block's mean register arrival measured on the hand-off netlist and parasitics, and applies the port budgets above. In the release 1.1 run every budget was met at the slow corner, with at least 0.34 ns of setup slack (``quad``, ``axil_arready``; base 0.38 ns, ``pos_pixel[2]``), and hold at the fast corner, with at least 0.09 ns (both revisions, ``axil_bvalid``). The same check with the top's registers clocked at the clock port fails hold on the inputs by up to 1.2 ns, which is the alignment the chip must provide.
+``make handoff`` checks this on the views, once for each grade. It links each revision's timing model alone in a small top (``tests/model_top``), clocks the top's registers at the block's mean register arrival measured on the hand-off netlist and parasitics, and applies the periods and port budgets of the grade's limits. Setup is checked at the slow corner and hold at the fast one, and the worst slack of each interface is printed. The same check with the top's registers clocked at the clock port must fail hold on the link inputs, which shows the alignment that the chip must provide.
+
+The worst slack that sign-off found inside the block in functional mode is given below for each revision and grade.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: timing
+   :end-before: .. figures: end timing
 
 
 Resets
@@ -188,13 +205,13 @@ Clock trees, scan chains, timing       built on the base       built on the ``qu
 models                                 netlist                 netlist
 ====================================== ======================= =========================
 
-The port budgets, constraints and limits are the same for both, and so are the mean register arrivals of both clocks within the tolerance of the clock tables, so the chip's clock balance serves either revision. Each revision's tree is built on its own netlist, so the spread of the arrivals and the SRAM tree differ.
+The port budgets, constraints and limits of a grade are the same for both, and so are the mean register arrivals of both clocks within the tolerance of the clock tables, so the chip's clock balance serves either revision. Each revision's tree is built on its own netlist, so the spread of the arrivals and the SRAM tree differ.
 
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both revisions, into ``build/handoff/dap_projector/`` and ``build/handoff/dap_projector_quad/``, with the same file names in each. Each corner's timing model is written in a session of its own, with that corner's parasitics, from the functional constraints without their driving cells.
+``make handoff`` builds every view of both revisions, into ``build/handoff/dap_projector/`` and ``build/handoff/dap_projector_quad/``, with the same file names in each. Each corner's timing model is written in a session of its own, with that corner's parasitics, from the functional constraints without their driving cells. The models do not depend on the period, so one set serves both grades.
 
 ================== ========================================================================
 View               Contents
@@ -205,10 +222,13 @@ Liberty            timing model, one per corner: slow_1p08V_125C, typ_1p20V_25C,
                    fast_1p32V_m40C
 Netlist            Verilog of the routed block, with scan
 SPEF               extracted parasitics, one per corner
-SDC                constraints of modes ``func`` and ``shift``
+SDC                constraints of mode ``func`` for each grade (``func_118.sdc``,
+                   ``func_130.sdc``) and of mode ``shift`` (``shift.sdc``)
+Sign-off reports   the report of each grade's sign-off run (``signoff_118.json``,
+                   ``signoff_130.json``)
 ================== ========================================================================
 
-The sign-off report of each revision is handed over with its views.
+Each grade's constraints are generated from the block's own, which take the core period from the flow's environment, by writing that grade's period in. They read without any environment variable, and the read-back in ``make handoff`` checks each copy against the periods of its grade's limits.
 
 
 Duties of the host
@@ -216,7 +236,7 @@ Duties of the host
 
 SRAM contents are unknown after power-up and survive both resets. After power-up, and after every core reset, the host must clear the images and the last-time table (``CLEAR_IMAGE`` and ``CLEAR_LAST``) before the next scan starts, and load the calibration table and the matrix if they were not loaded before. In revision ``quad`` the calibration rows also carry the quadratic coefficients, zero where no term is wanted.
 
-The host must set ``IDLE_LIMIT`` below half a timestamp wrap in core cycles, that is below 2^19 x 118 MHz / f, where f is the rate at which the front end's timestamps count. Otherwise a quiet period can leave the block's reference time behind the timestamps, and events after it can be dropped as pileup. Zero turns the advance off.
+The host must set ``IDLE_LIMIT`` below half a timestamp wrap in core cycles, that is below 2^19 x F / f, where F is the core clock frequency of the speed grade and f is the rate at which the front end's timestamps count. Otherwise a quiet period can leave the block's reference time behind the timestamps, and events after it can be dropped as pileup. Zero turns the advance off.
 
 
 Source of the figures

@@ -3,7 +3,7 @@ source [file dirname [info script]]/load.tcl
 set views $::env(HANDOFF_DIR)
 set block_name $::env(HANDOFF_BLOCK)
 set part $::env(HANDOFF_CHECK)
-set corner [expr {$part eq "abstract" ? "typ_1p20V_25C" : $part}]
+set corner [expr {$part eq "abstract" || [string match grade_* $part] ? "typ_1p20V_25C" : $part}]
 
 set failures 0
 proc verdict {ok item text} {
@@ -79,6 +79,64 @@ foreach bterm [$block getBTerms] {
 }
 set netlist_buses [bus_widths [dict keys $ports]]
 puts "netlist: [dict size $ports] ports, [dict size $netlist_buses] buses"
+
+# constraints and sign-off report of one speed grade, against the periods of that grade's limits
+if {[regexp {^grade_(\d+)$} $part -> grade]} {
+  set configs [string map {: " "} $::env(HANDOFF_GRADES)]
+  if {![dict exists $configs $grade]} {
+    verdict 0 sdc "no sign-off configuration of the $grade MHz grade among $::env(HANDOFF_GRADES)"
+    finish
+  }
+  set config [dict get $configs $grade]
+  set periods {}
+  foreach table [split [string map {"\[\[" \x01} [read_text signoff/$config.limits.toml]] \x01] {
+    if {[regexp {^timing\.clock\]\]} $table] && [regexp {modes\s*=\s*\[[^\]]*"func"} $table]
+        && [regexp -line {^name\s*=\s*"([^"]+)"} $table -> name] && [regexp -line {^period_ns\s*=\s*([0-9.]+)} $table -> period]} {
+      dict set periods $name $period
+    }
+  }
+  if {![dict exists $periods clk_core] || ![dict exists $periods clk_bus]} {
+    verdict 0 sdc "signoff/$config.limits.toml gives no functional period of clk_core and clk_bus"
+    finish
+  }
+
+  # the copy is the source with the grade's period written in, so it must read without the flow's variable
+  unset -nocomplain ::env(CORE_PERIOD)
+  set constraints $views/func_$grade.sdc
+  set text [expr {[file exists $constraints] ? [read_text $constraints] : ""}]
+  regsub {^(#[^\n]*\n)*} $text "" body
+  set expected [string map [list {$::env(CORE_PERIOD)} [dict get $periods clk_core]] [read_text $::env(SDC)]]
+  verdict [expr {$body ne "" && $body eq $expected}] sdc \
+    "[file tail $constraints] [expr {$body eq $expected ? "is" : "is not"}] $::env(SDC) with the core period of signoff/$config.limits.toml written in"
+  set ::clock_tree_built 1
+  set complaints [quiet_read {read_sdc $constraints}]
+  verdict [expr {![llength $complaints]}] sdc \
+    "[file tail $constraints] reads on the netlist without CORE_PERIOD set[expr {[llength $complaints] ? ": [sample $complaints]" : ""}]"
+  set found {}
+  set faults 0
+  dict for {clock period} $periods {
+    set object [get_clocks -quiet $clock]
+    set actual [expr {[llength $object] ? [get_property $object period] : "none"}]
+    if {![string is double -strict $actual] || abs($actual - $period) > 1e-4} {
+      incr faults
+    }
+    lappend found "$clock $actual ns ([format %.0f [expr {1000.0 / $period}]] MHz in the limits)"
+  }
+  verdict [expr {!$faults}] sdc "[file tail $constraints] clocks: [join $found ", "]"
+
+  # the grade's own sign-off report; the timer's Tcl has no JSON reader, so Python reads it
+  set report $views/signoff_$grade.json
+  set reader {import json, sys; report = json.load(open(sys.argv[1]))
+print(report.get("name", "none"), report.get("verdict", "none"), report.get("figures", {}).get("period_clk_core_ns", "none"))}
+  if {[catch {exec python3 -c $reader $report} content] || [llength $content] != 3} {
+    verdict 0 report "[file tail $report] does not read as a sign-off report: [lindex [split $content \n] end]"
+    finish
+  }
+  lassign $content name outcome period
+  set ok [expr {$name eq $config && [string is double -strict $period] && abs($period - [dict get $periods clk_core]) < 1e-4}]
+  verdict $ok report "[file tail $report]: run of $name (signoff/$config.toml expected), clk_core period $period ns, verdict $outcome"
+  finish
+}
 
 if {$part eq "abstract"} {
   set tech [[ord::get_db] getTech]
@@ -256,15 +314,14 @@ if {$part eq "abstract"} {
   }
   verdict [expr {![llength $intruding]}] notch "[llength $intruding] obstructions in the notch[expr {[llength $intruding] ? ": [sample $intruding]" : ""}]"
 
-  # constraints of both modes, as the layout used them
-  foreach {mode source} [list func $::env(SDC) shift $::env(SHIFT_SDC)] {
-    set copy $views/$mode.sdc
-    set same [expr {[file exists $copy] && [file exists $source]}]
-    if {$same} {
-      set same [expr {[read_text $copy] eq [read_text $source]}]
-    }
-    verdict $same sdc "$copy [expr {$same ? "equals" : "differs from"} ] $source"
+  # shift constraints, as the layout used them; each grade's functional constraints are checked on their own
+  set copy $views/shift.sdc
+  set source $::env(SHIFT_SDC)
+  set same [expr {[file exists $copy] && [file exists $source]}]
+  if {$same} {
+    set same [expr {[read_text $copy] eq [read_text $source]}]
   }
+  verdict $same sdc "$copy [expr {$same ? "equals" : "differs from"} ] $source"
   set ::clock_tree_built 1
   set complaints [quiet_read {read_sdc $views/shift.sdc}]
   verdict [expr {![llength $complaints]}] sdc "shift.sdc reads on the netlist[expr {[llength $complaints] ? ": [sample $complaints]" : ""}]"
@@ -333,11 +390,6 @@ foreach name [dict keys $declared] {
 }
 verdict [expr {![llength $differ]}] liberty "[dict size $declared] buses declared[expr {[llength $differ] ? ", [llength $differ] differ: [sample $differ]" : ", widths equal the netlist's"}]"
 verdict [expr {[lsort $clocks] eq {clk_bus clk_core}}] liberty "clock pins: [lsort $clocks]"
-
-# functional constraints, read ahead of the parasitics so that their messages stay apart
-set ::clock_tree_built 1
-set complaints [quiet_read {read_sdc $views/func.sdc}]
-verdict [expr {![llength $complaints]}] sdc "func.sdc reads on the netlist[expr {[llength $complaints] ? ": [sample $complaints]" : ""}]"
 
 # parasitics of the corner, against the final netlist
 set parasitics $views/${block_name}_$corner.spef

@@ -14,7 +14,7 @@ link_design $block_name
 
 # the port budgets count from the registers' mean clock arrival, as the block's constraints measure it
 set ::clock_tree_built 1
-read_sdc $views/func.sdc
+read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $views/${block_name}_$corner.spef
 

@@ -1,6 +1,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 
 def read_abstract(path, block):
@@ -105,13 +106,15 @@ def read_model(path, block):
         raise ValueError(f"{path} holds {len(cells)} cells named {block}")
     pins = {}
 
+    # every arc counts, so a pin that loses one of two arcs of the same kind differs
     def add(name, attributes, children, inherited):
-        related = sorted({child[2].get("related_pin", "") + " " + child[2].get("timing_type", "combinational")
-                          for child in children if child[0] == "timing"})
+        arcs = sorted(" ".join(filter(None, (timing.get("related_pin", "-"), timing.get("timing_type", "combinational"),
+                                             timing.get("timing_sense"))))
+                      for kind, arguments, timing, members in children if kind == "timing")
         pins[name] = {
             "direction": attributes.get("direction", inherited.get("direction")),
             "clock": attributes.get("clock", "false"),
-            "arcs": related,
+            "arcs": arcs,
         }
 
     for kind, arguments, attributes, children in cells[0][3]:
@@ -131,6 +134,11 @@ def differences(label, first, second, limit=3):
             lines.append(f"{label} {key}: only in the second")
         elif key not in second:
             lines.append(f"{label} {key}: only in the first")
+        elif isinstance(first[key], list) and first[key] != second[key]:
+            only_first = sorted((Counter(first[key]) - Counter(second[key])).elements())
+            only_second = sorted((Counter(second[key]) - Counter(first[key])).elements())
+            lines.append(f"{label} {key}: {only_first or 'nothing'} only in the first, "
+                         f"{only_second or 'nothing'} only in the second")
         elif first[key] != second[key]:
             lines.append(f"{label} {key}: {first[key]} against {second[key]}")
     return len(lines), lines[:limit]
@@ -186,7 +194,9 @@ for corner in arguments.corners:
     for part in ("direction", "clock", "arcs"):
         count, lines = differences("pin", {name: pin[part] for name, pin in first.items()},
                                    {name: pin[part] for name, pin in second.items()})
-        verdict(count == 0, "liberty", f"{corner} {part} of {len(first)} and {len(second)} pins"
+        arcs = (f" ({sum(len(pin['arcs']) for pin in first.values())} and "
+                f"{sum(len(pin['arcs']) for pin in second.values())} arcs)" if part == "arcs" else "")
+        verdict(count == 0, "liberty", f"{corner} {part} of {len(first)} and {len(second)} pins{arcs}"
                 + (f", {count} differ" if count else ", equal"), lines)
 
 print(f"views compare: {'FAIL' if failed else 'PASS'}")

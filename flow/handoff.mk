@@ -1,12 +1,21 @@
 # hand-off views: the timing model of each corner is written in a session of its own, from
-# constraints without the driving cells, which the model would otherwise count into every arc
+# constraints without the driving cells, which the model would otherwise count into every arc.
+# The models hold no clock period, so the one set written at the layout's period serves both speed grades
 HANDOFF_NAME ?= dap_projector
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_NAME)
-HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 HANDOFF_CORNERS := slow_1p08V_125C:final_slow typ_1p20V_25C:final fast_1p32V_m40C:final_fast
 
+# speed grades: MHz, sign-off configuration and its report. Both grades are signed off on the one layout,
+# and each gets its own functional constraints, with the period written in, and its own report
+HANDOFF_SIGNOFF_REPORT_118 ?= $(BUILD)/signoff/$(TOP)/report.json
+HANDOFF_SIGNOFF_REPORT_130 ?= $(BUILD)/signoff/$(TOP)_130/report.json
+HANDOFF_GRADES = 118:$(HANDOFF_NAME):$(HANDOFF_SIGNOFF_REPORT_118) 130:$(HANDOFF_NAME)_130:$(HANDOFF_SIGNOFF_REPORT_130)
+HANDOFF_GRADE_NUMBERS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$(entry))))
+HANDOFF_GRADE_CONFIGS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry))))
+
 .PHONY: handoff-views
-handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing.log flow/handoff.tcl flow/abstract_outline.py
+handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing.log flow/handoff.tcl flow/abstract_outline.py \
+  flow/grade_constraints.py
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	grep -v set_driving_cell $(LAYOUT_SDC) > $(HANDOFF_DIR)/model.sdc
@@ -23,29 +32,34 @@ handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing
 	  --free TopMetal2
 	rm $(HANDOFF_DIR)/abstract_raw.lef
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/dap_projector.gds
-	cp $(LAYOUT_SDC) $(HANDOFF_DIR)/func.sdc
-	@test -s $(HANDOFF_SIGNOFF_REPORT) || { echo "no sign-off report $(HANDOFF_SIGNOFF_REPORT): run make signoff first"; exit 1; }
-	cp $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_DIR)/signoff_report.json
-	@python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
-	  print('hand-off: sign-off report of', report['name'], 'with verdict', report['verdict'])" $(HANDOFF_DIR)/signoff_report.json
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/shift.sdc
+	@for entry in $(HANDOFF_GRADES); do \
+	  grade=$${entry%%:*}; config=$${entry#*:}; config=$${config%%:*}; report=$${entry#*:*:}; \
+	  echo "hand-off: $$grade MHz grade, constraints func_$$grade.sdc and report signoff_$$grade.json"; \
+	  python3 flow/grade_constraints.py signoff/$$config.toml $(FUNC_SDC) $$grade $(HANDOFF_DIR)/func_$$grade.sdc || exit 1; \
+	  test -s $$report || { echo "no sign-off report $$report of signoff/$$config.toml: run its sign-off first"; exit 1; }; \
+	  cp $$report $(HANDOFF_DIR)/signoff_$$grade.json; \
+	  python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	    print('hand-off: sign-off report of', report['name'], 'with verdict', report['verdict'])" $(HANDOFF_DIR)/signoff_$$grade.json; \
+	done
 	rm $(HANDOFF_DIR)/model.sdc
 	$(call handoff_readback,views,$(HANDOFF_DIR),pass)
 
-# read-back of one revision's views: the abstract with its outline and pins, then each corner's timing model
-# and parasitics on the final netlist, then the GDS
+# read-back of one revision's views: the abstract with its outline and pins, then each grade's constraints
+# and sign-off report, then each corner's timing model and parasitics on the final netlist, then the GDS
 HANDOFF_CHECK_DIR = $(BUILD)/handoff_check/$(HANDOFF_NAME)
 HANDOFF_CHECK_THREADS ?= 4
 HANDOFF_CHECK_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-  LAYOUT_THREADS=$(HANDOFF_CHECK_THREADS) HANDOFF_BLOCK=$(TOP)
-HANDOFF_CHECK_PARTS := abstract $(foreach entry,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(entry))))
+  LAYOUT_THREADS=$(HANDOFF_CHECK_THREADS) HANDOFF_BLOCK=$(TOP) HANDOFF_GRADES="$(HANDOFF_GRADE_CONFIGS)"
+HANDOFF_CORNER_PARTS := $(foreach entry,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(entry))))
+HANDOFF_CHECK_PARTS = abstract $(addprefix grade_,$(HANDOFF_GRADE_NUMBERS)) $(HANDOFF_CORNER_PARTS)
 
-# name, views folder, expected outcome (pass, or the items that must fail)
+# name, views folder, expected outcome (pass, or the items that must fail), parts if not all
 define handoff_readback
 	@rm -rf $(HANDOFF_CHECK_DIR)/$(1)
 	@mkdir -p $(HANDOFF_CHECK_DIR)/$(1)
 	@status=0; \
-	  for part in $(HANDOFF_CHECK_PARTS); do \
+	  for part in $(or $(4),$(HANDOFF_CHECK_PARTS)); do \
 	    log=$(HANDOFF_CHECK_DIR)/$(1)/$$part.log; \
 	    $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(2) HANDOFF_CHECK=$$part $(PNR) -exit flow/check_views.tcl > $$log 2>&1 \
 	      && grep -qx "views check $$part: PASS" $$log || status=1; \
@@ -69,9 +83,12 @@ endef
 handoff-check: flow/check_views.tcl flow/check_gds.py
 	$(call handoff_readback,views,$(HANDOFF_DIR),pass)
 
-# a copy with four views cut in half, and one with the block renamed in three, must fail on each of them
+# a copy with four views cut in half, one with the block renamed in three, and one with the constraints and
+# sign-off reports of two grades swapped, must fail on each of them
 HANDOFF_FAULT_DIR = $(HANDOFF_CHECK_DIR)/faults
 HANDOFF_RENAME = $(TOP)_quad
+HANDOFF_FIRST_GRADE = $(firstword $(HANDOFF_GRADE_NUMBERS))
+HANDOFF_LAST_GRADE = $(lastword $(HANDOFF_GRADE_NUMBERS))
 
 handoff-check-fault: flow/check_views.tcl flow/check_gds.py
 	rm -rf $(HANDOFF_FAULT_DIR)
@@ -92,6 +109,16 @@ handoff-check-fault: flow/check_views.tcl flow/check_gds.py
 	  layout.top_cell().name = sys.argv[3]; layout.write(sys.argv[2])" \
 	  $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_FAULT_DIR)/renamed/$(TOP).gds $(HANDOFF_RENAME)
 	$(call handoff_readback,renamed,$(HANDOFF_FAULT_DIR)/renamed,lef gds liberty)
+	mkdir -p $(HANDOFF_FAULT_DIR)/swapped
+	for view in $(abspath $(HANDOFF_DIR))/*; do ln -s $$view $(HANDOFF_FAULT_DIR)/swapped/; done
+	for view in func:sdc signoff:json; do \
+	  name=$${view%%:*}; suffix=$${view#*:}; \
+	  ln -sf $(abspath $(HANDOFF_DIR))/$${name}_$(HANDOFF_LAST_GRADE).$$suffix \
+	    $(HANDOFF_FAULT_DIR)/swapped/$${name}_$(HANDOFF_FIRST_GRADE).$$suffix; \
+	  ln -sf $(abspath $(HANDOFF_DIR))/$${name}_$(HANDOFF_FIRST_GRADE).$$suffix \
+	    $(HANDOFF_FAULT_DIR)/swapped/$${name}_$(HANDOFF_LAST_GRADE).$$suffix; \
+	done
+	$(call handoff_readback,swapped,$(HANDOFF_FAULT_DIR)/swapped,sdc report,$(addprefix grade_,$(HANDOFF_GRADE_NUMBERS)))
 	rm -rf $(HANDOFF_FAULT_DIR)
 
 # both revisions' abstracts and timing models must agree; a copy of the quad abstract with one pin moved
@@ -99,7 +126,7 @@ handoff-check-fault: flow/check_views.tcl flow/check_gds.py
 HANDOFF_BASE_VIEWS = $(BUILD)/handoff/$(TOP)
 HANDOFF_QUAD_VIEWS = $(BUILD)/handoff/$(TOP)_quad
 HANDOFF_COMPARE_DIR = $(BUILD)/handoff_check/compare
-HANDOFF_COMPARE_OPTIONS = --block $(TOP) --corners $(filter-out abstract,$(HANDOFF_CHECK_PARTS))
+HANDOFF_COMPARE_OPTIONS = --block $(TOP) --corners $(HANDOFF_CORNER_PARTS)
 
 handoff-compare: flow/compare_views.py
 	python3 flow/compare_views.py $(HANDOFF_BASE_VIEWS) $(HANDOFF_QUAD_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
@@ -113,48 +140,73 @@ handoff-compare: flow/compare_views.py
 	  status=$$?; grep -E "^(FAIL| {8})" $(HANDOFF_COMPARE_DIR)/moved_pin.log; \
 	  echo "hand-off compare moved_pin: exit $$status, expected to fail on a pin shape"; \
 	  test $$status -ne 0 && grep -qE "^FAIL +pins +shapes" $(HANDOFF_COMPARE_DIR)/moved_pin.log
+	$(call compare_removed_arc,$(HANDOFF_BASE_VIEWS),$(HANDOFF_QUAD_VIEWS),$(HANDOFF_COMPARE_DIR)/removed_arc)
 
-# the timing models in a top that holds only the block, with the specification's port budgets, setup at the
-# slow corner and hold at the fast one; the chip's registers are aligned with the block's mean register
+# reference views, views, work folder: a copy of the views with the first arc of one corner's model taken out
+# must fail on that corner's arcs
+HANDOFF_ARC_CORNER = $(firstword $(HANDOFF_CORNER_PARTS))
+
+define compare_removed_arc
+	rm -rf $(3) $(3).log
+	mkdir -p $(3)
+	ln -s $(abspath $(2))/$(TOP).lef $(abspath $(2))/*.lib $(3)/
+	rm $(3)/$(TOP)_$(HANDOFF_ARC_CORNER).lib
+	awk '!done && /^[ \t]*timing\(\) *\{/ { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) { skip = 0; done = 1 }; next } 1' \
+	  $(2)/$(TOP)_$(HANDOFF_ARC_CORNER).lib > $(3)/$(TOP)_$(HANDOFF_ARC_CORNER).lib
+	python3 flow/compare_views.py $(1) $(3) $(HANDOFF_COMPARE_OPTIONS) > $(3).log; \
+	  status=$$?; grep -E "^(FAIL| {8})" $(3).log; \
+	  echo "views compare $(notdir $(3)): exit $$status, expected to fail on the arcs of $(HANDOFF_ARC_CORNER)"; \
+	  test $$status -ne 0 && grep -qE "^FAIL +liberty +$(HANDOFF_ARC_CORNER) arcs" $(3).log
+endef
+
+# the timing models in a top that holds only the block, with the port budgets of each grade's limits, setup
+# at the slow corner and hold at the fast one; the chip's registers are aligned with the block's mean register
 # clock arrival, which is measured on the views of each corner. A chip that clocks its registers with the
 # block's clock port instead must fail hold at the fast corner.
 HANDOFF_MODEL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_MODEL_DIR = $(HANDOFF_CHECK_DIR)/model
-HANDOFF_MODEL_ENV = $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_TOP=tests/model_top/model_top.v \
-  MODEL_LIMITS=signoff/$(TOP).limits.toml
+HANDOFF_MODEL_ENV = $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_TOP=tests/model_top/model_top.v
+handoff_grade_config = $(word 2,$(subst :, ,$(filter $(1):%,$(HANDOFF_GRADES))))
 
-# name, corner, clock arrival file, expected outcome (pass, or a pattern of the items that must fail)
+# name, corner, clock arrival file, expected outcome (pass, or a pattern of the items that must fail);
+# the grade is the target's stem
 define handoff_model_run
-	@$(HANDOFF_MODEL_ENV) HANDOFF_CORNER=$(2) MODEL_ARRIVAL=$(3) $(PNR) -exit flow/check_model.tcl \
-	  > $(HANDOFF_MODEL_DIR)/$(1).log 2>&1; \
+	@$(HANDOFF_MODEL_ENV) MODEL_LIMITS=signoff/$(call handoff_grade_config,$*).limits.toml HANDOFF_CORNER=$(2) \
+	  MODEL_ARRIVAL=$(3) $(PNR) -exit flow/check_model.tcl > $(HANDOFF_MODEL_DIR)/$*/$(1).log 2>&1; \
 	  status=$$?; \
-	  grep -E "^(clock|no functional budget|ok|FAIL|model check)" $(HANDOFF_MODEL_DIR)/$(1).log; \
-	  echo "hand-off model $(1): exit $$status, expected to $(if $(filter pass,$(4)),pass,fail on $(4))"; \
+	  grep -E "^(clock|no functional budget|ok|FAIL|model check)" $(HANDOFF_MODEL_DIR)/$*/$(1).log; \
+	  echo "hand-off model $* MHz $(1): exit $$status, expected to $(if $(filter pass,$(4)),pass,fail on $(4))"; \
 	  if [ "$(4)" = pass ]; then \
-	    test $$status -eq 0 && grep -qx "model check $(2): PASS" $(HANDOFF_MODEL_DIR)/$(1).log; \
+	    test $$status -eq 0 && grep -qx "model check $(2): PASS" $(HANDOFF_MODEL_DIR)/$*/$(1).log; \
 	  else \
-	    test $$status -ne 0 && grep -qE "^FAIL +$(4)" $(HANDOFF_MODEL_DIR)/$(1).log; \
-	  fi || { tail -5 $(HANDOFF_MODEL_DIR)/$(1).log; echo "hand-off model $(1): FAIL"; exit 1; }
+	    test $$status -ne 0 && grep -qE "^FAIL +$(4)" $(HANDOFF_MODEL_DIR)/$*/$(1).log; \
+	  fi || { tail -5 $(HANDOFF_MODEL_DIR)/$*/$(1).log; echo "hand-off model $* MHz $(1): FAIL"; exit 1; }
 endef
 
-handoff-model: flow/check_model.tcl flow/clock_arrival.tcl tests/model_top/model_top.v
-	@rm -rf $(HANDOFF_MODEL_DIR)
-	@mkdir -p $(HANDOFF_MODEL_DIR)
+handoff-model: $(addprefix handoff-model-,$(HANDOFF_GRADE_NUMBERS))
+
+handoff-model-%: flow/check_model.tcl flow/clock_arrival.tcl tests/model_top/model_top.v
+	@test -n "$(call handoff_grade_config,$*)" || { echo "hand-off model: no speed grade $*" >&2; exit 1; }
+	@rm -rf $(HANDOFF_MODEL_DIR)/$*
+	@mkdir -p $(HANDOFF_MODEL_DIR)/$*
+	@echo "hand-off model $* MHz: limits signoff/$(call handoff_grade_config,$*).limits.toml, constraints func_$*.sdc"
 	@for corner in $(HANDOFF_MODEL_CORNERS); do \
-	  $(HANDOFF_MODEL_ENV) HANDOFF_CORNER=$$corner ARRIVAL_FILE=$(HANDOFF_MODEL_DIR)/arrival_$$corner.txt \
-	    $(PNR) -exit flow/clock_arrival.tcl > $(HANDOFF_MODEL_DIR)/arrival_$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF_MODEL_DIR)/arrival_$$corner.log; exit 1; }; \
-	  grep "^clock arrival" $(HANDOFF_MODEL_DIR)/arrival_$$corner.log; \
+	  $(HANDOFF_MODEL_ENV) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/func_$*.sdc \
+	    ARRIVAL_FILE=$(HANDOFF_MODEL_DIR)/$*/arrival_$$corner.txt \
+	    $(PNR) -exit flow/clock_arrival.tcl > $(HANDOFF_MODEL_DIR)/$*/arrival_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_MODEL_DIR)/$*/arrival_$$corner.log; exit 1; }; \
+	  grep "^clock arrival" $(HANDOFF_MODEL_DIR)/$*/arrival_$$corner.log; \
 	done
-	$(call handoff_model_run,setup,$(firstword $(HANDOFF_MODEL_CORNERS)),$(HANDOFF_MODEL_DIR)/arrival_$(firstword $(HANDOFF_MODEL_CORNERS)).txt,pass)
-	$(call handoff_model_run,hold,$(lastword $(HANDOFF_MODEL_CORNERS)),$(HANDOFF_MODEL_DIR)/arrival_$(lastword $(HANDOFF_MODEL_CORNERS)).txt,pass)
-	@printf 'clk_core 0\nclk_bus 0\n' > $(HANDOFF_MODEL_DIR)/arrival_none.txt
-	$(call handoff_model_run,unaligned,$(lastword $(HANDOFF_MODEL_CORNERS)),$(HANDOFF_MODEL_DIR)/arrival_none.txt,link\* input)
+	$(call handoff_model_run,setup,$(firstword $(HANDOFF_MODEL_CORNERS)),$(HANDOFF_MODEL_DIR)/$*/arrival_$(firstword $(HANDOFF_MODEL_CORNERS)).txt,pass)
+	$(call handoff_model_run,hold,$(lastword $(HANDOFF_MODEL_CORNERS)),$(HANDOFF_MODEL_DIR)/$*/arrival_$(lastword $(HANDOFF_MODEL_CORNERS)).txt,pass)
+	@printf 'clk_core 0\nclk_bus 0\n' > $(HANDOFF_MODEL_DIR)/$*/arrival_none.txt
+	$(call handoff_model_run,unaligned,$(lastword $(HANDOFF_MODEL_CORNERS)),$(HANDOFF_MODEL_DIR)/$*/arrival_none.txt,link\* input)
 
 clean::
 	rm -rf $(BUILD)/handoff_check
 
-# drop-in: each revision's abstract and timing-model pins against the views of an earlier release, and its
+# drop-in: each revision's abstract and timing-model pins and arcs against the views of an earlier release, and its
 # outline, macros, pins and grid against that release's final DEF; DROPIN_BUILD is that release's build folder
 DROPIN_BUILD ?=
 
@@ -165,3 +217,4 @@ dropin-compare: flow/compare_views.py flow/same_floorplan.py
 	python3 flow/compare_views.py $(DROPIN_BUILD)/handoff/$(TOP)_quad $(HANDOFF_QUAD_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
 	python3 flow/same_floorplan.py $(DROPIN_BUILD)/layout/final.def $(BUILD)/layout/final.def
 	python3 flow/same_floorplan.py $(DROPIN_BUILD)/layout_quad/final.def $(BUILD)/layout_quad/final.def
+	$(call compare_removed_arc,$(DROPIN_BUILD)/handoff/$(TOP),$(HANDOFF_BASE_VIEWS),$(HANDOFF_COMPARE_DIR)/dropin_removed_arc)

@@ -86,23 +86,32 @@ def read_scan_log(path):
     return chains
 
 
-def read_drop(path):
+def read_signoff(path):
     if not path.is_file():
         raise FigureError(f"no file {path}")
     report = json.loads(path.read_text())
     figures = report.get("figures", {})
-    for name in ("ir_drop_pct", "ir_drop_mv"):
-        if name not in figures:
-            raise FigureError(f"{path}: no figure {name}, so the drop was not analysed in that run")
+    names = ["period_clk_core_ns", "period_clk_bus_ns", "ir_drop_pct", "ir_drop_mv"]
+    names += [f"{kind}_slack_func_{corner}_ns" for kind in ("setup", "hold") for corner in CORNERS]
+    missing = [name for name in names if name not in figures]
+    if missing:
+        raise FigureError(f"{path}: no figure {', '.join(missing)}, so that run did not measure it")
+    period = float(figures["period_clk_core_ns"])
     return {
-        "pct": float(figures["ir_drop_pct"]),
-        "mv": float(figures["ir_drop_mv"]),
+        "path": path,
         "name": report.get("name", "?"),
         "verdict": report.get("verdict", "?"),
+        "grade": round(1000 / period),
+        "period": period,
+        "bus_period": float(figures["period_clk_bus_ns"]),
+        "drop_pct": float(figures["ir_drop_pct"]),
+        "drop_mv": float(figures["ir_drop_mv"]),
+        "setup": min((float(figures[f"setup_slack_func_{corner}_ns"]), corner) for corner in CORNERS),
+        "hold": min((float(figures[f"hold_slack_func_{corner}_ns"]), corner) for corner in CORNERS),
     }
 
 
-def read_revision(name, layout_dir, drop_report):
+def read_revision(name, layout_dir, reports):
     layout_dir = Path(layout_dir)
     revision = {"name": name, "dir": layout_dir, "corners": {}}
     for corner in CORNERS:
@@ -111,8 +120,14 @@ def read_revision(name, layout_dir, drop_report):
         revision["corners"][corner] = {"log": log, "header": header, "sinks": sinks}
     revision["scan_log"] = layout_dir / "8_scan_chains.log"
     revision["chains"] = read_scan_log(revision["scan_log"])
-    revision["drop_report"] = Path(drop_report)
-    revision["drop"] = read_drop(revision["drop_report"])
+
+    # one sign-off run of each speed grade, slowest grade first
+    if not reports:
+        raise FigureError(f"{name}: no sign-off report given")
+    revision["grades"] = sorted((read_signoff(Path(report)) for report in reports), key=lambda run: run["grade"])
+    grades = [run["grade"] for run in revision["grades"]]
+    if len(set(grades)) != len(grades):
+        raise FigureError(f"{name}: two sign-off reports of one speed grade ({grades} MHz)")
 
     # every register is a scan flop, so the chains of each clock hold exactly its registers
     in_chains = {}
@@ -219,14 +234,27 @@ def scan_section(revisions):
     return lines + [".. figures: end scan", ""]
 
 
+def timing_section(revisions):
+    rows = []
+    for revision in revisions:
+        for run in revision["grades"]:
+            rows.append([revision["name"], f"{run['grade']} MHz", number(run["period"]), number(run["bus_period"]),
+                         f"{number(run['setup'][0])} ({run['setup'][1]})", f"{number(run['hold'][0])} ({run['hold'][1]})"])
+    lines = [".. figures: timing", ""]
+    lines += table("Worst slack in functional mode, sign-off (ns)",
+                   ["Revision", "Grade", "``clk_core``", "``clk_bus``", "Setup", "Hold"], rows)
+    return lines + [".. figures: end timing", ""]
+
+
 def drop_section(revisions):
     rows = []
     for revision in revisions:
-        drop = revision["drop"]
-        rows.append([revision["name"], f"{drop['pct']:.2f}%", f"{drop['mv']:.1f}", f"{DROP_LIMIT_PCT:.0f}%"])
+        for run in revision["grades"]:
+            rows.append([revision["name"], f"{run['grade']} MHz", f"{run['drop_pct']:.2f}%", f"{run['drop_mv']:.1f}",
+                         f"{DROP_LIMIT_PCT:.0f}%"])
     lines = [".. figures: supply", ""]
     lines += table("Static drop inside the block, worst rail",
-                   ["Revision", "Drop, share of the supply", "Drop (mV)", "Limit"], rows)
+                   ["Revision", "Grade", "Drop, share of the supply", "Drop (mV)", "Limit"], rows)
     return lines + [".. figures: end supply", ""]
 
 
@@ -238,11 +266,12 @@ def source_section(revisions, note):
         corners = revision["corners"]
         layout = corners[CORNERS[0]]["header"]["layout"]
         spefs = ", ".join(corners[corner]["header"]["parasitics"] for corner in CORNERS)
-        drop = revision["drop"]
+        runs = ", ".join(f"at {run['grade']} MHz from ``{run['path']}`` (run of ``{run['name']}``, verdict {run['verdict']})"
+                         for run in revision["grades"])
         lines += [
             f"* Revision {revision['name']}: clock arrivals measured on ``{layout}`` with the parasitics "
-            f"``{spefs}`` (slow, typical, fast), scan chains from ``{revision['scan_log']}``, drop from "
-            f"``{revision['drop_report']}`` (run of ``{drop['name']}``, verdict {drop['verdict']}).",
+            f"``{spefs}`` (slow, typical, fast), scan chains from ``{revision['scan_log']}``, slack and drop "
+            f"{runs}.",
         ]
     return lines + ["", ".. figures: end sources", ""]
 
@@ -250,14 +279,23 @@ def source_section(revisions, note):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
-    parser.add_argument("--revision", nargs=3, action="append", required=True,
-                        metavar=("NAME", "LAYOUT_DIR", "SIGNOFF_REPORT"))
+    parser.add_argument("--revision", nargs=2, action="append", required=True, metavar=("NAME", "LAYOUT_DIR"))
+    parser.add_argument("--signoff", nargs=2, action="append", required=True, metavar=("REVISION", "REPORT"),
+                        help="a sign-off report of the revision; each speed grade gives one")
     parser.add_argument("--target", default="integration-figures")
     parser.add_argument("--note", default="")
     arguments = parser.parse_args()
 
     try:
-        revisions = [read_revision(*entry) for entry in arguments.revision]
+        names = [name for name, layout_dir in arguments.revision]
+        strays = sorted({name for name, report in arguments.signoff} - set(names))
+        if strays:
+            raise FigureError(f"sign-off reports of no revision given: {', '.join(strays)}")
+        revisions = [read_revision(name, layout_dir, [report for owner, report in arguments.signoff if owner == name])
+                     for name, layout_dir in arguments.revision]
+        grades = {revision["name"]: [run["grade"] for run in revision["grades"]] for revision in revisions}
+        if len({tuple(found) for found in grades.values()}) != 1:
+            raise FigureError(f"the revisions were signed off at different speed grades: {grades}")
         for index, revision in enumerate(revisions):
             for other in revisions[:index]:
                 if all(revision["corners"][corner]["sinks"] == other["corners"][corner]["sinks"] for corner in CORNERS):
@@ -270,6 +308,7 @@ def main():
         lines += [""]
         lines += clock_section(revisions)
         lines += scan_section(revisions)
+        lines += timing_section(revisions)
         lines += drop_section(revisions)
         lines += source_section(revisions, arguments.note)
     except FigureError as error:
