@@ -77,11 +77,12 @@ define signoff_grades
 	  test $$first_status -eq 0 && test $$second_status -eq 0
 endef
 
-signoff-quick:
+# the quad configurations name the patched source, so their design check follows the patch
+signoff-quick: quad-rtl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/quick
 	signoff run $(SIGNOFF_130_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/quick_130
-	signoff run $(QUAD_CONFIG) --only lock -j 4 --out $(BUILD)/signoff/quick_quad
-	signoff run $(QUAD_130_CONFIG) --only lock -j 4 --out $(BUILD)/signoff/quick_quad_130
+	signoff run $(QUAD_CONFIG) --only lock,design -j 4 --out $(BUILD)/signoff/quick_quad
+	signoff run $(QUAD_130_CONFIG) --only lock,design -j 4 --out $(BUILD)/signoff/quick_quad_130
 
 early:
 	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF, the layout stages define none yet" >&2; exit 1; }
