@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, reviewed the same way. The clock gates added to the pipeline registers in release 1.1 were also worked through by cases (host writes to the tables, scrub write-backs, ``IDLE_LIMIT`` written at any cycle, a core reset at any cycle, the wrap of the cycle count that times the image stages, and revision ``quad``'s extra stage), and no case was found in which a register or port differs from release 1.0's. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
+Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, and rows P2 and P3 the reset gating of release 1.2, reviewed the same way. The clock gates added to the pipeline registers in release 1.1 were also worked through by cases (host writes to the tables, scrub write-backs, ``IDLE_LIMIT`` written at any cycle, a core reset at any cycle, the wrap of the cycle count that times the image stages, and revision ``quad``'s extra stage), and no case was found in which a register or port differs from release 1.0's. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,13 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - high
      - The comparison drops only the read of an event or drain slot (``s7_read_all``). Host reads always read, and writes are never dropped. The comparison uses the same registers as ``lane_forward`` two stages earlier, so a read is dropped exactly when its slot forwards, in both revisions and after a core reset.
      - every bench run, both revisions (test=burst drops 134 of 427 reads per macro, test=position 98 of 3,330)
+   * - P2
+     - A core reset asserts just after a core edge and reaches the registers through a reset tree several ns long and their clear pins. Timing checks no path from a clear pin through its register, so an SRAM enable, ``linkN_ready`` or ``drain_tvalid`` driven by a cleared register can change late in the cycle and reach the next edge unsettled. A macro can then take a spurious write and lose a row, against the rule that SRAM contents survive a reset.
+     - high
+     - The synchronized core reset gates each macro's enable in its wrapper, and ``linkN_ready`` and ``drain_tvalid`` at the ports, as a data signal on timed paths, so each is low at the first edge after the reset asserts whatever the cleared registers do. The AND gates hold their outputs while the reset is low, so the late paths through the clear pins cannot move them.
+     - test=reset_core, test=reset_both (ports low during reset, tables read back after it), sign-off timing of the gating paths at both grades
+   * - P3
+     - The AXI4-Lite ready gate, a core register in release 1.1, left the ready outputs one core period less the 6.8 ns output budget, 0.64 ns at 130 MHz. Moved to a bus register that the core reset clears, the outputs are timed in the bus clock, but a core reset that asserts at a core edge between bus edges still drops them within that bus cycle through the clear pin, untimed. A bus register that samples the internal reset closes them one bus edge later than the testbench allows, and sampling the synchronizer's first stage breaks the two-flop synchronizer rule.
+     - medium
+     - Not fixed in the block. The ready outputs close through the clear pin as described, and the integration notes require the host not to start an access while it asserts the core reset. Listed as open.
+     - test=reset_core, test=reset_both (ready outputs low during reset, zero delay). The untimed case has no test.

@@ -15,7 +15,7 @@ Port            Period      Notes
 ``rst_bus_n``   active low  bus domain reset
 =============== =========== ============================================================
 
-Both clocks must run while either reset is asserted. Each reset is taken into its own domain through a two-stage synchronizer that synchronizes assertion as well as release, so the internal reset asserts two clock edges after the port falls and releases two edges after it rises. No register or SRAM control changes between clock edges because of a reset, so an SRAM row is never disturbed by one.
+Both clocks must run while either reset is asserted. Each reset is taken into its own domain through a two-stage synchronizer that synchronizes assertion as well as release, so the internal reset asserts two clock edges after the port falls and releases two edges after it rises. A reset clears registers only after a clock edge. The synchronized core reset also closes every SRAM macro and holds every ``linkN_ready`` and ``drain_tvalid`` low directly, so each of them is low at the first clock edge after the internal core reset asserts, and an SRAM row is never disturbed by a reset.
 
 ===================================== ==================================== ====================================
 Item                                  Core reset alone                     Bus reset alone
@@ -33,7 +33,7 @@ AXI4-Lite slave                       ready outputs low; an accepted       retur
 Link ready outputs                    low                                  unchanged
 ===================================== ==================================== ====================================
 
-While either internal reset is asserted, every AXI4-Lite ready output (``axil_awready``, ``axil_wready``, ``axil_arready``) is low. While the core reset is asserted, every ``linkN_ready`` and ``drain_tvalid`` is low. A write that the slave accepted before a bus reset, and that the core has already started, may or may not take effect; the order is free.
+While either internal reset is asserted, every AXI4-Lite ready output (``axil_awready``, ``axil_wready``, ``axil_arready``) is low. The internal core reset can assert at a core edge between two bus edges, and the ready outputs then fall within that bus cycle, so the host must not start an access while it asserts the core reset. While the core reset is asserted, every ``linkN_ready`` and ``drain_tvalid`` is low. A write that the slave accepted before a bus reset, and that the core has already started, may or may not take effect; the order is free.
 
 The minimum low time of each reset port is 16 ``clk_bus`` cycles (32 ``clk_core`` cycles). This covers the two-stage synchronizer in each domain, the longest table access in the core (under 20 core cycles) and the SLVERR completion. After both ports are high, the slave accepts an access presented in any later bus cycle. An access presented earlier is held by its valid signal, as AXI4-Lite requires, and is then accepted.
 

@@ -219,6 +219,7 @@ module dap_projector #(
   logic [LANES*64-1:0]       lane_read_data;
   logic [NUM_ELEMENTS*32-1:0] drain_sums;
   logic                      drain_load;
+  logic                      drain_valid;
   logic [19:0]               drain_pixel;
 
   // resets
@@ -239,7 +240,9 @@ module dap_projector #(
   // event links
   assign link_valid = {link3_valid, link2_valid, link1_valid, link0_valid};
   assign link_data = {link3_data, link2_data, link1_data, link0_data};
-  assign {link3_ready, link2_ready, link1_ready, link0_ready} = link_ready;
+  // the registers behind the ready and valid outputs are cleared through their clear pins, which timing does
+  // not check, so the synchronized reset also gates the outputs on a timed path
+  assign {link3_ready, link2_ready, link1_ready, link0_ready} = link_ready & {NUM_LINKS{rst_core_sync_n}};
 
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_link
     link_rx u_link_rx (
@@ -366,6 +369,7 @@ module dap_projector #(
 
   sram_512x64 u_cal (
     .clk    (clk_core),
+    .rst_n  (rst_core_sync_n),
     .enable (cal_enable),
     .write  (cal_write),
     .addr   (cal_addr),
@@ -376,6 +380,7 @@ module dap_projector #(
 
   sram_512x32 u_last (
     .clk    (clk_core),
+    .rst_n  (rst_core_sync_n),
     .enable (last_enable),
     .write  (last_write),
     .addr   (last_addr),
@@ -414,6 +419,7 @@ module dap_projector #(
   for (genvar m = 0; m < MATRIX_MACROS; m++) begin : u_matrix
     sram_512x64 u_sram (
       .clk    (clk_core),
+      .rst_n  (rst_core_sync_n),
       .enable (matrix_enable[m]),
       .write  (matrix_write[m]),
       .addr   (matrix_addr),
@@ -489,6 +495,7 @@ module dap_projector #(
 
     sram_512x64 u_sram (
       .clk    (clk_core),
+      .rst_n  (rst_core_sync_n),
       .enable (image_enable[k]),
       .write  (image_write[k]),
       .addr   (image_addr),
@@ -530,12 +537,14 @@ module dap_projector #(
     .drain_sums    (drain_sums),
     .drain_pixel   (drain_pixel),
     .drain_release (drain_release),
-    .drain_tvalid  (drain_tvalid),
+    .drain_tvalid  (drain_valid),
     .drain_tready  (drain_tready),
     .drain_tdata   (drain_tdata),
     .drain_tlast   (drain_tlast),
     .drain_tuser   (drain_tuser)
   );
+
+  assign drain_tvalid = drain_valid & rst_core_sync_n;
 
   // host reads return from the unit that holds the table
   assign host_rvalid = calib_rvalid | matrix_rvalid | image_rvalid;

@@ -1,5 +1,6 @@
 module sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -8,11 +9,17 @@ module sram_512x32 (
   output logic [31:0] rdata
 );
 
+  // a reset clears the registers behind the enable through their clear pins, which timing does not check,
+  // so the synchronized reset closes the macro itself, on a timed path, from the first edge after it asserts
+  logic access;
+
+  assign access = enable & rst_n;
+
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
-    .A_WEN       (enable & write),
-    .A_REN       (enable & ~write),
+    .A_MEN       (access),
+    .A_WEN       (access & write),
+    .A_REN       (access & ~write),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
