@@ -50,6 +50,11 @@ foreach corner {slow fast} {
   puts [format "clock latency %s: clk_core %.3f, clk_bus %.3f, memories %.3f ns" $corner \
     [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_bus $corner] [mean_pin_arrival $memories $corner]]
 }
+
+# chains again by clock arrival, in steps of 25 ps at the fast corner
+set scan_order_step 0.025
+source $flow_dir/scan_order.tcl
+
 detailed_placement
 
 # port budgets now count from the registers' mean clock arrival, so the constraints are read again
@@ -63,7 +68,7 @@ unset_case_analysis [get_ports test_mode]
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 {*}$::hold_repair_options
 detailed_placement
 check_placement
 global_connect

@@ -1,16 +1,22 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/routing.tcl
 
+# the first round repairs the routed stage; a second round, in eco_again.tcl, the first round's result
+if {![info exists eco_from]} {
+  set eco_from 12_detail_route
+  set eco_to 12_1_eco
+}
+
 # both modes at both corners, so that a repair for one mode keeps the other's slack, on the
 # parasitics that the routed stage's report extracted and scaled to the corners of sign-off
 read_timing_views
-read_db $layout_dir/12_detail_route.odb
+read_db $layout_dir/$eco_from.odb
 set ::clock_tree_built 1
 set_mode func
 set_mode shift
 foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/12_detail_route_$corner.spef
-  read_spef -name shift_$corner $layout_dir/12_detail_route_$corner.spef
+  read_spef -corner $corner $layout_dir/${eco_from}_$corner.spef
+  read_spef -name shift_$corner $layout_dir/${eco_from}_$corner.spef
   define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner] -spef shift_$corner
 }
 read_sdc -mode func $::env(SDC)
@@ -82,7 +88,7 @@ set setup_margin $::env(SETUP_MARGIN)
 # repairs keep 10% in hand; the second pass takes the nets that the timing repairs rebuilt
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
 repair_design -slew_margin 10 -cap_margin 10
 
 # a macro input whose driver is itself driven slowly keeps a slow edge, since repair_design can only
@@ -147,8 +153,8 @@ puts "eco: [dict size [dict get $before cell]] cells before, [dict size [dict ge
   [dict size $changed] nets routed again"
 
 global_route -end_incremental
-route_in_detail 12_1_eco
+route_in_detail $eco_to
 check_placement
 global_connect
 
-save_stage 12_1_eco
+save_stage $eco_to

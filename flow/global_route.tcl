@@ -16,7 +16,7 @@ unset_case_analysis [get_ports test_mode]
 
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

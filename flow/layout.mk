@@ -13,11 +13,12 @@ LAYOUT_THREADS ?= 8
 LAYOUT_PIN_DEF ?= flow/pins_1v0.def
 
 # slack that the repair after routing keeps in hand, the same for both revisions. On the same
-# layout the flow's worst setup reads 0.03 to 0.08 ns below sign-off's and its worst hold within
-# 0.001 ns of it, so the hold margin covers only the nets that the repair changes and routes again
-# (run record 006)
+# layout the flow's worst setup reads 0.03 to 0.08 ns below sign-off's (run record 006). Once hold
+# repair padded only the ends below its margin, the flow read the hold of port inputs up to 0.02 ns
+# above sign-off's (scan_in and link data at the fast corner, run record 011), so the hold margin
+# covers that as well as the nets that the repair changes and routes again
 LAYOUT_SETUP_MARGIN := 0.05
-LAYOUT_HOLD_MARGIN := 0.03
+LAYOUT_HOLD_MARGIN := 0.05
 
 # mean clock arrival of the registers at the slow and the fast corner, the same for every clock
 # and revision, so that a chip takes either revision without balancing its clocks again. They lie
@@ -61,14 +62,16 @@ $(eval $(call layout_stage,6_grid,$(LAYOUT_DIR)/5_scan.odb,grid))
 $(eval $(call layout_stage,7_global_place,$(LAYOUT_DIR)/6_grid.odb,global_place))
 $(eval $(call layout_stage,8_scan_chains,$(LAYOUT_DIR)/7_global_place.odb,scan_chains))
 $(eval $(call layout_stage,9_detail_place,$(LAYOUT_DIR)/8_scan_chains.odb,detail_place))
-$(eval $(call layout_stage,10_cts,$(LAYOUT_DIR)/9_detail_place.odb,cts,flow/clock_delay.tcl))
+$(eval $(call layout_stage,10_cts,$(LAYOUT_DIR)/9_detail_place.odb,cts,flow/clock_delay.tcl flow/scan_order.tcl))
 $(eval $(call layout_stage,11_global_route,$(LAYOUT_DIR)/10_cts.odb,global_route))
 $(eval $(call layout_stage,12_detail_route,$(LAYOUT_DIR)/11_global_route.odb,detail_route,flow/routing.tcl))
 $(eval $(call layout_stage,12_1_eco,$(LAYOUT_DIR)/12_detail_route.odb $(LAYOUT_DIR)/12_detail_route.spef $(SHIFT_SDC),eco,flow/routing.tcl flow/clock_delay.tcl))
-$(eval $(call layout_stage,13_fill,$(LAYOUT_DIR)/12_1_eco.odb,fill))
+$(eval $(call layout_stage,12_2_eco,$(LAYOUT_DIR)/12_1_eco.odb $(LAYOUT_DIR)/12_1_eco.spef $(SHIFT_SDC),eco_again,flow/eco.tcl flow/routing.tcl flow/clock_delay.tcl))
+$(eval $(call layout_stage,13_fill,$(LAYOUT_DIR)/12_2_eco.odb,fill))
 
 # the repair after routing times the routed wires as the report extracted and scaled them
 $(LAYOUT_DIR)/12_detail_route.spef: $(LAYOUT_DIR)/12_detail_route_timing.log ;
+$(LAYOUT_DIR)/12_1_eco.spef: $(LAYOUT_DIR)/12_1_eco_timing.log ;
 
 # final database, DEF and netlist
 FINAL_FILES := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
@@ -166,6 +169,15 @@ clock-insertion: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/clock_insert
 clock-agreement: clock-insertion quad-do-clock-insertion flow/clock_agreement.py
 	python3 flow/clock_agreement.py $(LAYOUT_DIR) $(QUAD_LAYOUT_DIR)
 
+# hold repair's cells in the final layout, classed by the worst hold path through each
+$(LAYOUT_DIR)/hold_classes.txt: $(LAYOUT_DIR)/final_timing.log flow/hold_classes.tcl $(SHIFT_SDC)
+	@$(LAYOUT_ENV) HOLD_CLASSES=$@ $(PNR) -exit flow/hold_classes.tcl > $(LAYOUT_DIR)/hold_classes.log 2>&1 \
+	  || { tail -5 $(LAYOUT_DIR)/hold_classes.log; exit 1; }
+	@cat $@
+
+.PHONY: hold-classes
+hold-classes: $(LAYOUT_DIR)/hold_classes.txt
+
 .PHONY: place place-checks global-route layout layout-picture layout-report floorplan-check
 place: $(PLACED_DEF) $(PLACED_NETLIST) place-checks
 
@@ -205,4 +217,5 @@ floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 
 clean::
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.v $(LAYOUT_DIR)/*.log $(LAYOUT_DIR)/*.png \
-	  $(LAYOUT_DIR)/*.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/*.guide $(LAYOUT_DIR)/*.rst
+	  $(LAYOUT_DIR)/*.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/*.guide $(LAYOUT_DIR)/*.rst \
+	  $(LAYOUT_DIR)/*.txt $(LAYOUT_DIR)/*.tsv

@@ -91,6 +91,8 @@ proc read_layout_settings {} {
     set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
   }
   # settings that only the place-and-route tool has, such as wire estimates from the extraction rules
+  # and the options of its hold repair
+  set ::hold_repair_options {}
   if {[info exists ::env(LAYOUT_HOOKS)]} {
     foreach hook $::env(LAYOUT_HOOKS) {
       source $hook
