@@ -4,7 +4,7 @@ SIM = poppy
 EQCHECK = eqcheck
 
 # settings of the place-and-route tool's own, sourced by every layout stage
-LAYOUT_HOOKS := tools/estimates.tcl
+LAYOUT_HOOKS := tools/estimates.tcl tools/hold_repair.tcl
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>&1)
