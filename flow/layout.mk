@@ -201,13 +201,15 @@ layout-report: $(LAYOUT_DIR)/9_detail_place_congestion.png $(LAYOUT_DIR)/11_glob
 # power of the final layout by group, from a sign-off run of it. Both are read as they stand and not
 # rebuilt, because the power belongs to the layout that sign-off saw. The script fails if their instances differ
 POWER_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+# one table for each sign-off run, such as each speed grade's
+POWER_GROUPS_FILE ?= $(LAYOUT_DIR)/power_groups.rst
 
 .PHONY: power-groups
 power-groups: flow/power_groups.py
-	python3 flow/power_groups.py $(LAYOUT_DIR)/final.v $(POWER_SIGNOFF_DIR) > $(LAYOUT_DIR)/power_groups.rst.new \
-	  || { rm -f $(LAYOUT_DIR)/power_groups.rst.new; exit 1; }
-	mv $(LAYOUT_DIR)/power_groups.rst.new $(LAYOUT_DIR)/power_groups.rst
-	@cat $(LAYOUT_DIR)/power_groups.rst
+	python3 flow/power_groups.py $(LAYOUT_DIR)/final.v $(POWER_SIGNOFF_DIR) > $(POWER_GROUPS_FILE).new \
+	  || { rm -f $(POWER_GROUPS_FILE).new; exit 1; }
+	mv $(POWER_GROUPS_FILE).new $(POWER_GROUPS_FILE)
+	@cat $(POWER_GROUPS_FILE)
 
 floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 	@LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$(PLACED_DEF) SDC=$(LAYOUT_SDC) \

@@ -65,15 +65,22 @@ proc launch_clock_arrival {path} {
   if {[$start is_top_level_port]} {
     return ""
   }
+  # a macro's BIST clock pin is tied off and has no arrival
   set clock_pins [get_pins -of_objects [get_cells [get_full_name [$start instance]]] -filter "is_clock == 1"]
-  if {[llength $clock_pins] != 1} {
-    error "[get_full_name $start]: [llength $clock_pins] clock pins"
+  set late ""
+  foreach pin $clock_pins {
+    utl::redirectStringBegin
+    report_arrival -scene slow -digits 4 $pin
+    set text [utl::redirectStringEnd]
+    if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> time]} {
+      if {$late ne ""} {
+        error "[get_full_name $start]: more than one clock pin with an arrival"
+      }
+      set late $time
+    }
   }
-  utl::redirectStringBegin
-  report_arrival -scene slow -digits 4 $clock_pins
-  set text [utl::redirectStringEnd]
-  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no clock arrival at [get_full_name $clock_pins]"
+  if {$late eq ""} {
+    error "[get_full_name $start]: no clock arrival at its clock pins"
   }
   return $late
 }
