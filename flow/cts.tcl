@@ -16,8 +16,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# register trees, with leaves kept to the kit's fanout limit of 8
-set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# register trees, with leaves kept to the kit's fanout limit of 8. No buf_2: its delay grows more
+# from the fast to the slow corner than the larger buffers', and the two revisions' trees used it in
+# different numbers, so their mean arrivals could not be padded to one target at both corners
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $tree_cells -sink_clustering_size 8 -apply_ndr root_only
 
 # memory tree, from a root of its own beside the clock port
