@@ -1,7 +1,7 @@
 Projector design specification
 ==============================
 
-The projector (``dap_projector``) turns X-ray fluorescence events into element images while the sample is scanned. Four pulse-processor blocks deliver events over 64-bit valid/ready links. Each event is calibrated to one of 512 energy channels of 48 eV, checked for pileup and range, weighted by its channel's row of the element matrix and added into its pixel in each of the 16 element images. Pixels that the scan position has left are read, cleared and streamed to the DMA block over AXI4-Stream. The host loads the tables and the matrix over AXI4-Lite between scans and reads the counters at any time. The block is built flat in IHP SG13G2 at 118 MHz, in an L-shaped outline that holds 14 SRAM macros and about 30,000 standard cells.
+The projector (``dap_projector``) turns X-ray fluorescence events into element images while the sample is scanned. Four pulse-processor blocks deliver events over 64-bit valid/ready links. Each event is calibrated to one of 512 energy channels of 48 eV, checked for pileup and range, weighted by its channel's row of the element matrix and added into its pixel in each of the 16 element images. Pixels that the scan position has left are read, cleared and streamed to the DMA block over AXI4-Stream. The host loads the tables and the matrix over AXI4-Lite between scans and reads the counters at any time. The block is built flat in IHP SG13G2 for a core clock of 118 MHz, and in a faster grade of 130 MHz on the same layout, in an L-shaped outline that holds 14 SRAM macros and about 30,000 standard cells.
 
 The behaviour at the ports and registers is specified in the interface specification (``interface.rst``) and is not repeated here. ``NUM_ELEMENTS`` (N) is 16 in the delivered design and may be set from 12 to 16. Figures below are for N = 16.
 
@@ -30,13 +30,15 @@ The RTL was frozen at commit a24fbe0. Later changes to the RTL need a reason fro
 Clocks, resets and modes
 ------------------------
 
-========= =========== ============ ===================================================
-Clock     Port        Period       Source
-========= =========== ============ ===================================================
-clk_core  clk_core    8.474 ns     chip clock generator (118 MHz)
-clk_bus   clk_bus     16.948 ns    clk_core divided by two in the chip clock generator
-shift     both ports  40 ns        tester (25 MHz), mode ``shift`` only
-========= =========== ============ ===================================================
+========= =========== =================== ===================================================
+Clock     Port        Period              Source
+========= =========== =================== ===================================================
+clk_core  clk_core    8.474 or 7.692 ns   chip clock generator (118 or 130 MHz)
+clk_bus   clk_bus     16.948 or 15.384 ns clk_core divided by two in the chip clock generator
+shift     both ports  40 ns               tester (25 MHz), mode ``shift`` only
+========= =========== =================== ===================================================
+
+The two speed grades share one layout of each revision. The constraints take the core period from ``CORE_PERIOD``, which each sign-off configuration sets, and the flow builds for 7.692 ns. The port budgets are the same in nanoseconds at both grades.
 
 The chip delivers ``clk_bus`` with its rising edges aligned to those of ``clk_core`` at the block boundary, so the two clocks are synchronous. Paths between them are timed at their real relationship, which is one core period in either direction, and need no synchronizer. Only ``axil_slave`` runs on ``clk_bus``. Its requests reach ``ctrl_regs`` as registered signals, and answers return the same way.
 
@@ -49,7 +51,7 @@ The minimum reset length of 16 bus cycles (32 core cycles) follows from the long
 ======= ========= =========== ================================================================
 Mode    scan_en   test_mode   Operation
 ======= ========= =========== ================================================================
-func    0         0           118 MHz and 59 MHz clocks, resets through their synchronizers
+func    0         0           core clock and half of it, resets through their synchronizers
 shift   1         1           25 MHz tester clock on both ports, clock gates open, resets direct
 ======= ========= =========== ================================================================
 
@@ -234,7 +236,11 @@ The SRAM clock pins are taken from the tree about 1.1 ns ahead of the lane and t
 
 The ``clk_bus`` tree serves only ``axil_slave`` and would be about 1.3 ns deep. A delay at its root brings its insertion delay to that of the ``clk_core`` registers, so that paths between the domains see little skew. The match is checked in timing at both corners.
 
-Both register trees of both revisions are padded at the root to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one, so that the chip balances its clocks once for either revision. The padding is set after the tree on estimates and again after routing on the extracted wires, and the revisions' means must agree within 50 ps at every corner.
+Both register trees of both revisions are padded at the root to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one, so that the chip balances its clocks once for either revision. The padding is set after the tree on estimates and again after routing on the extracted wires, and the revisions' means must agree within 50 ps at every corner. The trees are built from ``buf_4`` and ``buf_8``. With ``buf_2`` in the list the two revisions' trees used it in different numbers, and since its delay grows more from the fast to the slow corner than the larger buffers', no padding brought both to one target at both corners (run record 011).
+
+The targets are kept for the 130 MHz grade, so that a chip balanced for release 1.1 takes either grade unchanged. The padding is common to the launch and capture of every register path, and sign-off removes its variation as reconvergence pessimism, so only the branches below the root cost on-chip variation. Port paths, which count from the mean arrival, pay 5% of the insertion, about 15 ps for the padding. The SRAM lead also stays at 1.1 ns. At 7.692 ns it leaves an estimated 0.89 ns on the SRAM read (below) and about 4.7 ns for the address logic, and neither limits the grade.
+
+Hold repair pads only the ends that miss its margin, and the repair after routing runs twice, the second time on the first one's extracted result, with a margin of 0.05 ns. Without that, the repair padded ends that already met its margin, and most of those cells were not needed on the routed layout (run record 011).
 
 Clock nets keep to the kit's fanout limit of 8, which the Liberty sets as its default for all nets. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and their branches are balanced against the ungated ones. Every register group that holds its value on most cycles of the workload has a gate: the link FIFO entries and counts, the merge register, the calibration and image pipeline stages, the SRAM output registers, the image controller's pointers and records, the host read data, the drain buffers and beat registers, the settings and counters, and the AXI4-Lite slave's access registers. Release 1.1 gated about 2,600 more flops, which lowered the workload's power from 58.2 to about 47 mW in the base (run record 009).
 
@@ -244,7 +250,7 @@ A gate's enable is the group's own load condition, or the load of its sources at
 Test
 ----
 
-All registers are replaced by scan flops after the floorplan. The 7,775 registers of the base netlist are stitched into eight chains in placement order after the first global placement, which keeps their wires short. Each chain keeps to one clock, so no chain needs a lockup latch: chain 0 holds the 98 ``clk_bus`` registers and chains 1 to 7 hold 1,096 or 1,097 ``clk_core`` registers each. One load of the longest chain takes 1,097 shift cycles, about 44 us at 25 MHz. No chain ends on the first flop of a reset synchronizer. Until the chains are stitched, ``scan_out`` is driven low.
+All registers are replaced by scan flops after the floorplan. The 7,775 registers of the base netlist are stitched into eight chains in placement order after the first global placement, which keeps their wires short. Once the tree is built, each chain is stitched again from late to early clock arrival, by leaf arrival in 25 ps steps at the fast corner and in placement order within a step, so that few shift paths need hold cells. Each chain keeps to one clock, so no chain needs a lockup latch: chain 0 holds the 98 ``clk_bus`` registers and chains 1 to 7 hold 1,096 or 1,097 ``clk_core`` registers each. One load of the longest chain takes 1,097 shift cycles, about 44 us at 25 MHz. No chain ends on the first flop of a reset synchronizer. Until the chains are stitched, ``scan_out`` is driven low.
 
 The clock gates take ``scan_en`` on their test enable (``SCE``), so all gates are open during shift. ``scan_en`` is driven through a dedicated buffer tree, timed in mode ``shift``. ``test_mode`` takes the reset ports past their synchronizers. The SRAMs are not in the chains, and their contents are unknown after shift, as after power-up.
 
@@ -330,7 +336,7 @@ Wire from ``A_DOUT`` to the register at the pins                  -0.05
 Slack (estimate)                                                  1.67
 ================================================================= ========
 
-The read path closes without the early clock too (0.57 ns), so the offset serves the input hold below. It costs the paths into the SRAMs 1.1 ns. For the address and controls, 8.474 - 1.1 - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-Q with derate - 0.2 clock derate leaves about 5.5 ns for logic and wire, which is ample for registered addresses.
+At 7.692 ns the same estimate leaves 0.89 ns. The read path closes without the early clock too at 8.474 ns (0.57 ns), so there the offset serves the input hold below. It costs the paths into the SRAMs 1.1 ns. For the address and controls, 8.474 - 1.1 - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-Q with derate - 0.2 clock derate leaves about 5.5 ns for logic and wire, which is ample for registered addresses.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
