@@ -69,6 +69,7 @@ bench: $(BENCH_DIR)/pass
 # the two grades of one layout side by side, each with its own folder and log; configurations 118 and 130 MHz,
 # then their folders
 define signoff_grades
+	@mkdir -p $(dir $(3)) $(dir $(4))
 	@rm -f $(3).log $(4).log
 	@signoff run $(1) -j 7 --out $(3) $(SIGNOFF_ARGS) > $(3).log 2>&1 & first=$$!; \
 	  signoff run $(2) -j 7 --out $(4) $(SIGNOFF_ARGS) > $(4).log 2>&1 & second=$$!; \
