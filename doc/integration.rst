@@ -81,7 +81,7 @@ The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SR
    :start-after: .. figures: clocks
    :end-before: .. figures: end clocks
 
-Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision. Each revision lies within the tolerance given there.
+Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision at either grade. Each revision lies within the tolerance given there. The means of release 1.2 differ from those of release 1.1 by up to 49 ps (``clk_core`` at the fast corner, 1.294 against 1.245 ns), so a chip balanced for release 1.1 must allow for that or balance again.
 
 ``make handoff`` checks this on the views, once for each grade. It links each revision's timing model alone in a small top (``tests/model_top``), clocks the top's registers at the block's mean register arrival measured on the hand-off netlist and parasitics, and applies the periods and port budgets of the grade's limits. Setup is checked at the slow corner and hold at the fast one, and the worst slack of each interface is printed. The same check with the top's registers clocked at the clock port must fail hold on the link inputs, which shows the alignment that the chip must provide.
 
@@ -228,7 +228,7 @@ Sign-off reports   the report of each grade's sign-off run (``signoff_118.json``
                    ``signoff_130.json``)
 ================== ========================================================================
 
-Each grade's constraints are generated from the block's own, which take the core period from the flow's environment, by writing that grade's period in. They read without any environment variable, and the read-back in ``make handoff`` checks each copy against the periods of its grade's limits.
+Each grade's constraints are generated from the block's own, which take the core period from the flow's environment, by writing that grade's period in. Like the block's own, they source the sign-off tool's SDC helper for ``at_mean_arrival``, which refers each port budget to a register at the mean clock arrival. A chip flow without that helper must set the budgets against the clock with the mean arrival from the tables above. They read without any environment variable, and the read-back in ``make handoff`` checks each copy against the periods of its grade's limits.
 
 
 Duties of the host

@@ -250,7 +250,7 @@ A gate's enable is the group's own load condition, or the load of its sources at
 Test
 ----
 
-All registers are replaced by scan flops after the floorplan. The 7,775 registers of the base netlist are stitched into eight chains in placement order after the first global placement, which keeps their wires short. Once the tree is built, each chain is stitched again from late to early clock arrival, by leaf arrival in 25 ps steps at the fast corner and in placement order within a step, so that few shift paths need hold cells. Each chain keeps to one clock, so no chain needs a lockup latch: chain 0 holds the 98 ``clk_bus`` registers and chains 1 to 7 hold 1,096 or 1,097 ``clk_core`` registers each. One load of the longest chain takes 1,097 shift cycles, about 44 us at 25 MHz. No chain ends on the first flop of a reset synchronizer. Until the chains are stitched, ``scan_out`` is driven low.
+All registers are replaced by scan flops after the floorplan. The 7,792 registers of the base netlist are stitched into eight chains in placement order after the first global placement, which keeps their wires short. Once the tree is built, each chain is stitched again from late to early clock arrival, by leaf arrival in 25 ps steps at the fast corner and in placement order within a step, so that few shift paths need hold cells. Each chain keeps to one clock, so no chain needs a lockup latch: chain 0 holds the 99 ``clk_bus`` registers and chains 1 to 7 hold 1,099 ``clk_core`` registers each. One load of the longest chain takes 1,099 shift cycles, about 44 us at 25 MHz. No chain ends on the first flop of a reset synchronizer. Until the chains are stitched, ``scan_out`` is driven low.
 
 The clock gates take ``scan_en`` on their test enable (``SCE``), so all gates are open during shift. ``scan_en`` is driven through a dedicated buffer tree, timed in mode ``shift``. ``test_mode`` takes the reset ports past their synchronizers. The SRAMs are not in the chains, and their contents are unknown after shift, as after power-up.
 

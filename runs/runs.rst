@@ -40,6 +40,26 @@ Run                                      Stage reached            WNS      TNS  
 010 whole run, quad                      sign-off                 +0.445   0        +0.057   n/a      0        0.798    48.0
 010 release 1.1, base                    sign-off, release bars   +0.265   0        +0.031   n/a      0        0.767    46.2
 010 release 1.1, quad                    sign-off, release bars   +0.445   0        +0.057   n/a      0        0.798    48.0
+011 release 1.1 base, 130 MHz            sign-off timing          -0.517   -11.690  +0.031   n/a      n/a      n/a      n/a
+011 release 1.1 quad, 130 MHz            sign-off timing          -0.337   -1.722   +0.057   n/a      n/a      n/a      n/a
+011 trial base, flow at 7.692 ns         final, sign-off timing   -0.509   -1.436   +0.055   n/a      n/a      n/a      n/a
+011 trial base, bus ready gate           final, sign-off timing   +0.172   0        +0.053   n/a      n/a      n/a      n/a
+011 trial base, pad hold misses          final, sign-off timing   +0.119   0        +0.006   n/a      n/a      n/a      n/a
+011 trial base, hold margin 0.05         final, sign-off timing   +0.118   0        +0.015   n/a      n/a      n/a      n/a
+011 trial base, reset gating             final, sign-off timing   +0.114   0        -0.013   n/a      n/a      n/a      n/a
+011 trial base, second repair            final, sign-off timing   +0.114   0        +0.044   n/a      n/a      n/a      n/a
+011 trial quad, second repair            final, sign-off timing   +0.101   0        +0.050   n/a      n/a      n/a      n/a
+011 trial base, buf_4 and buf_8 tree     final, sign-off timing   +0.089   0        +0.050   n/a      n/a      n/a      n/a
+011 trial quad, buf_4 and buf_8 tree     final, sign-off timing   +0.083   0        +0.044   n/a      n/a      n/a      n/a
+012 first whole run (stopped)            project checks           n/a      n/a      n/a      n/a      n/a      n/a      n/a
+012 whole run, base 118 MHz              sign-off                 +0.871   0        +0.050   n/a      0        0.748    46.3
+012 whole run, base 130 MHz              sign-off                 +0.089   0        +0.050   n/a      0        0.748    51.1
+012 whole run, quad 118 MHz              sign-off                 +0.865   0        +0.044   n/a      0        0.800    48.6
+012 whole run, quad 130 MHz              sign-off                 +0.083   0        +0.044   n/a      0        0.800    53.5
+012 release 1.2, base 118 MHz            sign-off, release bars   +0.871   0        +0.050   n/a      0        0.748    46.3
+012 release 1.2, base 130 MHz            sign-off, release bars   +0.089   0        +0.050   n/a      0        0.748    51.1
+012 release 1.2, quad 118 MHz            sign-off, release bars   +0.865   0        +0.044   n/a      0        0.800    48.6
+012 release 1.2, quad 130 MHz            sign-off, release bars   +0.083   0        +0.044   n/a      0        0.800    53.5
 ======================================== ======================== ======== ======== ======== ======== ======== ======== ========
 
-Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count. The 009 rows are trial layouts of the working tree, judged by sign-off's power check and, for the last two, by its timing, routing and antenna checks. The first whole run of record 010 passed sign-off but moved the pins, and its layouts were not released.
+Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count. The 009 rows are trial layouts of the working tree, judged by sign-off's power check and, for the last two, by its timing, routing and antenna checks. The first whole run of record 010 passed sign-off but moved the pins, and its layouts were not released. The 011 rows are trial layouts of the working tree at 7.692 ns, judged by sign-off's timing checks alone; the record gives each one's source and flow. Rows of 012 give the grade in their name, setup at that grade's period.
