@@ -71,6 +71,24 @@ Hold repair cells                        594          594          513          
 
 Hold is the same at both grades, since the clock edges that a hold check compares do not move with the period. Coverage is 99.2% of lines and 98.0% of branches, and every mutant was caught in both revisions at both grades; the rtl check rests 22 compare points of the base and 65 of ``quad`` on 64 random runs of 20,000 cycles, as in release 1.1.
 
+Path classes at 130 MHz
+-----------------------
+
+``make path-classes`` on the released layouts, with the slow-corner parasitics of each revision's 130 MHz sign-off run, lists every setup endpoint within 0.3 ns (slack in ns, by the flow's timer, whose worst reads 0.002 ns above sign-off's in both revisions). No class fails, and the image loop has no endpoint within 0.3 ns. In ``quad`` the synchronized reset's new gating paths to the SRAM enables and to ``drain_tvalid`` are among the nearest (record 011 gives the classes before the changes):
+
+============== ========== ========== ========== ========== ===========================================================================================================
+Class          Base count Base worst quad count quad worst Worst path
+============== ========== ========== ========== ========== ===========================================================================================================
+port           18         +0.091     41         +0.177     base: ``pos_pixel[16]`` to ``u_image_ctrl.jump_target[18]``; ``quad``: the reset's gate to ``drain_tvalid``
+other          0                     16         +0.085     ``quad``: a link FIFO count to ``u_merge.slot_time[11]``
+SRAM read      1          +0.204     11         +0.091     ``quad``: ``u_cal`` ``A_DOUT[36]`` to ``u_calib.cal_q[36]``
+SRAM input     0                     4          +0.097     ``quad``: the reset's gate to ``u_image[6]`` ``A_WEN``
+matrix address 0                     1          +0.256     ``quad``: the reset's gate to ``u_matrix[1]`` ``A_REN``
+calibration    0                     3          +0.244     ``quad``: ``u_calib.s4_energy[1]`` to ``u_calib.s5_product[28]``
+clock gate     1          +0.161     0                     base: ``link3_valid`` to a link's pointer gate
+bus crossing   2          +0.239     0                     base: ``u_axil.access_addr[7]`` to ``u_regs.access_rdata[16]``
+============== ========== ========== ========== ========== ===========================================================================================================
+
 Power by group
 --------------
 
