@@ -186,7 +186,7 @@ integration-figures: layout quad-layout
 	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
 # continuous integration
-test: signoff-quick four-state place eq early floorplan-check scan-sim quad-early
+test: signoff-quick four-state place eq early floorplan-check floorplan-check-faults scan-sim quad-early
 
 # supply feed points follow the routed grid
 signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py

@@ -134,6 +134,8 @@ verdict [expr {$stray_rows == 0}] rows "$stray_rows rows outside the L-shaped co
 # macros, their keep-outs and the cells
 set macros {}
 set cell_area 0.0
+set spare_area 0.0
+set spares {}
 set unplaced 0
 set cells {}
 foreach inst [$block getInsts] {
@@ -145,7 +147,13 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      lappend spares $inst
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
     lappend cells [list $inst $box]
   }
 }
@@ -193,10 +201,11 @@ foreach ring $keep_outs {
   }
 }
 set placeable [expr {$core_area - [union_area $clipped]}]
-set utilization [expr {100.0 * $cell_area / $placeable}]
+set utilization [expr {100.0 * ($cell_area + $spare_area) / $placeable}]
 verdict [expr {$utilization <= $utilization_limit}] utilization [format \
-  "%.1f%% (%.0f um2 of cells on %.0f um2 placeable, core %.0f um2), at most %.0f%%" \
-  $utilization $cell_area $placeable $core_area $utilization_limit]
+  "%.1f%% (%.0f um2 of cells and %.0f um2 of spares on %.0f um2 placeable, core %.0f um2), at most %.0f%%" \
+  $utilization $cell_area $spare_area $placeable $core_area $utilization_limit]
+puts [format "      logic %.1f%%, spares %.2f%%" [expr {100.0 * $cell_area / $placeable}] [expr {100.0 * $spare_area / $placeable}]]
 
 # arrangement: pins face a channel across which a mirrored memory faces back
 set unit_pattern {(?:^|[./])u_(cal|last|matrix|image)(?:\\?\[|_)?([0-9]*)\\?\]?(?=[./]|$)}
@@ -403,7 +412,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_df* $master]} {
     incr plain
-  } elseif {[$inst findITerm SCD] ne "NULL"} {
+  } elseif {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend scan_registers $inst
   }
 }
@@ -524,6 +533,140 @@ if {$seen != [llength $scan_registers]} {
 }
 verdict [expr {[llength $chain_faults] == 0}] chains [expr {[llength $chain_faults] ? \
   "[llength $chain_faults] faults: [join [lrange $chain_faults 0 3] {; }]" : "$chain_count chains hold all $seen scan registers"}]
+
+# spares: count and mix of each cluster, places, ties, open outputs, and their reach
+source $flow_dir/spare_plan.tcl
+set clusters [spare_clusters]
+set per_cluster 0
+set low_inputs 0
+set high_inputs 0
+foreach {master count} $spare_mix {
+  incr per_cluster $count
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      switch -- [$mterm getName] {
+        CLK {}
+        RESET_B { incr high_inputs $count }
+        default { incr low_inputs $count }
+      }
+    }
+  }
+}
+set ties_per_cluster [expr {($low_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout + ($high_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set spare_faults {}
+set logic_spares 0
+set tie_spares 0
+foreach inst $spares {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^spare_([0-9]+)_} $name -> index] || [scan $index %d index] != 1 || $index >= [llength $clusters]} {
+    lappend spare_faults "$name belongs to no cluster"
+    continue
+  }
+  lassign [lindex $clusters $index] - point_x point_y clock
+  dict lappend members $index $master
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set distance [expr {hypot(max(0, max($x0 - $point_x, $point_x - $x1)), max(0, max($y0 - $point_y, $point_y - $y1)))}]
+  if {$distance > 40.0} {
+    lappend spare_faults [format "%s lies %.1f um from its cluster's place" $name $distance]
+  }
+  if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+    lappend spare_faults "$name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[string match sg13g2_tie* $master]} {
+    incr tie_spares
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          incr loads [$load isInputSignal]
+        }
+      }
+    }
+    if {$loads == 0 || $loads > $spare_tie_fanout} {
+      lappend spare_faults "$name drives $loads inputs"
+    }
+    continue
+  }
+  incr logic_spares
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        lappend spare_faults "$name/$pin drives [$net getName]"
+      }
+      continue
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$pin eq "CLK"} {
+      if {[string trimleft [driving_port $iterm] ~] ne $clock} {
+        lappend spare_faults "$name/$pin is not on $clock"
+      }
+      continue
+    }
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set tie [$other getInst]
+        }
+      }
+    }
+    set wanted [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    if {$tie eq "" || [[$tie getMaster] getName] ne $wanted || ![string match [format "spare_%02d_*" $index] [$tie getName]]} {
+      lappend spare_faults "$name/$pin is not tied by a $wanted of its cluster"
+    }
+  }
+}
+set mix_faults 0
+foreach entry $clusters {
+  set index [lindex $entry 0]
+  set found [expr {[dict exists $members $index] ? [lsort [dict get $members $index]] : {}}]
+  set expected {}
+  foreach {master count} $spare_mix {
+    lappend expected {*}[lrepeat $count $master]
+  }
+  lappend expected {*}[lrepeat [expr {($low_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}] sg13g2_tielo]
+  lappend expected {*}[lrepeat [expr {($high_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}] sg13g2_tiehi]
+  if {$found ne [lsort $expected]} {
+    incr mix_faults
+  }
+}
+if {$mix_faults} {
+  lappend spare_faults "$mix_faults clusters differ from the planned mix"
+}
+verdict [expr {[llength $spare_faults] == 0}] spares [expr {[llength $spare_faults] ? \
+  "[llength $spare_faults] faults: [join [lrange $spare_faults 0 3] {; }]" : \
+  "$logic_spares spare cells and $tie_spares tie cells in [llength $clusters] clusters, tied within their cluster, outputs open"}]
+set expected_spares [expr {[llength $clusters] * $per_cluster}]
+verdict [expr {$logic_spares == $expected_spares && $tie_spares == [llength $clusters] * $ties_per_cluster}] spare-count \
+  "$logic_spares spare cells and $tie_spares tie cells, planned [llength $clusters] clusters of $per_cluster cells and $ties_per_cluster ties"
+
+# reach: the farthest register of each unit from its nearest cluster
+set reach_faults {}
+foreach inst $scan_registers {
+  set unit [regsub {\\?\[[0-9]+\\?\]} [lindex [split [string map {\\ ""} [$inst getName]] ./] 0] {[k]}]
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set nearest 1e9
+  foreach entry $clusters {
+    set nearest [expr {min($nearest, hypot(($x0 + $x1) / 2 - [lindex $entry 1], ($y0 + $y1) / 2 - [lindex $entry 2]))}]
+  }
+  if {![info exists farthest($unit)] || $nearest > $farthest($unit)} {
+    set farthest($unit) $nearest
+  }
+}
+foreach unit [lsort [array names farthest]] {
+  puts [format "      spare reach %-16s %6.1f um" $unit $farthest($unit)]
+  if {$farthest($unit) > $spare_reach} {
+    lappend reach_faults [format "%s %.1f um" $unit $farthest($unit)]
+  }
+}
+verdict [expr {[array size farthest] > 0 && [llength $reach_faults] == 0}] spare-reach [expr {[llength $reach_faults] ? \
+  "registers beyond $spare_reach um of a cluster: [join $reach_faults {, }]" : \
+  "every register within $spare_reach um of a cluster"}]
 
 if {$failures > 0} {
   puts "floorplan check: FAIL, $failures items"

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-load_stage 6_grid
+load_stage 6_1_spares
 source $flow_dir/plan.tcl
 
 # units in their strips: the link FIFOs and merge beside the link pins, the drain and the
@@ -16,6 +16,19 @@ foreach {name boxes units} $fenced_units {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set location [$inst getLocation]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[lindex $location 0] >= $x0 * $dbu && [lindex $location 0] < $x1 * $dbu
+            && [lindex $location 1] >= $y0 * $dbu && [lindex $location 1] < $y1 * $dbu} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+      continue
+    }
     foreach pattern $units {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst

@@ -26,6 +26,29 @@ foreach inst [$block getInsts] {
     dict incr other_delay_cells $prefix
   }
 }
+# spares for metal-only fixes, and hold cells on their nets, which none should have since every spare input is tied
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+  }
+}
+set on_spares {}
+foreach name $hold_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[string match spare_* [[$other getInst] getName]]} {
+        lappend on_spares $name
+      }
+    }
+  }
+}
+set on_spares [lsort -unique $on_spares]
+
 if {![llength $hold_cells]} {
   error "hold classes: $layout_dir/final.odb holds no cell of hold repair (hold<N>)"
 }
@@ -229,6 +252,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set repaired_missing [classify_mode repaired {fast shift_fast} "Test inputs free and shift mode, as hold repair saw them"]
 
+puts $text "Spare cells, ties included: $spare_cells, with [llength $on_spares] hold cells on their nets[expr {[llength $on_spares] ? " ([join [lrange $on_spares 0 4] {, }])" : ""}]"
 puts $text "Delay cells that hold repair did not insert: [expr {[dict size $other_delay_cells] ? [join [lmap {prefix count} $other_delay_cells {list $prefix* $count}] {, }] : "none"}]"
 close $text
 close $tsv

@@ -59,7 +59,8 @@ $(eval $(call layout_stage,3_macros,$(LAYOUT_DIR)/2_floorplan.odb,macros))
 $(eval $(call layout_stage,4_pins,$(LAYOUT_DIR)/3_macros.odb $(LAYOUT_PIN_DEF),pins))
 $(eval $(call layout_stage,5_scan,$(LAYOUT_DIR)/4_pins.odb,scan))
 $(eval $(call layout_stage,6_grid,$(LAYOUT_DIR)/5_scan.odb,grid))
-$(eval $(call layout_stage,7_global_place,$(LAYOUT_DIR)/6_grid.odb,global_place))
+$(eval $(call layout_stage,6_1_spares,$(LAYOUT_DIR)/6_grid.odb,spares,flow/spare_plan.tcl))
+$(eval $(call layout_stage,7_global_place,$(LAYOUT_DIR)/6_1_spares.odb,global_place))
 $(eval $(call layout_stage,8_scan_chains,$(LAYOUT_DIR)/7_global_place.odb,scan_chains))
 $(eval $(call layout_stage,9_detail_place,$(LAYOUT_DIR)/8_scan_chains.odb,detail_place))
 $(eval $(call layout_stage,10_cts,$(LAYOUT_DIR)/9_detail_place.odb,cts,flow/clock_delay.tcl flow/scan_order.tcl))
@@ -214,8 +215,22 @@ power-groups: flow/power_groups.py
 floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 	@LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$(PLACED_DEF) SDC=$(LAYOUT_SDC) \
 	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(ok|FAIL|  +chain|floorplan check|Error)" $(LAYOUT_DIR)/check_floorplan.log; \
+	  status=$$?; grep -E "^(ok|FAIL|  +chain|  +spare reach|  +logic|floorplan check|Error)" $(LAYOUT_DIR)/check_floorplan.log; \
 	  grep -q "^floorplan check: PASS" $(LAYOUT_DIR)/check_floorplan.log && test $$status -eq 0
+
+# the check must fail on a placed copy with one spare moved off its cluster, and on one with a spare
+# input tied from another cluster
+.PHONY: floorplan-check-faults
+floorplan-check-faults: $(PLACED_DEF) flow/check_floorplan.tcl flow/spare_faults.py
+	python3 flow/spare_faults.py $(PLACED_DEF) $(LAYOUT_DIR)
+	@for fault in spare_moved spare_retied; do \
+	  LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$(LAYOUT_DIR)/$$fault.def SDC=$(LAYOUT_SDC) \
+	    $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan_$$fault.log 2>&1; \
+	  grep -E "^FAIL  spares" $(LAYOUT_DIR)/check_floorplan_$$fault.log \
+	    && grep -q "^floorplan check: FAIL" $(LAYOUT_DIR)/check_floorplan_$$fault.log \
+	    || { echo "floorplan check passed $$fault.def"; exit 1; }; \
+	done
+	rm -f $(LAYOUT_DIR)/spare_moved.def $(LAYOUT_DIR)/spare_retied.def
 
 clean::
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.v $(LAYOUT_DIR)/*.log $(LAYOUT_DIR)/*.png \

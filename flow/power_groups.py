@@ -22,6 +22,9 @@ LOGIC = re.compile(r"sg13g2_((n?and|n?or|xn?or)\d+b?|[ao]\d+[ao]?i?|mux\d|ebufn|
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 TOKEN = re.compile(r"\s*(\\\S+|[A-Za-z_][\w$]*|\d+'[bdho][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=])")
 
+# spare cells for metal-only fixes, with their tie cells and clocked flops, form a group of their own
+SPARE = re.compile(r"spare_\d+_")
+
 # filler cells are physical only, so the netlist never holds them
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill_\d+|decap_\d+)$")
 
@@ -207,6 +210,8 @@ def unit(name):
 
 
 def group(name, cell, pins, ports, tree, gated):
+    if SPARE.match(name):
+        return "spare cells"
     if SRAM_CELL.match(cell):
         for label, pattern in SRAMS:
             if pattern.match(name):
@@ -271,12 +276,12 @@ def main():
     if sum(counts.values()) != len(rows):
         fail(f"groups hold {sum(counts.values())} instances, the rows {len(rows)}")
 
-    units = sorted({unit(name) for name, (cell, _) in rows.items() if REGISTER.match(cell)},
+    units = sorted({unit(name) for name, (cell, _) in rows.items() if REGISTER.match(cell) and not SPARE.match(name)},
                    key=lambda name: (name == "top level", name))
     order = [label for label, _ in SRAMS]
     order += [f"registers {name}, {kind}" for name in units for kind in ("gated", "ungated")]
     order += ["clock tree cells", "clock gates", "hold delay cells", "port buffers", "repair buffers",
-              "tie cells", "antenna and fill cells", "other logic"]
+              "tie cells", "antenna and fill cells", "other logic", "spare cells"]
     if set(counts) - set(order):
         fail(f"groups {', '.join(sorted(set(counts) - set(order)))} have no row")
     width = max(len(label) for label in order + ["total"])

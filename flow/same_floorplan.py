@@ -2,6 +2,7 @@ import re
 import sys
 
 MACRO_MASTER = re.compile(r"^\s*- \S+ RM_IHPSG13_\S+ ")
+SPARE = re.compile(r"^\s*- spare_\d+_\S+ ")
 
 
 def section(lines, name):
@@ -16,11 +17,16 @@ def macros(lines):
     return [line.strip() for line in section(lines, "COMPONENTS") if MACRO_MASTER.match(line)]
 
 
+def spares(lines):
+    return [line.strip() for line in section(lines, "COMPONENTS") if SPARE.match(line)]
+
+
 def parts(path):
     lines = open(path).read().splitlines()
     return {
         "outline": [line for line in lines if line.startswith("DIEAREA")],
         "macros": macros(lines),
+        "spares": spares(lines),
         "pins": section(lines, "PINS"),
         "grid": section(lines, "SPECIALNETS"),
     }

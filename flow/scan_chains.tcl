@@ -10,7 +10,7 @@ set dbu [[$db getTech] getDbUnitsPerMicron]
 # scan registers by clock, so that no chain crosses from one clock to the other
 set scan_registers {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend scan_registers [$inst getName]
   }
 }
