@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set views $::env(HANDOFF_DIR)
 set block_name $::env(HANDOFF_BLOCK)
@@ -395,16 +396,12 @@ verdict [expr {[lsort $clocks] eq {clk_bus clk_core}}] liberty "clock pins: [lso
 set parasitics $views/${block_name}_$corner.spef
 set complaints [lmap line [quiet_read {read_spef $parasitics}] {string map [list "$parasitics: " ""] $line}]
 verdict [expr {![llength $complaints]}] spef "$parasitics reads[expr {[llength $complaints] ? " with [llength $complaints] complaints: [sample $complaints 2]" : " without complaint"}]"
-utl::redirectStringBegin
-report_parasitic_annotation -report_unannotated
-set annotation [utl::redirectStringEnd]
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] \
-    && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  set names [lmap name [lrange [regexp -all -inline -line {^ +\S+$} $annotation] 0 2] {string trim $name}]
-  verdict [expr {$unannotated == 0}] spef "$unannotated drivers without parasitics[expr {$unannotated ? ", such as [join $names ", "]" : ""}]"
-  verdict [expr {$partial == 0}] spef "$partial drivers with loads not joined to them"
+if {[catch {parasitic_misses} misses]} {
+  verdict 0 spef $misses
 } else {
-  verdict 0 spef "report_parasitic_annotation printed no driver counts"
+  lassign $misses missing partial open
+  verdict [expr {![llength $missing]}] spef "[llength $missing] drivers without parasitics[expr {[llength $missing] ? ", such as [join [lrange $missing 0 2] ", "]" : ""}], $open open spare outputs"
+  verdict [expr {![llength $partial]}] spef "[llength $partial] drivers with loads not joined to them"
 }
 
 finish

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set views $::env(HANDOFF_DIR)
 set block_name $::env(HANDOFF_BLOCK)
@@ -19,11 +20,9 @@ set_propagated_clock [all_clocks]
 read_spef $views/${block_name}_$corner.spef
 
 # a figure from parasitics that miss nets would be wrong
-utl::redirectStringBegin
-report_parasitic_annotation
-set annotation [utl::redirectStringEnd]
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-  error "parasitics of $corner do not cover the netlist: [string trim $annotation]"
+lassign [parasitic_misses] missing partial
+if {[llength $missing] || [llength $partial]} {
+  error "parasitics of $corner do not cover the netlist: [llength $missing] drivers without them, such as [lrange $missing 0 2], [llength $partial] in part"
 }
 
 set file [open $::env(ARRIVAL_FILE) w]

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 # one corner a session, because with several corners loaded the timer mixes their delays
 set corner $::env(CLOCK_CORNER)
@@ -25,14 +26,9 @@ set_propagated_clock [all_clocks]
 read_spef $parasitics
 
 # a SPEF of an older layout leaves the new nets on estimates, so it is refused
-utl::redirectStringBegin
-report_parasitic_annotation
-set annotation [utl::redirectStringEnd]
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> missing partial]} {
-  error "clock insertion: annotation report not understood: $annotation"
-}
-if {$missing > 0 || $partial > 0} {
-  error "clock insertion: $parasitics does not match $layout_dir/final.odb: $missing drivers without parasitics, $partial in part"
+lassign [parasitic_misses] missing partial
+if {[llength $missing] || [llength $partial]} {
+  error "clock insertion: $parasitics does not match $layout_dir/final.odb: [llength $missing] drivers without parasitics, [llength $partial] in part"
 }
 
 # arrival of the clock's rising edge at a pin, midway between early and late as the port budgets take it;

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/parasitics.tcl
 set output $::env(HOLD_CLASSES)
 
 read_timing_views
@@ -76,14 +77,9 @@ set_mode func
 read_layout_settings
 
 # a SPEF of another layout leaves nets on estimates, so it is refused
-utl::redirectStringBegin
-report_parasitic_annotation
-set annotation [utl::redirectStringEnd]
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> missing partial]} {
-  error "hold classes: annotation report not understood: $annotation"
-}
-if {$missing > 0 || $partial > 0} {
-  error "hold classes: the parasitics do not match final.odb: $missing drivers without them, $partial in part"
+lassign [parasitic_misses] missing partial
+if {[llength $missing] || [llength $partial]} {
+  error "hold classes: the parasitics do not match final.odb: [llength $missing] drivers without them, [llength $partial] in part"
 }
 
 proc pin_instance {pin} {

@@ -171,13 +171,51 @@ clock-agreement: clock-insertion quad-do-clock-insertion flow/clock_agreement.py
 	python3 flow/clock_agreement.py $(LAYOUT_DIR) $(QUAD_LAYOUT_DIR)
 
 # hold repair's cells in the final layout, classed by the worst hold path through each
-$(LAYOUT_DIR)/hold_classes.txt: $(LAYOUT_DIR)/final_timing.log flow/hold_classes.tcl $(SHIFT_SDC)
+$(LAYOUT_DIR)/hold_classes.txt: $(LAYOUT_DIR)/final_timing.log flow/hold_classes.tcl flow/parasitics.tcl $(SHIFT_SDC)
 	@$(LAYOUT_ENV) HOLD_CLASSES=$@ $(PNR) -exit flow/hold_classes.tcl > $(LAYOUT_DIR)/hold_classes.log 2>&1 \
 	  || { tail -5 $(LAYOUT_DIR)/hold_classes.log; exit 1; }
 	@cat $@
 
 .PHONY: hold-classes
 hold-classes: $(LAYOUT_DIR)/hold_classes.txt
+
+# paths from each synchronized reset through the clear pins of its registers, with the timer's clear arcs
+# on, at both speed grades (name:core period) and both corners (corner:parasitics), one session each
+RESET_GRADES := 118:8.474 130:7.692
+RESET_CORNERS := slow_1p08V_125C:final_slow fast_1p32V_m40C:final_fast
+
+# grade, corner, parasitics, constraints, log
+define reset_paths_session
+$(LAYOUT_ENV) SDC=$(4) CORE_PERIOD=$${period} RESET_CORNER=$(2) RESET_SPEF=$(LAYOUT_DIR)/$(3).spef \
+  RESET_OUT=$(LAYOUT_DIR)/reset_paths_$(1)_$(2).tsv $(PNR) -exit flow/reset_paths.tcl > $(5) 2>&1
+endef
+
+.PHONY: reset-paths reset-paths-fault
+reset-paths: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/reset_paths.tcl
+	@rm -f $(LAYOUT_DIR)/reset_paths.txt
+	@for grade in $(RESET_GRADES); do \
+	  name=$${grade%%:*}; period=$${grade##*:}; \
+	  for entry in $(RESET_CORNERS); do \
+	    corner=$${entry%%:*}; spef=$${entry##*:}; log=$(LAYOUT_DIR)/reset_paths_$${name}_$${corner}.log; \
+	    $(call reset_paths_session,$${name},$${corner},$${spef},$(LAYOUT_SDC),$${log}) || { tail -5 $$log; exit 1; }; \
+	    grep -q "^reset_paths done" $$log || { echo "reset paths: $$log has no closing line"; exit 1; }; \
+	    grep "^reset_paths " $$log >> $(LAYOUT_DIR)/reset_paths.txt; \
+	  done; \
+	done
+	@cat $(LAYOUT_DIR)/reset_paths.txt
+	@sessions=$$(( $(words $(RESET_GRADES)) * $(words $(RESET_CORNERS)) )); \
+	  resets=$$(grep -c "^reset_paths synchronizer" $(LAYOUT_DIR)/reset_paths.txt); \
+	  classes=$$(grep -c "^reset_paths period=" $(LAYOUT_DIR)/reset_paths.txt); \
+	  test $$resets -ge $$sessions && test $$(( resets % sessions )) -eq 0 && test $$classes -eq $$(( resets * 7 )) \
+	  || { echo "reset paths: $$resets reset sections and $$classes class lines over $$sessions sessions"; exit 1; }
+
+# the shift constraints take the resets past their synchronizers, so no synchronizer may be found
+reset-paths-fault: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/reset_paths.tcl
+	@period=$(CORE_PERIOD); log=$(LAYOUT_DIR)/reset_paths_fault.log; \
+	  if $(call reset_paths_session,fault,slow_1p08V_125C,final_slow,$(SHIFT_SDC),$$log); then \
+	    echo "reset paths: found synchronizers under the shift constraints"; exit 1; \
+	  fi; \
+	  grep "^Error" $$log; grep -q "no reset synchronizer found" $$log
 
 .PHONY: place place-checks global-route layout layout-picture layout-report floorplan-check
 place: $(PLACED_DEF) $(PLACED_NETLIST) place-checks
