@@ -170,6 +170,7 @@ handoff: layout quad-layout
 	$(MAKE) --no-print-directory handoff-views
 	$(QUAD_MAKE) handoff-views HANDOFF_NAME=$(TOP)_quad $(QUAD_SIGNOFF_REPORTS)
 	$(MAKE) --no-print-directory handoff-check-fault
+	$(MAKE) --no-print-directory handoff-constraints-fault
 	$(MAKE) --no-print-directory handoff-compare
 	$(MAKE) --no-print-directory handoff-model
 	$(QUAD_MAKE) handoff-model HANDOFF_NAME=$(TOP)_quad

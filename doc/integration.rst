@@ -64,14 +64,14 @@ Signal pins are 0.72 by 0.20 um rectangles on the edge, long side across it. The
 Clocks
 ------
 
-The speed grade sets the periods of both clocks. Each grade has its own functional constraints in the hand-off views, with the period written in, and the shift constraints are common to both.
+The speed grade sets the periods of both clocks. Each grade has its own functional constraints in the hand-off views, one file for each corner with the period written in, and the shift constraints are common to both.
 
-========= ============== ============== ===================== ==================================================
-Grade     ``clk_core``   ``clk_bus``    Constraints           Sign-off configurations (base, ``quad``)
-========= ============== ============== ===================== ==================================================
-118 MHz   8.474 ns       16.948 ns      ``func_118.sdc``      ``dap_projector``, ``dap_projector_quad``
-130 MHz   7.692 ns       15.384 ns      ``func_130.sdc``      ``dap_projector_130``, ``dap_projector_quad_130``
-========= ============== ============== ===================== ==================================================
+========= ============== ============== ============================ ==================================================
+Grade     ``clk_core``   ``clk_bus``    Constraints                  Sign-off configurations (base, ``quad``)
+========= ============== ============== ============================ ==================================================
+118 MHz   8.474 ns       16.948 ns      ``func_118_CORNER.sdc``      ``dap_projector``, ``dap_projector_quad``
+130 MHz   7.692 ns       15.384 ns      ``func_130_CORNER.sdc``      ``dap_projector_130``, ``dap_projector_quad_130``
+========= ============== ============== ============================ ==================================================
 
 ``clk_bus`` must be ``clk_core`` divided by two in the chip's clock generator, with its rising edges aligned to those of ``clk_core`` at the block's two clock ports, because the block times the paths between the two domains as synchronous and has no synchronizer on them. Inside the block, a delay at the root of the ``clk_bus`` tree brings its registers level with the ``clk_core`` registers. Both clocks must run whenever either reset is asserted. In shift mode the tester's 25 MHz clock drives both clock ports.
 
@@ -222,13 +222,16 @@ Liberty            timing model, one per corner: slow_1p08V_125C, typ_1p20V_25C,
                    fast_1p32V_m40C
 Netlist            Verilog of the routed block, with scan
 SPEF               extracted parasitics, one per corner
-SDC                constraints of mode ``func`` for each grade (``func_118.sdc``,
-                   ``func_130.sdc``) and of mode ``shift`` (``shift.sdc``)
+SDC                constraints of mode ``func`` for each grade and corner
+                   (``func_118_slow_1p08V_125C.sdc`` and so on, six files) and of
+                   mode ``shift`` (``shift.sdc``)
 Sign-off reports   the report of each grade's sign-off run (``signoff_118.json``,
                    ``signoff_130.json``)
 ================== ========================================================================
 
-Each grade's constraints are generated from the block's own, which take the core period from the flow's environment, by writing that grade's period in. Like the block's own, they source the sign-off tool's SDC helper for ``at_mean_arrival``, which refers each port budget to a register at the mean clock arrival. A chip flow without that helper must set the budgets against the clock with the mean arrival from the tables above. They read without any environment variable, and the read-back in ``make handoff`` checks each copy against the periods of its grade's limits.
+Each grade's functional constraints are handed off as plain SDC, which reads in any timer without the project's files or the sign-off tool's SDC helper. They are written from the block's own constraints with the grade's period, and every value that those derive from it, written in as a number. The block's own constraints refer each port budget to the clock pin of the register whose arrival lies nearest the mean register arrival of its clock, and sign-off times each corner in a session of its own, so the register can differ from one corner to the next. The hand-off therefore has one file for each grade and corner, in which each budget names that corner's register by its full pin name with ``-reference_pin``. The registers are picked as the block's own constraints pick them, on the hand-off netlist and parasitics of the corner and in the timer that sign-off uses, and the files propagate both clocks as those constraints do. A chip must time each corner with the file of that corner.
+
+``make handoff`` reads each file in OpenSTA alone, with no file of the project and with sourcing refused, on the hand-off netlist with the corner's Liberty and parasitics. Every port that a path starts or ends at must then have the same setup and hold slack, to within 1 fs, as with the block's own constraints on the same views. A copy that still sources the helper must fail to read, and a copy whose budgets count from the clock port must fail on the slacks. The read-back also checks each file against the periods of its grade's limits.
 
 
 Duties of the host

@@ -4,7 +4,11 @@ source [file dirname [info script]]/parasitics.tcl
 set views $::env(HANDOFF_DIR)
 set block_name $::env(HANDOFF_BLOCK)
 set part $::env(HANDOFF_CHECK)
-set corner [expr {$part eq "abstract" || [string match grade_* $part] ? "typ_1p20V_25C" : $part}]
+set corner $part
+if {$part eq "abstract"} {
+  set corner typ_1p20V_25C
+}
+regexp {^grade_\d+_(\w+)$} $part -> corner
 
 set failures 0
 proc verdict {ok item text} {
@@ -81,8 +85,9 @@ foreach bterm [$block getBTerms] {
 set netlist_buses [bus_widths [dict keys $ports]]
 puts "netlist: [dict size $ports] ports, [dict size $netlist_buses] buses"
 
-# constraints and sign-off report of one speed grade, against the periods of that grade's limits
-if {[regexp {^grade_(\d+)$} $part -> grade]} {
+# constraints of one speed grade at one corner and the grade's sign-off report, against the periods of that
+# grade's limits
+if {[regexp {^grade_(\d+)_\w+$} $part -> grade]} {
   set configs [string map {: " "} $::env(HANDOFF_GRADES)]
   if {![dict exists $configs $grade]} {
     verdict 0 sdc "no sign-off configuration of the $grade MHz grade among $::env(HANDOFF_GRADES)"
@@ -101,14 +106,18 @@ if {[regexp {^grade_(\d+)$} $part -> grade]} {
     finish
   }
 
-  # the copy is the source with the grade's period written in, so it must read without the flow's variable
+  # a chip reads the copy without the project's files, the sign-off helper or the flow's variables
   unset -nocomplain ::env(CORE_PERIOD)
-  set constraints $views/func_$grade.sdc
+  set constraints $views/func_${grade}_$corner.sdc
   set text [expr {[file exists $constraints] ? [read_text $constraints] : ""}]
-  regsub {^(#[^\n]*\n)*} $text "" body
-  set expected [string map [list {$::env(CORE_PERIOD)} [dict get $periods clk_core]] [read_text $::env(SDC)]]
-  verdict [expr {$body ne "" && $body eq $expected}] sdc \
-    "[file tail $constraints] [expr {$body eq $expected ? "is" : "is not"}] $::env(SDC) with the core period of signoff/$config.limits.toml written in"
+  set commands [regsub -all -line {^\s*#.*$} [regsub -all {\[get_pins \{[^\{\}]*\}\]} $text ""] ""]
+  set found [lsort -unique [regexp -all -inline {\$|\{\*\}|::env|\msource\M|\mproc\M|at_mean_arrival|\[expr} $commands]]
+  set references [llength [regexp -all -inline -- {-reference_pin \[get_pins} $text]]
+  set delays [llength [regexp -all -inline -line {^set_(?:input|output)_delay } $text]]
+  verdict [expr {$text ne "" && ![llength $found]}] sdc \
+    "[file tail $constraints] [expr {$text eq "" ? "is missing or empty" : [llength $found] ? "holds [join $found ", "]" : "is plain SDC"}]"
+  verdict [expr {$delays > 0 && $references == $delays}] sdc \
+    "[file tail $constraints]: $references of $delays port delays count from a reference register"
   set ::clock_tree_built 1
   set complaints [quiet_read {read_sdc $constraints}]
   verdict [expr {![llength $complaints]}] sdc \

@@ -14,8 +14,7 @@ HANDOFF_GRADE_NUMBERS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$
 HANDOFF_GRADE_CONFIGS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry))))
 
 .PHONY: handoff-views
-handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing.log flow/handoff.tcl flow/abstract_outline.py \
-  flow/grade_constraints.py
+handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing.log flow/handoff.tcl flow/abstract_outline.py
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	grep -v set_driving_cell $(LAYOUT_SDC) > $(HANDOFF_DIR)/model.sdc
@@ -35,15 +34,105 @@ handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/shift.sdc
 	@for entry in $(HANDOFF_GRADES); do \
 	  grade=$${entry%%:*}; config=$${entry#*:}; config=$${config%%:*}; report=$${entry#*:*:}; \
-	  echo "hand-off: $$grade MHz grade, constraints func_$$grade.sdc and report signoff_$$grade.json"; \
-	  python3 flow/grade_constraints.py signoff/$$config.toml $(FUNC_SDC) $$grade $(HANDOFF_DIR)/func_$$grade.sdc || exit 1; \
+	  echo "hand-off: $$grade MHz grade, sign-off report signoff_$$grade.json"; \
 	  test -s $$report || { echo "no sign-off report $$report of signoff/$$config.toml: run its sign-off first"; exit 1; }; \
 	  cp $$report $(HANDOFF_DIR)/signoff_$$grade.json; \
 	  python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
 	    print('hand-off: sign-off report of', report['name'], 'with verdict', report['verdict'])" $(HANDOFF_DIR)/signoff_$$grade.json; \
 	done
 	rm $(HANDOFF_DIR)/model.sdc
+	$(MAKE) --no-print-directory handoff-constraints
 	$(call handoff_readback,views,$(HANDOFF_DIR),pass)
+
+# each grade's functional constraints as plain SDC, one file a corner, because sign-off times one corner a
+# session and the block's constraints then pick each clock's reference register at that corner alone. The
+# registers are picked on the hand-off netlist and parasitics in OpenROAD, the timer that sign-off uses, since
+# OpenSTA alone counts the SRAM clock pins into the mean and picks others. OpenSTA alone then reads each file,
+# with no file of the project and no sourcing allowed, and must give every port the same setup and hold slack
+HANDOFF_CONSTRAINTS_DIR = $(HANDOFF_CHECK_DIR)/constraints
+HANDOFF_SLACK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BLOCK=$(TOP)
+STA ?= sta
+handoff_period = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+  print(*[mode["vars"]["CORE_PERIOD"] for mode in modes if mode["name"] == "func"])' signoff/$(1).toml)
+
+# grade, configuration; the corners run side by side, one thread each
+define handoff_grade_constraints
+	@echo "hand-off: $(1) MHz grade, reference registers and port slacks of $(FUNC_SDC) at $(call handoff_period,$(2)) ns"
+	@pids=""; for corner in $(HANDOFF_CORNER_PARTS); do \
+	  CORE_PERIOD=$(call handoff_period,$(2)) $(HANDOFF_SLACK_ENV) HANDOFF_CORNER=$$corner SLACK_SDC=$(FUNC_SDC) \
+	    SLACK_PINS=$(HANDOFF_CONSTRAINTS_DIR)/$(1)_$$corner.pins SLACK_TABLE=$(HANDOFF_CONSTRAINTS_DIR)/$(1)_$$corner.block.tsv \
+	    $(OPENROAD) -no_splash -threads 1 -exit flow/port_slacks.tcl > $(HANDOFF_CONSTRAINTS_DIR)/$(1)_$$corner.block.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(HANDOFF_CORNER_PARTS); do \
+	  grep -E "^(reference|port slacks)" $(HANDOFF_CONSTRAINTS_DIR)/$(1)_$$corner.block.log \
+	    || { tail -5 $(HANDOFF_CONSTRAINTS_DIR)/$(1)_$$corner.block.log; status=1; }; \
+	done; \
+	test $$status -eq 0
+	@for corner in $(HANDOFF_CORNER_PARTS); do \
+	  echo "hand-off: constraints func_$(1)_$$corner.sdc"; \
+	  python3 flow/grade_constraints.py signoff/$(2).toml $(FUNC_SDC) $(1) $(HANDOFF_DIR)/func_$(1)_$$corner.sdc \
+	    --corner $$corner --references $(HANDOFF_CONSTRAINTS_DIR)/$(1)_$$corner.pins || exit 1; \
+	done
+	$(call handoff_plain_slacks,$(HANDOFF_DIR),$(1),$(HANDOFF_CORNER_PARTS),pass,$(HANDOFF_CONSTRAINTS_DIR))
+
+endef
+
+# folder of the copies, grade, corners, expected outcome (pass, or the item that must fail), work folder;
+# OpenSTA times each copy on the final netlist with the corner's Liberty and parasitics
+define handoff_plain_slacks
+	@pids=""; for corner in $(3); do \
+	  $(HANDOFF_SLACK_ENV) HANDOFF_CORNER=$$corner SLACK_SDC=$(1)/func_$(2)_$$corner.sdc SLACK_PLAIN=1 \
+	    SLACK_TABLE=$(5)/$(2)_$$corner.handoff.tsv \
+	    $(STA) -no_splash -threads 1 -exit flow/port_slacks.tcl > $(5)/$(2)_$$corner.handoff.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	status=0; for corner in $(3); do \
+	  log=$(5)/$(2)_$$corner.compare.log; \
+	  if grep -q "^port slacks" $(5)/$(2)_$$corner.handoff.log; then \
+	    python3 flow/compare_slacks.py $(HANDOFF_CONSTRAINTS_DIR)/$(2)_$$corner.block.tsv $(5)/$(2)_$$corner.handoff.tsv \
+	      --name $(2)_$$corner > $$log 2>&1 || status=1; \
+	  else \
+	    { grep -E "^Error" $(5)/$(2)_$$corner.handoff.log || tail -3 $(5)/$(2)_$$corner.handoff.log; \
+	      echo "FAIL  read       func_$(2)_$$corner.sdc does not read in OpenSTA alone"; \
+	      echo "constraints compare $(2)_$$corner: FAIL"; } > $$log; \
+	    status=1; \
+	  fi; \
+	  cat $$log; \
+	done; \
+	echo "hand-off constraints $(2) MHz: exit $$status, expected to $(if $(filter pass,$(4)),pass,fail on $(4))"; \
+	if [ "$(4)" = pass ]; then \
+	  test $$status -eq 0; \
+	else \
+	  test $$status -ne 0 && grep -qE "^FAIL +$(4) " $(5)/$(2)_*.compare.log; \
+	fi || { echo "hand-off constraints $(2) MHz: FAIL"; exit 1; }
+endef
+
+.PHONY: handoff-constraints handoff-constraints-fault
+handoff-constraints: flow/port_slacks.tcl flow/grade_constraints.py flow/compare_slacks.py
+	rm -rf $(HANDOFF_CONSTRAINTS_DIR) $(HANDOFF_DIR)/func_*.sdc
+	mkdir -p $(HANDOFF_CONSTRAINTS_DIR)
+	$(foreach entry,$(HANDOFF_GRADE_CONFIGS),$(call handoff_grade_constraints,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry)))))
+
+# a copy of one grade's file at one corner that still sources the helper must fail to read, and one whose
+# budgets count from the clock port, as a chip would set them without the reference register, must fail on
+# the slacks
+HANDOFF_CONSTRAINTS_FAULT_DIR = $(HANDOFF_CONSTRAINTS_DIR)/faults
+HANDOFF_FAULT_CORNER = $(firstword $(HANDOFF_CORNER_PARTS))
+
+handoff-constraints-fault: flow/port_slacks.tcl flow/compare_slacks.py
+	rm -rf $(HANDOFF_CONSTRAINTS_FAULT_DIR)
+	mkdir -p $(HANDOFF_CONSTRAINTS_FAULT_DIR)/helper $(HANDOFF_CONSTRAINTS_FAULT_DIR)/unreferenced
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/func_$(HANDOFF_FIRST_GRADE)_$(HANDOFF_FAULT_CORNER).sdc; } \
+	  > $(HANDOFF_CONSTRAINTS_FAULT_DIR)/helper/func_$(HANDOFF_FIRST_GRADE)_$(HANDOFF_FAULT_CORNER).sdc
+	$(call handoff_plain_slacks,$(HANDOFF_CONSTRAINTS_FAULT_DIR)/helper,$(HANDOFF_FIRST_GRADE),$(HANDOFF_FAULT_CORNER),read,$(HANDOFF_CONSTRAINTS_FAULT_DIR)/helper)
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_DIR)/func_$(HANDOFF_FIRST_GRADE)_$(HANDOFF_FAULT_CORNER).sdc \
+	  > $(HANDOFF_CONSTRAINTS_FAULT_DIR)/unreferenced/func_$(HANDOFF_FIRST_GRADE)_$(HANDOFF_FAULT_CORNER).sdc
+	! grep -q reference_pin $(HANDOFF_CONSTRAINTS_FAULT_DIR)/unreferenced/func_$(HANDOFF_FIRST_GRADE)_$(HANDOFF_FAULT_CORNER).sdc
+	$(call handoff_plain_slacks,$(HANDOFF_CONSTRAINTS_FAULT_DIR)/unreferenced,$(HANDOFF_FIRST_GRADE),$(HANDOFF_FAULT_CORNER),slack,$(HANDOFF_CONSTRAINTS_FAULT_DIR)/unreferenced)
+	rm -rf $(HANDOFF_CONSTRAINTS_FAULT_DIR)
 
 # read-back of one revision's views: the abstract with its outline and pins, then each grade's constraints
 # and sign-off report, then each corner's timing model and parasitics on the final netlist, then the GDS
@@ -52,7 +141,8 @@ HANDOFF_CHECK_THREADS ?= 4
 HANDOFF_CHECK_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   LAYOUT_THREADS=$(HANDOFF_CHECK_THREADS) HANDOFF_BLOCK=$(TOP) HANDOFF_GRADES="$(HANDOFF_GRADE_CONFIGS)"
 HANDOFF_CORNER_PARTS := $(foreach entry,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(entry))))
-HANDOFF_CHECK_PARTS = abstract $(addprefix grade_,$(HANDOFF_GRADE_NUMBERS)) $(HANDOFF_CORNER_PARTS)
+HANDOFF_GRADE_PARTS = $(foreach grade,$(HANDOFF_GRADE_NUMBERS),$(addprefix grade_$(grade)_,$(HANDOFF_CORNER_PARTS)))
+HANDOFF_CHECK_PARTS = abstract $(HANDOFF_GRADE_PARTS) $(HANDOFF_CORNER_PARTS)
 
 # name, views folder, expected outcome (pass, or the items that must fail), parts if not all
 define handoff_readback
@@ -111,14 +201,14 @@ handoff-check-fault: flow/check_views.tcl flow/check_gds.py
 	$(call handoff_readback,renamed,$(HANDOFF_FAULT_DIR)/renamed,lef gds liberty)
 	mkdir -p $(HANDOFF_FAULT_DIR)/swapped
 	for view in $(abspath $(HANDOFF_DIR))/*; do ln -s $$view $(HANDOFF_FAULT_DIR)/swapped/; done
-	for view in func:sdc signoff:json; do \
+	for view in $(addprefix func:_,$(addsuffix .sdc,$(HANDOFF_CORNER_PARTS))) signoff:.json; do \
 	  name=$${view%%:*}; suffix=$${view#*:}; \
-	  ln -sf $(abspath $(HANDOFF_DIR))/$${name}_$(HANDOFF_LAST_GRADE).$$suffix \
-	    $(HANDOFF_FAULT_DIR)/swapped/$${name}_$(HANDOFF_FIRST_GRADE).$$suffix; \
-	  ln -sf $(abspath $(HANDOFF_DIR))/$${name}_$(HANDOFF_FIRST_GRADE).$$suffix \
-	    $(HANDOFF_FAULT_DIR)/swapped/$${name}_$(HANDOFF_LAST_GRADE).$$suffix; \
+	  ln -sf $(abspath $(HANDOFF_DIR))/$${name}_$(HANDOFF_LAST_GRADE)$$suffix \
+	    $(HANDOFF_FAULT_DIR)/swapped/$${name}_$(HANDOFF_FIRST_GRADE)$$suffix; \
+	  ln -sf $(abspath $(HANDOFF_DIR))/$${name}_$(HANDOFF_FIRST_GRADE)$$suffix \
+	    $(HANDOFF_FAULT_DIR)/swapped/$${name}_$(HANDOFF_LAST_GRADE)$$suffix; \
 	done
-	$(call handoff_readback,swapped,$(HANDOFF_FAULT_DIR)/swapped,sdc report,$(addprefix grade_,$(HANDOFF_GRADE_NUMBERS)))
+	$(call handoff_readback,swapped,$(HANDOFF_FAULT_DIR)/swapped,sdc report,$(HANDOFF_GRADE_PARTS))
 	rm -rf $(HANDOFF_FAULT_DIR)
 
 # both revisions' abstracts and timing models must agree; a copy of the quad abstract with one pin moved
@@ -190,9 +280,10 @@ handoff-model-%: flow/check_model.tcl flow/clock_arrival.tcl tests/model_top/mod
 	@test -n "$(call handoff_grade_config,$*)" || { echo "hand-off model: no speed grade $*" >&2; exit 1; }
 	@rm -rf $(HANDOFF_MODEL_DIR)/$*
 	@mkdir -p $(HANDOFF_MODEL_DIR)/$*
-	@echo "hand-off model $* MHz: limits signoff/$(call handoff_grade_config,$*).limits.toml, constraints func_$*.sdc"
+	@echo "hand-off model $* MHz: limits signoff/$(call handoff_grade_config,$*).limits.toml, arrivals from $(FUNC_SDC)"
 	@for corner in $(HANDOFF_MODEL_CORNERS); do \
-	  $(HANDOFF_MODEL_ENV) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/func_$*.sdc \
+	  $(HANDOFF_MODEL_ENV) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(FUNC_SDC) \
+	    CORE_PERIOD=$(call handoff_period,$(call handoff_grade_config,$*)) \
 	    ARRIVAL_FILE=$(HANDOFF_MODEL_DIR)/$*/arrival_$$corner.txt \
 	    $(PNR) -exit flow/clock_arrival.tcl > $(HANDOFF_MODEL_DIR)/$*/arrival_$$corner.log 2>&1 \
 	    || { tail -5 $(HANDOFF_MODEL_DIR)/$*/arrival_$$corner.log; exit 1; }; \
