@@ -14,8 +14,8 @@ if count != 1:
 (folder / "spare_moved.def").write_text(moved)
 
 load = "( spare_00_inv_1_0 A ) "
-own = re.compile(r"^(\s*- spare_00_tie_low_0 \( spare_00_tie_low_0 L_LO \) .*)$", re.M)
-other = re.compile(r"^(\s*- spare_01_tie_low_0 \( spare_01_tie_low_0 L_LO \) )", re.M)
+own = re.compile(r"^(\s*- spare_00_low_0 \( spare_00_tie_low_0 L_LO \) .*)$", re.M)
+other = re.compile(r"^(\s*- spare_01_low_0 \( spare_01_tie_low_0 L_LO \) )", re.M)
 line = own.search(text)
 if line is None or load not in line.group(1) or other.search(text) is None:
     sys.exit("spare faults: the tie nets of clusters 0 and 1 are not as planned in " + str(source))

@@ -25,15 +25,15 @@ proc row_at {x y} {
   return ""
 }
 
-# tie nets: each tie cell drives at most the kit's fanout limit of 8
+# tie nets: each tie cell drives at most the kit's fanout limit of 8. A net is not named as its tie
+# cell, because parasitics readers take a node of such a net for a pin of the cell
 proc tie_net {cluster kind} {
   upvar #0 tie_state($cluster,$kind) state
   if {![info exists state] || [lindex $state 1] >= $::spare_tie_fanout} {
     set index [expr {[info exists state] ? [lindex $state 2] + 1 : 0}]
     set master [expr {$kind eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
-    set name [format "spare_%02d_tie_%s_%d" $cluster $kind $index]
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    set net [odb::dbNet_create $::block $name]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] [format "spare_%02d_tie_%s_%d" $cluster $kind $index]]
+    set net [odb::dbNet_create $::block [format "spare_%02d_%s_%d" $cluster $kind $index]]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
