@@ -102,6 +102,45 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds_merge.py
 	  || { grep -v "^Warning" $(LAYOUT_DIR)/final_gds.log | tail -20; rm -f $@; exit 1; }
 	@grep "^gds:" $(LAYOUT_DIR)/final_gds.log
 
+# base layers of a metal-only change: every layer that is not metal or via, flattened, must be the same in
+# the GDS after the change as before it. Both files are read as they stand and not rebuilt
+BASE_LAYERS_BEFORE ?= $(LAYOUT_DIR)/final.gds
+BASE_LAYERS_AFTER ?=
+BASE_LAYERS_DIR = $(LAYOUT_DIR)/base_layers
+BASE_LAYERS_CHECK = $(LAYOUT_PYTHON) flow/base_layers.py --top $(TOP) --map $(PLATFORM_DIR)/sg13g2.map \
+  --properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: base-layers base-layers-fault
+base-layers: flow/base_layers.py
+	@test -n "$(BASE_LAYERS_AFTER)" || { echo "base-layers: set BASE_LAYERS_AFTER to the GDS after the change" >&2; exit 1; }
+	$(BASE_LAYERS_CHECK) $(BASE_LAYERS_BEFORE) $(BASE_LAYERS_AFTER)
+
+# name, edit of the copy, expected outcome (pass, or the item that must fail)
+define base_layers_case
+	$(LAYOUT_PYTHON) flow/gds_edit.py --top $(TOP) $(2) $(BASE_LAYERS_BEFORE) $(BASE_LAYERS_DIR)/$(1).gds
+	@$(BASE_LAYERS_CHECK) $(BASE_LAYERS_BEFORE) $(BASE_LAYERS_DIR)/$(1).gds > $(BASE_LAYERS_DIR)/$(1).log; \
+	  status=$$?; grep -E "^(FAIL|compared|base layers)" $(BASE_LAYERS_DIR)/$(1).log; \
+	  echo "base layers $(1): exit $$status, expected to $(if $(filter pass,$(3)),pass,fail on $(3))"; \
+	  if [ "$(3)" = pass ]; then \
+	    test $$status -eq 0 && grep -qx "base layers: PASS" $(BASE_LAYERS_DIR)/$(1).log; \
+	  else \
+	    test $$status -ne 0 && grep -qE "^FAIL +$(3) " $(BASE_LAYERS_DIR)/$(1).log; \
+	  fi || { tail -5 $(BASE_LAYERS_DIR)/$(1).log; echo "base layers $(1): FAIL"; exit 1; }
+	@rm $(BASE_LAYERS_DIR)/$(1).gds
+endef
+
+# a copy with one standard cell moved by one site (0.48 um) must fail on Activ, and one with a shape on a
+# layer that the kit does not define must fail on that; a copy with one Metal2 shape added must pass
+BASE_LAYERS_MOVED_CELL := sg13g2_nand2_1
+BASE_LAYERS_BOX := 1000,1000,1001,1000.2
+
+base-layers-fault: flow/base_layers.py flow/gds_edit.py
+	rm -rf $(BASE_LAYERS_DIR)
+	mkdir -p $(BASE_LAYERS_DIR)
+	$(call base_layers_case,moved_cell,--move-cell $(BASE_LAYERS_MOVED_CELL) --dx 0.48,Activ 1/0)
+	$(call base_layers_case,unknown_layer,--add-box 200/0:$(BASE_LAYERS_BOX),unknown layers)
+	$(call base_layers_case,metal2_shape,--add-box 10/0:$(BASE_LAYERS_BOX),pass)
+
 $(PLACED_NETLIST): $(LAYOUT_DIR)/9_detail_place.odb ;
 
 # microns a pixel; the routed picture is kept near 1000 pixels high

@@ -69,7 +69,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs sign-off's lock, design, bench, coverage and mutant checks of the 118 MHz base, the lock, design and bench checks of the 130 MHz base and the lock and design checks of both `quad` configurations, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check of both grades on the placed base and `quad` designs, the floorplan target check and the scan shift simulation of the placed netlist. `make layout` builds the routed base design and its GDS in `build/layout`, and `make quad-layout` revision `quad` in `build/layout_quad`; both are built for 130 MHz (`CORE_PERIOD` 7.692 ns). `make signoff` rebuilds both revisions and runs the project's own checks and the whole sign-off of each revision at both grades, the two grades of a layout side by side in `build/signoff/dap_projector`, `dap_projector_130`, `quad` and `quad_130`, and then `make clock-agreement`, which fails when the revisions' mean register arrivals differ by more than 50 ps at any corner. After it, `make handoff` writes the views for the chip (GDS, LEF, Liberty and SPEF of each corner, netlist, each grade's constraints and sign-off report, shift constraints) of both revisions into `build/handoff` and checks them, and `make integration-figures` renews the measured tables of the integration notes. `make dropin-compare DROPIN_BUILD=<folder>` compares both revisions' views and final DEFs with those of an earlier release's build folder. `make path-classes` lists the setup endpoints within a slack of the final layout by class of path, and `make hold-classes` classes the cells of hold repair by the path through each. `make reset-paths` times the paths from each synchronized reset through the clear pins of its registers at both grades, setup at the slow corner and hold at the fast, and lists the worst by class of endpoint without failing on a miss (runs/013-reset-paths.rst); `make reset-paths-fault` checks that it finds no synchronizer under the shift constraints. `make power-groups` splits the power of a sign-off run (folder `POWER_SIGNOFF_DIR`, by default `build/signoff/dap_projector`) by group: each SRAM table, the registers of each unit, gated and ungated, the clock tree, clock gates, hold cells, buffers, tie and filler cells and other logic, into `POWER_GROUPS_FILE` (by default `build/layout/power_groups.rst`); with `LAYOUT_DIR=build/layout_quad` it splits revision `quad`'s.
+It runs sign-off's lock, design, bench, coverage and mutant checks of the 118 MHz base, the lock, design and bench checks of the 130 MHz base and the lock and design checks of both `quad` configurations, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check of both grades on the placed base and `quad` designs, the floorplan target check and the scan shift simulation of the placed netlist. `make layout` builds the routed base design and its GDS in `build/layout`, and `make quad-layout` revision `quad` in `build/layout_quad`; both are built for 130 MHz (`CORE_PERIOD` 7.692 ns). `make signoff` rebuilds both revisions and runs the project's own checks and the whole sign-off of each revision at both grades, the two grades of a layout side by side in `build/signoff/dap_projector`, `dap_projector_130`, `quad` and `quad_130`, and then `make clock-agreement`, which fails when the revisions' mean register arrivals differ by more than 50 ps at any corner. After it, `make handoff` writes the views for the chip (GDS, LEF, Liberty and SPEF of each corner, netlist, each grade's constraints and sign-off report, shift constraints) of both revisions into `build/handoff` and checks them, and `make integration-figures` renews the measured tables of the integration notes. `make dropin-compare DROPIN_BUILD=<folder>` compares both revisions' views and final DEFs with those of an earlier release's build folder. `make base-layers BASE_LAYERS_AFTER=<gds>` compares every layer that is not metal or via, Cont and the front end included, flattened, between `BASE_LAYERS_BEFORE` (by default `build/layout/final.gds`) and the GDS after a metal-only change, and fails on any difference, on a layer that the kit does not define, or on a layer that only one file holds. `make base-layers-fault` runs it on copies of `BASE_LAYERS_BEFORE` with one standard cell moved by one site and with a shape on an undefined layer, which must fail, and with one Metal2 shape added, which must pass. `make path-classes` lists the setup endpoints within a slack of the final layout by class of path, and `make hold-classes` classes the cells of hold repair by the path through each. `make reset-paths` times the paths from each synchronized reset through the clear pins of its registers at both grades, setup at the slow corner and hold at the fast, and lists the worst by class of endpoint without failing on a miss (runs/013-reset-paths.rst); `make reset-paths-fault` checks that it finds no synchronizer under the shift constraints. `make power-groups` splits the power of a sign-off run (folder `POWER_SIGNOFF_DIR`, by default `build/signoff/dap_projector`) by group: each SRAM table, the registers of each unit, gated and ungated, the clock tree, clock gates, hold cells, buffers, tie and filler cells and other logic, into `POWER_GROUPS_FILE` (by default `build/layout/power_groups.rst`); with `LAYOUT_DIR=build/layout_quad` it splits revision `quad`'s.
 
 The tools the project needs are the installed `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, reports and the GDS merge, Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every build product and is never committed.
 
