@@ -147,6 +147,13 @@ $(PLACED_NETLIST): $(LAYOUT_DIR)/9_detail_place.odb ;
 PICTURE_RESOLUTION ?= 2.0
 $(LAYOUT_DIR)/final.png: private PICTURE_RESOLUTION = 2.5
 
+# the routed picture marks the spare cells in white
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/spare_picture.py
+	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$< PICTURE=$(LAYOUT_DIR)/final_plain.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PICTURE_MARGIN=50 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/final_picture.log; exit 1; }
+	python3 flow/spare_picture.py $(LAYOUT_DIR)/final_plain.png $< $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef 50 $@
+
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1 \
