@@ -117,3 +117,8 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - medium
      - Not fixed in the block. The ready outputs close through the clear pin as described, and the integration notes require the host not to start an access while it asserts the core reset. Listed as open.
      - test=reset_core, test=reset_both (ready outputs low during reset, zero delay). The case has no test, and the reset path report gives its timing (run record 013).
+   * - P4
+     - A bus reset that asserts while a write is in flight clears the AXI4-Lite slave's access registers (``access_req``, ``access_addr``, ``access_wdata``) through their clear pins at times that differ by register and fall anywhere in the core cycle. The command registers of ``ctrl_regs`` (``cmd_flush``, ``cmd_clear_image``, ``cmd_clear_last``, ``counters_clear``) decode those registers on the core clock, and with the clear arcs timed their setup misses at 130 MHz (run record 013). A decode that sees ``access_req`` still high with a half-cleared address can start a command that the host never wrote.
+     - medium
+     - Not fixed in the block. Every command needs ``access_req``, which is low unless a write is in flight, so the case needs a bus reset during an access. The integration notes require the host not to assert either reset while an access is in flight. Listed as open.
+     - The reset path report gives the timing of these paths (run record 013). The case has no test.

@@ -239,7 +239,7 @@ Duties of the host
 
 SRAM contents are unknown after power-up and survive both resets. After power-up, and after every core reset, the host must clear the images and the last-time table (``CLEAR_IMAGE`` and ``CLEAR_LAST``) before the next scan starts, and load the calibration table and the matrix if they were not loaded before. In revision ``quad`` the calibration rows also carry the quadratic coefficients, zero where no term is wanted.
 
-The host must not start an AXI4-Lite access while it asserts the core reset. The internal core reset can assert at a core edge between two bus edges, and the ready outputs then fall within that bus cycle, on a path that no timing check covers, so the host could see a ready that the block no longer takes.
+The host must not start an AXI4-Lite access while it asserts the core reset. The internal core reset can assert at a core edge between two bus edges, and the ready outputs then fall within that bus cycle, on a path that no timing check covers, so the host could see a ready that the block no longer takes. Likewise, the host must not assert the bus reset while an access is in flight. The slave's access registers clear at slightly different times, and a command register can take a half-cleared write as a command (design review, P4).
 
 The host must set ``IDLE_LIMIT`` below half a timestamp wrap in core cycles, that is below 2^19 x F / f, where F is the core clock frequency of the speed grade and f is the rate at which the front end's timestamps count. Otherwise a quiet period can leave the block's reference time behind the timestamps, and events after it can be dropped as pileup. Zero turns the advance off.
 

@@ -255,6 +255,37 @@ All registers are replaced by scan flops after the floorplan. The 7,792 register
 The clock gates take ``scan_en`` on their test enable (``SCE``), so all gates are open during shift. ``scan_en`` is driven through a dedicated buffer tree, timed in mode ``shift``. ``test_mode`` takes the reset ports past their synchronizers. The SRAMs are not in the chains, and their contents are unknown after shift, as after power-up.
 
 
+Spare cells
+-----------
+
+Both revisions carry the same 492 spare cells, so that a late fix can be made in Metal1 to Metal5 and their vias alone. They stand in 41 clusters of 12 cells, which is 2.0% of the base's 24,325 synthesized cells. A cluster holds the functions that the base netlist uses most, so that a fix of a few gates and a register fits in one cluster:
+
+============================ ===== ============================================
+Cell                         Count Use in the synthesized base netlist
+============================ ===== ============================================
+``sg13g2_inv_1``             2     1,947 inverters
+``sg13g2_nand2_1``           1     1,177
+``sg13g2_nor2_1``            1     888
+``sg13g2_a21oi_1``           1     1,055 (AND-OR)
+``sg13g2_o21ai_1``           1     1,594 (OR-AND)
+``sg13g2_a22oi_1``           1     3,935, mostly as two-input multiplexers
+``sg13g2_mux2_1``            1     multiplexer for a new register's enable
+``sg13g2_xor2_1``            1     401, and 616 ``xnor2``
+``sg13g2_buf_2``, ``buf_4``  1, 1  buffers of two strengths
+``sg13g2_sdfrbpq_1``         1     the scan flop with reset of every register
+============================ ===== ============================================
+
+Each cluster also holds four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every spare input is tied low through a tie cell of its own cluster, at most eight inputs to a tie cell (the kit's fanout limit), and the flop's reset (``RESET_B``) is tied high, so that it holds reset inactive. Outputs are left open. The spare flops are not in the scan chains, because their scan inputs are tied.
+
+The clusters lie along the middle of each area that holds logic, at a pitch that follows how much logic the area holds. The lanes between the image columns and beside the matrix column, up to the notch, carry the image controller, the control registers and most buses, and have a cluster every 180 um. The west strip with the links and merge and the east strip with the drain and the AXI4-Lite slave have one every 300 um, and the room beside ``u_last`` has one. The image, matrix and calibration channels have two per macro width (392 um). The rule holds when every register of every unit lies within 250 um of a cluster. On the placed base design the farthest register of any unit is 199.5 um away (``u_image[k]``), and in ``quad`` 201.7 um (``u_image_ctrl``), as run record 015 gives. The floorplan check holds the count, the mix, the places, the ties and that rule.
+
+The spares are placed and fixed before global placement (stage ``6_1_spares``). The logic spares, the tie cells and their nets are marked don't-touch, so that no repair, resizing or buffering changes them. Filler cells fill only the space around them. The spare flops are left free, because the tree builder connects their clock pins.
+
+Each spare flop is on the register tree of the clock of its area: ``clk_bus`` in the cluster nearest the AXI4-Lite pins, ``clk_core`` elsewhere. A fix then needs no clock wire. A clock wire added by a metal change would load a leaf of the built tree and move the arrival of the registers on it, and would have to cross a crowded area to reach the leaf. The 41 flops add 0.5% to the tree's sinks, and their power is listed with the spare cells in the power groups. A fix that uses a spare flop connects its ``D`` input to the new logic, its ``Q`` output to the loads, and its ``RESET_B`` to the synchronized reset of its clock where the new register needs a reset. A register that loads only on some cycles takes its enable through the cluster's multiplexer. The spare flop stays out of the chains, so the new register is not scanned.
+
+The spares take 0.59% of the placeable area, and the floorplan check counts them apart: 48.9% of logic and 0.6% of spares give 49.5% for the placed base, and 52.0% and 0.6% give 52.6% for ``quad``, both within the bound of 53%.
+
+
 Revisions
 ---------
 
