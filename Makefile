@@ -160,6 +160,9 @@ quad-early: quad-rtl
 clean::
 	rm -rf $(QUAD_DIR) $(QUAD_LAYOUT_DIR)
 
+# metal-only changes on the routed database of either revision
+include flow/metal_eco.mk
+
 # GDS, LEF, Liberty and SPEF of each corner, netlist, and constraints and sign-off report of each speed grade,
 # of both revisions, in build/handoff
 QUAD_SIGNOFF_REPORTS := HANDOFF_SIGNOFF_REPORT_118=$(BUILD)/signoff/quad/report.json \

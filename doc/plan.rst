@@ -301,6 +301,31 @@ base      gain and offset                 12 cycles     50% at freeze  ``signoff
 Each configuration includes its own limits file. The two files hold the same limits apart from the power goal, which is 10% below each revision's release 1.0 figure.
 
 
+Metal-only changes
+------------------
+
+A late fix to either routed revision can be made in the metal layers alone, on the spare cells described above.
+
+A change is kept in ``eco/metal/`` as two files of one name: ``NAME.patch``, the RTL change, and ``NAME.gates``, the gates that implement it on spare cells. ``make metal-eco ECO=NAME`` applies the patch to a copy of the RTL in ``build/metal_eco/NAME/rtl``, synthesizes that copy for the equivalence check and sign-off, and runs the change on the revision's final database (``ECO_REVISION=quad`` for revision ``quad``, whose layout must be built first). The result is written to ``build/metal_eco/NAME`` with its own DEF, netlist, extraction and GDS, and the revision's layout is left as it is. No change is delivered, so nothing runs unless ``ECO`` is given.
+
+The gates file has one entry a line, and ``#`` starts a comment. A net is named as in the final netlist, or as ``INSTANCE/PIN`` for the net on an existing pin, and output pins name new nets.
+
+================================================ ===========================================================
+Entry                                            Meaning
+================================================ ===========================================================
+``gate NAME FUNCTION PIN=NET ...``               a new gate of a kit function (``nand2``, ``inv``) in any
+                                                 drive, or of a named cell; every signal pin is given
+``flop NAME CLOCK D=NET Q=NET [RESET_B=NET]``    a new register on the spare flop of a cluster on
+                                                 ``CLOCK``'s tree; without ``RESET_B`` the reset stays tied
+                                                 inactive
+``connect INSTANCE/PIN NET``                     an existing pin moved to another net
+================================================ ===========================================================
+
+Each new cell takes the free spare of its function nearest the centroid of the pins that it connects to, and the spares are then swapped while that shortens the summed distance. The spare's inputs move from their tie nets to the change's nets. The touched nets lose their wires and are routed again in Metal1 to Metal5 by an incremental global route and the detailed router. No cell is added, moved or resized and the grid is not touched, so a tie cell left without a load stays in place. The stage fails if a cell finds no free spare of its function, if a named net or pin does not exist, if a touched net drives more than 8 loads, if any cell, place, master, pin outside the change or supply shape differs after the change, or if the router leaves a rule or antenna violation. The router may move a few neighbouring signal wires to make room. That changes only metal, and those nets are listed with the changed ones in ``changed_nets.txt``.
+
+``make metal-eco-timing`` extracts the changed layout and times the paths through the changed nets at both grades. ``make metal-eco-eq`` proves the changed netlist equal to the patched RTL, and ``make metal-eco-signoff`` runs ``signoff/dap_projector_eco.toml`` and ``signoff/dap_projector_eco_130.toml``. These include the limits of the changed revision, name the patched RTL through a design file that make writes, and compare the layout with the revision's final DEF in their ``[frozen]`` table. Cells, placement, clock tree, ports, pins, outline and everything on TopMetal1 and above must be as before. ``make metal-eco-base-layers`` compares every layer that is not metal or via in the GDS before and after. ``make metal-eco-faults`` runs the stage on four changes in ``tests/cases/metal_eco`` that it must refuse. The stage was qualified on a trial change that is not delivered (run record 017).
+
+
 Sizes and margins
 -----------------
 

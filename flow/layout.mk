@@ -95,12 +95,17 @@ LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(LAY
 # leaf cells of the memories that hold no shapes of their own
 LAYOUT_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# DEF, GDS, log
+define gds_merge
+	@$(LAYOUT_PYTHON) flow/gds_merge.py --def $(1) $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --cells ,$(LAYOUT_GDS)) \
+	  --map $(PLATFORM_DIR)/sg13g2.map --top $(TOP) --allow-empty '$(LAYOUT_EMPTY_CELLS)' $(2) > $(3) 2>&1 \
+	  || { grep -v "^Warning" $(3) | tail -20; rm -f $(2); exit 1; }
+	@grep "^gds:" $(3)
+endef
+
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds_merge.py
 	@echo "layout: final.gds"
-	@$(LAYOUT_PYTHON) flow/gds_merge.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --cells ,$(LAYOUT_GDS)) \
-	  --map $(PLATFORM_DIR)/sg13g2.map --top $(TOP) --allow-empty '$(LAYOUT_EMPTY_CELLS)' $@ > $(LAYOUT_DIR)/final_gds.log 2>&1 \
-	  || { grep -v "^Warning" $(LAYOUT_DIR)/final_gds.log | tail -20; rm -f $@; exit 1; }
-	@grep "^gds:" $(LAYOUT_DIR)/final_gds.log
+	$(call gds_merge,$<,$@,$(LAYOUT_DIR)/final_gds.log)
 
 # base layers of a metal-only change: every layer that is not metal or via, flattened, must be the same in
 # the GDS after the change as before it. Both files are read as they stand and not rebuilt

@@ -1,0 +1,141 @@
+# metal-only change on the routed database of either revision (ECO_REVISION base or quad). The source change
+# is eco/metal/NAME.patch, applied to a copy of the revision's source, and the gates that implement it on spare
+# cells are eco/metal/NAME.gates. Revision quad's layout is read as it stands, so build it first
+ECO ?=
+ECO_REVISION ?= base
+
+.PHONY: metal-eco metal-eco-synth metal-eco-timing metal-eco-eq metal-eco-base-layers metal-eco-signoff metal-eco-faults
+
+clean::
+	rm -rf $(BUILD)/metal_eco
+
+# the stage must refuse each of these changes on the base layout and write no final database: case, message
+METAL_ECO_FAULT_DIR := $(BUILD)/metal_eco/faults
+
+define metal_eco_fault
+	@rm -rf $(METAL_ECO_FAULT_DIR)/$(1)
+	@mkdir -p $(METAL_ECO_FAULT_DIR)/$(1)
+	@$(LAYOUT_ENV) LAYOUT_DIR=$(METAL_ECO_FAULT_DIR)/$(1) ECO_BASE=$(BUILD)/layout ECO_GATES=tests/cases/metal_eco/$(1).gates \
+	  $(PNR) -exit flow/metal_eco.tcl > $(METAL_ECO_FAULT_DIR)/$(1)/metal_eco.log 2>&1; \
+	  status=$$?; \
+	  echo "metal eco fault $(1): exit $$status, expected to fail with '$(2)'"; \
+	  test $$status -ne 0 && grep -q "metal eco: .*$(2)" $(METAL_ECO_FAULT_DIR)/$(1)/metal_eco.log \
+	    && test ! -e $(METAL_ECO_FAULT_DIR)/$(1)/final.odb \
+	    || { grep -E "^metal eco|Error" $(METAL_ECO_FAULT_DIR)/$(1)/metal_eco.log | tail -5; echo "metal eco fault $(1): FAIL"; exit 1; }
+endef
+
+metal-eco-faults: $(BUILD)/layout/final.odb flow/metal_eco.tcl
+	$(call metal_eco_fault,no_spare,no free spare for gate wide)
+	$(call metal_eco_fault,no_net,no net u_regs.no_such_net)
+	$(call metal_eco_fault,no_pin,no pin u_regs._1945_/Z)
+	$(call metal_eco_fault,fanout,drives 9 loads)
+
+ifeq ($(ECO),)
+metal-eco metal-eco-synth metal-eco-timing metal-eco-eq metal-eco-base-layers metal-eco-signoff:
+	@echo "$@: name the change, as in make $@ ECO=NAME" >&2
+	@exit 1
+else
+
+ECO_PATCH ?= eco/metal/$(ECO).patch
+ECO_GATES ?= eco/metal/$(ECO).gates
+ECO_DIR := $(BUILD)/metal_eco/$(ECO)
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(DESIGN_FILES))
+
+# the revision's routed layout, its netlist and the patches that make its source from the frozen one
+ifeq ($(ECO_REVISION),base)
+ECO_BASE := $(BUILD)/layout
+ECO_BASE_NETLIST := $(BUILD)/synth/$(TOP).v
+ECO_REVISION_PATCHES :=
+ECO_DESIGNS := design.json designs/$(TOP)_130.json
+ECO_LIMITS := $(TOP)
+else ifeq ($(ECO_REVISION),quad)
+ECO_BASE := $(QUAD_LAYOUT_DIR)
+ECO_BASE_NETLIST := $(QUAD_DIR)/synth/$(TOP).v
+ECO_REVISION_PATCHES := eco/quad.patch
+ECO_DESIGNS := designs/$(TOP)_quad.json designs/$(TOP)_quad_130.json
+ECO_LIMITS := $(TOP)_quad
+else
+$(error ECO_REVISION is base or quad, not $(ECO_REVISION))
+endif
+
+# the sub-make synthesizes and proves the patched source; the revision's own layout stages stay as they are
+ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eq RTL_FILES="$(ECO_RTL_FILES)" \
+  LAYOUT_DIR=$(ECO_BASE) LAYOUT_NETLIST=$(ECO_BASE_NETLIST)
+ECO_STAGE_ENV = LAYOUT_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) LAYOUT_THREADS=$(LAYOUT_THREADS)
+ECO_ENV = $(LAYOUT_ENV) $(ECO_STAGE_ENV)
+
+$(ECO_DIR)/rtl.done: $(wildcard rtl/*) $(ECO_REVISION_PATCHES) $(ECO_PATCH)
+	rm -rf $(ECO_DIR)/rtl $@
+	mkdir -p $(ECO_DIR)/rtl
+	cp -p rtl/* $(ECO_DIR)/rtl/
+	for patch in $(ECO_REVISION_PATCHES) $(ECO_PATCH); do \
+	  patch -p1 -s -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# the sign-off design files, naming the patched copy
+$(ECO_DIR)/design.json $(ECO_DIR)/design_130.json &: $(ECO_DESIGNS) $(ECO_DIR)/rtl.done
+	for pair in $(word 1,$(ECO_DESIGNS)):design.json $(word 2,$(ECO_DESIGNS)):design_130.json; do \
+	  python3 -c "import json, re, sys; d = json.load(open(sys.argv[1])); \
+	    d['files'] = [re.sub(r'^(build/quad/)?rtl/', sys.argv[3] + '/rtl/', f) for f in d['files']]; \
+	    json.dump(d, open(sys.argv[2], 'w'), indent=2)" $${pair%%:*} $(ECO_DIR)/$${pair##*:} $(ECO_DIR) || exit 1; \
+	done
+
+metal-eco-synth: $(ECO_DIR)/rtl.done
+	$(ECO_MAKE) synth
+
+# the change on the revision's final database
+$(ECO_DIR)/metal_eco.inputs: $(ECO_BASE)/final.odb $(ECO_GATES) flow/metal_eco.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(ECO_BASE)/final.odb $(ECO_GATES) flow/metal_eco.tcl $(LAYOUT_COMMON),$(ECO_STAGE_ENV))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/metal_eco.inputs
+	@echo "metal eco: $(ECO) on $(ECO_BASE)"
+	@rm -f $(ECO_DIR)/failed.* $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v
+	@$(ECO_STAGE_ENV) $(PNR) -exit flow/metal_eco.tcl > $(ECO_DIR)/metal_eco.log 2>&1 \
+	  || { grep -E "^metal eco|Error" $(ECO_DIR)/metal_eco.log | tail -30; exit 1; }
+	@grep "^metal eco" $(ECO_DIR)/metal_eco.log
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/changed_nets.txt: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py
+	@echo "metal eco: final.gds"
+	$(call gds_merge,$<,$@,$(ECO_DIR)/final_gds.log)
+
+metal-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds metal-eco-synth $(ECO_DIR)/design.json
+
+# extraction and timing of the changed layout at the layout's grade (130 MHz), the paths through the changed
+# nets at both grades on that extraction
+$(ECO_DIR)/final_timing.log: $(ECO_DIR)/final.odb flow/report.tcl flow/scale_spef.py
+	@$(ECO_ENV) REPORT_STAGE=final REPORT_ESTIMATE=extraction REPORT_ENDPOINTS=$(ECO_DIR)/final_endpoints.tsv \
+	  $(PNR) -exit flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@grep -E "^timing|^Design area" $@
+
+ECO_GRADES := 130:7.692 118:8.474
+
+$(ECO_DIR)/paths.log: $(ECO_DIR)/final_timing.log $(ECO_DIR)/changed_nets.txt flow/metal_eco_paths.tcl
+	@rm -f $@
+	@for grade in $(ECO_GRADES); do \
+	  $(ECO_ENV) CORE_PERIOD=$${grade##*:} $(PNR) -exit flow/metal_eco_paths.tcl > $(ECO_DIR)/paths_$${grade%%:*}.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/paths_$${grade%%:*}.log; exit 1; }; \
+	  grep "^eco path" $(ECO_DIR)/paths_$${grade%%:*}.log >> $@; \
+	done
+	@cat $@
+
+metal-eco-timing: $(ECO_DIR)/paths.log
+
+# the changed netlist against the patched source, with the hints of its own synthesis
+metal-eco-eq: $(ECO_DIR)/final.v metal-eco-synth
+	$(ECO_MAKE) eq EQ_NETLIST=$(ECO_DIR)/final.v
+
+# every layer that is not metal or via must match the revision's GDS
+metal-eco-base-layers: $(ECO_DIR)/final.gds
+	@test -f flow/base_layers.py || { echo "$@: flow/base_layers.py does not exist yet, so the base layers are unchecked" >&2; exit 1; }
+	$(MAKE) --no-print-directory base-layers BASE_LAYERS_BEFORE=$(ECO_BASE)/final.gds BASE_LAYERS_AFTER=$(ECO_DIR)/final.gds
+
+# both grades of the changed layout; the configurations find its files by the change's name, and the
+# revision's layout and limits
+ECO_SIGNOFF_ARGS = -D eco=$(ECO) -D base=$(ECO_BASE)
+
+metal-eco-signoff: metal-eco $(ECO_DIR)/design_130.json signoff/power_sources.toml
+	$(call signoff_grades,signoff/$(TOP)_eco.toml $(ECO_SIGNOFF_ARGS) -D limits=$(ECO_LIMITS),signoff/$(TOP)_eco_130.toml $(ECO_SIGNOFF_ARGS) -D limits=$(ECO_LIMITS)_130,$(BUILD)/signoff/eco_$(ECO),$(BUILD)/signoff/eco_$(ECO)_130)
+
+endif
