@@ -275,13 +275,13 @@ Cell                         Count Use in the synthesized base netlist
 ``sg13g2_sdfrbpq_1``         1     the scan flop with reset of every register
 ============================ ===== ============================================
 
-Each cluster also holds four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every spare input is tied low through a tie cell of its own cluster, at most eight inputs to a tie cell (the kit's fanout limit), and the flop's reset (``RESET_B``) is tied high, so that it holds reset inactive. Outputs are left open. The spare flops are not in the scan chains, because their scan inputs are tied.
+Each cluster also holds four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every spare input, the flop's clock included, is tied low through a tie cell of its own cluster, at most eight inputs to a tie cell (the kit's fanout limit), and the flop's reset (``RESET_B``) is tied high, so that it holds reset inactive. Outputs are left open. The spare flops are not in the scan chains, because their scan inputs are tied.
 
 The clusters lie along the middle of each area that holds logic, at a pitch that follows how much logic the area holds. The lanes between the image columns and beside the matrix column, up to the notch, carry the image controller, the control registers and most buses, and have a cluster every 180 um. The west strip with the links and merge and the east strip with the drain and the AXI4-Lite slave have one every 300 um, and the room beside ``u_last`` has one. The image, matrix and calibration channels have two per macro width (392 um). The rule holds when every register of every unit lies within 250 um of a cluster. On the placed base design the farthest register of any unit is 199.5 um away (``u_image[k]``), and in ``quad`` 201.7 um (``u_image_ctrl``), as run record 015 gives. The floorplan check holds the count, the mix, the places, the ties and that rule.
 
-The spares are placed and fixed before global placement (stage ``6_1_spares``). The logic spares, the tie cells and their nets are marked don't-touch, so that no repair, resizing or buffering changes them. Filler cells fill only the space around them. The spare flops are left free, because the tree builder connects their clock pins.
+The spares are placed and fixed before global placement (stage ``6_1_spares``). The spares, the tie cells and their nets are marked don't-touch, so that no repair, resizing or buffering changes them. Filler cells fill only the space around them.
 
-Each spare flop is on the register tree of the clock of its area: ``clk_bus`` in the cluster nearest the AXI4-Lite pins, ``clk_core`` elsewhere. A fix then needs no clock wire. A clock wire added by a metal change would load a leaf of the built tree and move the arrival of the registers on it, and would have to cross a crowded area to reach the leaf. The 41 flops add 0.5% to the tree's sinks, and their power is listed with the spare cells in the power groups. A fix that uses a spare flop connects its ``D`` input to the new logic, its ``Q`` output to the loads, and its ``RESET_B`` to the synchronized reset of its clock where the new register needs a reset. A register that loads only on some cycles takes its enable through the cluster's multiplexer. The spare flop stays out of the chains, so the new register is not scanned.
+The spare flops' clock pins are tied low like their other inputs, so the spares add no sink to the clock trees. With the flops on the trees, the 41 extra sinks in clusters away from the other registers cost 0.64 mW at 118 MHz (0.21 mW in the spares and 0.44 mW in the tree) and changed the trees enough that the two revisions' mean register arrival at the fast corner came out 55 ps apart, beyond the 50 ps that the chip's clock balance allows (run record 015). A fix that uses a spare flop therefore connects its clock pin to the nearest leaf net of the register tree of its clock that drives registers alone, behind no clock gate, with fewer than eight loads. That adds one load and a short wire to a leaf of the built tree, and moves the arrival of that leaf's registers by a few picoseconds, which the change's own sign-off times. It also connects ``D`` to the new logic, ``Q`` to the loads, and ``RESET_B`` to the synchronized reset of its clock where the new register needs a reset. A register that loads only on some cycles takes its enable through the cluster's multiplexer. The spare flop stays out of the chains, so the new register is not scanned.
 
 The spares take 0.59% of the placeable area, and the floorplan check counts them apart: 48.9% of logic and 0.6% of spares give 49.5% for the placed base, and 52.0% and 0.6% give 52.6% for ``quad``, both within the bound of 53%.
 
@@ -315,15 +315,15 @@ Entry                                            Meaning
 ================================================ ===========================================================
 ``gate NAME FUNCTION PIN=NET ...``               a new gate of a kit function (``nand2``, ``inv``) in any
                                                  drive, or of a named cell; every signal pin is given
-``flop NAME CLOCK D=NET Q=NET [RESET_B=NET]``    a new register on the spare flop of a cluster on
-                                                 ``CLOCK``'s tree; without ``RESET_B`` the reset stays tied
-                                                 inactive
+``flop NAME CLOCK D=NET Q=NET [RESET_B=NET]``    a new register on a spare flop, clocked from the
+                                                 nearest ungated leaf net of ``CLOCK``'s tree; without
+                                                 ``RESET_B`` the reset stays tied inactive
 ``connect INSTANCE/PIN NET``                     an existing pin moved to another net
 ================================================ ===========================================================
 
-Each new cell takes the free spare of its function nearest the centroid of the pins that it connects to, and the spares are then swapped while that shortens the summed distance. The spare's inputs move from their tie nets to the change's nets. The touched nets lose their wires and are routed again in Metal1 to Metal5 by an incremental global route and the detailed router. No cell is added, moved or resized and the grid is not touched, so a tie cell left without a load stays in place. The stage fails if a cell finds no free spare of its function, if a named net or pin does not exist, if a touched net drives more than 8 loads, if any cell, place, master, pin outside the change or supply shape differs after the change, or if the router leaves a rule or antenna violation. The router may move a few neighbouring signal wires to make room. That changes only metal, and those nets are listed with the changed ones in ``changed_nets.txt``.
+Each new cell takes the free spare of its function nearest the centroid of the pins that it connects to, and the spares are then swapped while that shortens the summed distance. The spare's inputs move from their tie nets to the change's nets, and a spare flop's clock moves to the leaf net found for it. The touched nets lose their wires and are routed again in Metal1 to Metal5 by an incremental global route and the detailed router. No cell is added, moved or resized and the grid is not touched, so a tie cell left without a load stays in place. The stage fails if a cell finds no free spare of its function, if a named net or pin does not exist, if a touched net drives more than 8 loads, if any cell, place, master, pin outside the change or supply shape differs after the change, or if the router leaves a rule or antenna violation. The router may move a few neighbouring signal wires to make room. That changes only metal, and those nets are listed with the changed ones in ``changed_nets.txt``.
 
-``make metal-eco-timing`` extracts the changed layout and times the paths through the changed nets at both grades. ``make metal-eco-eq`` proves the changed netlist equal to the patched RTL, and ``make metal-eco-signoff`` runs ``signoff/dap_projector_eco.toml`` and ``signoff/dap_projector_eco_130.toml``. These include the limits of the changed revision, name the patched RTL through a design file that make writes, and compare the layout with the revision's final DEF in their ``[frozen]`` table. Cells, placement, clock tree, ports, pins, outline and everything on TopMetal1 and above must be as before. ``make metal-eco-base-layers`` compares every layer that is not metal or via in the GDS before and after. ``make metal-eco-faults`` runs the stage on four changes in ``tests/cases/metal_eco`` that it must refuse. The stage was qualified on a trial change that is not delivered (run record 017).
+``make metal-eco-timing`` extracts the changed layout and times the paths through the changed nets at both grades. ``make metal-eco-eq`` proves the changed netlist equal to the patched RTL, and ``make metal-eco-signoff`` runs ``signoff/dap_projector_eco.toml`` and ``signoff/dap_projector_eco_130.toml``. These include the limits of the changed revision, name the patched RTL through a design file that make writes, and compare the layout with the revision's final DEF in their ``[frozen]`` table. Cells, placement, the clock tree apart from the spare flops that join it, ports, pins, outline and everything on TopMetal1 and above must be as before. ``make metal-eco-base-layers`` compares every layer that is not metal or via in the GDS before and after. ``make metal-eco-faults`` runs the stage on four changes in ``tests/cases/metal_eco`` that it must refuse. The stage was qualified on a trial change that is not delivered (run record 017).
 
 
 Sizes and margins

@@ -545,7 +545,6 @@ foreach {master count} $spare_mix {
   foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
     if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
       switch -- [$mterm getName] {
-        CLK {}
         RESET_B { incr high_inputs $count }
         default { incr low_inputs $count }
       }
@@ -563,7 +562,7 @@ foreach inst $spares {
     lappend spare_faults "$name belongs to no cluster"
     continue
   }
-  lassign [lindex $clusters $index] - point_x point_y clock
+  lassign [lindex $clusters $index] - point_x point_y
   dict lappend members $index $master
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   set distance [expr {hypot(max(0, max($x0 - $point_x, $point_x - $x1)), max(0, max($y0 - $point_y, $point_y - $y1)))}]
@@ -599,12 +598,6 @@ foreach inst $spares {
       continue
     }
     if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {$pin eq "CLK"} {
-      if {[string trimleft [driving_port $iterm] ~] ne $clock} {
-        lappend spare_faults "$name/$pin is not on $clock"
-      }
       continue
     }
     set tie ""

@@ -83,32 +83,6 @@ proc pin_point {iterm_or_bterm} {
   return [center [$iterm_or_bterm getInst]]
 }
 
-# the root port of a clock net, through buffers, inverters and clock gates
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        foreach pin {A CLK} {
-          set input [[$iterm getInst] findITerm $pin]
-          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-            set next [$input getNet]
-            break
-          }
-        }
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
 # the change: new gates and flops by function and nets, and reconnections of existing pins
 set changes {}
 set new_nets {}
@@ -227,13 +201,13 @@ proc is_tie_net {net} {
   return 0
 }
 
-# free spares: every signal input on a tie net or the clock, every output open
+# free spares: every signal input on a tie net, every output open
 set spare_pattern {^spare_([0-9]+)_(.+)_([0-9]+)$}
 proc spare_is_free {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       set net [$iterm getNet]
-      if {[[$iterm getMTerm] getName] ne "CLK" && ($net eq "NULL" || ![is_tie_net $net])} {
+      if {$net eq "NULL" || ![is_tie_net $net]} {
         return 0
       }
     } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -255,7 +229,7 @@ puts "metal eco: [llength $spares] free spares in $::env(ECO_BASE)/final.odb"
 proc spare_fits {inst kind function} {
   set master [[$inst getMaster] getName]
   if {$kind eq "flop"} {
-    return [expr {[regexp {^sg13g2_sdfrbpq_[0-9]+$} $master] && [clock_root [[$inst findITerm CLK] getNet]] eq $function}]
+    return [expr {[regexp {^sg13g2_sdfrbpq_[0-9]+$} $master] && [$::block findBTerm $function] ne "NULL"}]
   }
   return [expr {$master eq $function || [regexp "^sg13g2_${function}_\[0-9\]+\$" $master]}]
 }
@@ -422,6 +396,89 @@ foreach change $cells {
     [[dict get $taken $name] getName] [distance $name] $x $y]
 }
 
+# a spare flop's clock is tied, so a new register takes the nearest leaf net of its clock's tree that
+# reaches registers alone, through buffers from the port with no clock gate between, and has room
+# for one more load within the fanout limit
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+          return ""
+        }
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+proc leaf_nets {clock} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    set driver ""
+    set loads 0
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_sdfrbpq_} [[$inst getMaster] getName]]
+            || [string match spare_* [$inst getName]]} {
+          set registers_only 0
+        }
+      }
+    }
+    if {$driver eq "" || !$loads || !$registers_only || $loads >= $::max_fanout
+        || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || [ungated_root $net] ne $clock} {
+      continue
+    }
+    lappend leaves [list $net $driver $loads]
+  }
+  return $leaves
+}
+set clock_leaves [dict create]
+set leaf_of [dict create]
+foreach change $cells {
+  lassign $change kind name function
+  if {$kind ne "flop"} {
+    continue
+  }
+  if {![dict exists $clock_leaves $function]} {
+    dict set clock_leaves $function [leaf_nets $function]
+  }
+  lassign [center [dict get $taken $name]] x y
+  set nearest ""
+  foreach leaf [dict get $clock_leaves $function] {
+    lassign $leaf net driver loads
+    if {[lsearch -exact [dict values $leaf_of] $net] >= 0} {
+      continue
+    }
+    lassign [center $driver] driver_x driver_y
+    set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    fail "no leaf net of $function with room for the clock of $name"
+  }
+  dict set leaf_of $name [lindex $nearest 0]
+  puts [format "metal eco: %-20s clock from leaf net %s (%s, %d loads), driver %.1f um away" $name \
+    [[lindex $nearest 0] getName] [[lindex $nearest 1] getName] [lindex $nearest 2] $nearest_distance]
+}
+
 # pins that the change may rewire: the taken spares' own, and the reconnected ones
 set allowed_pins [dict create]
 dict for {name inst} $taken {
@@ -488,7 +545,10 @@ foreach change $resolved {
     }
     if {$kind eq "flop" && $pin in {CLK SCD SCE}} {
       if {$pin in $given} {
-        fail "line $number: $pin of a spare flop stays as placed"
+        fail "line $number: $pin of a spare flop is not given: its clock is the leaf net found, and its scan pins stay tied"
+      }
+      if {$pin eq "CLK"} {
+        rewire $iterm [dict get $leaf_of $name]
       }
       continue
     }

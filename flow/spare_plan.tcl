@@ -61,46 +61,19 @@ proc spare_segments {} {
   return $segments
 }
 
-# clusters as {index x y clock}; the one nearest the control bus pins is clocked by the bus clock
+# clusters as {index x y}
 proc spare_clusters {} {
-  set points {}
+  set clusters {}
+  set index 0
   foreach segment [spare_segments] {
     lassign $segment x0 y0 x1 y1 pitch
     set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
     set count [expr {max(1, round($length / $pitch))}]
     for {set k 0} {$k < $count} {incr k} {
       set fraction [expr {($k + 0.5) / $count}]
-      lappend points [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+      lappend clusters [list $index [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+      incr index
     }
-  }
-
-  set block [ord::get_db_block]
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set bus_x 0.0
-  set bus_y 0.0
-  set bus_pins 0
-  foreach bterm [$block getBTerms] {
-    if {[string match axil_* [$bterm getName]]} {
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      set bus_x [expr {$bus_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set bus_y [expr {$bus_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      incr bus_pins
-    }
-  }
-  if {!$bus_pins} {
-    error "spare clusters: no control bus pins"
-  }
-  set bus_x [expr {$bus_x / $bus_pins}]
-  set bus_y [expr {$bus_y / $bus_pins}]
-  set nearest [lindex [lsort -real -index 0 [lmap point $points {
-    list [expr {hypot([lindex $point 0] - $bus_x, [lindex $point 1] - $bus_y)}] $point
-  }]] 0 1]
-
-  set clusters {}
-  set index 0
-  foreach point $points {
-    lappend clusters [list $index {*}$point [expr {$point eq $nearest ? "clk_bus" : "clk_core"}]]
-    incr index
   }
   return $clusters
 }

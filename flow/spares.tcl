@@ -46,15 +46,11 @@ proc tie_net {cluster kind} {
   return [lindex $state 0]
 }
 
-set clock_nets [dict create \
-  clk_core [[$block findBTerm clk_core] getNet] \
-  clk_bus [[$block findBTerm clk_bus] getNet]]
-
-# cells of each cluster: logic inputs tied low, the flop's reset tied inactive and its clock on the
-# core tree, outputs open
+# cells of each cluster: every input tied low but the flop's reset, which is tied inactive, and every
+# output open. The flop's clock is tied too, so the spares add no load to the clock trees
 set total 0
 foreach cluster_entry [spare_clusters] {
-  lassign $cluster_entry cluster x y clock
+  lassign $cluster_entry cluster x y
   set cluster_cells($cluster) {}
   foreach {master count} $spare_mix {
     for {set k 0} {$k < $count} {incr k} {
@@ -65,7 +61,6 @@ foreach cluster_entry [spare_clusters] {
           continue
         }
         switch -- [[$iterm getMTerm] getName] {
-          CLK { $iterm connect [dict get $clock_nets $clock] }
           RESET_B { $iterm connect [tie_net $cluster high] }
           default { $iterm connect [tie_net $cluster low] }
         }
@@ -101,14 +96,12 @@ foreach cluster_entry [spare_clusters] {
     incr place_x $cell_width
   }
 
-  # logic and ties stay as they are through every repair; the flop is left free for the tree builder
+  # spares and ties stay as they are through every repair
   foreach inst $cluster_cells($cluster) {
-    if {[$inst findITerm CLK] eq "NULL"} {
-      $inst setDoNotTouch 1
-    }
+    $inst setDoNotTouch 1
   }
-  puts [format "spare cluster %02d: %d cells at %.1f %.1f, flop on %s" $cluster [llength $cluster_cells($cluster)] \
-    [expr {$start_x / double($dbu)}] [expr {$row_y / double($dbu)}] $clock]
+  puts [format "spare cluster %02d: %d cells at %.1f %.1f" $cluster [llength $cluster_cells($cluster)] \
+    [expr {$start_x / double($dbu)}] [expr {$row_y / double($dbu)}]]
 }
 foreach net [$block getNets] {
   if {[string match spare_* [$net getName]]} {

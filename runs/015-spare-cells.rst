@@ -53,4 +53,16 @@ Farthest register  199.5 um      201.7 um
 
 ``make floorplan-check-faults`` shows the check failing on a copy of the placed base with one spare moved 300 um and on one with a spare input tied from another cluster. ``flow/same_floorplan.py`` now compares the spares' places as well, and the two revisions' final layouts matched in outline, macros, spares (697 instances), pins and grid.
 
-Not run here: the whole sign-off of either revision, which the release run covers (run record 018).
+Clock of the spare flops
+------------------------
+
+The first whole run with spares (commit b2641d5, run record 018) put each spare flop on the register tree, ``clk_bus`` in the cluster beside the AXI4-Lite pins and ``clk_core`` elsewhere. All four configurations passed sign-off, but ``make clock-agreement`` failed::
+
+    FAIL clk_core fast_1p32V_m40C: mean arrival 1.272 1.218 ns, apart 0.055 ns
+    ok clk_core slow_1p08V_125C: mean arrival 2.909 2.952 ns, apart 0.044 ns
+
+``quad``'s ``clk_core`` tree below its root took 2.409 ns at the slow corner and 0.991 ns at the fast one, against 2.192 and 0.968 ns in the base. It had one more buffer level, and a first-level ``buf_8`` drove 0.363 pF with a 0.298 ns slew at the slow corner, so its delay grew more from the fast to the slow corner than the base's. Cells ahead of the root grow alike in both trees, so no padding brings both revisions within 50 ps at both corners: the best compromise leaves about 54 ps at each. The base also drew 0.73 mW more than release 1.2 at 118 MHz, of which the spares took 0.206 mW and the clock tree 0.435 mW more (1,705 cells against 1,644), for 41 sinks in clusters away from the other registers.
+
+A trial with the spare flops' clock pins tied low, everything else unchanged, gave the flow's mean arrivals after the first repair of 2.901 and 1.243 ns in the base and 2.919 and 1.261 ns in ``quad``, 18 ps apart at both corners. The spare flops' clocks are now tied, and a fix that uses one connects it to a leaf net of its clock (plan, section "Spare cells").
+
+Not run here: the whole sign-off of either revision with the clocks tied, which the release run covers (run record 018).
