@@ -177,6 +177,9 @@ def clock_network(instances, inputs):
 
     tree, gated = set(), {}
     for name, (cell, pins) in instances.items():
+        # a spare flop's clock is tied until a metal-only change takes it
+        if SPARE.match(name):
+            continue
         if REGISTER.match(cell) or CLOCK_GATE.match(cell):
             net = pins.get("CLK")
         elif SRAM_CELL.match(cell):
