@@ -298,14 +298,16 @@ clean::
 	rm -rf $(BUILD)/handoff_check
 
 # drop-in: each revision's abstract and timing-model pins and arcs against the views of an earlier release, and its
-# outline, macros, pins and grid against that release's final DEF; DROPIN_BUILD is that release's build folder
+# outline, macros, pins and grid against that release's final DEF; DROPIN_BUILD is that release's build folder.
+# Releases before 1.3 hold no spare cells, so DROPIN_OPTIONS="--without spares" leaves them out
 DROPIN_BUILD ?=
+DROPIN_OPTIONS ?=
 
 .PHONY: dropin-compare
 dropin-compare: flow/compare_views.py flow/same_floorplan.py
 	@test -n "$(DROPIN_BUILD)" || { echo "dropin-compare: set DROPIN_BUILD to the earlier release's build folder" >&2; exit 1; }
 	python3 flow/compare_views.py $(DROPIN_BUILD)/handoff/$(TOP) $(HANDOFF_BASE_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
 	python3 flow/compare_views.py $(DROPIN_BUILD)/handoff/$(TOP)_quad $(HANDOFF_QUAD_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
-	python3 flow/same_floorplan.py $(DROPIN_BUILD)/layout/final.def $(BUILD)/layout/final.def
-	python3 flow/same_floorplan.py $(DROPIN_BUILD)/layout_quad/final.def $(BUILD)/layout_quad/final.def
+	python3 flow/same_floorplan.py $(DROPIN_OPTIONS) $(DROPIN_BUILD)/layout/final.def $(BUILD)/layout/final.def
+	python3 flow/same_floorplan.py $(DROPIN_OPTIONS) $(DROPIN_BUILD)/layout_quad/final.def $(BUILD)/layout_quad/final.def
 	$(call compare_removed_arc,$(DROPIN_BUILD)/handoff/$(TOP),$(HANDOFF_BASE_VIEWS),$(HANDOFF_COMPARE_DIR)/dropin_removed_arc)

@@ -32,12 +32,27 @@ def parts(path):
     }
 
 
-base = parts(sys.argv[1])
-other = parts(sys.argv[2])
+# --without PART leaves a part out, as an earlier release without spares needs
+arguments = sys.argv[1:]
+left_out = set()
+while "--without" in arguments:
+    at = arguments.index("--without")
+    left_out.add(arguments[at + 1])
+    del arguments[at:at + 2]
+if len(arguments) != 2:
+    sys.exit("usage: same_floorplan.py [--without PART] FIRST.def SECOND.def")
+base = parts(arguments[0])
+other = parts(arguments[1])
+unknown = left_out - set(base)
+if unknown:
+    sys.exit(f"same floorplan: no part {', '.join(sorted(unknown))}")
 failed = False
 for name in base:
+    if name in left_out:
+        print(f"-- {name}: left out")
+        continue
     if not base[name]:
-        print(f"FAIL {name}: nothing found in {sys.argv[1]}")
+        print(f"FAIL {name}: nothing found in {arguments[0]}")
         failed = True
         continue
     differ = [pair for pair in zip(base[name], other[name]) if pair[0] != pair[1]]
