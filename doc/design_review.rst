@@ -111,14 +111,14 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - A core reset asserts just after a core edge and reaches the registers through a reset tree several ns long and their clear pins. Timing checks no path from a clear pin through its register, so an SRAM enable, ``linkN_ready`` or ``drain_tvalid`` driven by a cleared register can change late in the cycle and reach the next edge unsettled. A macro can then take a spurious write and lose a row, against the rule that SRAM contents survive a reset.
      - high
      - The synchronized core reset gates each macro's enable in its wrapper, and ``linkN_ready`` and ``drain_tvalid`` at the ports, as a data signal on timed paths, so each is low at the first edge after the reset asserts whatever the cleared registers do. The AND gates hold their outputs while the reset is low, so the late paths through the clear pins cannot move them.
-     - test=reset_core, test=reset_both (ports low during reset, tables read back after it), sign-off timing of the gating paths at both grades, the reset path report through the clear pins (run record 013)
+     - test=reset_core, test=reset_both (ports low during reset, tables read back after it), sign-off timing of the gating paths at both grades. With the clear arcs timed on the release 1.3 layouts (``make reset-paths``, setup at the slow corner, 118 and 130 MHz), the cleared registers behind the gates miss by up to 1.72 and 2.50 ns at an SRAM enable and 1.04 and 1.82 ns at ``link3_ready`` in the base, and by 0.90 and 1.68 ns and 2.30 and 3.08 ns in ``quad``; ``drain_tvalid`` meets (+0.45 ns or more). Every hold path through a clear pin meets (+0.40 ns or more). The gates hold their outputs, so these misses cannot reach the pins (run records 013 and 018).
    * - P3
      - The AXI4-Lite ready gate, a core register in release 1.1, left the ready outputs one core period less the 6.8 ns output budget, 0.64 ns at 130 MHz. Moved to a bus register that the core reset clears, the outputs are timed in the bus clock, but a core reset that asserts at a core edge between bus edges still drops them within that bus cycle through the clear pin, untimed. A bus register that samples the internal reset closes them one bus edge later than the testbench allows, and sampling the synchronizer's first stage breaks the two-flop synchronizer rule.
      - medium
      - Not fixed in the block. The ready outputs close through the clear pin as described, and the integration notes require the host not to start an access while it asserts the core reset. Listed as open.
-     - test=reset_core, test=reset_both (ready outputs low during reset, zero delay). The case has no test, and the reset path report gives its timing (run record 013).
+     - test=reset_core, test=reset_both (ready outputs low during reset, zero delay). The case has no test. With the clear arcs timed on the release 1.3 layouts, the path from the core reset through ``u_axil.ready_enable`` to ``axil_wready`` misses setup by 0.95 and 1.74 ns in the base and by 2.13 and 2.91 ns in ``quad`` (118 and 130 MHz), and meets hold (run records 013 and 018).
    * - P4
      - A bus reset that asserts while a write is in flight clears the AXI4-Lite slave's access registers (``access_req``, ``access_addr``, ``access_wdata``) through their clear pins at times that differ by register and fall anywhere in the core cycle. The command registers of ``ctrl_regs`` (``cmd_flush``, ``cmd_clear_image``, ``cmd_clear_last``, ``counters_clear``) decode those registers on the core clock, and with the clear arcs timed their setup misses at 130 MHz (run record 013). A decode that sees ``access_req`` still high with a half-cleared address can start a command that the host never wrote.
      - medium
      - Not fixed in the block. Every command needs ``access_req``, which is low unless a write is in flight, so the case needs a bus reset during an access. The integration notes require the host not to assert either reset while an access is in flight. Listed as open.
-     - The reset path report gives the timing of these paths (run record 013). The case has no test.
+     - The case has no test. With the clear arcs timed on the release 1.3 layouts, the bus reset reaches the command registers within setup at 118 MHz in the base (+0.74 ns), and misses at ``cmd_flush`` by 0.04 ns at 130 MHz; in ``quad`` it misses at ``cmd_clear_last`` by 0.31 and 1.09 ns and at ``access_error`` by 0.29 and 1.07 ns (118 and 130 MHz). Hold meets (run records 013 and 018).

@@ -277,13 +277,13 @@ Cell                         Count Use in the synthesized base netlist
 
 Each cluster also holds four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every spare input, the flop's clock included, is tied low through a tie cell of its own cluster, at most eight inputs to a tie cell (the kit's fanout limit), and the flop's reset (``RESET_B``) is tied high, so that it holds reset inactive. Outputs are left open. The spare flops are not in the scan chains, because their scan inputs are tied.
 
-The clusters lie along the middle of each area that holds logic, at a pitch that follows how much logic the area holds. The lanes between the image columns and beside the matrix column, up to the notch, carry the image controller, the control registers and most buses, and have a cluster every 180 um. The west strip with the links and merge and the east strip with the drain and the AXI4-Lite slave have one every 300 um, and the room beside ``u_last`` has one. The image, matrix and calibration channels have two per macro width (392 um). The rule holds when every register of every unit lies within 250 um of a cluster. On the placed base design the farthest register of any unit is 199.5 um away (``u_image[k]``), and in ``quad`` 201.7 um (``u_image_ctrl``), as run record 015 gives. The floorplan check holds the count, the mix, the places, the ties and that rule.
+The clusters lie along the middle of each area that holds logic, at a pitch that follows how much logic the area holds. The lanes between the image columns and beside the matrix column, up to the notch, carry the image controller, the control registers and most buses, and have a cluster every 180 um. The west strip with the links and merge and the east strip with the drain and the AXI4-Lite slave have one every 300 um, and the room beside ``u_last`` has one. The image, matrix and calibration channels have two per macro width (392 um). The rule holds when every register of every unit lies within 250 um of a cluster. On the placed designs of the release run the farthest register of any unit is 198.9 um away in the base (``u_image[k]``) and 202.5 um in ``quad`` (``g_link[k]``), as run record 018 gives. The floorplan check holds the count, the mix, the places, the ties and that rule.
 
 The spares are placed and fixed before global placement (stage ``6_1_spares``). The spares, the tie cells and their nets are marked don't-touch, so that no repair, resizing or buffering changes them. Filler cells fill only the space around them.
 
 The spare flops' clock pins are tied low like their other inputs, so the spares add no sink to the clock trees. With the flops on the trees, the 41 extra sinks in clusters away from the other registers cost 0.64 mW at 118 MHz (0.21 mW in the spares and 0.44 mW in the tree) and changed the trees enough that the two revisions' mean register arrival at the fast corner came out 55 ps apart, beyond the 50 ps that the chip's clock balance allows (run record 015). A fix that uses a spare flop therefore connects its clock pin to the nearest leaf net of the register tree of its clock that drives registers alone, behind no clock gate, with fewer than eight loads. That adds one load and a short wire to a leaf of the built tree, and moves the arrival of that leaf's registers by a few picoseconds, which the change's own sign-off times. It also connects ``D`` to the new logic, ``Q`` to the loads, and ``RESET_B`` to the synchronized reset of its clock where the new register needs a reset. A register that loads only on some cycles takes its enable through the cluster's multiplexer. The spare flop stays out of the chains, so the new register is not scanned.
 
-The spares take 0.59% of the placeable area, and the floorplan check counts them apart: 48.9% of logic and 0.6% of spares give 49.5% for the placed base, and 52.0% and 0.6% give 52.6% for ``quad``, both within the bound of 53%.
+The spares take 0.59% of the placeable area, and the floorplan check counts them apart: 48.9% of logic and 0.6% of spares give 49.5% for the placed base, and 52.1% and 0.6% give 52.7% for ``quad``, both within the bound of 53% (run record 018).
 
 
 Revisions

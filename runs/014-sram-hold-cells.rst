@@ -119,3 +119,8 @@ Each layout took 5 to 7 minutes on 8 threads, ``make hold-classes`` about 20 s, 
 - Record 011's flow, which padded ends that met the margin, was not rebuilt, so its figure of 470 cells was not traced.
 - Sign-off's timing was not run on the pin placer's trial, and only its slack, clocks and electrical checks were run on the trial with the longer lead.
 - The hold time of a pin depends on its data edge, which the repair's cells change. The slacks above are therefore taken before the repair, not from the final layouts.
+
+Released layout
+---------------
+
+The released layouts of release 1.3 (commit df2a705 and later) tie the spare flops' clocks (run record 015), so their trees and placement differ from the layout traced here. The released base holds 279 hold cells, 15 of them in the SRAM class (``make hold-classes`` on the release run's layout, run record 018), against 91 here, which fits the sensitivity found above: a few picoseconds of SRAM clock move many ``A_DIN`` pins across the repair's margin.

@@ -1,7 +1,7 @@
 Metal-only change, trial
 ========================
 
-The metal-only change stage (``flow/metal_eco.tcl``, ``make metal-eco``) was qualified by a trial change that is not delivered. It ran three times on the base layout: on that of commit 8eead91, the first with spare cells; with the same files on that of commit b2641d5, whose tie nets are renamed and which is otherwise the same cell for cell and wire for wire; and on that of commit df2a705, whose spare flops have their clocks tied (run record 015), with the stage of that commit, which clocks a taken spare flop from a leaf net of the tree. The figures below are from the last run unless a section says otherwise. The trial adds a status bit, so it needs a spare flop and a few gates, and it lies in the busiest part of the layout, the lane between the image columns at the inner corner (x 915 to 1115 um), where the control registers' read data and counters are placed. Status bit 6 reports that an access was answered with an error since the counters were last cleared. In ``ctrl_regs`` a register ``error_seen`` is set by ``access_error`` and cleared by ``counters_clear``, and the status word takes it as bit 6. The patch adds 14 lines and changes one::
+The metal-only change stage (``flow/metal_eco.tcl``, ``make metal-eco``) was qualified by a trial change that is not delivered. It ran three times on the base layout: on that of commit 8eead91, the first with spare cells; with the same files on that of commit b2641d5, whose tie nets are renamed and which is otherwise the same cell for cell and wire for wire; and on that of commit df2a705, whose spare flops have their clocks tied (run record 015), with the stage of that commit, which clocks a taken spare flop from a leaf net of the tree. The figures below are from the last run unless a section says otherwise. The trial adds a status bit, so it needs a spare flop and a few gates, and it lies in the busiest part of the layout, the lane between the image columns at the inner corner (x 915 to 1115 um), where the control registers' read data and counters are placed. Status bit 6 reports that an access was answered with an error since the counters were last cleared. In ``ctrl_regs`` a register ``error_seen`` is set by ``access_error`` and cleared by ``counters_clear``, and the status word takes it as bit 6. The patch adds 12 lines and changes one::
 
     +  logic        error_seen;
     -  assign status = {26'd0, st_clearing, st_flushing, st_jump, st_empty,

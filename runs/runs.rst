@@ -60,8 +60,23 @@ Run                                      Stage reached            WNS      TNS  
 012 release 1.2, base 130 MHz            sign-off, release bars   +0.089   0        +0.050   n/a      0        0.748    51.1
 012 release 1.2, quad 118 MHz            sign-off, release bars   +0.865   0        +0.044   n/a      0        0.800    48.6
 012 release 1.2, quad 130 MHz            sign-off, release bars   +0.083   0        +0.044   n/a      0        0.800    53.5
-017 trial metal-only change, 118 MHz     sign-off timing          +0.876   0        +0.045   n/a      0        n/a      n/a
-017 trial metal-only change, 130 MHz     sign-off timing          +0.094   0        +0.045   n/a      0        n/a      n/a
+014 trial base, memory lead 1.25 ns      final, sign-off timing   +0.140   0        +0.049   n/a      n/a      n/a      n/a
+015 spares, base (flow at 7.692 ns)      final                    +0.059   0        +0.053   n/a      0        n/a      n/a
+015 spares, base 130 MHz                 final, sign-off timing   +0.094   0        +0.045   n/a      n/a      n/a      n/a
+017 trial metal-only change, 118 MHz     sign-off timing, frozen  +0.997   0        +0.048   n/a      0        n/a      n/a
+017 trial metal-only change, 130 MHz     sign-off, 22 groups      +0.215   0        +0.048   n/a      0        0.752    n/a
+018 first whole run, base 118 MHz        sign-off                 +0.876   0        +0.045   n/a      0        0.753    47.1
+018 first whole run, base 130 MHz        sign-off                 +0.094   0        +0.045   n/a      0        0.753    51.9
+018 first whole run, quad 118 MHz        sign-off                 +0.982   0        +0.047   n/a      0        0.804    49.0
+018 first whole run, quad 130 MHz        clock agreement failed   +0.200   0        +0.047   n/a      0        0.804    54.0
+018 whole run, base 118 MHz              sign-off                 +0.997   0        +0.048   n/a      0        0.752    46.7
+018 whole run, base 130 MHz              sign-off                 +0.215   0        +0.048   n/a      0        0.752    51.4
+018 whole run, quad 118 MHz              sign-off                 +0.850   0        +0.045   n/a      0        0.810    48.5
+018 whole run, quad 130 MHz              sign-off                 +0.068   0        +0.045   n/a      0        0.810    53.5
+018 release 1.3, base 118 MHz            sign-off, release bars   +0.997   0        +0.048   n/a      0        0.752    46.7
+018 release 1.3, base 130 MHz            sign-off, release bars   +0.215   0        +0.048   n/a      0        0.752    51.4
+018 release 1.3, quad 118 MHz            sign-off, release bars   +0.850   0        +0.045   n/a      0        0.810    48.5
+018 release 1.3, quad 130 MHz            sign-off, release bars   +0.068   0        +0.045   n/a      0        0.810    53.5
 ======================================== ======================== ======== ======== ======== ======== ======== ======== ========
 
-Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count. The 009 rows are trial layouts of the working tree, judged by sign-off's power check and, for the last two, by its timing, routing and antenna checks. The first whole run of record 010 passed sign-off but moved the pins, and its layouts were not released. The 011 rows are trial layouts of the working tree at 7.692 ns, judged by sign-off's timing checks alone; the record gives each one's source and flow. Rows of 012 give the grade in their name, setup at that grade's period. The 017 rows are a trial change, not delivered, made on the base layout by the metal-only change stage and judged by sign-off's checks as record 017 lists them. Their DRC column is the router's count.
+Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count. The 009 rows are trial layouts of the working tree, judged by sign-off's power check and, for the last two, by its timing, routing and antenna checks. The first whole run of record 010 passed sign-off but moved the pins, and its layouts were not released. The 011 rows are trial layouts of the working tree at 7.692 ns, judged by sign-off's timing checks alone; the record gives each one's source and flow. Rows of 012 give the grade in their name, setup at that grade's period. The 014 row is a trial of the base with a memory clock lead of 1.25 ns, not adopted, at 130 MHz. The 015 rows are the first base layout with spares, before the clocks of the spare flops were tied. The 017 rows are a trial change, not delivered, made on the base layout by the metal-only change stage and judged by sign-off's checks as record 017 lists them. The first whole run of record 018 passed sign-off but failed the clock agreement, and its layouts were not released.
