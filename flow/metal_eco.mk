@@ -36,9 +36,11 @@ metal-eco metal-eco-synth metal-eco-timing metal-eco-eq metal-eco-base-layers me
 	@exit 1
 else
 
+# one source patch serves both revisions; the gates and the build folder are the revision's own
+ECO_NAME := $(ECO)$(if $(filter quad,$(ECO_REVISION)),_quad)
 ECO_PATCH ?= eco/metal/$(ECO).patch
-ECO_GATES ?= eco/metal/$(ECO).gates
-ECO_DIR := $(BUILD)/metal_eco/$(ECO)
+ECO_GATES ?= eco/metal/$(ECO_NAME).gates
+ECO_DIR := $(BUILD)/metal_eco/$(ECO_NAME)
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(DESIGN_FILES))
 
 # the revision's routed layout, its netlist and the patches that make its source from the frozen one
@@ -61,7 +63,9 @@ endif
 # the sub-make synthesizes and proves the patched source; the revision's own layout stages stay as they are
 ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eq RTL_FILES="$(ECO_RTL_FILES)" \
   LAYOUT_DIR=$(ECO_BASE) LAYOUT_NETLIST=$(ECO_BASE_NETLIST)
-ECO_STAGE_ENV = LAYOUT_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) LAYOUT_THREADS=$(LAYOUT_THREADS)
+# the change's own thread count, so that running it beside other work leaves the layout stages' stamps alone
+ECO_THREADS ?= $(LAYOUT_THREADS)
+ECO_STAGE_ENV = LAYOUT_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) LAYOUT_THREADS=$(ECO_THREADS)
 ECO_ENV = $(LAYOUT_ENV) $(ECO_STAGE_ENV)
 
 $(ECO_DIR)/rtl.done: $(wildcard rtl/*) $(ECO_REVISION_PATCHES) $(ECO_PATCH)
@@ -89,7 +93,7 @@ $(ECO_DIR)/metal_eco.inputs: $(ECO_BASE)/final.odb $(ECO_GATES) flow/metal_eco.t
 	$(call stamp,$(ECO_BASE)/final.odb $(ECO_GATES) flow/metal_eco.tcl $(LAYOUT_COMMON),$(ECO_STAGE_ENV))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/metal_eco.inputs
-	@echo "metal eco: $(ECO) on $(ECO_BASE)"
+	@echo "metal eco: $(ECO_NAME) on $(ECO_BASE)"
 	@rm -f $(ECO_DIR)/failed.* $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v
 	@$(ECO_STAGE_ENV) $(PNR) -exit flow/metal_eco.tcl > $(ECO_DIR)/metal_eco.log 2>&1 \
 	  || { grep -E "^metal eco|Error" $(ECO_DIR)/metal_eco.log | tail -30; exit 1; }
@@ -133,9 +137,9 @@ metal-eco-base-layers: $(ECO_DIR)/final.gds
 
 # both grades of the changed layout; the configurations find its files by the change's name, and the
 # revision's layout and limits
-ECO_SIGNOFF_ARGS = -D eco=$(ECO) -D base=$(ECO_BASE)
+ECO_SIGNOFF_ARGS = -D eco=$(ECO_NAME) -D base=$(ECO_BASE)
 
 metal-eco-signoff: metal-eco $(ECO_DIR)/design_130.json signoff/power_sources.toml
-	$(call signoff_grades,signoff/$(TOP)_eco.toml $(ECO_SIGNOFF_ARGS) -D limits=$(ECO_LIMITS),signoff/$(TOP)_eco_130.toml $(ECO_SIGNOFF_ARGS) -D limits=$(ECO_LIMITS)_130,$(BUILD)/signoff/eco_$(ECO),$(BUILD)/signoff/eco_$(ECO)_130)
+	$(call signoff_grades,signoff/$(TOP)_eco.toml $(ECO_SIGNOFF_ARGS) -D limits=$(ECO_LIMITS),signoff/$(TOP)_eco_130.toml $(ECO_SIGNOFF_ARGS) -D limits=$(ECO_LIMITS)_130,$(BUILD)/signoff/eco_$(ECO_NAME),$(BUILD)/signoff/eco_$(ECO_NAME)_130)
 
 endif

@@ -85,6 +85,7 @@ proc pin_point {iterm_or_bterm} {
 
 # the change: new gates and flops by function and nets, and reconnections of existing pins
 set changes {}
+set cluster_of [dict create]
 set new_nets {}
 set file [open $::env(ECO_GATES)]
 set number 0
@@ -111,7 +112,14 @@ while {[gets $file line] >= 0} {
         }
         dict set pins $pin $net
       }
-      lappend changes [list $kind [lindex $words 1] [lindex $words 2] $pins $number]
+      # a function may name the cluster whose spare it takes (FUNCTION@NN), for a repeater of a long new net
+      if {![regexp {^([A-Za-z_0-9]+)(@([0-9]+))?$} [lindex $words 2] -> function - cluster]} {
+        fail "line $number: '[lindex $words 2]' is not FUNCTION or FUNCTION@CLUSTER"
+      }
+      if {$cluster ne ""} {
+        dict set cluster_of [lindex $words 1] [scan $cluster %d]
+      }
+      lappend changes [list $kind [lindex $words 1] $function $pins $number]
     }
     connect {
       if {[llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> inst pin]} {
@@ -146,8 +154,12 @@ foreach change $changes {
   }
 }
 
-# a net is named as such, or as INSTANCE/PIN for the net on an existing pin; both are found before any edit
+# a net is named as such, or as INSTANCE/PIN for the net on an existing pin; both are found before any edit.
+# An input given as 0 or 1 takes a tie net of the cluster of the spare that it belongs to
 proc resolve_net {reference number} {
+  if {$reference in {0 1}} {
+    return [list const $reference]
+  }
   if {[dict exists $::new_nets $reference]} {
     return [list new $reference]
   }
@@ -226,8 +238,14 @@ foreach inst [$block getInsts] {
 puts "metal eco: [llength $spares] free spares in $::env(ECO_BASE)/final.odb"
 
 # masters that can take a function: the function's own cell in any drive, or a named master
-proc spare_fits {inst kind function} {
+proc spare_fits {inst kind function {name ""}} {
   set master [[$inst getMaster] getName]
+  if {$name ne "" && [dict exists $::cluster_of $name]} {
+    regexp $::spare_pattern [$inst getName] -> cluster
+    if {[scan $cluster %d] != [dict get $::cluster_of $name]} {
+      return 0
+    }
+  }
   if {$kind eq "flop"} {
     return [expr {[regexp {^sg13g2_sdfrbpq_[0-9]+$} $master] && [$::block findBTerm $function] ne "NULL"}]
   }
@@ -250,7 +268,7 @@ proc change_points {index} {
       foreach bterm [$net getBTerms] {
         lappend points [pin_point $bterm]
       }
-    } elseif {[dict exists $::taken [dict get $::new_nets $net]]} {
+    } elseif {$age eq "new" && [dict exists $::taken [dict get $::new_nets $net]]} {
       lappend points [center [dict get $::taken [dict get $::new_nets $net]]]
     }
   }
@@ -299,7 +317,7 @@ proc total_distance {} {
 }
 proc fits_change {inst name} {
   set change [lindex $::resolved [lsearch -exact -index 1 $::resolved $name]]
-  return [spare_fits $inst [lindex $change 0] [lindex $change 2]]
+  return [spare_fits $inst [lindex $change 0] [lindex $change 2] $name]
 }
 
 # each new cell takes the free spare of its function nearest the centroid of its known points; the cell
@@ -327,7 +345,7 @@ while {[dict size $taken] < [llength $cells]} {
   lassign [centroid $name] x y
   set nearest ""
   foreach inst $spares {
-    if {[lsearch -exact [dict values $taken] $inst] >= 0 || ![spare_fits $inst $kind $function]} {
+    if {[lsearch -exact [dict values $taken] $inst] >= 0 || ![spare_fits $inst $kind $function $name]} {
       continue
     }
     lassign [center $inst] spare_x spare_y
@@ -504,9 +522,42 @@ global_route -start_incremental
 foreach net [dict keys $new_nets] {
   odb::dbNet_create $block $net
 }
-proc net_of {entry} {
+proc net_of {entry {iterm ""}} {
   lassign $entry age net
+  if {$age eq "const"} {
+    return [tie_net_for $iterm [expr {$net ? "high" : "low"}]]
+  }
   return [expr {$age eq "old" ? $net : [$::block findNet $net]}]
+}
+
+# a constant input keeps its own tie net where that is of the right kind, and else takes the least loaded tie
+# net of that kind in the spare's cluster
+proc tie_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc tie_net_for {iterm kind} {
+  regexp $::spare_pattern [[$iterm getInst] getName] -> cluster
+  set current [$iterm getNet]
+  if {$current ne "NULL" && [string match "spare_${cluster}_${kind}_*" [$current getName]] && [is_tie_net $current]} {
+    return $current
+  }
+  set best ""
+  foreach net [$::block getNets] {
+    if {[string match "spare_${cluster}_${kind}_*" [$net getName]] && [is_tie_net $net]
+        && ($best eq "" || [tie_loads $net] < [tie_loads $best])} {
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    fail "cluster $cluster has no tie $kind net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $best
 }
 proc rewire {iterm net} {
   set old [$iterm getNet]
@@ -561,7 +612,7 @@ foreach change $resolved {
     if {[$iterm isOutputSignal]} {
       rewire $iterm [$block findNet [dict get $pins $pin]]
     } else {
-      rewire $iterm [net_of [dict get $nets $pin]]
+      rewire $iterm [net_of [dict get $nets $pin] $iterm]
     }
   }
   foreach pin $given {
@@ -605,13 +656,41 @@ dict for {name flag} $touched {
     }
   }
   set tie [is_tie_net $net]
-  if {$loads > $max_fanout && !$tie} {
+  if {$loads > $max_fanout} {
     lappend problems "net $name drives $loads loads, over $max_fanout"
   }
   if {$loads == 0 && $tie} {
     puts "metal eco: tie net $name has no load left, its tie cell stays"
   }
 }
+
+# spares taken and left in each cluster
+set left [dict create]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $spare_pattern [$inst getName] -> cluster] && [[$inst getMaster] getName] ni $tie_masters} {
+    dict incr clusters $cluster
+    if {[spare_is_free $inst]} {
+      dict incr left $cluster
+    }
+  }
+}
+foreach name [lsort [dict keys $taken]] {
+  set inst [dict get $taken $name]
+  regexp $spare_pattern [$inst getName] -> cluster
+  puts [format "metal eco: taken %-20s %-24s cluster %s" $name [$inst getName] $cluster]
+}
+foreach cluster [lsort [dict keys $clusters]] {
+  set free [expr {[dict exists $left $cluster] ? [dict get $left $cluster] : 0}]
+  if {$free < [dict get $clusters $cluster]} {
+    puts "metal eco: cluster $cluster keeps $free of [dict get $clusters $cluster] spares free"
+  }
+}
+set free_total 0
+dict for {cluster count} $left {
+  incr free_total $count
+}
+puts "metal eco: [dict size $taken] spares taken, $free_total of [::tcl::mathop::+ {*}[dict values $clusters]] left"
 
 # touched nets lose their wires and are routed again, in Metal1 to Metal5
 dict for {name flag} $touched {

@@ -1,0 +1,39 @@
+# Design review P4, base revision: the synchronized bus reset holds the command registers, access_error and the
+# raising of host_req inactive from the first core edge after it asserts, through a gate at each register's data
+# pin (eco/metal/reset_gates.patch). The bus reset's tree lies beside the slave, so its signal is carried to
+# u_regs by three buffers of clusters on the way.
+
+# the bus reset, from a leaf of its tree beside the slave, over clusters 12, 33 and 19
+gate bus_rst_0      sg13g2_buf_4@12 A=u_axil.state[0]$_DFFE_PP0P_/RESET_B X=eco_bus_rst_0
+gate bus_rst_1      sg13g2_buf_4@33 A=eco_bus_rst_0 X=eco_bus_rst_1
+gate bus_rst_2      sg13g2_buf_4@19 A=eco_bus_rst_1 X=eco_bus_rst_2
+
+# commands: the data pin takes D AND the bus reset; the five gates are the functions of cluster 20
+gate start_n        nand2@20 A=u_regs.cmd_start$_DFF_PP0_/D B=eco_bus_rst_2 Y=eco_cmd_start_n
+gate start          inv@20   A=eco_cmd_start_n Y=eco_cmd_start
+connect u_regs.cmd_start$_DFF_PP0_/D eco_cmd_start
+
+gate flush          mux2@20  A0=0 A1=u_regs.cmd_flush$_DFF_PP0_/D S=eco_bus_rst_2 X=eco_cmd_flush
+connect u_regs.cmd_flush$_DFF_PP0_/D eco_cmd_flush
+
+gate clear_image_n  a21oi@20 A1=u_regs.cmd_clear_image$_DFF_PP0_/D A2=eco_bus_rst_2 B1=0 Y=eco_cmd_clear_image_n
+gate clear_image    inv@20   A=eco_cmd_clear_image_n Y=eco_cmd_clear_image
+connect u_regs.cmd_clear_image$_DFF_PP0_/D eco_cmd_clear_image
+
+gate clear_last_n   a22oi@20 A1=u_regs.cmd_clear_last$_DFF_PP0_/D A2=eco_bus_rst_2 B1=0 B2=0 Y=eco_cmd_clear_last_n
+gate clear_last     nor2@20  A=eco_cmd_clear_last_n B=0 Y=eco_cmd_clear_last
+connect u_regs.cmd_clear_last$_DFF_PP0_/D eco_cmd_clear_last
+
+gate counters_n     o21ai@20 A1=eco_bus_rst_2 A2=0 B1=u_regs.counters_clear$_DFF_PP0_/D Y=eco_counters_clear_n
+gate counters       xor2@20  A=eco_counters_clear_n B=1 X=eco_counters_clear
+connect u_regs.counters_clear$_DFF_PP0_/D eco_counters_clear
+
+# host_req may fall but not rise: D AND (bus reset OR Q)
+gate host_req_n     o21ai@19 A1=eco_bus_rst_2 A2=u_regs.host_req$_DFFE_PP0P_/Q B1=u_regs.host_req$_DFFE_PP0P_/D Y=eco_host_req_n
+gate host_req       inv@19   A=eco_host_req_n Y=eco_host_req
+connect u_regs.host_req$_DFFE_PP0P_/D eco_host_req
+
+# access_error: D AND the bus reset, where its clock gate opens
+gate error_n        nand2@18 A=u_regs.access_error$_DFFE_PP0P_/D B=eco_bus_rst_2 Y=eco_access_error_n
+gate error          inv@18   A=eco_access_error_n Y=eco_access_error
+connect u_regs.access_error$_DFFE_PP0P_/D eco_access_error

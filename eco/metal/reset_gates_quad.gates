@@ -1,0 +1,36 @@
+# Design review P4, revision quad: the same change as reset_gates.gates on quad's layout, whose u_regs lies
+# along the lane at the inner corner, so the bus reset is carried over clusters 12, 18 and 23.
+
+# the bus reset, from a leaf of its tree beside the slave
+gate bus_rst_0      sg13g2_buf_4@12 A=u_axil.state[0]$_DFFE_PP0P_/RESET_B X=eco_bus_rst_0
+gate bus_rst_1      sg13g2_buf_4@18 A=eco_bus_rst_0 X=eco_bus_rst_1
+gate bus_rst_2      sg13g2_buf_4@23 A=eco_bus_rst_1 X=eco_bus_rst_2
+
+# commands: the data pin takes D AND the bus reset
+gate start_n        nand2@23 A=u_regs.cmd_start$_DFF_PP0_/D B=eco_bus_rst_2 Y=eco_cmd_start_n
+gate start          inv@23   A=eco_cmd_start_n Y=eco_cmd_start
+connect u_regs.cmd_start$_DFF_PP0_/D eco_cmd_start
+
+gate counters       mux2@23  A0=0 A1=u_regs.counters_clear$_DFF_PP0_/D S=eco_bus_rst_2 X=eco_counters_clear
+connect u_regs.counters_clear$_DFF_PP0_/D eco_counters_clear
+
+gate flush_n        a21oi@23 A1=u_regs.cmd_flush$_DFF_PP0_/D A2=eco_bus_rst_2 B1=0 Y=eco_cmd_flush_n
+gate flush          inv@23   A=eco_cmd_flush_n Y=eco_cmd_flush
+connect u_regs.cmd_flush$_DFF_PP0_/D eco_cmd_flush
+
+gate clear_image_n  nand2@24 A=u_regs.cmd_clear_image$_DFF_PP0_/D B=eco_bus_rst_2 Y=eco_cmd_clear_image_n
+gate clear_image    inv@24   A=eco_cmd_clear_image_n Y=eco_cmd_clear_image
+connect u_regs.cmd_clear_image$_DFF_PP0_/D eco_cmd_clear_image
+
+gate clear_last     mux2@24  A0=0 A1=u_regs.cmd_clear_last$_DFF_PP0_/D S=eco_bus_rst_2 X=eco_cmd_clear_last
+connect u_regs.cmd_clear_last$_DFF_PP0_/D eco_cmd_clear_last
+
+# host_req may fall but not rise: D AND (bus reset OR Q)
+gate host_req_n     o21ai@40 A1=eco_bus_rst_2 A2=u_regs.host_req$_DFFE_PP0P_/Q B1=u_regs.host_req$_DFFE_PP0P_/D Y=eco_host_req_n
+gate host_req       inv@40   A=eco_host_req_n Y=eco_host_req
+connect u_regs.host_req$_DFFE_PP0P_/D eco_host_req
+
+# access_error: D AND the bus reset, where its clock gate opens
+gate error_n        nand2@18 A=u_regs.access_error$_DFFE_PP0P_/D B=eco_bus_rst_1 Y=eco_access_error_n
+gate error          inv@18   A=eco_access_error_n Y=eco_access_error
+connect u_regs.access_error$_DFFE_PP0P_/D eco_access_error
