@@ -68,21 +68,32 @@ ECO_THREADS ?= $(LAYOUT_THREADS)
 ECO_STAGE_ENV = LAYOUT_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) LAYOUT_THREADS=$(ECO_THREADS)
 ECO_ENV = $(LAYOUT_ENV) $(ECO_STAGE_ENV)
 
-$(ECO_DIR)/rtl.done: $(wildcard rtl/*) $(ECO_REVISION_PATCHES) $(ECO_PATCH)
-	rm -rf $(ECO_DIR)/rtl $@
-	mkdir -p $(ECO_DIR)/rtl
+# the change's test cases: a patch of a copy of the testbench, and the plusargs of its added runs, one run a line
+ECO_TB_PATCH := $(wildcard eco/metal/$(ECO)_tb.patch)
+ECO_BENCH_RUNS := $(wildcard eco/metal/$(ECO).bench)
+
+$(ECO_DIR)/rtl.done: $(wildcard rtl/*) $(wildcard tb/*) $(ECO_REVISION_PATCHES) $(ECO_PATCH) $(ECO_TB_PATCH)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $@
+	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb
 	cp -p rtl/* $(ECO_DIR)/rtl/
-	for patch in $(ECO_REVISION_PATCHES) $(ECO_PATCH); do \
+	cp -p tb/* $(ECO_DIR)/tb/
+	for patch in $(ECO_REVISION_PATCHES) $(ECO_PATCH) $(ECO_TB_PATCH); do \
 	  patch -p1 -s -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
 
-# the sign-off design files, naming the patched copy
-$(ECO_DIR)/design.json $(ECO_DIR)/design_130.json &: $(ECO_DESIGNS) $(ECO_DIR)/rtl.done
+# the sign-off design files, naming the patched copies of the source and the testbench, with the added runs
+$(ECO_DIR)/design.json $(ECO_DIR)/design_130.json &: $(ECO_DESIGNS) $(ECO_DIR)/rtl.done $(ECO_BENCH_RUNS)
 	for pair in $(word 1,$(ECO_DESIGNS)):design.json $(word 2,$(ECO_DESIGNS)):design_130.json; do \
-	  python3 -c "import json, re, sys; d = json.load(open(sys.argv[1])); \
-	    d['files'] = [re.sub(r'^(build/quad/)?rtl/', sys.argv[3] + '/rtl/', f) for f in d['files']]; \
-	    json.dump(d, open(sys.argv[2], 'w'), indent=2)" $${pair%%:*} $(ECO_DIR)/$${pair##*:} $(ECO_DIR) || exit 1; \
+	  python3 -c "import json, re, sys; d = json.load(open(sys.argv[1])); folder = sys.argv[3]; \
+	    d['files'] = [re.sub(r'^(build/quad/)?rtl/', folder + '/rtl/', f) for f in d['files']]; \
+	    bench = d['bench']; \
+	    bench['files'] = [re.sub(r'^tb/', folder + '/tb/', f) for f in bench['files']]; \
+	    bench['inc'] = [folder + '/tb' if f == 'tb' else f for f in bench['inc']]; \
+	    runs = [line.strip() for line in open(sys.argv[4])] if sys.argv[4] else []; \
+	    bench['plusargs'] += [run for run in runs if run]; \
+	    json.dump(d, open(sys.argv[2], 'w'), indent=2)" $${pair%%:*} $(ECO_DIR)/$${pair##*:} $(ECO_DIR) "$(ECO_BENCH_RUNS)" \
+	  || exit 1; \
 	done
 
 metal-eco-synth: $(ECO_DIR)/rtl.done

@@ -1,8 +1,10 @@
+# named by the revision and grade whose limits it takes, so that each of the four runs keeps its own record
+name = "$limits-eco"
 # the feed points assume the chip's TopMetal2 straps cross the TopMetal1 straps every 100 um
 include = ["signoff/$limits.limits.toml", "signoff/power_sources.toml"]
-# a metal-only change on a revision's routed layout, named on the command line (-D eco=NAME; for revision
-# quad also -D base=build/layout_quad -D limits=dap_projector_quad_130). make patches the source into
-# build/metal_eco/NAME/rtl and writes the design file that names it
+# a metal-only change on a revision's routed layout, named on the command line by its build folder
+# (-D eco=NAME; for revision quad also -D base=build/layout_quad -D limits=dap_projector_quad_130). make patches the
+# source and the testbench into build/metal_eco/NAME and writes the design file that names them
 design = "build/metal_eco/$eco/design_130.json"
 # the bus clock is the core clock divided by two with rising edges aligned, and the tester drives both ports in shift
 related_clocks = [["clk_bus", "clk_core"], ["shift_bus", "shift_core"]]
