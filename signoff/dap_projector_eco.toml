@@ -24,9 +24,8 @@ gds = "build/metal_eco/$eco/final.gds"
 start = "$base/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-# a spare flop that the change takes into use joins a leaf of the clock tree, as the plan requires
-except = ["spare_*_sdfrbpq_*"]
-reason = "a metal-only change keeps every cell, the clock tree and the grid of the layout that it changes, and the chip's connections to it; a spare flop that it takes joins a leaf net of the tree, the one clock tree change that it may make"
+# a change that takes a spare flop lists it under except, since the flop's clock joins a leaf net of the tree
+reason = "a metal-only change keeps every cell, the clock tree and the grid of the layout that it changes, and the chip's connections to it"
 
 [[mode]]
 name = "func"
