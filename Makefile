@@ -78,6 +78,20 @@ define signoff_grades
 	  test $$first_status -eq 0 && test $$second_status -eq 0
 endef
 
+# four configurations side by side, four threads each: configuration and arguments, then folder, four times
+define signoff_four
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(2).log $(4).log $(6).log $(8).log
+	@signoff run $(1) -j 4 --out $(2) $(SIGNOFF_ARGS) > $(2).log 2>&1 & first=$$!; \
+	  signoff run $(3) -j 4 --out $(4) $(SIGNOFF_ARGS) > $(4).log 2>&1 & second=$$!; \
+	  signoff run $(5) -j 4 --out $(6) $(SIGNOFF_ARGS) > $(6).log 2>&1 & third=$$!; \
+	  signoff run $(7) -j 4 --out $(8) $(SIGNOFF_ARGS) > $(8).log 2>&1 & fourth=$$!; \
+	  status=0; \
+	  for job in $$first $$second $$third $$fourth; do wait $$job || status=1; done; \
+	  tail -q -n 1 $(2).log $(4).log $(6).log $(8).log; \
+	  test $$status -eq 0
+endef
+
 # the quad configurations name the patched source, so their design check follows the patch
 signoff-quick: quad-rtl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/quick
@@ -163,6 +177,31 @@ clean::
 # metal-only changes on the routed database of either revision
 include flow/metal_eco.mk
 
+# the metal-only change that the chip receives, made on the release layouts of both revisions, with its checks
+RELEASE_ECO := reset_gates
+RELEASE_ECO_MAKE = $(MAKE) --no-print-directory ECO=$(RELEASE_ECO)
+RELEASE_ECO_BASE_ARGS = -D eco=$(RELEASE_ECO)
+RELEASE_ECO_QUAD_ARGS = -D eco=$(RELEASE_ECO)_quad -D base=$(QUAD_LAYOUT_DIR)
+
+.PHONY: eco-layouts eco-checks eco-signoff
+eco-layouts: layout quad-layout
+	$(RELEASE_ECO_MAKE) metal-eco
+	$(RELEASE_ECO_MAKE) metal-eco ECO_REVISION=quad
+
+eco-checks: eco-layouts
+	$(RELEASE_ECO_MAKE) metal-eco-timing metal-eco-eq metal-eco-base-layers
+	$(RELEASE_ECO_MAKE) metal-eco-timing metal-eco-eq metal-eco-base-layers ECO_REVISION=quad
+
+# both grades of both changed layouts side by side
+eco-signoff: eco-checks signoff/power_sources.toml
+	$(RELEASE_ECO_MAKE) $(BUILD)/metal_eco/$(RELEASE_ECO)/design_130.json
+	$(RELEASE_ECO_MAKE) $(BUILD)/metal_eco/$(RELEASE_ECO)_quad/design_130.json ECO_REVISION=quad
+	$(call signoff_four, \
+	  signoff/$(TOP)_eco.toml $(RELEASE_ECO_BASE_ARGS) -D limits=$(TOP),$(BUILD)/signoff/eco_$(RELEASE_ECO), \
+	  signoff/$(TOP)_eco_130.toml $(RELEASE_ECO_BASE_ARGS) -D limits=$(TOP)_130,$(BUILD)/signoff/eco_$(RELEASE_ECO)_130, \
+	  signoff/$(TOP)_eco.toml $(RELEASE_ECO_QUAD_ARGS) -D limits=$(TOP)_quad,$(BUILD)/signoff/eco_$(RELEASE_ECO)_quad, \
+	  signoff/$(TOP)_eco_130.toml $(RELEASE_ECO_QUAD_ARGS) -D limits=$(TOP)_quad_130,$(BUILD)/signoff/eco_$(RELEASE_ECO)_quad_130)
+
 # GDS, LEF, Liberty and SPEF of each corner, netlist, and constraints and sign-off report of each speed grade,
 # of both revisions, in build/handoff
 QUAD_SIGNOFF_REPORTS := HANDOFF_SIGNOFF_REPORT_118=$(BUILD)/signoff/quad/report.json \
@@ -197,14 +236,18 @@ signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
 	python3 signoff/power_sources.py $< > $@.new
 	mv $@.new $@
 
-# the project's own checks run first, then the whole sign-off, of the base and then of quad;
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the project's own checks run first, then the whole sign-off of both release layouts at both grades, four
+# configurations side by side, and then that of both changed layouts; SIGNOFF_ARGS=--record renews
+# runs/signoff.csv
 signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-state-final scan-sim scan-sim-final \
   floorplan-check eq eq-final
-	$(call signoff_grades,$(SIGNOFF_CONFIG),$(SIGNOFF_130_CONFIG),$(BUILD)/signoff/$(TOP),$(BUILD)/signoff/$(TOP)_130)
-	$(MAKE) --no-print-directory quad-signoff
+	$(MAKE) --no-print-directory quad-layout quad-same-floorplan
 	$(MAKE) --no-print-directory quad-checks
 	$(MAKE) --no-print-directory clock-agreement
+	$(MAKE) --no-print-directory eco-checks
+	$(call signoff_four,$(SIGNOFF_CONFIG),$(BUILD)/signoff/$(TOP),$(SIGNOFF_130_CONFIG),$(BUILD)/signoff/$(TOP)_130, \
+	  $(QUAD_CONFIG),$(BUILD)/signoff/quad,$(QUAD_130_CONFIG),$(BUILD)/signoff/quad_130)
+	$(MAKE) --no-print-directory eco-signoff
 
 clean::
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR)
