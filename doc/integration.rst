@@ -241,7 +241,9 @@ Duties of the host
 
 SRAM contents are unknown after power-up and survive both resets. After power-up, and after every core reset, the host must clear the images and the last-time table (``CLEAR_IMAGE`` and ``CLEAR_LAST``) before the next scan starts, and load the calibration table and the matrix if they were not loaded before. In revision ``quad`` the calibration rows also carry the quadratic coefficients, zero where no term is wanted.
 
-The host must not start an AXI4-Lite access while it asserts the core reset. The internal core reset can assert at a core edge between two bus edges, and the ready outputs then fall within that bus cycle, on a path that no timing check covers, so the host could see a ready that the block no longer takes. Likewise, the host must not assert the bus reset while an access is in flight. The slave's access registers clear at slightly different times, and a command register can take a half-cleared write as a command (design review, P4).
+The host must not start an AXI4-Lite access while it asserts the core reset. The internal core reset can assert at a core edge between two bus edges, and the ready outputs then fall within that bus cycle, on a path that no timing check covers, so the host could see a ready that the block no longer takes. No change in the metal layers can close this at 130 MHz (design review, P3).
+
+The bus reset may be asserted at any time, also while an access is in flight, for example by a watchdog that resets the bus master. The access's response is then lost, and a write that the core had already started may or may not take effect, but from the first core edge after the internal bus reset asserts the block starts no command, raises no table request and prepares no error response, on paths that sign-off times (design review, P4). Release 1.3's layouts lack this gating, and a chip that receives them must keep the bus reset from asserting while an access is in flight.
 
 The host must set ``IDLE_LIMIT`` below half a timestamp wrap in core cycles, that is below 2^19 x F / f, where F is the core clock frequency of the speed grade and f is the rate at which the front end's timestamps count. Otherwise a quiet period can leave the block's reference time behind the timestamps, and events after it can be dropped as pileup. Zero turns the advance off.
 

@@ -35,7 +35,7 @@ Link ready outputs                    low                                  uncha
 
 While either internal reset is asserted, every AXI4-Lite ready output (``axil_awready``, ``axil_wready``, ``axil_arready``) is low. The internal core reset can assert at a core edge between two bus edges, and the ready outputs then fall within that bus cycle, so the host must not start an access while it asserts the core reset. While the core reset is asserted, every ``linkN_ready`` and ``drain_tvalid`` is low. A write that the slave accepted before a bus reset, and that the core has already started, may or may not take effect; the order is free.
 
-From the first core edge after the internal bus reset asserts until it releases, the core starts no command (``START``, ``FLUSH``, ``CLEAR_IMAGE``, ``CLEAR_LAST``, ``CLEAR_COUNTERS``), raises no table request and prepares no error response from the slave's access registers. A table request raised before that edge completes. A write that the core had not started by that edge does not take effect. The synchronized bus reset reaches these registers as a data signal, so a bus reset that meets an access can never start a command that the host did not write.
+From the first core edge after the internal bus reset asserts until it releases, the core starts no access, no command (``START``, ``FLUSH``, ``CLEAR_IMAGE``, ``CLEAR_LAST``, ``CLEAR_COUNTERS``) and no table request, and prepares no error response from the slave's access registers. A table request raised before that edge completes. A write that the core had not started by that edge does not take effect, and no register or table row takes part of it. The synchronized bus reset reaches these registers as a data signal, so a bus reset that meets an access can never start a command that the host did not write.
 
 The minimum low time of each reset port is 16 ``clk_bus`` cycles (32 ``clk_core`` cycles). This covers the two-stage synchronizer in each domain, the longest table access in the core (under 20 core cycles) and the SLVERR completion. After both ports are high, the slave accepts an access presented in any later bus cycle. An access presented earlier is held by its valid signal, as AXI4-Lite requires, and is then accepted.
 

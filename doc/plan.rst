@@ -42,7 +42,7 @@ The two speed grades share one layout of each revision. The constraints take the
 
 The chip delivers ``clk_bus`` with its rising edges aligned to those of ``clk_core`` at the block boundary, so the two clocks are synchronous. Paths between them are timed at their real relationship, which is one core period in either direction, and need no synchronizer. Only ``axil_slave`` runs on ``clk_bus``. Its requests reach ``ctrl_regs`` as registered signals, and answers return the same way.
 
-Each reset port is active low and feeds a two-flop synchronizer clocked by the clock of its domain. The port drives the data input of the first flop, not a reset pin, so assertion is synchronized as well as release. The internal reset falls at the second clock edge after the port falls and rises at the second edge after the port rises. It drives the reset pins of its domain's registers and changes only just after a clock edge, so it is timed for recovery and removal like a data path. The paths from a clear pin through its register to the register's loads are not timed, and the reset tree is slow, so the synchronized core reset also gates every SRAM enable, ``linkN_ready`` and ``drain_tvalid`` as a data signal. Each of them is then low at the first edge after the reset asserts, on a timed path. In the same way the synchronized bus reset gates the data inputs of the command registers of ``ctrl_regs``, of ``access_error`` and of the raising of ``host_req``, because a bus reset during an access clears the slave's access registers through their clear pins at times that differ by register, and the core decodes those registers on the core clock. From the first core edge after the bus reset asserts, no command starts, no table request is raised and no error response is prepared, on a bus-to-core path of one core period that sign-off times. SRAM enables, the AXI4-Lite ready outputs and the SLVERR logic see only synchronized resets. In mode ``shift``, ``test_mode`` selects the reset port in place of the synchronizer output, so the tester drives every reset pin directly. Both clocks must run while either reset is asserted, because the synchronizers need their edges.
+Each reset port is active low and feeds a two-flop synchronizer clocked by the clock of its domain. The port drives the data input of the first flop, not a reset pin, so assertion is synchronized as well as release. The internal reset falls at the second clock edge after the port falls and rises at the second edge after the port rises. It drives the reset pins of its domain's registers and changes only just after a clock edge, so it is timed for recovery and removal like a data path. The paths from a clear pin through its register to the register's loads are not timed, and the reset tree is slow, so the synchronized core reset also gates every SRAM enable, ``linkN_ready`` and ``drain_tvalid`` as a data signal. Each of them is then low at the first edge after the reset asserts, on a timed path. A bus reset during an access clears the slave's access registers through their clear pins at times that differ by register, while the core decodes them on the core clock. The synchronized bus reset therefore closes the slave's request where it enters ``ctrl_regs``, so that from the first core edge after the bus reset asserts no access starts there and none is left waiting, and it also gates the data inputs of the command registers, of ``access_error`` and of the raising of ``host_req``, so that no late path through the decode reaches them. No command starts, no table request is raised and no error response is prepared from that edge, on bus-to-core paths of one core period that sign-off times. In the same way the slave reads ``core_active`` through a gate that the synchronized core reset closes, so that an access that the slave has accepted is answered with SLVERR at the next bus edge whatever the cleared core registers do in that cycle. SRAM enables, the AXI4-Lite ready outputs and the SLVERR logic see only synchronized resets. In mode ``shift``, ``test_mode`` selects the reset port in place of the synchronizer output, so the tester drives every reset pin directly. Both clocks must run while either reset is asserted, because the synchronizers need their edges.
 
 A core reset empties the link registers, FIFOs and pipeline, returns registers, counters and pointers to their reset values, releases the drain places and stops the scan. The bus domain receives the synchronized core reset as a registered signal. The synchronized core reset also clears a bus register at once, which holds the AXI4-Lite ready outputs low and sets again at the first bus edge after the release. The ready outputs are thus timed in the bus clock alone, except when the core reset asserts at a core edge between two bus edges: they then fall within that bus cycle, through the register's clear pin, on a path that timing does not check. While the core reset is asserted, an access that the slave has already accepted is answered with SLVERR at the next bus edge. A bus reset alone returns ``axil_slave`` to idle and leaves the core running. SRAM contents survive both resets. The effect of each reset at the ports is tabled in the interface specification.
 

@@ -1,7 +1,8 @@
-# Design review P4, base revision: the synchronized bus reset holds the command registers, access_error and the
-# raising of host_req inactive from the first core edge after it asserts, through a gate at each register's data
-# pin (eco/metal/reset_gates.patch). The bus reset's tree lies beside the slave, so its signal is carried to
-# u_regs by three buffers of clusters on the way.
+# Design review P4, base revision (eco/metal/reset_gates.patch): from the first core edge after the synchronized
+# bus reset asserts, u_regs takes no request from the slave, and its command registers, access_error and the
+# raising of host_req are held inactive by a gate at each register's data pin. The slave takes the core as
+# inactive from the first edge after the core reset asserts. The bus reset's tree lies beside the slave, so its
+# signal is carried to u_regs by three buffers of clusters on the way.
 
 # the bus reset, from a leaf of its tree beside the slave, over clusters 12, 33 and 19
 gate bus_rst_0      sg13g2_buf_4@12 A=u_axil.state[0]$_DFFE_PP0P_/RESET_B X=eco_bus_rst_0
@@ -37,3 +38,16 @@ connect u_regs.host_req$_DFFE_PP0P_/D eco_host_req
 gate error_n        nand2@18 A=u_regs.access_error$_DFFE_PP0P_/D B=eco_bus_rst_2 Y=eco_access_error_n
 gate error          inv@18   A=eco_access_error_n Y=eco_access_error
 connect u_regs.access_error$_DFFE_PP0P_/D eco_access_error
+
+# requests: the bus reset closes access_req where it leaves the slave for u_regs (rebuffer7309 feeds u_regs
+# alone), so that from the first core edge after it asserts no access starts and no access ends
+gate request        mux2@12  A0=0 A1=u_axil.access_req$_DFFE_PP0P_/Q S=eco_bus_rst_0 X=eco_access_open
+connect rebuffer7309/A eco_access_open
+
+# the slave's view of core_active, closed by the synchronized core reset from a leaf of its tree beside the slave
+gate active_n       nand2@12 A=u_regs.core_active$_DFF_PP0_/Q B=u_axil.ready_enable$_DFF_PP0_/RESET_B Y=eco_slave_core_active_n
+gate active         inv@12   A=eco_slave_core_active_n Y=eco_slave_core_active
+connect u_axil._269_/A1 eco_slave_core_active
+connect u_axil._501_/C eco_slave_core_active
+connect u_axil._499_/B eco_slave_core_active
+connect u_axil._280_/B_N eco_slave_core_active

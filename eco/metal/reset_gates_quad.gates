@@ -34,3 +34,16 @@ connect u_regs.host_req$_DFFE_PP0P_/D eco_host_req
 gate error_n        nand2@18 A=u_regs.access_error$_DFFE_PP0P_/D B=eco_bus_rst_1 Y=eco_access_error_n
 gate error          inv@18   A=eco_access_error_n Y=eco_access_error
 connect u_regs.access_error$_DFFE_PP0P_/D eco_access_error
+
+# requests: the bus reset closes access_req at the two gates of u_regs that take it (rebuffer8359 also feeds the
+# slave's own next state), so that from the first core edge after it asserts no access starts and no access ends
+gate request        mux2@18  A0=0 A1=rebuffer8359/X S=eco_bus_rst_1 X=eco_access_open
+connect u_regs._3302_/A eco_access_open
+connect u_regs._1671_/B eco_access_open
+
+# the slave's view of core_active, closed by the synchronized core reset from a leaf of its tree beside the slave
+gate active         mux2@12  A0=0 A1=u_regs.core_active$_DFF_PP0_/Q S=u_axil.ready_enable$_DFF_PP0_/RESET_B X=eco_slave_core_active
+connect u_axil._265_/A1 eco_slave_core_active
+connect u_axil._489_/B eco_slave_core_active
+connect u_axil._488_/B eco_slave_core_active
+connect u_axil._278_/B_N eco_slave_core_active
