@@ -1,8 +1,9 @@
-# Design review P4, base revision (eco/metal/reset_gates.patch): from the first core edge after the synchronized
-# bus reset asserts, u_regs takes no request from the slave, and its command registers, access_error and the
-# raising of host_req are held inactive by a gate at each register's data pin. The slave takes the core as
-# inactive from the first edge after the core reset asserts. The bus reset's tree lies beside the slave, so its
-# signal is carried to u_regs by three buffers of clusters on the way.
+# Design review P4, base revision (eco/metal/reset_gates.patch). From the first core edge after the synchronized
+# bus reset asserts, u_regs starts no access and leaves none waiting, its command registers and the raising of
+# host_req are held inactive, and the clock gate of its access fields stays closed, each by a gate at the
+# register's own input. The slave takes the core as inactive from the first edge after the core reset asserts.
+# The bus reset's tree lies beside the slave, so its signal is carried to u_regs by three buffers of clusters on
+# the way.
 
 # the bus reset, from a leaf of its tree beside the slave, over clusters 12, 33 and 19
 gate bus_rst_0      sg13g2_buf_4@12 A=u_axil.state[0]$_DFFE_PP0P_/RESET_B X=eco_bus_rst_0
@@ -34,15 +35,20 @@ gate host_req_n     o21ai@19 A1=eco_bus_rst_2 A2=u_regs.host_req$_DFFE_PP0P_/Q B
 gate host_req       inv@19   A=eco_host_req_n Y=eco_host_req
 connect u_regs.host_req$_DFFE_PP0P_/D eco_host_req
 
-# access_error: D AND the bus reset, where its clock gate opens
-gate error_n        nand2@18 A=u_regs.access_error$_DFFE_PP0P_/D B=eco_bus_rst_2 Y=eco_access_error_n
-gate error          inv@18   A=eco_access_error_n Y=eco_access_error
-connect u_regs.access_error$_DFFE_PP0P_/D eco_access_error
+# access state: in IDLE (00) or DONE (11) the bus reset sends it to IDLE; TABLE and READ go on, since their next
+# state does not depend on the request. Each bit takes D AND (bus reset OR state[1] XOR state[0])
+gate state_busy     xor2@18  A=u_regs.state[1]$_DFFE_PP0P_/Q B=u_regs.state[0]$_DFFE_PP0P_/Q X=eco_state_busy
+gate state_idle     nor2@18  A=eco_bus_rst_1 B=eco_state_busy Y=eco_state_to_idle
+gate state_0        mux2@18  A0=u_regs.state[0]$_DFFE_PP0P_/D A1=0 S=eco_state_to_idle X=eco_state_0
+connect u_regs.state[0]$_DFFE_PP0P_/D eco_state_0
+gate state_1_n      o21ai@18 A1=eco_bus_rst_1 A2=eco_state_busy B1=u_regs.state[1]$_DFFE_PP0P_/D Y=eco_state_1_n
+gate state_1        inv@18   A=eco_state_1_n Y=eco_state_1
+connect u_regs.state[1]$_DFFE_PP0P_/D eco_state_1
 
-# requests: the bus reset closes access_req where it leaves the slave for u_regs (rebuffer7309 feeds u_regs
-# alone), so that from the first core edge after it asserts no access starts and no access ends
-gate request        mux2@12  A0=0 A1=u_axil.access_req$_DFFE_PP0P_/Q S=eco_bus_rst_0 X=eco_access_open
-connect rebuffer7309/A eco_access_open
+# the access fields' clock gate: enable (E AND bus reset) OR core reset, from a core reset leaf beside it
+gate load_n         nand2@19 A=u_regs.u_access_gate.u_cell/GATE B=eco_bus_rst_2 Y=eco_access_load_n
+gate load           a21oi@19 A1=eco_access_load_n A2=net13647 B1=0 Y=eco_access_load
+connect u_regs.u_access_gate.u_cell/GATE eco_access_load
 
 # the slave's view of core_active, closed by the synchronized core reset from a leaf of its tree beside the slave
 gate active_n       nand2@12 A=u_regs.core_active$_DFF_PP0_/Q B=u_axil.ready_enable$_DFF_PP0_/RESET_B Y=eco_slave_core_active_n

@@ -11,52 +11,18 @@
    // access from the bus slave
    input  logic            access_req,
    input  logic            access_write,
-@@ -113,6 +117,7 @@
-   logic [4:0]  command;
-   logic        command_ok;
-   logic        counters_clear;
-+  logic        access_open;
-   logic        access_start;
-   logic        control_write;
-   logic        access_load;
-@@ -197,7 +202,10 @@
-     end
-   end
- 
--  assign access_start = (state == ACCESS_IDLE) & access_req;
-+  // a bus reset clears the slave's access registers through their clear pins at times that differ by register,
-+  // so from the first core edge after it asserts the core takes no request from them
-+  assign access_open = access_req & bus_rst_n;
-+  assign access_start = (state == ACCESS_IDLE) & access_open;
-   assign control_write = access_start & access_write & region_regs & (access_addr[9:0] == REG_CONTROL[11:2]);
- 
-   // access sequence
-@@ -219,7 +227,7 @@
- 
-       case (state)
-         ACCESS_IDLE: begin
--          if (access_req) begin
-+          if (access_open) begin
-             state <= ACCESS_DONE;
-             if (table_hit && !st_running) begin
-               host_req <= 1'b1;
-@@ -252,13 +260,27 @@
-         end
- 
-         ACCESS_DONE: begin
--          if (!access_req) begin
-+          if (!access_open) begin
-             state <= ACCESS_IDLE;
-           end
-         end
+@@ -259,13 +263,32 @@
  
          default: state <= ACCESS_IDLE;
        endcase
 +
-+      // the command registers and the raising of a table request also take the bus reset at their own inputs,
-+      // so that no late path through the decode can reach them; a request already raised stays until its
-+      // acknowledge
++      // a bus reset clears the slave's access registers through their clear pins at times that differ by
++      // register, so from the first core edge after it asserts no access starts and none is left waiting, and
++      // no command or table request is raised; a request already raised stays until its acknowledge
 +      if (!bus_rst_n) begin
++        if (state == ACCESS_IDLE || state == ACCESS_DONE) begin
++          state <= ACCESS_IDLE;
++        end
 +        cmd_start <= 1'b0;
 +        cmd_flush <= 1'b0;
 +        cmd_clear_image <= 1'b0;
@@ -69,27 +35,16 @@
      end
    end
  
-@@ -292,7 +314,7 @@
-     end else begin
-       case (state)
-         ACCESS_IDLE: begin
--          if (access_req) begin
-+          if (access_open) begin
-             access_rdata <= '0;
-             access_error <= 1'b0;
-             if (table_hit && !st_running) begin
-@@ -346,6 +368,11 @@
+   // access data, settings and table request fields
+   // these load only when an access starts or while a table read is awaited; every gate below
+   // also opens in reset, so that a reset already asserted when simulation starts is applied
+-  assign access_load = access_start | (state == ACCESS_READ) | ~rst_n;
++  // a bus reset closes the gate, so that no setting, table field or error response is loaded from the slave's
++  // access registers while they clear
++  assign access_load = ((access_start | (state == ACCESS_READ)) & bus_rst_n) | ~rst_n;
  
-         default: ;
-       endcase
-+
-+      // no error response is prepared from the first core edge after a bus reset asserts
-+      if (!bus_rst_n) begin
-+        access_error <= 1'b0;
-+      end
-     end
-   end
- 
+   clock_gate u_access_gate (
+     .clk     (clk_core),
 --- a/rtl/dap_projector.sv
 +++ b/rtl/dap_projector.sv
 @@ -86,6 +86,7 @@

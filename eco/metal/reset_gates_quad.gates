@@ -30,16 +30,19 @@ gate host_req_n     o21ai@40 A1=eco_bus_rst_2 A2=u_regs.host_req$_DFFE_PP0P_/Q B
 gate host_req       inv@40   A=eco_host_req_n Y=eco_host_req
 connect u_regs.host_req$_DFFE_PP0P_/D eco_host_req
 
-# access_error: D AND the bus reset, where its clock gate opens
-gate error_n        nand2@18 A=u_regs.access_error$_DFFE_PP0P_/D B=eco_bus_rst_1 Y=eco_access_error_n
-gate error          inv@18   A=eco_access_error_n Y=eco_access_error
-connect u_regs.access_error$_DFFE_PP0P_/D eco_access_error
+# access state: in IDLE or DONE the bus reset sends it to IDLE, as in the base
+gate state_busy     xor2@18  A=u_regs.state[1]$_DFFE_PP0P_/Q B=u_regs.state[0]$_DFFE_PP0P_/Q X=eco_state_busy
+gate state_idle     nor2@18  A=eco_bus_rst_1 B=eco_state_busy Y=eco_state_to_idle
+gate state_0        mux2@18  A0=u_regs.state[0]$_DFFE_PP0P_/D A1=0 S=eco_state_to_idle X=eco_state_0
+connect u_regs.state[0]$_DFFE_PP0P_/D eco_state_0
+gate state_1_n      o21ai@18 A1=eco_bus_rst_1 A2=eco_state_busy B1=u_regs.state[1]$_DFFE_PP0P_/D Y=eco_state_1_n
+gate state_1        inv@18   A=eco_state_1_n Y=eco_state_1
+connect u_regs.state[1]$_DFFE_PP0P_/D eco_state_1
 
-# requests: the bus reset closes access_req at the two gates of u_regs that take it (rebuffer8359 also feeds the
-# slave's own next state), so that from the first core edge after it asserts no access starts and no access ends
-gate request        mux2@18  A0=0 A1=rebuffer8359/X S=eco_bus_rst_1 X=eco_access_open
-connect u_regs._3302_/A eco_access_open
-connect u_regs._1671_/B eco_access_open
+# the access fields' clock gate: enable (E AND bus reset) OR core reset, from a core reset leaf beside it
+gate load_n         nand2@21 A=u_regs.u_access_gate.u_cell/GATE B=eco_bus_rst_2 Y=eco_access_load_n
+gate load           a21oi@21 A1=eco_access_load_n A2=net14202 B1=0 Y=eco_access_load
+connect u_regs.u_access_gate.u_cell/GATE eco_access_load
 
 # the slave's view of core_active, closed by the synchronized core reset from a leaf of its tree beside the slave
 gate active         mux2@12  A0=0 A1=u_regs.core_active$_DFF_PP0_/Q S=u_axil.ready_enable$_DFF_PP0_/RESET_B X=eco_slave_core_active
