@@ -4,7 +4,8 @@
 ECO ?=
 ECO_REVISION ?= base
 
-.PHONY: metal-eco metal-eco-synth metal-eco-timing metal-eco-eq metal-eco-base-layers metal-eco-signoff metal-eco-faults
+.PHONY: metal-eco metal-eco-synth metal-eco-timing metal-eco-eq metal-eco-base-layers metal-eco-signoff metal-eco-faults \
+  metal-eco-reset-paths
 
 clean::
 	rm -rf $(BUILD)/metal_eco
@@ -31,7 +32,7 @@ metal-eco-faults: $(BUILD)/layout/final.odb flow/metal_eco.tcl
 	$(call metal_eco_fault,fanout,drives 9 loads)
 
 ifeq ($(ECO),)
-metal-eco metal-eco-synth metal-eco-timing metal-eco-eq metal-eco-base-layers metal-eco-signoff:
+metal-eco metal-eco-synth metal-eco-timing metal-eco-eq metal-eco-base-layers metal-eco-signoff metal-eco-reset-paths:
 	@echo "$@: name the change, as in make $@ ECO=NAME" >&2
 	@exit 1
 else
@@ -63,8 +64,9 @@ endif
 # the sub-make synthesizes and proves the patched source; the revision's own layout stages stay as they are
 ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eq RTL_FILES="$(ECO_RTL_FILES)" \
   LAYOUT_DIR=$(ECO_BASE) LAYOUT_NETLIST=$(ECO_BASE_NETLIST)
-# the change's own thread count, so that running it beside other work leaves the layout stages' stamps alone
-ECO_THREADS ?= $(LAYOUT_THREADS)
+# the change's own thread count, pinned so that its routing repeats exactly, and apart from LAYOUT_THREADS,
+# which is part of every layout stage's stamp
+ECO_THREADS ?= 4
 ECO_STAGE_ENV = LAYOUT_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) LAYOUT_THREADS=$(ECO_THREADS)
 ECO_ENV = $(LAYOUT_ENV) $(ECO_STAGE_ENV)
 
@@ -136,6 +138,23 @@ $(ECO_DIR)/paths.log: $(ECO_DIR)/final_timing.log $(ECO_DIR)/changed_nets.txt fl
 	@cat $@
 
 metal-eco-timing: $(ECO_DIR)/paths.log
+
+# paths from each synchronized reset through the clear pins, on the changed layout, as make reset-paths times
+# them on a final layout
+metal-eco-reset-paths: $(ECO_DIR)/final_timing.log flow/reset_paths.tcl
+	@rm -f $(ECO_DIR)/reset_paths.txt
+	@for grade in $(RESET_GRADES); do \
+	  name=$${grade%%:*}; period=$${grade##*:}; \
+	  for entry in $(RESET_CORNERS); do \
+	    corner=$${entry%%:*}; spef=$${entry##*:}; log=$(ECO_DIR)/reset_paths_$${name}_$${corner}.log; \
+	    $(ECO_ENV) SDC=$(LAYOUT_SDC) CORE_PERIOD=$${period} RESET_CORNER=$${corner} RESET_SPEF=$(ECO_DIR)/$${spef}.spef \
+	      RESET_OUT=$(ECO_DIR)/reset_paths_$${name}_$${corner}.tsv $(PNR) -exit flow/reset_paths.tcl > $${log} 2>&1 \
+	      || { tail -5 $${log}; exit 1; }; \
+	    grep -q "^reset_paths done" $${log} || { echo "reset paths: $${log} has no closing line"; exit 1; }; \
+	    grep "^reset_paths " $${log} >> $(ECO_DIR)/reset_paths.txt; \
+	  done; \
+	done
+	@cat $(ECO_DIR)/reset_paths.txt
 
 # the changed netlist against the patched source, with the hints of its own synthesis
 metal-eco-eq: $(ECO_DIR)/final.v metal-eco-synth
