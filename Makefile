@@ -202,30 +202,15 @@ eco-signoff: eco-checks signoff/power_sources.toml
 	  signoff/$(TOP)_eco.toml $(RELEASE_ECO_QUAD_ARGS) -D limits=$(TOP)_quad,$(BUILD)/signoff/eco_$(RELEASE_ECO)_quad, \
 	  signoff/$(TOP)_eco_130.toml $(RELEASE_ECO_QUAD_ARGS) -D limits=$(TOP)_quad_130,$(BUILD)/signoff/eco_$(RELEASE_ECO)_quad_130)
 
-# GDS, LEF, Liberty and SPEF of each corner, netlist, and constraints and sign-off report of each speed grade,
-# of both revisions, in build/handoff
-QUAD_SIGNOFF_REPORTS := HANDOFF_SIGNOFF_REPORT_118=$(BUILD)/signoff/quad/report.json \
-  HANDOFF_SIGNOFF_REPORT_130=$(BUILD)/signoff/quad_130/report.json
-
-.PHONY: handoff
-handoff: layout quad-layout
-	$(MAKE) --no-print-directory handoff-views
-	$(QUAD_MAKE) handoff-views HANDOFF_NAME=$(TOP)_quad $(QUAD_SIGNOFF_REPORTS)
-	$(MAKE) --no-print-directory handoff-check-fault
-	$(MAKE) --no-print-directory handoff-constraints-fault
-	$(MAKE) --no-print-directory handoff-compare
-	$(MAKE) --no-print-directory handoff-model
-	$(QUAD_MAKE) handoff-model HANDOFF_NAME=$(TOP)_quad
-
-# figures of the integration notes, from both final layouts and the sign-off reports of both speed grades
+# figures of the integration notes, from both handed-off layouts and the sign-off reports of both speed grades
 .PHONY: integration-figures
-integration-figures: layout quad-layout
-	$(MAKE) --no-print-directory clock-insertion
-	$(QUAD_MAKE) clock-insertion
+integration-figures: $(HANDOFF_LAYOUTS)
+	$(HANDOFF_MAKE_base) clock-insertion
+	$(HANDOFF_MAKE_quad) clock-insertion
 	python3 flow/integration_figures.py doc/integration_figures.rst \
-	  --revision base $(LAYOUT_DIR) --revision quad $(QUAD_LAYOUT_DIR) \
-	  --signoff base $(BUILD)/signoff/$(TOP)/report.json --signoff base $(BUILD)/signoff/$(TOP)_130/report.json \
-	  --signoff quad $(BUILD)/signoff/quad/report.json --signoff quad $(BUILD)/signoff/quad_130/report.json \
+	  --revision base $(HANDOFF_LAYOUT_base) --revision quad $(HANDOFF_LAYOUT_quad) \
+	  $(foreach run,$(HANDOFF_SIGNOFF_base),--signoff base $(BUILD)/signoff/$(run)/report.json) \
+	  $(foreach run,$(HANDOFF_SIGNOFF_quad),--signoff quad $(BUILD)/signoff/$(run)/report.json) \
 	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
 # continuous integration
@@ -243,8 +228,9 @@ signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-stat
   floorplan-check eq eq-final
 	$(MAKE) --no-print-directory quad-layout quad-same-floorplan
 	$(MAKE) --no-print-directory quad-checks
-	$(MAKE) --no-print-directory clock-agreement
+	$(MAKE) --no-print-directory clock-agreement HANDOFF_SOURCE=release
 	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory clock-agreement
 	$(call signoff_four,$(SIGNOFF_CONFIG),$(BUILD)/signoff/$(TOP),$(SIGNOFF_130_CONFIG),$(BUILD)/signoff/$(TOP)_130, \
 	  $(QUAD_CONFIG),$(BUILD)/signoff/quad,$(QUAD_130_CONFIG),$(BUILD)/signoff/quad_130)
 	$(MAKE) --no-print-directory eco-signoff

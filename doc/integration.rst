@@ -213,7 +213,7 @@ Both revisions carry the same 492 spare cells in 41 clusters at the same places,
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both revisions, into ``build/handoff/dap_projector/`` and ``build/handoff/dap_projector_quad/``, with the same file names in each. Each corner's timing model is written in a session of its own, with that corner's parasitics, from the functional constraints without their driving cells. The models do not depend on the period, so one set serves both grades.
+``make handoff`` builds every view of both revisions, into ``build/handoff/dap_projector/`` and ``build/handoff/dap_projector_quad/``, with the same file names in each. The views are those of the layouts that carry the metal-only change that the release delivers, as the design specification describes under Metal-only changes. Each corner's timing model is written in a session of its own, with that corner's parasitics, from the functional constraints without their driving cells. The models do not depend on the period, so one set serves both grades.
 
 ================== ========================================================================
 View               Contents

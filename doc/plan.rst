@@ -325,6 +325,13 @@ Each new cell takes the free spare of its function nearest the centroid of the p
 
 ``make metal-eco-timing`` extracts the changed layout and times the paths through the changed nets at both grades. ``make metal-eco-eq`` proves the changed netlist equal to the patched RTL, and ``make metal-eco-signoff`` runs ``signoff/dap_projector_eco.toml`` and ``signoff/dap_projector_eco_130.toml``. These include the limits of the changed revision, name the patched RTL through a design file that make writes, and compare the layout with the revision's final DEF in their ``[frozen]`` table. Cells, placement, the clock tree apart from the spare flops that join it, ports, pins, outline and everything on TopMetal1 and above must be as before. ``make metal-eco-base-layers`` compares every layer that is not metal or via in the GDS before and after. ``make metal-eco-faults`` runs the stage on four changes in ``tests/cases/metal_eco`` that it must refuse. The stage was qualified on a trial change that is not delivered (run record 017).
 
+A release that delivers a change hands off the changed layouts of both revisions. ``HANDOFF_ECO`` names the change (``reset_gates``), and ``HANDOFF_SOURCE`` selects the layouts that the hand-off targets take: ``eco``, the default, for ``build/metal_eco/NAME`` and ``build/metal_eco/NAME_quad``, or ``release`` for the layouts as the stages built them. A changed layout's folder has no layout stage rules, so make reads its files as they stand and never runs a stage in it, and ``LAYOUT_FROZEN=1`` reads any other layout folder the same way. Make fails where a file of the changed layout is missing, where its extraction is older than its database, or where the digests in its ``metal_eco.inputs`` no longer match the revision's final database, the gates file and the stage's scripts. The change must then be made again.
+
+* ``make handoff`` writes and checks the views of both changed layouts. Each grade's report comes from the change's sign-off runs (``build/signoff/eco_NAME``, ``eco_NAME_130``, ``eco_NAME_quad`` and ``eco_NAME_quad_130``), and the read-back requires it to be a run of ``dap_projector_eco`` or ``dap_projector_eco_130`` that lists the handed-off final DEF among its inputs with the DEF's present digest. Both revisions' runs have the same names, so a copy of the views that holds the other revision's reports must fail on the reports.
+* ``make dropin-compare`` compares each changed final DEF with the earlier release's and lists the spares that the change took. A spare is taken when one of its inputs has left its tie net or its output drives a net. The list must equal the spares that the stage reports taken in ``metal_eco.log``, and it must be empty for a layout as the stages built it.
+* ``make clock-agreement`` measures the clock insertion of both changed layouts and of the layouts that they change, applies the 50 ps rule to the changed layouts, and prints the chip's mean register arrival of each clock and corner for both pairs side by side.
+* ``make eco-pictures`` draws each changed layout dimmed, with the taken spares in red and the wires of the nets in ``changed_nets.txt`` in yellow, into ``final.png`` of the change's folder, and copies the pictures to ``doc/images/layout_eco.png`` and ``layout_eco_quad.png``.
+
 
 Sizes and margins
 -----------------

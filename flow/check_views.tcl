@@ -134,17 +134,25 @@ if {[regexp {^grade_(\d+)_\w+$} $part -> grade]} {
   }
   verdict [expr {!$faults}] sdc "[file tail $constraints] clocks: [join $found ", "]"
 
-  # the grade's own sign-off report; the timer's Tcl has no JSON reader, so Python reads it
+  # the grade's own sign-off report, of the expected run and on the final DEF of the layout handed off; the
+  # timer's Tcl has no JSON reader, so Python reads it
+  set runs [string map {: " "} $::env(HANDOFF_RUNS)]
+  set run [expr {[dict exists $runs $grade] ? [dict get $runs $grade] : "none"}]
+  set layout_def $layout_dir/final.def
   set report $views/signoff_$grade.json
-  set reader {import json, sys; report = json.load(open(sys.argv[1]))
-print(report.get("name", "none"), report.get("verdict", "none"), report.get("figures", {}).get("period_clk_core_ns", "none"))}
-  if {[catch {exec python3 -c $reader $report} content] || [llength $content] != 3} {
+  set reader {import hashlib, json, sys; report = json.load(open(sys.argv[1]))
+signed = report.get("inputs", {}).get(sys.argv[2])
+digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest()
+print(report.get("name", "none"), report.get("verdict", "none"), report.get("figures", {}).get("period_clk_core_ns", "none"),
+      "same" if signed == digest else "other" if signed else "absent")}
+  if {[catch {exec python3 -c $reader $report $layout_def} content] || [llength $content] != 4} {
     verdict 0 report "[file tail $report] does not read as a sign-off report: [lindex [split $content \n] end]"
     finish
   }
-  lassign $content name outcome period
-  set ok [expr {$name eq $config && [string is double -strict $period] && abs($period - [dict get $periods clk_core]) < 1e-4}]
-  verdict $ok report "[file tail $report]: run of $name (signoff/$config.toml expected), clk_core period $period ns, verdict $outcome"
+  lassign $content name outcome period signed
+  set ok [expr {$name eq $run && $signed eq "same" && [string is double -strict $period] && abs($period - [dict get $periods clk_core]) < 1e-4}]
+  set layout_text [dict get {same "as it signed off" other "changed since it signed off" absent "not among its inputs"} $signed]
+  verdict $ok report "[file tail $report]: run of $name ($run expected), $layout_def $layout_text, clk_core period $period ns, verdict $outcome"
   finish
 }
 

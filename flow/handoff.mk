@@ -1,28 +1,98 @@
+# the hand-off takes the changed layouts of the metal-only change that the release delivers (HANDOFF_SOURCE=eco,
+# change HANDOFF_ECO), or both revisions' layouts as the stages built them (HANDOFF_SOURCE=release)
+HANDOFF_SOURCE ?= eco
+HANDOFF_ECO ?= reset_gates
+
+# by revision: layout folder, and the sign-off folders and runs of the 118 and 130 MHz grades
+ifeq ($(HANDOFF_SOURCE),eco)
+HANDOFF_LAYOUT_base := $(BUILD)/metal_eco/$(HANDOFF_ECO)
+HANDOFF_LAYOUT_quad := $(BUILD)/metal_eco/$(HANDOFF_ECO)_quad
+HANDOFF_SIGNOFF_base := eco_$(HANDOFF_ECO) eco_$(HANDOFF_ECO)_130
+HANDOFF_SIGNOFF_quad := eco_$(HANDOFF_ECO)_quad eco_$(HANDOFF_ECO)_quad_130
+HANDOFF_RUNS_base := $(TOP)-eco $(TOP)_130-eco
+HANDOFF_RUNS_quad := $(TOP)_quad-eco $(TOP)_quad_130-eco
+# the changed layouts are read as they stand, so no layout is built first
+HANDOFF_LAYOUTS :=
+else ifeq ($(HANDOFF_SOURCE),release)
+HANDOFF_LAYOUT_base := $(BUILD)/layout
+HANDOFF_LAYOUT_quad := $(BUILD)/layout_quad
+HANDOFF_SIGNOFF_base := $(TOP) $(TOP)_130
+HANDOFF_SIGNOFF_quad := quad quad_130
+HANDOFF_RUNS_base := $(TOP) $(TOP)_130
+HANDOFF_RUNS_quad := $(TOP)_quad $(TOP)_quad_130
+HANDOFF_LAYOUTS := layout quad-layout
+else
+$(error HANDOFF_SOURCE is eco or release, not $(HANDOFF_SOURCE))
+endif
+
+# each revision's targets run in a make of its own on the revision's layout; revision quad's layout stages need
+# its own synthesis folders, and a changed layout needs none. ECO is cleared, so that no change is made again
+HANDOFF_MAKE_base = $(MAKE) --no-print-directory LAYOUT_DIR=$(HANDOFF_LAYOUT_base) HANDOFF_NAME=$(TOP) ECO=
+HANDOFF_MAKE_quad = $(if $(filter release,$(HANDOFF_SOURCE)),$(QUAD_MAKE),$(MAKE) --no-print-directory \
+  LAYOUT_DIR=$(HANDOFF_LAYOUT_quad)) HANDOFF_NAME=$(TOP)_quad ECO=
+
 # hand-off views: the timing model of each corner is written in a session of its own, from
 # constraints without the driving cells, which the model would otherwise count into every arc.
 # The models hold no clock period, so the one set written at the layout's period serves both speed grades
 HANDOFF_NAME ?= dap_projector
+HANDOFF_REVISION = $(if $(filter $(TOP)_quad,$(HANDOFF_NAME)),quad,base)
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_NAME)
 HANDOFF_CORNERS := slow_1p08V_125C:final_slow typ_1p20V_25C:final fast_1p32V_m40C:final_fast
 
-# speed grades: MHz, sign-off configuration and its report. Both grades are signed off on the one layout,
+# speed grades: MHz, limits, the sign-off run and its report. Both grades are signed off on the one layout,
 # and each gets its own functional constraints, with the period written in, and its own report
-HANDOFF_SIGNOFF_REPORT_118 ?= $(BUILD)/signoff/$(TOP)/report.json
-HANDOFF_SIGNOFF_REPORT_130 ?= $(BUILD)/signoff/$(TOP)_130/report.json
-HANDOFF_GRADES = 118:$(HANDOFF_NAME):$(HANDOFF_SIGNOFF_REPORT_118) 130:$(HANDOFF_NAME)_130:$(HANDOFF_SIGNOFF_REPORT_130)
+HANDOFF_SIGNOFF_REPORT_118 ?= $(BUILD)/signoff/$(word 1,$(HANDOFF_SIGNOFF_$(HANDOFF_REVISION)))/report.json
+HANDOFF_SIGNOFF_REPORT_130 ?= $(BUILD)/signoff/$(word 2,$(HANDOFF_SIGNOFF_$(HANDOFF_REVISION)))/report.json
+HANDOFF_GRADES = 118:$(HANDOFF_NAME):$(word 1,$(HANDOFF_RUNS_$(HANDOFF_REVISION))):$(HANDOFF_SIGNOFF_REPORT_118) \
+  130:$(HANDOFF_NAME)_130:$(word 2,$(HANDOFF_RUNS_$(HANDOFF_REVISION))):$(HANDOFF_SIGNOFF_REPORT_130)
 HANDOFF_GRADE_NUMBERS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$(entry))))
 HANDOFF_GRADE_CONFIGS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry))))
+HANDOFF_GRADE_RUNS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$(entry))):$(word 3,$(subst :, ,$(entry))))
+
+# views and checks of both revisions
+.PHONY: handoff handoff-source
+handoff: $(HANDOFF_LAYOUTS)
+	$(HANDOFF_MAKE_base) handoff-views
+	$(HANDOFF_MAKE_quad) handoff-views
+	$(HANDOFF_MAKE_base) handoff-check-fault
+	$(HANDOFF_MAKE_base) handoff-constraints-fault
+	$(HANDOFF_MAKE_base) handoff-compare
+	$(HANDOFF_MAKE_base) handoff-model
+	$(HANDOFF_MAKE_quad) handoff-model
+
+# both revisions must clock their registers alike, so that a chip takes either one. The changed layouts are also
+# set against the layouts that the change was made on, for the chip's mean register arrival of each clock
+.PHONY: clock-agreement
+ifeq ($(HANDOFF_SOURCE),release)
+clock-agreement: clock-insertion quad-do-clock-insertion flow/clock_agreement.py
+	python3 flow/clock_agreement.py $(HANDOFF_LAYOUT_base) $(HANDOFF_LAYOUT_quad)
+else
+clock-agreement: flow/clock_agreement.py
+	$(HANDOFF_MAKE_base) clock-insertion
+	$(HANDOFF_MAKE_quad) clock-insertion
+	$(MAKE) --no-print-directory clock-insertion LAYOUT_DIR=$(BUILD)/layout LAYOUT_FROZEN=1 ECO=
+	$(MAKE) --no-print-directory clock-insertion LAYOUT_DIR=$(BUILD)/layout_quad LAYOUT_FROZEN=1 ECO=
+	python3 flow/clock_agreement.py $(HANDOFF_LAYOUT_base) $(HANDOFF_LAYOUT_quad) \
+	  --against $(BUILD)/layout $(BUILD)/layout_quad --names $(HANDOFF_ECO) unchanged
+endif
+
+# a revision's views come from the layout that HANDOFF_SOURCE names for it
+handoff-source: layout-current
+	@test "$(abspath $(LAYOUT_DIR))" = "$(abspath $(HANDOFF_LAYOUT_$(HANDOFF_REVISION)))" \
+	  || { echo "hand-off: $(HANDOFF_NAME) takes $(HANDOFF_LAYOUT_$(HANDOFF_REVISION)) with HANDOFF_SOURCE=$(HANDOFF_SOURCE), not $(LAYOUT_DIR)" >&2; exit 1; }
 
 .PHONY: handoff-views
-handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing.log flow/handoff.tcl flow/abstract_outline.py
-	@rm -rf $(HANDOFF_DIR)
+handoff-views: handoff-source $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing.log flow/handoff.tcl \
+  flow/abstract_outline.py
+	@echo "hand-off: $(HANDOFF_NAME) from $(LAYOUT_DIR)"
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)/source.sha256
 	@mkdir -p $(HANDOFF_DIR)
 	grep -v set_driving_cell $(LAYOUT_SDC) > $(HANDOFF_DIR)/model.sdc
 	@for entry in $(HANDOFF_CORNERS); do \
 	  corner=$${entry%%:*}; spef=$${entry##*:}; \
 	  echo "hand-off: timing model $$corner"; \
-	  $(LAYOUT_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(LAYOUT_DIR)/$$spef.spef HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	  $(LAYOUT_ENV) LAYOUT_THREADS=$(HANDOFF_CHECK_THREADS) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(LAYOUT_DIR)/$$spef.spef \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 	  test -s $(HANDOFF_DIR)/dap_projector_$$corner.lib || { echo "no timing model for $$corner"; exit 1; }; \
 	  cp $(LAYOUT_DIR)/$$spef.spef $(HANDOFF_DIR)/dap_projector_$$corner.spef; \
@@ -32,10 +102,12 @@ handoff-views: $(FINAL_FILES) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_timing
 	rm $(HANDOFF_DIR)/abstract_raw.lef
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/dap_projector.gds
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/shift.sdc
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	sha256sum $(LAYOUT_DIR)/final.def > $(HANDOFF_CHECK_DIR)/source.sha256
 	@for entry in $(HANDOFF_GRADES); do \
-	  grade=$${entry%%:*}; config=$${entry#*:}; config=$${config%%:*}; report=$${entry#*:*:}; \
+	  grade=$${entry%%:*}; run=$${entry#*:*:}; run=$${run%%:*}; report=$${entry#*:*:*:}; \
 	  echo "hand-off: $$grade MHz grade, sign-off report signoff_$$grade.json"; \
-	  test -s $$report || { echo "no sign-off report $$report of signoff/$$config.toml: run its sign-off first"; exit 1; }; \
+	  test -s $$report || { echo "no sign-off report $$report of the run of $$run: run its sign-off first"; exit 1; }; \
 	  cp $$report $(HANDOFF_DIR)/signoff_$$grade.json; \
 	  python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
 	    print('hand-off: sign-off report of', report['name'], 'with verdict', report['verdict'])" $(HANDOFF_DIR)/signoff_$$grade.json; \
@@ -136,10 +208,12 @@ handoff-constraints-fault: flow/port_slacks.tcl flow/compare_slacks.py
 
 # read-back of one revision's views: the abstract with its outline and pins, then each grade's constraints
 # and sign-off report, then each corner's timing model and parasitics on the final netlist, then the GDS
-HANDOFF_CHECK_DIR = $(BUILD)/handoff_check/$(HANDOFF_NAME)
-HANDOFF_CHECK_THREADS ?= 4
+HANDOFF_CHECK_ROOT = $(BUILD)/handoff_check
+HANDOFF_CHECK_DIR = $(HANDOFF_CHECK_ROOT)/$(HANDOFF_NAME)
+HANDOFF_CHECK_THREADS ?= $(ANALYSIS_THREADS)
 HANDOFF_CHECK_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-  LAYOUT_THREADS=$(HANDOFF_CHECK_THREADS) HANDOFF_BLOCK=$(TOP) HANDOFF_GRADES="$(HANDOFF_GRADE_CONFIGS)"
+  LAYOUT_THREADS=$(HANDOFF_CHECK_THREADS) HANDOFF_BLOCK=$(TOP) HANDOFF_GRADES="$(HANDOFF_GRADE_CONFIGS)" \
+  HANDOFF_RUNS="$(HANDOFF_GRADE_RUNS)"
 HANDOFF_CORNER_PARTS := $(foreach entry,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(entry))))
 HANDOFF_GRADE_PARTS = $(foreach grade,$(HANDOFF_GRADE_NUMBERS),$(addprefix grade_$(grade)_,$(HANDOFF_CORNER_PARTS)))
 HANDOFF_CHECK_PARTS = abstract $(HANDOFF_GRADE_PARTS) $(HANDOFF_CORNER_PARTS)
@@ -173,12 +247,15 @@ endef
 handoff-check: flow/check_views.tcl flow/check_gds.py
 	$(call handoff_readback,views,$(HANDOFF_DIR),pass)
 
-# a copy with four views cut in half, one with the block renamed in three, and one with the constraints and
-# sign-off reports of two grades swapped, must fail on each of them
+# a copy with four views cut in half, one with the block renamed in three, one with the constraints and
+# sign-off reports of two grades swapped, and one with the other revision's sign-off reports, must fail on each
+# of them. Both revisions' changed layouts are signed off by runs of the same names, so only the final DEF that
+# each report names tells the last copy apart
 HANDOFF_FAULT_DIR = $(HANDOFF_CHECK_DIR)/faults
 HANDOFF_RENAME = $(TOP)_quad
 HANDOFF_FIRST_GRADE = $(firstword $(HANDOFF_GRADE_NUMBERS))
 HANDOFF_LAST_GRADE = $(lastword $(HANDOFF_GRADE_NUMBERS))
+HANDOFF_OTHER_VIEWS = $(BUILD)/handoff/$(if $(filter quad,$(HANDOFF_REVISION)),$(TOP),$(TOP)_quad)
 
 handoff-check-fault: flow/check_views.tcl flow/check_gds.py
 	rm -rf $(HANDOFF_FAULT_DIR)
@@ -209,6 +286,13 @@ handoff-check-fault: flow/check_views.tcl flow/check_gds.py
 	    $(HANDOFF_FAULT_DIR)/swapped/$${name}_$(HANDOFF_LAST_GRADE)$$suffix; \
 	done
 	$(call handoff_readback,swapped,$(HANDOFF_FAULT_DIR)/swapped,sdc report,$(HANDOFF_GRADE_PARTS))
+	mkdir -p $(HANDOFF_FAULT_DIR)/foreign
+	for view in $(abspath $(HANDOFF_DIR))/*; do ln -s $$view $(HANDOFF_FAULT_DIR)/foreign/; done
+	for grade in $(HANDOFF_GRADE_NUMBERS); do \
+	  test -s $(HANDOFF_OTHER_VIEWS)/signoff_$$grade.json || { echo "no $(HANDOFF_OTHER_VIEWS)/signoff_$$grade.json"; exit 1; }; \
+	  ln -sf $(abspath $(HANDOFF_OTHER_VIEWS))/signoff_$$grade.json $(HANDOFF_FAULT_DIR)/foreign/; \
+	done
+	$(call handoff_readback,foreign,$(HANDOFF_FAULT_DIR)/foreign,report,$(HANDOFF_GRADE_PARTS))
 	rm -rf $(HANDOFF_FAULT_DIR)
 
 # both revisions' abstracts and timing models must agree; a copy of the quad abstract with one pin moved
@@ -298,16 +382,62 @@ clean::
 	rm -rf $(BUILD)/handoff_check
 
 # drop-in: each revision's abstract and timing-model pins and arcs against the views of an earlier release, and its
-# outline, macros, pins and grid against that release's final DEF; DROPIN_BUILD is that release's build folder.
-# Releases before 1.3 hold no spare cells, so DROPIN_OPTIONS="--without spares" leaves them out
+# outline, macros, pins, grid and spare places against that release's final DEF; DROPIN_BUILD is that release's
+# build folder. The spares that the layout takes beyond that release's must be those that its metal-only change
+# reports taken, and none for a layout as the stages built it. Releases before 1.3 hold no spare cells, so
+# DROPIN_OPTIONS="--without spares" leaves their places out
 DROPIN_BUILD ?=
 DROPIN_OPTIONS ?=
+DROPIN_DIR = $(HANDOFF_COMPARE_DIR)/dropin
+DROPIN_FLOORPLAN = python3 flow/same_floorplan.py $(DROPIN_OPTIONS) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# revision, earlier release's layout folder
+define dropin_floorplan
+	$(if $(filter eco,$(HANDOFF_SOURCE)),sed -nE 's/^metal eco: taken +\S+ +(\S+) .*/\1/p' $(HANDOFF_LAYOUT_$(1))/metal_eco.log,true) \
+	  > $(DROPIN_DIR)/taken_$(1).txt
+	$(DROPIN_FLOORPLAN) --expect-taken $(DROPIN_DIR)/taken_$(1).txt $(DROPIN_BUILD)/$(2)/final.def $(HANDOFF_LAYOUT_$(1))/final.def
+
+endef
+
+# a copy of the base layout's DEF with one spare moved by one site must fail on the spares, and a list of the
+# spares taken with that free spare added must fail on the spares taken
+define dropin_moved_spare
+	awk '/^COMPONENTS /{ inside = 1 } /^END COMPONENTS/{ inside = 0 } \
+	  inside && !moved && $$2 ~ /^spare_[0-9]+_/ && $$3 !~ /tie/ && $$5 == "FIXED" { $$7 += 480; moved = 1; print $$2 > "$(DROPIN_DIR)/moved_spare.txt" } 1' \
+	  $(HANDOFF_LAYOUT_base)/final.def > $(DROPIN_DIR)/moved_spare.def
+	$(DROPIN_FLOORPLAN) --expect-taken $(DROPIN_DIR)/taken_base.txt $(DROPIN_BUILD)/layout/final.def $(DROPIN_DIR)/moved_spare.def \
+	  > $(DROPIN_DIR)/moved_spare.log; \
+	  status=$$?; grep -E "^(FAIL|  - |ok taken)" $(DROPIN_DIR)/moved_spare.log; \
+	  echo "drop-in moved_spare: exit $$status, expected to fail on the spares"; \
+	  test $$status -ne 0 && grep -q "^FAIL spares" $(DROPIN_DIR)/moved_spare.log
+	rm $(DROPIN_DIR)/moved_spare.def
+	cat $(DROPIN_DIR)/taken_base.txt $(DROPIN_DIR)/moved_spare.txt > $(DROPIN_DIR)/taken_wrong.txt
+	$(DROPIN_FLOORPLAN) --expect-taken $(DROPIN_DIR)/taken_wrong.txt $(DROPIN_BUILD)/layout/final.def $(HANDOFF_LAYOUT_base)/final.def \
+	  > $(DROPIN_DIR)/taken_wrong.log; \
+	  status=$$?; grep -E "^(FAIL|  spare)" $(DROPIN_DIR)/taken_wrong.log; \
+	  echo "drop-in taken_wrong: exit $$status, expected to fail on the spares taken"; \
+	  test $$status -ne 0 && grep -q "^FAIL taken" $(DROPIN_DIR)/taken_wrong.log
+endef
+
+define dropin_spares_left_out
+	@echo "drop-in moved_spare: not run, since the spares are left out"
+endef
 
 .PHONY: dropin-compare
-dropin-compare: flow/compare_views.py flow/same_floorplan.py
+dropin-compare: flow/compare_views.py flow/same_floorplan.py flow/spare_use.py
 	@test -n "$(DROPIN_BUILD)" || { echo "dropin-compare: set DROPIN_BUILD to the earlier release's build folder" >&2; exit 1; }
+	@for name in $(TOP) $(TOP)_quad; do \
+	  sha256sum --check --quiet $(HANDOFF_CHECK_ROOT)/$$name/source.sha256 \
+	    || { echo "dropin-compare: $(BUILD)/handoff/$$name is not of the present layout, so run make handoff first" >&2; exit 1; }; \
+	done
+	@grep -q " $(HANDOFF_LAYOUT_base)/final.def$$" $(HANDOFF_CHECK_ROOT)/$(TOP)/source.sha256 \
+	  && grep -q " $(HANDOFF_LAYOUT_quad)/final.def$$" $(HANDOFF_CHECK_ROOT)/$(TOP)_quad/source.sha256 \
+	  || { echo "dropin-compare: the views in $(BUILD)/handoff are not of the layouts of HANDOFF_SOURCE=$(HANDOFF_SOURCE)" >&2; exit 1; }
+	rm -rf $(DROPIN_DIR)
+	mkdir -p $(DROPIN_DIR)
 	python3 flow/compare_views.py $(DROPIN_BUILD)/handoff/$(TOP) $(HANDOFF_BASE_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
 	python3 flow/compare_views.py $(DROPIN_BUILD)/handoff/$(TOP)_quad $(HANDOFF_QUAD_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
-	python3 flow/same_floorplan.py $(DROPIN_OPTIONS) $(DROPIN_BUILD)/layout/final.def $(BUILD)/layout/final.def
-	python3 flow/same_floorplan.py $(DROPIN_OPTIONS) $(DROPIN_BUILD)/layout_quad/final.def $(BUILD)/layout_quad/final.def
+	$(call dropin_floorplan,base,layout)
+	$(call dropin_floorplan,quad,layout_quad)
+	$(if $(filter spares,$(DROPIN_OPTIONS)),$(dropin_spares_left_out),$(dropin_moved_spare))
 	$(call compare_removed_arc,$(DROPIN_BUILD)/handoff/$(TOP),$(HANDOFF_BASE_VIEWS),$(HANDOFF_COMPARE_DIR)/dropin_removed_arc)

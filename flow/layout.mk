@@ -37,9 +37,19 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC
   $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS="$(LAYOUT_HOOKS)")
 LAYOUT_COMMON = flow/load.tcl flow/plan.tcl
 
+# sessions that only read a finished layout (clock insertion, hand-off views) take their own thread count, because
+# LAYOUT_THREADS is part of every stage's stamp and must not change for them
+ANALYSIS_THREADS ?= 4
+
 PLACED_DEF := $(LAYOUT_DIR)/9_detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/9_detail_place.v
 
+# a changed layout of the metal-only stage, and any layout given with LAYOUT_FROZEN=1, is read as it stands.
+# Its folder gets no stage or report rules, so that no target can run a layout stage in it
+LAYOUT_FROZEN ?=
+LAYOUT_CHANGED := $(if $(filter $(abspath $(BUILD)/metal_eco)/%,$(abspath $(LAYOUT_DIR)))$(wildcard $(LAYOUT_DIR)/metal_eco.inputs),1)
+
+ifeq ($(LAYOUT_FROZEN)$(LAYOUT_CHANGED),)
 # a stage runs again when the content of its inputs or its settings change, not their dates
 define layout_stage
 $(LAYOUT_DIR)/$(1).inputs: $(2) flow/$(3).tcl $(LAYOUT_COMMON) $(4) FORCE
@@ -74,8 +84,12 @@ $(eval $(call layout_stage,13_fill,$(LAYOUT_DIR)/12_2_eco.odb,fill))
 $(LAYOUT_DIR)/12_detail_route.spef: $(LAYOUT_DIR)/12_detail_route_timing.log ;
 $(LAYOUT_DIR)/12_1_eco.spef: $(LAYOUT_DIR)/12_1_eco_timing.log ;
 
+endif
+
 # final database, DEF and netlist
 FINAL_FILES := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
+
+ifeq ($(LAYOUT_FROZEN)$(LAYOUT_CHANGED),)
 $(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/13_fill.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(LAYOUT_DIR)/13_fill.odb flow/final.tcl $(LAYOUT_COMMON),$(LAYOUT_ENV))
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.inputs
@@ -84,6 +98,7 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.inputs
 	  || { tail -20 $(LAYOUT_DIR)/14_final.log; exit 1; }
 	@grep -E "check_drc|ANT-000[12]" $(LAYOUT_DIR)/14_final.log
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+endif
 
 # the GDS: routing from the DEF, cells from the kit's GDS
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -103,9 +118,33 @@ define gds_merge
 	@grep "^gds:" $(3)
 endef
 
+ifeq ($(LAYOUT_FROZEN)$(LAYOUT_CHANGED),)
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds_merge.py
 	@echo "layout: final.gds"
 	$(call gds_merge,$<,$@,$(LAYOUT_DIR)/final_gds.log)
+
+else
+
+# files of a frozen layout are only read. A changed layout must come from the present database and gates of
+# its revision, and its extraction from its own database
+$(FINAL_FILES) $(LAYOUT_DIR)/final.gds:
+	@echo "layout: no $@; $(LAYOUT_DIR) is read as it stands$(if $(LAYOUT_CHANGED), and made by make metal-eco ECO=NAME)" >&2
+	@exit 1
+
+$(LAYOUT_DIR)/final_timing.log: $(LAYOUT_DIR)/final.odb
+	@echo "layout: $@ is missing or older than $<$(if $(LAYOUT_CHANGED), (make metal-eco-timing ECO=NAME extracts it))" >&2
+	@exit 1
+
+endif
+
+.PHONY: layout-current
+layout-current:
+ifneq ($(LAYOUT_CHANGED),)
+	@head -n -1 $(LAYOUT_DIR)/metal_eco.inputs | sha256sum --check --quiet \
+	  && test $(LAYOUT_DIR)/final.odb -nt $(LAYOUT_DIR)/metal_eco.inputs \
+	  || { echo "layout: $(LAYOUT_DIR) does not match its base database, gates and scripts as they are now (make metal-eco ECO=NAME)" >&2; exit 1; }
+	@echo "layout: $(LAYOUT_DIR) is the change on $$(sed -n 's/.*ECO_BASE=\([^ ]*\).*/\1/p' $(LAYOUT_DIR)/metal_eco.inputs) as it stands"
+endif
 
 # base layers of a metal-only change: every layer that is not metal or via, flattened, must be the same in
 # the GDS after the change as before it. Both files are read as they stand and not rebuilt
@@ -146,11 +185,14 @@ base-layers-fault: flow/base_layers.py flow/gds_edit.py
 	$(call base_layers_case,unknown_layer,--add-box 200/0:$(BASE_LAYERS_BOX),unknown layers)
 	$(call base_layers_case,metal2_shape,--add-box 10/0:$(BASE_LAYERS_BOX),pass)
 
-$(PLACED_NETLIST): $(LAYOUT_DIR)/9_detail_place.odb ;
-
 # microns a pixel; the routed picture is kept near 1000 pixels high
 PICTURE_RESOLUTION ?= 2.0
-$(LAYOUT_DIR)/final.png: private PICTURE_RESOLUTION = 2.5
+ROUTED_PICTURE_RESOLUTION := 2.5
+
+ifeq ($(LAYOUT_FROZEN)$(LAYOUT_CHANGED),)
+$(PLACED_NETLIST): $(LAYOUT_DIR)/9_detail_place.odb ;
+
+$(LAYOUT_DIR)/final.png: private PICTURE_RESOLUTION = $(ROUTED_PICTURE_RESOLUTION)
 
 # the routed picture marks the spare cells in white
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/spare_picture.py
@@ -186,6 +228,7 @@ $(LAYOUT_DIR)/%_shift_timing.log: $(LAYOUT_DIR)/%_timing.log
 	  $(if $(filter final,$*),REPORT_ENDPOINTS=$(LAYOUT_DIR)/final_shift_endpoints.tsv) \
 	  $(PNR) -exit flow/report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E "^timing" $@
+endif
 
 # setup endpoints at or below PATH_CLASSES_SLACK at the slow corner, by class of path, on the final layout
 # with the flow's extraction or another slow-corner SPEF of it (CLASSES_SPEF, such as sign-off's)
@@ -199,27 +242,24 @@ path-classes: $(LAYOUT_DIR)/final_timing.log flow/path_classes.tcl
 	  || { tail -20 $(LAYOUT_DIR)/path_classes.log; exit 1; }
 	@grep -E "^(path classes|class)" $(LAYOUT_DIR)/path_classes.log
 
+ifeq ($(LAYOUT_FROZEN)$(LAYOUT_CHANGED),)
 $(LAYOUT_DIR)/%_ir.log: $(LAYOUT_DIR)/%.odb flow/ir_drop.tcl
 	@$(LAYOUT_ENV) REPORT_STAGE=$* $(PNR) -exit flow/ir_drop.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E "^Net|Percentage drop" $@
+endif
 
 # clock insertion delay of each tree at each corner, one corner a session, on the final layout
 CLOCK_CORNERS := slow_1p08V_125C:final_slow typ_1p20V_25C:final fast_1p32V_m40C:final_fast
 
 .PHONY: clock-insertion
-clock-insertion: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/clock_insertion.tcl
+clock-insertion: layout-current $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/clock_insertion.tcl
 	@for entry in $(CLOCK_CORNERS); do \
 	  corner=$${entry%%:*}; spef=$${entry##*:}; \
-	  $(LAYOUT_ENV) CLOCK_CORNER=$$corner CLOCK_SPEF=$(LAYOUT_DIR)/$$spef.spef \
+	  $(LAYOUT_ENV) LAYOUT_THREADS=$(ANALYSIS_THREADS) CLOCK_CORNER=$$corner CLOCK_SPEF=$(LAYOUT_DIR)/$$spef.spef \
 	    $(PNR) -exit flow/clock_insertion.tcl > $(LAYOUT_DIR)/clock_insertion_$$corner.log 2>&1 \
 	    || { tail -5 $(LAYOUT_DIR)/clock_insertion_$$corner.log; exit 1; }; \
 	  grep "^clock_insertion" $(LAYOUT_DIR)/clock_insertion_$$corner.log; \
 	done
-
-# both revisions must clock their registers alike, so that a chip takes either one
-.PHONY: clock-agreement
-clock-agreement: clock-insertion quad-do-clock-insertion flow/clock_agreement.py
-	python3 flow/clock_agreement.py $(LAYOUT_DIR) $(QUAD_LAYOUT_DIR)
 
 # hold repair's cells in the final layout, classed by the worst hold path through each
 $(LAYOUT_DIR)/hold_classes.txt: $(LAYOUT_DIR)/final_timing.log flow/hold_classes.tcl flow/parasitics.tcl $(SHIFT_SDC)

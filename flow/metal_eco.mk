@@ -31,6 +31,30 @@ metal-eco-faults: $(BUILD)/layout/final.odb flow/metal_eco.tcl
 	$(call metal_eco_fault,no_pin,no pin u_regs._1945_/Z)
 	$(call metal_eco_fault,fanout,drives 9 loads)
 
+# pictures of the change that the release delivers, on both revisions: the routed layout dimmed, the spares that
+# the change took in red and the wires of its changed nets in yellow. doc/images keeps a copy of each
+ECO_PICTURE_DIRS = $(BUILD)/metal_eco/$(HANDOFF_ECO) $(BUILD)/metal_eco/$(HANDOFF_ECO)_quad
+
+.PHONY: eco-pictures
+eco-pictures:
+	@test -n "$(HANDOFF_ECO)" || { echo "$@: name the delivered change with HANDOFF_ECO" >&2; exit 1; }
+	for dir in $(ECO_PICTURE_DIRS); do $(MAKE) --no-print-directory layout-current LAYOUT_DIR=$$dir ECO= || exit 1; done
+	$(MAKE) --no-print-directory ECO= doc/images/layout_eco.png doc/images/layout_eco_quad.png
+
+doc/images/layout_eco.png: $(BUILD)/metal_eco/$(HANDOFF_ECO)/final.png
+	cp $< $@
+
+doc/images/layout_eco_quad.png: $(BUILD)/metal_eco/$(HANDOFF_ECO)_quad/final.png
+	cp $< $@
+
+$(BUILD)/metal_eco/%/final.png: $(BUILD)/metal_eco/%/final.def $(BUILD)/metal_eco/%/changed_nets.txt flow/picture.tcl \
+  flow/spare_picture.py flow/spare_use.py
+	LAYOUT_DIR=$(@D) PICTURE_DEF=$< PICTURE=$(@D)/final_plain.png PICTURE_RESOLUTION=$(ROUTED_PICTURE_RESOLUTION) \
+	  PICTURE_MARGIN=50 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(@D)/final_picture.log 2>&1 \
+	  || { tail -20 $(@D)/final_picture.log; exit 1; }
+	python3 flow/spare_picture.py $(@D)/final_plain.png $< $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef 50 $@ \
+	  --changed-nets $(@D)/changed_nets.txt
+
 ifeq ($(ECO),)
 metal-eco metal-eco-synth metal-eco-timing metal-eco-eq metal-eco-base-layers metal-eco-signoff metal-eco-reset-paths:
 	@echo "$@: name the change, as in make $@ ECO=NAME" >&2

@@ -6,13 +6,18 @@ import zlib
 
 import numpy
 
-# marks the spare cells in white on a layout picture of the die and a margin around it
+from spare_use import pin_directions, spare_use
+
+# marks the spare cells in white on a layout picture of the die and a margin around it. For a metal-only
+# change, the picture is dimmed, the spares that the change took are drawn in red and the wires of the changed
+# nets in yellow
 parser = argparse.ArgumentParser()
 parser.add_argument("picture")
 parser.add_argument("def_file")
 parser.add_argument("lef")
 parser.add_argument("margin", type=float, help="um that the picture shows around the die on each side")
 parser.add_argument("output")
+parser.add_argument("--changed-nets", metavar="FILE", help="nets of a metal-only change, one a line")
 arguments = parser.parse_args()
 
 
@@ -109,18 +114,73 @@ y1 = max(y for _, y in die) + arguments.margin
 scale_x = width / (x1 - x0)
 scale_y = height / (y1 - y0)
 
-# each spare is drawn at least 3 pixels wide, so that a cluster shows at any resolution
-colour = numpy.array([255, 255, 255], numpy.uint8)
+
+def paint(column0, row0, column1, row1, colour):
+    image[max(row0, 0):min(row1, height), max(column0, 0):min(column1, width)] = colour
+
+
+# each spare is drawn at least 3 pixels wide, so that a cluster shows at any resolution; a border sets it off
+# from the wires around it
+def draw_spares(names, colour, least, border=0):
+    for name, master, x, y, _ in spares:
+        if name not in names:
+            continue
+        cell_width, cell_height = sizes[master]
+        left = (int(x) / units - x0) * scale_x
+        bottom = (int(y) / units - y0) * scale_y
+        column0 = int(left)
+        column1 = max(column0 + least, int(left + cell_width * scale_x))
+        row1 = height - int(bottom)
+        row0 = min(row1 - least, height - int(bottom + cell_height * scale_y))
+        if border:
+            paint(column0 - border, row0 - border, column1 + border, row1 + border, numpy.zeros(3, numpy.uint8))
+        paint(column0, row0, column1, row1, colour)
+
+
+# each wire is drawn 3 pixels wide, from point to point of its segments, where a star repeats the last
+# coordinate and a virtual point starts a new run without a wire to it
+def draw_wires(statement, colour):
+    count = 0
+    for segment in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", statement)[1:]:
+        segment = re.sub(r"\bRECT\s*\([^)]*\)", " ", segment)
+        last = None
+        for virtual, values in re.findall(r"(VIRTUAL\s*)?\(([^)]*)\)", segment):
+            words = values.split()
+            point = tuple(last[index] if words[index] == "*" else int(words[index]) for index in (0, 1))
+            if last is not None and not virtual:
+                columns = sorted(int((x / units - x0) * scale_x) for x in (last[0], point[0]))
+                rows = sorted(height - int((y / units - y0) * scale_y) for y in (last[1], point[1]))
+                paint(columns[0] - 1, rows[0] - 2, columns[1] + 2, rows[1] + 1, colour)
+                count += 1
+            last = point
+    return count
+
 for name, master, x, y, _ in spares:
     if master not in sizes:
         fail(f"{master} of {name} is not in {arguments.lef}")
-    cell_width, cell_height = sizes[master]
-    left = (int(x) / units - x0) * scale_x
-    bottom = (int(y) / units - y0) * scale_y
-    column0 = int(left)
-    column1 = max(column0 + 3, int(left + cell_width * scale_x))
-    row1 = height - int(bottom)
-    row0 = min(row1 - 3, height - int(bottom + cell_height * scale_y))
-    image[max(row0, 0):min(row1, height), max(column0, 0):min(column1, width)] = colour
+
+if not arguments.changed_nets:
+    draw_spares({name for name, *_ in spares}, numpy.array([255, 255, 255], numpy.uint8), 3)
+    write_png(arguments.output, image)
+    print(f"spare picture: {len(spares)} spare cells marked in {arguments.output}")
+    sys.exit(0)
+
+# a metal-only change: the taken spares are drawn last, over the wires that reach them
+taken = {name for name, spare in spare_use(text.splitlines(), pin_directions(arguments.lef)).items() if spare["taken"]}
+if not taken:
+    fail(f"no spare taken in {arguments.def_file}")
+names = open(arguments.changed_nets).read().split()
+nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+statements = {match.group(1): match.group(0) for match in re.finditer(r"^\s*- (\S+) .*?;\s*$", nets, re.M | re.S)}
+missing = [name for name in names if name not in statements]
+if missing:
+    fail(f"changed nets not in {arguments.def_file}: {', '.join(missing[:5])}")
+image = (image.astype(numpy.float32) * 0.45).astype(numpy.uint8)
+draw_spares({name for name, *_ in spares} - taken, numpy.array([255, 255, 255], numpy.uint8), 3)
+segments = sum(draw_wires(statements[name], numpy.array([255, 230, 0], numpy.uint8)) for name in names)
+if not segments:
+    fail(f"the changed nets have no wires in {arguments.def_file}")
+draw_spares(taken, numpy.array([255, 40, 40], numpy.uint8), 6, border=1)
 write_png(arguments.output, image)
-print(f"spare picture: {len(spares)} spare cells marked in {arguments.output}")
+print(f"spare picture: {len(spares)} spare cells, {len(taken)} taken in red, {segments} wire segments of "
+      f"{len(names)} changed nets in yellow, in {arguments.output}")
