@@ -213,8 +213,18 @@ integration-figures: $(HANDOFF_LAYOUTS)
 	  $(foreach run,$(HANDOFF_SIGNOFF_quad),--signoff quad $(BUILD)/signoff/$(run)/report.json) \
 	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
+# the delivered change's source with its testbench cases, both revisions, at the 118 MHz grade
+.PHONY: eco-quick
+eco-quick:
+	$(RELEASE_ECO_MAKE) $(BUILD)/metal_eco/$(RELEASE_ECO)/design.json
+	$(RELEASE_ECO_MAKE) $(BUILD)/metal_eco/$(RELEASE_ECO)_quad/design.json ECO_REVISION=quad
+	signoff run signoff/$(TOP)_eco.toml $(RELEASE_ECO_BASE_ARGS) -D limits=$(TOP) --only lock,design,bench -j 4 \
+	  --out $(BUILD)/signoff/quick_eco
+	signoff run signoff/$(TOP)_eco.toml $(RELEASE_ECO_QUAD_ARGS) -D limits=$(TOP)_quad --only lock,design,bench -j 4 \
+	  --out $(BUILD)/signoff/quick_eco_quad
+
 # continuous integration
-test: signoff-quick four-state place eq early floorplan-check floorplan-check-faults scan-sim quad-early
+test: signoff-quick four-state place eq early floorplan-check floorplan-check-faults scan-sim quad-early eco-quick
 
 # supply feed points follow the routed grid
 signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py

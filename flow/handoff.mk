@@ -249,8 +249,7 @@ handoff-check: flow/check_views.tcl flow/check_gds.py
 
 # a copy with four views cut in half, one with the block renamed in three, one with the constraints and
 # sign-off reports of two grades swapped, and one with the other revision's sign-off reports, must fail on each
-# of them. Both revisions' changed layouts are signed off by runs of the same names, so only the final DEF that
-# each report names tells the last copy apart
+# of them
 HANDOFF_FAULT_DIR = $(HANDOFF_CHECK_DIR)/faults
 HANDOFF_RENAME = $(TOP)_quad
 HANDOFF_FIRST_GRADE = $(firstword $(HANDOFF_GRADE_NUMBERS))
