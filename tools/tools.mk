@@ -226,3 +226,65 @@ scan-sim-final: $(SCAN_DIR)/lengths.txt $(FINAL_NETLIST)
 
 clean::
 	rm -rf $(DFT_DIR)
+
+# unknown-value reset test (tests/reset_x), run in four states on the source or a final netlist; the inputs and the
+# broken copies are made by tests/reset_x/reset_x.mk
+RESET_X_SIM_OPTIONS = --seed 1 --threads $(RESET_X_THREADS) --build-threads $(RESET_X_THREADS) --timescale 1ns/1ps
+# design review P3 is open: RESET_X_OPEN_P3=1 reports its check but leaves it out of the verdict
+RESET_X_OPEN_P3 ?=
+
+.PHONY: reset-x reset-x-fault
+
+# name, design files, models, model folder, log, expected outcome: pass, check:NAME (that check must fail),
+# or elaborate (the simulation must stop before it runs, on the name RESET_X_FAULT_MISSING)
+define reset_x_run
+	@mkdir -p $(dir $(5))
+	@printf '%s\n' +define+FUNCTIONAL -nospecify -I $(4) -I $(RESET_X_DIR)/tb $(2) $(addprefix -v ,$(3)) \
+	  $(RESET_X_BENCH_FILES) tests/reset_x/reset_x_tb.sv > $(5).f
+	@start=$$(date +%s%N); \
+	  $(SIM) sim -f $(5).f --top reset_x_tb $(RESET_X_SIM_OPTIONS) $(RESET_X_ARGS) \
+	    $(if $(RESET_X_OPEN_P3),+reset_x_open_p3) > $(5).log 2>&1; \
+	  status=$$?; \
+	  echo "reset-x $(1): exit $$status after $(call milliseconds,$$start) ms, expected to $(6)"; \
+	  grep -E "^(reset-x (resets|unknown|check|bench|first|stopped)|RESET-X|BENCH (PASS|FAIL))" $(5).log; \
+	  grep "^FAIL" $(5).log | head -5; \
+	  case "$(6)" in \
+	    pass) test $$status -eq 0 && grep -qx "RESET-X PASS" $(5).log && grep -qx "BENCH PASS" $(5).log ;; \
+	    check:*) test $$status -ne 0 && grep -q "^RESET-X FAIL" $(5).log \
+	      && grep -Eq "^reset-x check $(patsubst check:%,%,$(6)): [0-9]+ checked, [1-9][0-9]* failed" $(5).log ;; \
+	    elaborate) test $$status -ne 0 && ! grep -q "^RESET-X" $(5).log \
+	      && grep -v warning $(5).log | grep -q "$(RESET_X_FAULT_MISSING)" && grep -m 3 "$(RESET_X_FAULT_MISSING)" $(5).log ;; \
+	    *) false ;; \
+	  esac || { tail -5 $(5).log; echo "reset-x $(1): FAIL"; exit 1; }
+endef
+
+reset-x: reset-x-inputs
+	$(call reset_x_run,$(RESET_X_NAME) $(RESET_X_DESIGN) $(RESET_X_LOG),$(RESET_X_DESIGN_FILES),$(RESET_X_SIM_MODELS),$(RESET_X_MODEL_DIR),$(RESET_X_MODEL_DIR)/$(RESET_X_LOG),pass)
+
+# a run that must fail one check, RESET_X_EXPECT: the command check on the source of release 1.3
+# (RESET_X_CHANGE=none), and the ready_p3 check of design review row P3 wherever that row is open
+.PHONY: reset-x-expect
+reset-x-expect: reset-x-inputs
+	@test -n "$(RESET_X_EXPECT)" || { echo "$@: name the check that must fail with RESET_X_EXPECT" >&2; exit 1; }
+	$(call reset_x_run,$(RESET_X_NAME) $(RESET_X_DESIGN) $(RESET_X_LOG) $(RESET_X_EXPECT),$(RESET_X_DESIGN_FILES),$(RESET_X_SIM_MODELS),$(RESET_X_MODEL_DIR),$(RESET_X_MODEL_DIR)/$(RESET_X_LOG)_$(RESET_X_EXPECT),check:$(RESET_X_EXPECT))
+
+# the model refuses a list with no register, a list that names a register missing from the design stops the
+# simulation, and each broken copy of the source fails the check that guards the rule it breaks
+RESET_X_FAULT_MISSING := no_such_register
+reset_x_fault_files = $(patsubst $(RESET_X_DIR)/rtl/%,$(RESET_X_FAULT_DIR)/$(1)/rtl/%,$(RESET_X_RTL_FILES)) $(CLOCK_GATE_MODEL)
+
+reset-x-fault: reset-x-fault-inputs
+	@if python3 tests/reset_x/reset_x_model.py --lists $(RESET_X_FAULT_DIR)/empty/lists.tsv $(RESET_X_TABLE_ARGS) \
+	  --design source --out $(RESET_X_FAULT_DIR)/empty > $(RESET_X_FAULT_DIR)/empty/model.log 2>&1; then \
+	  echo "reset-x empty: the model took a list with no register"; exit 1; fi; \
+	  echo "reset-x empty: the model stops: $$(tail -1 $(RESET_X_FAULT_DIR)/empty/model.log)"; \
+	  grep -q "lists no register" $(RESET_X_FAULT_DIR)/empty/model.log
+	python3 tests/reset_x/reset_x_model.py --lists $(RESET_X_FAULT_DIR)/no_register/lists.tsv $(RESET_X_TABLE_ARGS) \
+	  --design source --out $(RESET_X_FAULT_DIR)/no_register | tail -1
+	$(call reset_x_run,no_register,$(RESET_X_RTL_FILES) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),$(RESET_X_FAULT_DIR)/no_register,$(RESET_X_FAULT_DIR)/no_register/run,elaborate)
+	$(call reset_x_run,ready,$(call reset_x_fault_files,ready),$(SRAM_SIM_MODELS),$(RESET_X_DIR)/source,$(RESET_X_FAULT_DIR)/ready/run,check:ready)
+	$(call reset_x_run,link,$(call reset_x_fault_files,link),$(SRAM_SIM_MODELS),$(RESET_X_DIR)/source,$(RESET_X_FAULT_DIR)/link/run,check:link)
+	$(call reset_x_run,drain,$(call reset_x_fault_files,drain),$(SRAM_SIM_MODELS),$(RESET_X_DIR)/source,$(RESET_X_FAULT_DIR)/drain/run,check:drain)
+	$(call reset_x_run,sram,$(call reset_x_fault_files,sram),$(SRAM_SIM_MODELS),$(RESET_X_DIR)/source,$(RESET_X_FAULT_DIR)/sram/run,check:sram)
+	$(call reset_x_run,command,$(call reset_x_fault_files,command),$(SRAM_SIM_MODELS),$(RESET_X_DIR)/source,$(RESET_X_FAULT_DIR)/command/run,check:command)
+	$(call reset_x_run,response,$(call reset_x_fault_files,response),$(SRAM_SIM_MODELS),$(RESET_X_DIR)/source,$(RESET_X_FAULT_DIR)/response/run,check:response)
