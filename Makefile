@@ -183,14 +183,34 @@ RELEASE_ECO_MAKE = $(MAKE) --no-print-directory ECO=$(RELEASE_ECO)
 RELEASE_ECO_BASE_ARGS = -D eco=$(RELEASE_ECO)
 RELEASE_ECO_QUAD_ARGS = -D eco=$(RELEASE_ECO)_quad -D base=$(QUAD_LAYOUT_DIR)
 
+# unknown values through the reset paths that timing does not check, on the source or a final netlist
+include tests/reset_x/reset_x.mk
+
 .PHONY: eco-layouts eco-checks eco-signoff
 eco-layouts: layout quad-layout
 	$(RELEASE_ECO_MAKE) metal-eco
 	$(RELEASE_ECO_MAKE) metal-eco ECO_REVISION=quad
 
+# for each revision: timing, equivalence, base layers and reset paths of the change; the four-state and scan
+# shift runs of its final netlist; the unknown-value reset test on its source and final netlist, with row P3 left
+# out of the verdict and its own check seen to fail, and on release 1.3's source, whose command check must fail
+RELEASE_ECO_CHECKS = metal-eco-timing metal-eco-eq metal-eco-base-layers metal-eco-reset-paths
+RELEASE_ECO_NETLIST_CHECKS = four-state-final scan-sim-final ECO= SCAN_REPORT=$(1)/8_scan_chains.log \
+  PLACED_NETLIST=$(1)/9_detail_place.v DFT_DIR=$(2)/dft LAYOUT_DIR=$(2)
+
 eco-checks: eco-layouts
-	$(RELEASE_ECO_MAKE) metal-eco-timing metal-eco-eq metal-eco-base-layers
-	$(RELEASE_ECO_MAKE) metal-eco-timing metal-eco-eq metal-eco-base-layers ECO_REVISION=quad
+	$(RELEASE_ECO_MAKE) $(RELEASE_ECO_CHECKS)
+	$(RELEASE_ECO_MAKE) $(RELEASE_ECO_CHECKS) ECO_REVISION=quad
+	$(MAKE) --no-print-directory $(call RELEASE_ECO_NETLIST_CHECKS,$(LAYOUT_DIR),$(BUILD)/metal_eco/$(RELEASE_ECO))
+	$(MAKE) --no-print-directory $(call RELEASE_ECO_NETLIST_CHECKS,$(QUAD_LAYOUT_DIR),$(BUILD)/metal_eco/$(RELEASE_ECO)_quad)
+	for revision in base quad; do \
+	  $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision RESET_X_OPEN_P3=1 \
+	  && $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision RESET_X_OPEN_P3=1 RESET_X_DESIGN=netlist \
+	  && $(MAKE) --no-print-directory reset-x-expect RESET_X_REVISION=$$revision RESET_X_EXPECT=ready_p3 \
+	  && $(MAKE) --no-print-directory reset-x-expect RESET_X_REVISION=$$revision RESET_X_CHANGE=none RESET_X_EXPECT=command \
+	  && $(MAKE) --no-print-directory reset-x-saved-check RESET_X_REVISION=$$revision || exit 1; \
+	done
+	$(MAKE) --no-print-directory reset-x-fault
 
 # both grades of both changed layouts side by side
 eco-signoff: eco-checks signoff/power_sources.toml
@@ -213,7 +233,8 @@ integration-figures: $(HANDOFF_LAYOUTS)
 	  $(foreach run,$(HANDOFF_SIGNOFF_quad),--signoff quad $(BUILD)/signoff/$(run)/report.json) \
 	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
-# the delivered change's source with its testbench cases, both revisions, at the 118 MHz grade
+# the delivered change's source with its testbench cases, both revisions, at the 118 MHz grade, and the
+# unknown-value reset test on that source from the saved inputs
 .PHONY: eco-quick
 eco-quick:
 	$(RELEASE_ECO_MAKE) $(BUILD)/metal_eco/$(RELEASE_ECO)/design.json
@@ -222,6 +243,11 @@ eco-quick:
 	  --out $(BUILD)/signoff/quick_eco
 	signoff run signoff/$(TOP)_eco.toml $(RELEASE_ECO_QUAD_ARGS) -D limits=$(TOP)_quad --only lock,design,bench -j 4 \
 	  --out $(BUILD)/signoff/quick_eco_quad
+	for revision in base quad; do \
+	  $(MAKE) --no-print-directory reset-x RESET_X_FROM=saved RESET_X_REVISION=$$revision RESET_X_OPEN_P3=1 \
+	  && $(MAKE) --no-print-directory reset-x-expect RESET_X_FROM=saved RESET_X_REVISION=$$revision RESET_X_EXPECT=ready_p3 \
+	  || exit 1; \
+	done
 
 # continuous integration
 test: signoff-quick four-state place eq early floorplan-check floorplan-check-faults scan-sim quad-early eco-quick

@@ -336,6 +336,57 @@ A release that delivers a change hands off the changed layouts of both revisions
 * ``make eco-pictures`` draws each changed layout dimmed, with the taken spares in red and the wires of the nets in ``changed_nets.txt`` in yellow, into ``final.png`` of the change's folder, and copies the pictures to ``doc/images/layout_eco.png`` and ``layout_eco_quad.png``.
 
 
+Unknown-value reset test
+------------------------
+
+Timing does not follow a path from a clear pin through its register, so in the core cycle in which a synchronized reset asserts, whatever a cleared register drives settles at a time that no check bounds. The unknown-value reset test runs the bench with that uncertainty turned into unknown values, in four states, on the source or on a final netlist. It lives in ``tests/reset_x``.
+
+The model is made from a final layout and is written to ``build/reset_x/NAME`` with the lists it comes from. The inputs of the delivered change's model, the lists and the rows of the two tables that miss setup, are also kept in ``tests/reset_x/inputs``. ``make reset-x-save`` writes them from the changed layouts, ``make reset-x-saved-check`` in ``make signoff`` fails where they differ from those layouts' inputs, and ``RESET_X_FROM=saved`` takes them, so that ``make test`` runs the test on the source without a layout. ``reset_x_lists.tcl``, run by the router's timer on ``final.odb``, lists every register with its clock, its clock gate and the resets whose synchronizer reaches its clear pin, and every clock gate, macro and output port with its clock. ``reset_x_model.py`` reads these lists with the setup tables that ``flow/reset_paths.tcl`` writes at the slow corner for both grades, and writes ``missing.tsv`` and the SystemVerilog that the test's top module includes. For a reset R that asserts at edge e, the edge at which R's second stage falls, the model takes these rules:
+
+- The cleared registers of R are the registers whose clear pins R reaches.
+- An endpoint misses when its row has negative slack at either grade and is not gated. A gated endpoint is one that R also reaches without a clear pin, as at the gates of design review rows P2 and P4. The capture edge is the first edge of the endpoint's clock after e. The timer times a bus endpoint of the core reset for an e between bus edges, so when e is a bus edge a core period is added to its slack before it is judged.
+- At its capture edge, a register that misses takes an unknown value if its clock ticks at that edge, and holds it until it next loads. Behind a clock gate that misses, the gate may or may not pass, so each register is made unknown where its data differs from its output, and wholly unknown where its own data pin misses too. A register that an asserted reset holds at its clear pin keeps its value.
+- A checked output or SRAM enable whose path misses is judged at its sampling edge on the value that it takes with R's cleared registers unknown. Those registers are made unknown for 0.1 ns shortly before the edge and are given back their cleared values before it, so that no register sees the window. Every other output is judged on its settled value.
+
+In the source, a register is made unknown by forcing and releasing its variable, and for a clock gate that misses the gate is made to pass at that edge, so that each register behind it shows the value that it would load. In a netlist the flop's notifier is toggled, which leaves the flop unknown until its next load. The kit's latch table ignores its notifier while the latch is open or closed, so a clock gate that misses is modelled through the data and output pins of the flops behind it. Note that an unknown condition of an ``if`` statement takes the ``else`` branch in the source, which can hide an unknown that the netlist shows.
+
+The checks below are made at every edge of the output's clock. A reset counts as asserted from the first edge after e until its release. Outside a reset the outputs are judged from the first reset that the run applies, because SRAM contents are unknown until the host has cleared the tables after power-up.
+
+========== ================================================================================================
+Check      Fails when
+========== ================================================================================================
+ready      ``axil_awready``, ``axil_wready`` or ``axil_arready`` is unknown, or high while either reset
+           is asserted
+ready_p3   the same, at the bus edge that follows a core reset asserted between bus edges, where the
+           ready outputs' paths through the clear pin miss (design review row P3)
+link       a ``linkN_ready`` is unknown, or high while the core reset is asserted
+drain      ``drain_tvalid`` is unknown, or high while the core reset is asserted
+sram       ``A_MEN``, ``A_WEN`` or ``A_REN`` of a macro is unknown, or high while the core reset is
+           asserted
+command    ``cmd_start``, ``cmd_flush``, ``cmd_clear_image``, ``cmd_clear_last`` or ``counters_clear``
+           of ``u_regs`` is unknown, or high for a command that the last accepted write did not carry
+response   a response's valid or code is unknown, or SLVERR answers an access that no core reset met
+========== ================================================================================================
+
+The response check assumes that the host makes no access which the specification answers with SLVERR, so the test takes only the bench's reset runs (``reset_access``, ``reset_core``, ``reset_bus`` and ``reset_both``). The verdict is ``RESET-X PASS`` when every check has judged something and failed nothing, a reset was applied, and the bench has ended in ``BENCH PASS``. A run stops once 500 checks have failed.
+
+The run is the one named in ``eco/metal/reset_gates.bench``, ``test=reset_access``, which ``eco/metal/reset_gates_tb.patch`` adds to the bench. It clears the tables, then asserts the core reset, the bus reset and both around a table read (``u_cal``), a register read (``START_PIXEL``) and a ``START`` write. The internal reset asserts in turn at every core edge from two cycles before the bus edge at which the access is presented to three cycles after its response. After each reset the bench checks the outcome with its own model: a response is lost only to a bus reset, SLVERR comes only from a core reset and within four core cycles of it, read data match the model, and a ``START`` that took effect leaves the scan running with the pointers that it loads. It then reads the address again, ``STATUS`` and ``ID``.
+
+================================ ===============================================================================
+Variable of ``make reset-x``     Values
+================================ ===============================================================================
+``RESET_X_DESIGN``               ``source`` (default), or ``netlist`` for the layout's ``final.v`` with the
+                                 kit's cell models
+``RESET_X_REVISION``             ``base`` (default) or ``quad``
+``RESET_X_CHANGE``               a metal-only change whose layout is in ``build/metal_eco``, by default the
+                                 delivered one (``reset_gates``), or ``none`` for the release layouts and source
+``RESET_X_OPEN_P3``              ``1`` reports the ready_p3 check without counting it in the verdict
+``RESET_X_ARGS``                 the bench's plusargs, by default those of ``eco/metal/reset_gates.bench``
+================================ ===============================================================================
+
+The source is the revision's, patched with the change, and the bench is patched with ``eco/metal/reset_gates_tb.patch``. The layout's reset path tables are made where they are missing. The ready_p3 check counts in the verdict by default, so a design with row P3 open fails on it. ``make reset-x-fault`` checks the test itself. A list with no register must stop the model, and a list that names a register missing from the design must stop the simulation. Six copies of the source, each with one rule broken (a ready output, a link ready, the stream valid and the ``u_last`` enables each held high in reset, ``CLEAR_LAST`` raised by ``START``, and every read answered SLVERR), must each fail the check that guards it.
+
+
 Sizes and margins
 -----------------
 
