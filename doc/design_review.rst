@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, and rows P2 and P3 the reset gating of release 1.2, reviewed the same way. The clock gates added to the pipeline registers in release 1.1 were also worked through by cases (host writes to the tables, scrub write-backs, ``IDLE_LIMIT`` written at any cycle, a core reset at any cycle, the wrap of the cycle count that times the image stages, and revision ``quad``'s extra stage), and no case was found in which a register or port differs from release 1.0's. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
+Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, and rows P2 and P3 the reset gating of release 1.2, reviewed the same way. Row P4 comes from the reset-path record of release 1.3. Rows P5 to P8 were found by a review by cases of the metal-only change of release 1.4, worked from the requirements, the specification and the change alone: each reset asserted in each core cycle of a read and of a write, both resets together, the first access after each reset, test mode, both speed grades and revision ``quad``. Row P5 is a fault of the change as first written. Rows P6 to P8 are faults of release 1.3 that the same cases reached. The clock gates added to the pipeline registers in release 1.1 were also worked through by cases (host writes to the tables, scrub write-backs, ``IDLE_LIMIT`` written at any cycle, a core reset at any cycle, the wrap of the cycle count that times the image stages, and revision ``quad``'s extra stage), and no case was found in which a register or port differs from release 1.0's. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
 
 .. list-table::
    :header-rows: 1
@@ -111,14 +111,34 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - A core reset asserts just after a core edge and reaches the registers through a reset tree several ns long and their clear pins. Timing checks no path from a clear pin through its register, so an SRAM enable, ``linkN_ready`` or ``drain_tvalid`` driven by a cleared register can change late in the cycle and reach the next edge unsettled. A macro can then take a spurious write and lose a row, against the rule that SRAM contents survive a reset.
      - high
      - The synchronized core reset gates each macro's enable in its wrapper, and ``linkN_ready`` and ``drain_tvalid`` at the ports, as a data signal on timed paths, so each is low at the first edge after the reset asserts whatever the cleared registers do. The AND gates hold their outputs while the reset is low, so the late paths through the clear pins cannot move them.
-     - test=reset_core, test=reset_both (ports low during reset, tables read back after it), sign-off timing of the gating paths at both grades. With the clear arcs timed on the release 1.3 layouts (``make reset-paths``, setup at the slow corner, 118 and 130 MHz), the cleared registers behind the gates miss by up to 1.72 and 2.50 ns at an SRAM enable and 1.04 and 1.82 ns at ``link3_ready`` in the base, and by 0.90 and 1.68 ns and 2.30 and 3.08 ns in ``quad``; ``drain_tvalid`` meets (+0.45 ns or more). Every hold path through a clear pin meets (+0.40 ns or more). The gates hold their outputs, so these misses cannot reach the pins (run records 013 and 018).
+     - test=reset_core, test=reset_both (ports low during reset, tables read back after it), sign-off timing of the gating paths at both grades. With the clear arcs timed on the release 1.3 layouts (``make reset-paths``, setup at the slow corner, 118 and 130 MHz), the cleared registers behind the gates miss by up to 1.72 and 2.50 ns at an SRAM enable and 1.04 and 1.82 ns at ``link3_ready`` in the base, and by 0.90 and 1.68 ns and 2.30 and 3.08 ns in ``quad``; ``drain_tvalid`` meets (+0.45 ns or more). Every hold path through a clear pin meets (+0.40 ns or more). The gates hold their outputs, so these misses cannot reach the pins (run records 013 and 018). The address, data and mask pins of a macro are not gated, and they can also change late. The kit's SRAM Liberty, at every corner of both macro sizes, applies the setup and hold checks of ``A_ADDR`` only when ``(A_WEN | A_REN) & A_MEN``, those of ``A_DIN`` and ``A_BM`` only when ``A_WEN & A_MEN``, and those of ``A_WEN`` and ``A_REN`` only when ``A_MEN``. Only ``A_MEN`` is checked in every cycle, and the gate holds it low at that edge, so a late address, data or mask pin breaks no check of the macro.
    * - P3
      - The AXI4-Lite ready gate, a core register in release 1.1, left the ready outputs one core period less the 6.8 ns output budget, 0.64 ns at 130 MHz. Moved to a bus register that the core reset clears, the outputs are timed in the bus clock, but a core reset that asserts at a core edge between bus edges still drops them within that bus cycle through the clear pin, untimed. A bus register that samples the internal reset closes them one bus edge later than the testbench allows, and sampling the synchronizer's first stage breaks the two-flop synchronizer rule.
      - medium
-     - Not fixed in the block. The ready outputs close through the clear pin as described, and the integration notes require the host not to start an access while it asserts the core reset. Listed as open.
-     - test=reset_core, test=reset_both (ready outputs low during reset, zero delay). The case has no test. With the clear arcs timed on the release 1.3 layouts, the path from the core reset through ``u_axil.ready_enable`` to ``axil_wready`` misses setup by 0.95 and 1.74 ns in the base and by 2.13 and 2.91 ns in ``quad`` (118 and 130 MHz), and meets hold (run records 013 and 018).
+     - Not fixed, and it cannot be fixed in the metal layers. An attempt on spare cells (``eco/metal/ready_gate``, not delivered) took the synchronized core reset at its synchronizer's test-mode multiplexer, carried it over three spare buffers to a spare multiplexer beside the slave and gated ``ready_enable`` there, so that the ready outputs would close on a timed path. It routed clean in both revisions, but the path from the synchronizer to ``axil_wready`` misses setup by 0.93 and 1.71 ns in the base and by 1.34 and 2.12 ns in ``quad`` (118 and 130 MHz). The cells that any gate launched by a core edge must pass, the launching flop, the ready AND gate and the port buffer, take 0.77 ns at the slow corner, against the 0.50 ns that the 6.8 ns output budget leaves after a core edge between bus edges at 130 MHz (run record 019). The fix for the next base-layer release is a latch on ``clk_bus``, open while ``clk_bus`` is high and placed beside the slave, that passes the synchronized core reset to the ready gates and to the clear pins of ``ctrl_regs`` and ``core_active``, while the SRAM enables, ``linkN_ready`` and ``drain_tvalid`` keep the synchronizer's output. A core reset that asserts at a bus edge then closes the ready outputs within a whole bus period less the output budget (8.6 ns at 130 MHz). One that asserts between bus edges waits in the latch until the next bus edge, so the logic behind the port enters reset no earlier than the ready outputs close, and no transfer is taken while it is in reset. That needs a new cell and a new clear tree, and it has not been built, simulated or timed. The integration notes keep the host from starting an access while it asserts the core reset. Listed as open.
+     - test=reset_core, test=reset_both (ready outputs low during reset, zero delay), and the unknown-value reset test, which fails on this case in both revisions before and after the metal-only change (run record 019). With the clear arcs timed on the release 1.3 layouts, the path from the core reset through ``u_axil.ready_enable`` to ``axil_wready`` misses setup by 0.95 and 1.74 ns in the base and by 2.13 and 2.91 ns in ``quad`` (118 and 130 MHz), and meets hold (run records 013 and 018).
    * - P4
      - A bus reset that asserts while a write is in flight clears the AXI4-Lite slave's access registers (``access_req``, ``access_addr``, ``access_wdata``) through their clear pins at times that differ by register and fall anywhere in the core cycle. The command registers of ``ctrl_regs`` (``cmd_flush``, ``cmd_clear_image``, ``cmd_clear_last``, ``counters_clear``) decode those registers on the core clock, and with the clear arcs timed their setup misses at 130 MHz (run record 013). A decode that sees ``access_req`` still high with a half-cleared address can start a command that the host never wrote.
      - medium
-     - Not fixed in the block. Every command needs ``access_req``, which is low unless a write is in flight, so the case needs a bus reset during an access. The integration notes require the host not to assert either reset while an access is in flight. Listed as open.
-     - The case has no test. With the clear arcs timed on the release 1.3 layouts, the bus reset reaches the command registers within setup at 118 MHz in the base (+0.74 ns), and misses at ``cmd_flush`` by 0.04 ns at 130 MHz; in ``quad`` it misses at ``cmd_clear_last`` by 0.31 and 1.09 ns and at ``access_error`` by 0.29 and 1.07 ns (118 and 130 MHz). Hold meets (run records 013 and 018).
+     - Fixed in release 1.4 by a change in the metal layers of both revisions (``eco/metal/reset_gates``, run record 019). The synchronized bus reset is carried from a leaf of its tree beside the slave to ``u_regs`` over spare buffers, and reaches each register that a request can start at the register's own input. Each command register takes D AND the bus reset, ``host_req`` takes D AND (the bus reset OR ``host_req``), so that a request already raised completes, and the access state goes from IDLE or DONE to IDLE. The clock gate of the access fields (``access_error``, the settings, the table request fields and ``access_rdata``) stays closed unless the core reset is asserted, so ``access_error`` is held by its clock and not by a gate at its data pin. From the first core edge after the bus reset asserts none of them can change but as the gate allows, on bus-to-core paths of one core period that sign-off times. The change takes 23 spares in the base and 21 in ``quad``.
+     - test=reset_access under the unknown-value reset test: release 1.3's source fails its command check in both revisions (42 failures in the base and 168 in ``quad``, with ``cmd_flush`` and, in ``quad``, the other command registers unknown after a bus reset), and the changed source and final netlists of both revisions pass it. On the changed layouts ``make metal-eco-reset-paths`` finds the command registers, the state bits, ``host_req`` and the access clock gate gated, and the bus reset's own paths to the gates meet by 2.0 ns or more at 130 MHz (run record 019). The late paths through the clear pins still reach the gates' other inputs, at -0.60 ns in the base and -1.87 ns in ``quad`` at 130 MHz, and the gates hold them off.
+   * - P5
+     - A table write or read whose ``access_req`` rises at the bus edge at which the bus reset asserts, with the first form of the P4 change, which gated only the command registers, ``access_error`` and the raising of ``host_req``. The core can still see the request at the next core edge and moves to ACCESS_TABLE, while ``host_req`` is held at 0. ACCESS_TABLE is left only on an acknowledge, which needs the request, so ``access_busy`` stays high and the slave never raises a ready again until a core reset. Without the change the row's table write lands.
+     - high
+     - Fixed before release. The access state takes the bus reset at its own input and goes from IDLE or DONE to IDLE, and the clock gate of the access fields is closed, as row P4 describes.
+     - The review's case in a scratch simulation with the slave's clear pins 9 ns late: stuck in ACCESS_TABLE with the first form, completes with the delivered form. Sweeps of the bus reset over bus edges 0 to 14 of five kinds of access (a START write, a table write, a table read, an ``IDLE_LIMIT`` write, a STATUS read) at 7.692 and 8.474 ns, on both revisions' patched source, end with no fault (run record 019). That harness is not part of the repository.
+   * - P6
+     - A settings write whose ``access_req`` rises at the bus edge at which the bus reset asserts. The core decodes it at the next core edge while the slave's address and data registers clear, so the write takes effect after all, or in part: with the data register's bits 23 to 16 clear first, ``IDLE_LIMIT`` holds 0x0000CDEF for a write of 0x00ABCDEF, and with address bit 1 clear first, ``FLUSH_PIXEL`` takes the value instead. The specification lets a write that meets a bus reset take effect or not, but not in part or at another address. The fault is in release 1.3 too.
+     - medium
+     - Fixed in release 1.4. The clock gate of the access fields, which loads the settings, stays closed from the first core edge after the bus reset asserts, as row P4 describes.
+     - The review's three cases in the same scratch simulation: the write takes effect, in part or at ``FLUSH_PIXEL`` before the change, and none of them after it, at 8.474 ns in the base (run record 019).
+   * - P7
+     - The access state's two bits both take ``access_req`` into their next value. A bus reset that clears ``access_req`` late in the first core cycle can let the two flops sample it differently, so that the state becomes ACCESS_TABLE with no request raised, or ACCESS_READ with no read data to come, and the core hangs as in row P5. Found by reading, not simulated. The fault is in release 1.3 too.
+     - medium
+     - Fixed in release 1.4. From the first core edge after the bus reset asserts, both bits take the bus reset at their own inputs, and a state of IDLE or DONE goes to IDLE whatever ``access_req`` does.
+     - Found by reading, and not simulated. With the clear arcs timed on release 1.3's layouts the paths through the clear pins to the two state bits meet by 0.37 ns or more (``quad`` at 130 MHz), so the case needs clears later than the slow corner gives. On the changed layouts both bits are gated (run record 019).
+   * - P8
+     - A core reset that asserts at a core edge between two bus edges while the slave waits for the core (``BUS_WAIT``). The slave reads ``core_active``, ``access_done``, ``access_error`` and ``access_rdata``, which the core reset clears through their clear pins, one core period later at the bus edge, on paths that timing does not check. The access can then be answered OKAY, or with SLVERR one bus edge late, against the specification's SLVERR at the next bus edge. The fault is in release 1.3 too.
+     - medium
+     - Fixed in release 1.4. The slave reads ``core_active`` through a gate that the synchronized core reset closes, taken from a leaf of the reset tree beside the slave on a timed path, so ``BUS_WAIT`` ends with SLVERR at the next bus edge whatever the cleared core registers do.
+     - The review's sweep of the core reset over core edges 0 to 14 of the five kinds of access, with ``u_regs``' clear pins 9 ns late, at 8.474 ns: 9 of the 18 accesses that the reset met in ``BUS_WAIT`` were answered OKAY or late before the change, and none of 18 after it in either revision (run record 019). That harness is not part of the repository.
