@@ -111,12 +111,12 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - A core reset asserts just after a core edge and reaches the registers through a reset tree several ns long and their clear pins. Timing checks no path from a clear pin through its register, so an SRAM enable, ``linkN_ready`` or ``drain_tvalid`` driven by a cleared register can change late in the cycle and reach the next edge unsettled. A macro can then take a spurious write and lose a row, against the rule that SRAM contents survive a reset.
      - high
      - The synchronized core reset gates each macro's enable in its wrapper, and ``linkN_ready`` and ``drain_tvalid`` at the ports, as a data signal on timed paths, so each is low at the first edge after the reset asserts whatever the cleared registers do. The AND gates hold their outputs while the reset is low, so the late paths through the clear pins cannot move them.
-     - test=reset_core, test=reset_both (ports low during reset, tables read back after it), sign-off timing of the gating paths at both grades. With the clear arcs timed on the release 1.3 layouts (``make reset-paths``, setup at the slow corner, 118 and 130 MHz), the cleared registers behind the gates miss by up to 1.72 and 2.50 ns at an SRAM enable and 1.04 and 1.82 ns at ``link3_ready`` in the base, and by 0.90 and 1.68 ns and 2.30 and 3.08 ns in ``quad``; ``drain_tvalid`` meets (+0.45 ns or more). Every hold path through a clear pin meets (+0.40 ns or more). The gates hold their outputs, so these misses cannot reach the pins (run records 013 and 018). The address, data and mask pins of a macro are not gated, and they can also change late. The kit's SRAM Liberty, at every corner of both macro sizes, applies the setup and hold checks of ``A_ADDR`` only when ``(A_WEN | A_REN) & A_MEN``, those of ``A_DIN`` and ``A_BM`` only when ``A_WEN & A_MEN``, and those of ``A_WEN`` and ``A_REN`` only when ``A_MEN``. Only ``A_MEN`` is checked in every cycle, and the gate holds it low at that edge, so a late address, data or mask pin breaks no check of the macro.
+     - test=reset_core, test=reset_both (ports low during reset, tables read back after it), sign-off timing of the gating paths at both grades. With the clear arcs timed on the release 1.3 layouts (``make reset-paths``, setup at the slow corner, 118 and 130 MHz), the cleared registers behind the gates miss by up to 1.72 and 2.50 ns at an SRAM enable and 1.04 and 1.82 ns at ``link3_ready`` in the base, and by 0.90 and 1.68 ns and 2.30 and 3.08 ns in ``quad``; ``drain_tvalid`` meets (+0.45 ns or more). Every hold path through a clear pin meets (+0.40 ns or more). The gates hold their outputs, so these misses cannot reach the pins (run records 013 and 018). On the changed layouts of release 1.4 the same paths read -1.82 and -2.60 ns at an SRAM enable and -1.04 and -1.82 ns at ``link3_ready`` in the base, and -0.91 and -1.69 ns and -2.26 and -3.04 ns in ``quad``, with ``drain_tvalid`` at +0.51 ns or more, and the unknown-value reset test finds no SRAM enable, ``linkN_ready`` or ``drain_tvalid`` unknown or high during a reset in either revision (run record 019). The address, data and mask pins of a macro are not gated, and they can also change late. The kit's SRAM Liberty, at every corner of both macro sizes, applies the setup and hold checks of ``A_ADDR`` only when ``(A_WEN | A_REN) & A_MEN``, those of ``A_DIN`` and ``A_BM`` only when ``A_WEN & A_MEN``, and those of ``A_WEN`` and ``A_REN`` only when ``A_MEN``. Only ``A_MEN`` is checked in every cycle, and the gate holds it low at that edge, so a late address, data or mask pin breaks no check of the macro.
    * - P3
      - The AXI4-Lite ready gate, a core register in release 1.1, left the ready outputs one core period less the 6.8 ns output budget, 0.64 ns at 130 MHz. Moved to a bus register that the core reset clears, the outputs are timed in the bus clock, but a core reset that asserts at a core edge between bus edges still drops them within that bus cycle through the clear pin, untimed. A bus register that samples the internal reset closes them one bus edge later than the testbench allows, and sampling the synchronizer's first stage breaks the two-flop synchronizer rule.
      - medium
      - Not fixed, and it cannot be fixed in the metal layers. An attempt on spare cells (``eco/metal/ready_gate``, not delivered) took the synchronized core reset at its synchronizer's test-mode multiplexer, carried it over three spare buffers to a spare multiplexer beside the slave and gated ``ready_enable`` there, so that the ready outputs would close on a timed path. It routed clean in both revisions, but the path from the synchronizer to ``axil_wready`` misses setup by 0.93 and 1.71 ns in the base and by 1.34 and 2.12 ns in ``quad`` (118 and 130 MHz). The cells that any gate launched by a core edge must pass, the launching flop, the ready AND gate and the port buffer, take 0.77 ns at the slow corner, against the 0.50 ns that the 6.8 ns output budget leaves after a core edge between bus edges at 130 MHz (run record 019). The fix for the next base-layer release is a latch on ``clk_bus``, open while ``clk_bus`` is high and placed beside the slave, that passes the synchronized core reset to the ready gates and to the clear pins of ``ctrl_regs`` and ``core_active``, while the SRAM enables, ``linkN_ready`` and ``drain_tvalid`` keep the synchronizer's output. A core reset that asserts at a bus edge then closes the ready outputs within a whole bus period less the output budget (8.6 ns at 130 MHz). One that asserts between bus edges waits in the latch until the next bus edge, so the logic behind the port enters reset no earlier than the ready outputs close, and no transfer is taken while it is in reset. That needs a new cell and a new clear tree, and it has not been built, simulated or timed. The integration notes keep the host from starting an access while it asserts the core reset. Listed as open.
-     - test=reset_core, test=reset_both (ready outputs low during reset, zero delay), and the unknown-value reset test, which fails on this case in both revisions before and after the metal-only change (run record 019). With the clear arcs timed on the release 1.3 layouts, the path from the core reset through ``u_axil.ready_enable`` to ``axil_wready`` misses setup by 0.95 and 1.74 ns in the base and by 2.13 and 2.91 ns in ``quad`` (118 and 130 MHz), and meets hold (run records 013 and 018).
+     - test=reset_core, test=reset_both (ready outputs low during reset, zero delay), and the unknown-value reset test, which fails on this case in both revisions before and after the metal-only change (run record 019). With the clear arcs timed on the release 1.3 layouts, the path from the core reset through ``u_axil.ready_enable`` to ``axil_wready`` misses setup by 0.95 and 1.74 ns in the base and by 2.13 and 2.91 ns in ``quad`` (118 and 130 MHz), and meets hold (run records 013 and 018). On the changed layouts of release 1.4 it misses by 0.97 and 1.76 ns and by 2.20 and 2.98 ns, because the leaf of the core reset's tree at ``u_axil.ready_enable`` drives one more gate (run record 019).
    * - P4
      - A bus reset that asserts while a write is in flight clears the AXI4-Lite slave's access registers (``access_req``, ``access_addr``, ``access_wdata``) through their clear pins at times that differ by register and fall anywhere in the core cycle. The command registers of ``ctrl_regs`` (``cmd_flush``, ``cmd_clear_image``, ``cmd_clear_last``, ``counters_clear``) decode those registers on the core clock, and with the clear arcs timed their setup misses at 130 MHz (run record 013). A decode that sees ``access_req`` still high with a half-cleared address can start a command that the host never wrote.
      - medium
