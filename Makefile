@@ -229,6 +229,7 @@ integration-figures: $(HANDOFF_LAYOUTS)
 	$(HANDOFF_MAKE_quad) clock-insertion
 	python3 flow/integration_figures.py doc/integration_figures.rst \
 	  --revision base $(HANDOFF_LAYOUT_base) --revision quad $(HANDOFF_LAYOUT_quad) \
+	  --chains base $(LAYOUT_DIR)/8_scan_chains.log --chains quad $(QUAD_LAYOUT_DIR)/8_scan_chains.log \
 	  $(foreach run,$(HANDOFF_SIGNOFF_base),--signoff base $(BUILD)/signoff/$(run)/report.json) \
 	  $(foreach run,$(HANDOFF_SIGNOFF_quad),--signoff quad $(BUILD)/signoff/$(run)/report.json) \
 	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."

@@ -111,14 +111,14 @@ def read_signoff(path):
     }
 
 
-def read_revision(name, layout_dir, reports):
+def read_revision(name, layout_dir, reports, scan_log=None):
     layout_dir = Path(layout_dir)
     revision = {"name": name, "dir": layout_dir, "corners": {}}
     for corner in CORNERS:
         log = layout_dir / f"clock_insertion_{corner}.log"
         header, sinks = read_clock_log(log, corner)
         revision["corners"][corner] = {"log": log, "header": header, "sinks": sinks}
-    revision["scan_log"] = layout_dir / "8_scan_chains.log"
+    revision["scan_log"] = Path(scan_log) if scan_log else layout_dir / "8_scan_chains.log"
     revision["chains"] = read_scan_log(revision["scan_log"])
 
     # one sign-off run of each speed grade, slowest grade first
@@ -282,6 +282,8 @@ def main():
     parser.add_argument("--revision", nargs=2, action="append", required=True, metavar=("NAME", "LAYOUT_DIR"))
     parser.add_argument("--signoff", nargs=2, action="append", required=True, metavar=("REVISION", "REPORT"),
                         help="a sign-off report of the revision; each speed grade gives one")
+    # a metal-only change keeps the chains of the layout that it changes, whose stitching log this names
+    parser.add_argument("--chains", nargs=2, action="append", default=[], metavar=("REVISION", "LOG"))
     parser.add_argument("--target", default="integration-figures")
     parser.add_argument("--note", default="")
     arguments = parser.parse_args()
@@ -291,7 +293,9 @@ def main():
         strays = sorted({name for name, report in arguments.signoff} - set(names))
         if strays:
             raise FigureError(f"sign-off reports of no revision given: {', '.join(strays)}")
-        revisions = [read_revision(name, layout_dir, [report for owner, report in arguments.signoff if owner == name])
+        chains = dict(arguments.chains)
+        revisions = [read_revision(name, layout_dir, [report for owner, report in arguments.signoff if owner == name],
+                                   chains.get(name))
                      for name, layout_dir in arguments.revision]
         grades = {revision["name"]: [run["grade"] for run in revision["grades"]] for revision in revisions}
         if len({tuple(found) for found in grades.values()}) != 1:
