@@ -121,7 +121,7 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - A bus reset that asserts while a write is in flight clears the AXI4-Lite slave's access registers (``access_req``, ``access_addr``, ``access_wdata``) through their clear pins at times that differ by register and fall anywhere in the core cycle. The command registers of ``ctrl_regs`` (``cmd_flush``, ``cmd_clear_image``, ``cmd_clear_last``, ``counters_clear``) decode those registers on the core clock, and with the clear arcs timed their setup misses at 130 MHz (run record 013). A decode that sees ``access_req`` still high with a half-cleared address can start a command that the host never wrote.
      - medium
      - Fixed in release 1.4 by a change in the metal layers of both revisions (``eco/metal/reset_gates``, run record 019). The synchronized bus reset is carried from a leaf of its tree beside the slave to ``u_regs`` over spare buffers, and reaches each register that a request can start at the register's own input. Each command register takes D AND the bus reset, ``host_req`` takes D AND (the bus reset OR ``host_req``), so that a request already raised completes, and the access state goes from IDLE or DONE to IDLE. The clock gate of the access fields (``access_error``, the settings, the table request fields and ``access_rdata``) stays closed unless the core reset is asserted, so ``access_error`` is held by its clock and not by a gate at its data pin. From the first core edge after the bus reset asserts none of them can change but as the gate allows, on bus-to-core paths of one core period that sign-off times. The change takes 23 spares in the base and 21 in ``quad``.
-     - test=reset_access under the unknown-value reset test: release 1.3's source fails its command check in both revisions (42 failures in the base and 168 in ``quad``, with ``cmd_flush`` and, in ``quad``, the other command registers unknown after a bus reset), and the changed source and final netlists of both revisions pass it. On the changed layouts ``make metal-eco-reset-paths`` finds the command registers, the state bits, ``host_req`` and the access clock gate gated, and the bus reset's own paths to the gates meet by 2.0 ns or more at 130 MHz (run record 019). The late paths through the clear pins still reach the gates' other inputs, at -0.60 ns in the base and -1.87 ns in ``quad`` at 130 MHz, and the gates hold them off.
+     - test=reset_access under the unknown-value reset test: release 1.3's source fails its command check in both revisions (42 failures in the base and 168 in ``quad``, with ``cmd_flush`` and, in ``quad``, the other command registers unknown after a bus reset), and the changed source and final netlists of both revisions pass it. On the changed layouts ``make metal-eco-reset-paths`` finds the command registers, the state bits, ``host_req`` and the access clock gate gated, and the bus reset's own paths to the gates meet by 2.0 ns or more at 130 MHz (run record 019). Sign-off times those paths and passes the changed layouts of both revisions at both grades (run record 020). The late paths through the clear pins still reach the gates' other inputs, at -0.60 ns in the base and -1.87 ns in ``quad`` at 130 MHz, and the gates hold them off.
    * - P5
      - A table write or read whose ``access_req`` rises at the bus edge at which the bus reset asserts, with the first form of the P4 change, which gated only the command registers, ``access_error`` and the raising of ``host_req``. The core can still see the request at the next core edge and moves to ACCESS_TABLE, while ``host_req`` is held at 0. ACCESS_TABLE is left only on an acknowledge, which needs the request, so ``access_busy`` stays high and the slave never raises a ready again until a core reset. Without the change the row's table write lands.
      - high

@@ -81,7 +81,7 @@ The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SR
    :start-after: .. figures: clocks
    :end-before: .. figures: end clocks
 
-Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision at either grade. Each revision lies within the tolerance given there. The means of release 1.3 differ from those of release 1.2 by up to 41 ps (``clk_core`` at the fast corner, 1.253 against 1.294 ns; at the slow corner 2.914 against 2.883 ns), and those of ``clk_bus`` by up to 6 ps, so a chip balanced for release 1.2 must allow for that or balance again.
+Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision at either grade. Each revision lies within the tolerance given there. The means of release 1.4's changed layouts differ from those of release 1.3 by up to 3 ps (``clk_core`` at the slow corner, 2.917 against 2.914 ns), and those of ``clk_bus`` by less than 1 ps, so a chip balanced for release 1.3 takes release 1.4 as it is. Release 1.3's means differ from those of release 1.2 by up to 41 ps (``clk_core`` at the fast corner, 1.253 against 1.294 ns), so a chip balanced for release 1.2 must allow for that or balance again.
 
 ``make handoff`` checks this on the views, once for each grade. It links each revision's timing model alone in a small top (``tests/model_top``), clocks the top's registers at the block's mean register arrival measured on the hand-off netlist and parasitics, and applies the periods and port budgets of the grade's limits. Setup is checked at the slow corner and hold at the fast one, and the worst slack of each interface is printed. The same check with the top's registers clocked at the clock port must fail hold on the link inputs, which shows the alignment that the chip must provide.
 

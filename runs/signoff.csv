@@ -13,6 +13,20 @@ dap_projector,setup_slack_ns,0.996767
 dap_projector,synth_cells,24325
 dap_projector,timed_endpoints,38294
 dap_projector,wire_length_um,4.63514e+06
+dap_projector-eco,bench_cycles_per_event,2
+dap_projector-eco,cell_area_um2,752121
+dap_projector-eco,core_area_um2,5.07158e+06
+dap_projector-eco,die_area_um2,5.16843e+06
+dap_projector-eco,excepted_endpoints,16
+dap_projector-eco,exceptions,10
+dap_projector-eco,hold_slack_ns,0.048308
+dap_projector-eco,max_delays_ns,25.422
+dap_projector-eco,period_ns,8.474
+dap_projector-eco,power_mw,46.6934
+dap_projector-eco,setup_slack_ns,0.996354
+dap_projector-eco,synth_cells,24223
+dap_projector-eco,timed_endpoints,38294
+dap_projector-eco,wire_length_um,4.63872e+06
 dap_projector_130,bench_cycles_per_event,2
 dap_projector_130,cell_area_um2,752121
 dap_projector_130,core_area_um2,5.07158e+06
@@ -27,6 +41,20 @@ dap_projector_130,setup_slack_ns,0.214767
 dap_projector_130,synth_cells,24325
 dap_projector_130,timed_endpoints,38294
 dap_projector_130,wire_length_um,4.63514e+06
+dap_projector_130-eco,bench_cycles_per_event,2
+dap_projector_130-eco,cell_area_um2,752121
+dap_projector_130-eco,core_area_um2,5.07158e+06
+dap_projector_130-eco,die_area_um2,5.16843e+06
+dap_projector_130-eco,excepted_endpoints,16
+dap_projector_130-eco,exceptions,10
+dap_projector_130-eco,hold_slack_ns,0.048308
+dap_projector_130-eco,max_delays_ns,23.076
+dap_projector_130-eco,period_ns,7.692
+dap_projector_130-eco,power_mw,51.4389
+dap_projector_130-eco,setup_slack_ns,0.214354
+dap_projector_130-eco,synth_cells,24223
+dap_projector_130-eco,timed_endpoints,38294
+dap_projector_130-eco,wire_length_um,4.63872e+06
 dap_projector_quad,bench_cycles_per_event,2
 dap_projector_quad,cell_area_um2,809678
 dap_projector_quad,core_area_um2,5.07158e+06
@@ -41,6 +69,20 @@ dap_projector_quad,setup_slack_ns,0.84988
 dap_projector_quad,synth_cells,26843
 dap_projector_quad,timed_endpoints,38994
 dap_projector_quad,wire_length_um,4.90432e+06
+dap_projector_quad-eco,bench_cycles_per_event,2
+dap_projector_quad-eco,cell_area_um2,809678
+dap_projector_quad-eco,core_area_um2,5.07158e+06
+dap_projector_quad-eco,die_area_um2,5.16843e+06
+dap_projector_quad-eco,excepted_endpoints,16
+dap_projector_quad-eco,exceptions,10
+dap_projector_quad-eco,hold_slack_ns,0.045886
+dap_projector_quad-eco,max_delays_ns,25.422
+dap_projector_quad-eco,period_ns,8.474
+dap_projector_quad-eco,power_mw,48.538
+dap_projector_quad-eco,setup_slack_ns,0.853679
+dap_projector_quad-eco,synth_cells,26906
+dap_projector_quad-eco,timed_endpoints,38994
+dap_projector_quad-eco,wire_length_um,4.90922e+06
 dap_projector_quad_130,bench_cycles_per_event,2
 dap_projector_quad_130,cell_area_um2,809678
 dap_projector_quad_130,core_area_um2,5.07158e+06
@@ -55,3 +97,17 @@ dap_projector_quad_130,setup_slack_ns,0.06788
 dap_projector_quad_130,synth_cells,26843
 dap_projector_quad_130,timed_endpoints,38994
 dap_projector_quad_130,wire_length_um,4.90432e+06
+dap_projector_quad_130-eco,bench_cycles_per_event,2
+dap_projector_quad_130-eco,cell_area_um2,809678
+dap_projector_quad_130-eco,core_area_um2,5.07158e+06
+dap_projector_quad_130-eco,die_area_um2,5.16843e+06
+dap_projector_quad_130-eco,excepted_endpoints,16
+dap_projector_quad_130-eco,exceptions,10
+dap_projector_quad_130-eco,hold_slack_ns,0.045886
+dap_projector_quad_130-eco,max_delays_ns,23.076
+dap_projector_quad_130-eco,period_ns,7.692
+dap_projector_quad_130-eco,power_mw,53.471
+dap_projector_quad_130-eco,setup_slack_ns,0.071679
+dap_projector_quad_130-eco,synth_cells,26906
+dap_projector_quad_130-eco,timed_endpoints,38994
+dap_projector_quad_130-eco,wire_length_um,4.90922e+06
