@@ -130,7 +130,7 @@ The output budget of 6.8 ns, counted from the bus edge, leaves 0.892 ns after a 
 Review by cases
 ---------------
 
-A review by cases, worked from the requirements, the specification and the first form of the change alone, apart from the change's design, reported four faults, each with a failing case in a scratch simulation of the full top level (rows P5 to P8). The simulation delays the slave's clear pins by 9 ns behind the synchronized bus reset, or ``u_regs``' clear pins by 9 ns behind the core reset, while the gated paths see the resets at once, as the timed paths do. The scratch harness is not part of the repository, and its cases were run again on the delivered change:
+A review by cases, worked from the requirements, the specification and the first form of the change alone, reported four faults, each with a failing case in a scratch simulation of the full top level (rows P5 to P8). The simulation delays the slave's clear pins by 9 ns behind the synchronized bus reset, or ``u_regs``' clear pins by 9 ns behind the core reset, while the gated paths see the resets at once, as the timed paths do. The scratch harness is not part of the repository, and its cases were run again on the delivered change:
 
 ================================================== =========================== ===========================
 Case                                               First form or release 1.3   Delivered change

@@ -6,7 +6,7 @@ The projector (`dap_projector`) builds element images of a scanning X-ray fluore
 
 The picture is the routed base layout of release 1.4, with the spares that its metal-only change takes in red and the wires of the change in yellow (`make eco-pictures`); doc/images/layout_eco_quad.png is revision `quad`, and doc/images/layout.png the base as release 1.3 left it, with the spare cells in white. The notch in the northeast is left empty for the chip's encoder and timing block.
 
-This is release 1.4, the commit that adds runs/020-release.rst. It delivers the block's first late change, made in the metal and via layers alone on the release 1.3 layouts of both revisions, with the spare cells (`reset_gates`, runs/019-reset-gates.rst). A bus reset that meets an access can no longer start a command, a table request or a settings write that the host did not make, and an access that a core reset meets is answered with SLVERR at the next bus edge, whatever the registers that the resets clear do in that cycle. The chip receives the changed layouts of both revisions. Each replaces release 1.3's layout of its revision in the same place: the same outline, pins, abstract, macro places, power grid, spare places and clock tree, and the same timing-model pins and arcs. The RTL, the scripts and the layouts of release 1.3 stay as they are, and `make` rebuilds them and the change on them. All eight configurations are signed off: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 8fab3c2, beside the locked limits, ended in `SIGNOFF PASS` for the four release 1.3 configurations and for the four configurations of the changed layouts, with every project check passing, and `signoff run --release` on each of the eight did too (runs/020-release.rst). The release commit differs from 8fab3c2 in documents, the pictures of the changed layouts, `runs/signoff.csv`, which that run wrote, and the integration figures' script, none of which `make signoff` calls.
+This is release 1.4, the commit that adds runs/020-release.rst. It delivers the block's first late change, made in the metal and via layers alone on the release 1.3 layouts of both revisions, with the spare cells (`reset_gates`, runs/019-reset-gates.rst). A bus reset that meets an access can no longer start a command, a table request or a settings write that the host did not make, and an access that a core reset meets is answered with SLVERR at the next bus edge, whatever the registers that the resets clear do in that cycle. The chip receives the changed layouts of both revisions. Each replaces release 1.3's layout of its revision in the same place: the same outline, pins, abstract, macro places, power grid, spare places and clock tree, and the same timing-model pins and arcs. The RTL, the scripts and the layouts of release 1.3 stay as they are, and `make` rebuilds them and the change on them. All eight configurations are signed off: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 8fab3c2, beside the locked limits, ended in `SIGNOFF PASS` for the four release 1.3 configurations and for the four configurations of the changed layouts, with every project check passing, and `signoff run --release` on each of the eight did too (runs/020-release.rst). The release commit differs from 8fab3c2 in documents, the pictures of the changed layouts, `runs/signoff.csv`, which that run wrote, and the integration figures' script and its make target, none of which `make signoff` calls.
 
 ## Releases
 
