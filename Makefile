@@ -177,50 +177,35 @@ clean::
 # metal-only changes on the routed database of either revision
 include flow/metal_eco.mk
 
-# the metal-only change that the chip receives, made on the release layouts of both revisions, with its checks
-RELEASE_ECO := reset_gates
-RELEASE_ECO_MAKE = $(MAKE) --no-print-directory ECO=$(RELEASE_ECO)
-RELEASE_ECO_BASE_ARGS = -D eco=$(RELEASE_ECO)
-RELEASE_ECO_QUAD_ARGS = -D eco=$(RELEASE_ECO)_quad -D base=$(QUAD_LAYOUT_DIR)
-
 # unknown values through the reset paths that timing does not check, on the source or a final netlist
 include tests/reset_x/reset_x.mk
 
-.PHONY: eco-layouts eco-checks eco-signoff
-eco-layouts: layout quad-layout
-	$(RELEASE_ECO_MAKE) metal-eco
-	$(RELEASE_ECO_MAKE) metal-eco ECO_REVISION=quad
+# the unknown-value reset test on both revisions' source and final netlists, with the layouts' reset paths; row P3's
+# check reported but left out of the verdict and seen to fail on its own while the row is open; the saved inputs
+# equal to the layouts'; and the test's own faults
+RESET_X_P3 := open
 
-# for each revision: timing, equivalence, base layers and reset paths of the change; the four-state and scan
-# shift runs of its final netlist; the unknown-value reset test on its source and final netlist, with row P3 left
-# out of the verdict and its own check seen to fail, and on release 1.3's source, whose command check must fail
-RELEASE_ECO_CHECKS = metal-eco-timing metal-eco-eq metal-eco-base-layers metal-eco-reset-paths
-RELEASE_ECO_NETLIST_CHECKS = four-state-final scan-sim-final ECO= SCAN_REPORT=$(1)/8_scan_chains.log \
-  PLACED_NETLIST=$(1)/9_detail_place.v DFT_DIR=$(2)/dft LAYOUT_DIR=$(2)
-
-eco-checks: eco-layouts
-	$(RELEASE_ECO_MAKE) $(RELEASE_ECO_CHECKS)
-	$(RELEASE_ECO_MAKE) $(RELEASE_ECO_CHECKS) ECO_REVISION=quad
-	$(MAKE) --no-print-directory $(call RELEASE_ECO_NETLIST_CHECKS,$(LAYOUT_DIR),$(BUILD)/metal_eco/$(RELEASE_ECO))
-	$(MAKE) --no-print-directory $(call RELEASE_ECO_NETLIST_CHECKS,$(QUAD_LAYOUT_DIR),$(BUILD)/metal_eco/$(RELEASE_ECO)_quad)
+.PHONY: reset-x-checks reset-x-quick
+reset-x-checks:
 	for revision in base quad; do \
-	  $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision RESET_X_OPEN_P3=1 \
-	  && $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision RESET_X_OPEN_P3=1 RESET_X_DESIGN=netlist \
-	  && $(MAKE) --no-print-directory reset-x-expect RESET_X_REVISION=$$revision RESET_X_EXPECT=ready_p3 \
-	  && $(MAKE) --no-print-directory reset-x-expect RESET_X_REVISION=$$revision RESET_X_CHANGE=none RESET_X_EXPECT=command \
-	  && $(MAKE) --no-print-directory reset-x-saved-check RESET_X_REVISION=$$revision || exit 1; \
+	  $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision $(if $(filter open,$(RESET_X_P3)),RESET_X_OPEN_P3=1) \
+	  && $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision RESET_X_DESIGN=netlist \
+	    $(if $(filter open,$(RESET_X_P3)),RESET_X_OPEN_P3=1) \
+	  && $(if $(filter open,$(RESET_X_P3)),$(MAKE) --no-print-directory reset-x-expect RESET_X_REVISION=$$revision \
+	    RESET_X_EXPECT=ready_p3 &&) \
+	  $(MAKE) --no-print-directory reset-x-saved-check RESET_X_REVISION=$$revision || exit 1; \
 	done
 	$(MAKE) --no-print-directory reset-x-fault
 
-# both grades of both changed layouts side by side
-eco-signoff: eco-checks signoff/power_sources.toml
-	$(RELEASE_ECO_MAKE) $(BUILD)/metal_eco/$(RELEASE_ECO)/design_130.json
-	$(RELEASE_ECO_MAKE) $(BUILD)/metal_eco/$(RELEASE_ECO)_quad/design_130.json ECO_REVISION=quad
-	$(call signoff_four, \
-	  signoff/$(TOP)_eco.toml $(RELEASE_ECO_BASE_ARGS) -D limits=$(TOP),$(BUILD)/signoff/eco_$(RELEASE_ECO), \
-	  signoff/$(TOP)_eco_130.toml $(RELEASE_ECO_BASE_ARGS) -D limits=$(TOP)_130,$(BUILD)/signoff/eco_$(RELEASE_ECO)_130, \
-	  signoff/$(TOP)_eco.toml $(RELEASE_ECO_QUAD_ARGS) -D limits=$(TOP)_quad,$(BUILD)/signoff/eco_$(RELEASE_ECO)_quad, \
-	  signoff/$(TOP)_eco_130.toml $(RELEASE_ECO_QUAD_ARGS) -D limits=$(TOP)_quad_130,$(BUILD)/signoff/eco_$(RELEASE_ECO)_quad_130)
+# the same test on both revisions' source from the saved inputs, with no layout
+reset-x-quick:
+	for revision in base quad; do \
+	  $(MAKE) --no-print-directory reset-x RESET_X_FROM=saved RESET_X_REVISION=$$revision \
+	    $(if $(filter open,$(RESET_X_P3)),RESET_X_OPEN_P3=1) \
+	  $(if $(filter open,$(RESET_X_P3)),&& $(MAKE) --no-print-directory reset-x-expect RESET_X_FROM=saved \
+	    RESET_X_REVISION=$$revision RESET_X_EXPECT=ready_p3) \
+	  || exit 1; \
+	done
 
 # figures of the integration notes, from both handed-off layouts and the sign-off reports of both speed grades
 .PHONY: integration-figures
@@ -234,43 +219,24 @@ integration-figures: $(HANDOFF_LAYOUTS)
 	  $(foreach run,$(HANDOFF_SIGNOFF_quad),--signoff quad $(BUILD)/signoff/$(run)/report.json) \
 	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
-# the delivered change's source with its testbench cases, both revisions, at the 118 MHz grade, and the
-# unknown-value reset test on that source from the saved inputs
-.PHONY: eco-quick
-eco-quick:
-	$(RELEASE_ECO_MAKE) $(BUILD)/metal_eco/$(RELEASE_ECO)/design.json
-	$(RELEASE_ECO_MAKE) $(BUILD)/metal_eco/$(RELEASE_ECO)_quad/design.json ECO_REVISION=quad
-	signoff run signoff/$(TOP)_eco.toml $(RELEASE_ECO_BASE_ARGS) -D limits=$(TOP) --only lock,design,bench -j 4 \
-	  --out $(BUILD)/signoff/quick_eco
-	signoff run signoff/$(TOP)_eco.toml $(RELEASE_ECO_QUAD_ARGS) -D limits=$(TOP)_quad --only lock,design,bench -j 4 \
-	  --out $(BUILD)/signoff/quick_eco_quad
-	for revision in base quad; do \
-	  $(MAKE) --no-print-directory reset-x RESET_X_FROM=saved RESET_X_REVISION=$$revision RESET_X_OPEN_P3=1 \
-	  && $(MAKE) --no-print-directory reset-x-expect RESET_X_FROM=saved RESET_X_REVISION=$$revision RESET_X_EXPECT=ready_p3 \
-	  || exit 1; \
-	done
-
 # continuous integration
-test: signoff-quick four-state place eq early floorplan-check floorplan-check-faults scan-sim quad-early eco-quick
+test: signoff-quick four-state place eq early floorplan-check floorplan-check-faults scan-sim quad-early reset-x-quick
 
 # supply feed points follow the routed grid
 signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
 	python3 signoff/power_sources.py $< > $@.new
 	mv $@.new $@
 
-# the project's own checks run first, then the whole sign-off of both release layouts at both grades, four
-# configurations side by side, and then that of both changed layouts; SIGNOFF_ARGS=--record renews
-# runs/signoff.csv
+# the project's own checks run first, then the whole sign-off of both revisions at both grades, four
+# configurations side by side; SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-state-final scan-sim scan-sim-final \
   floorplan-check eq eq-final
 	$(MAKE) --no-print-directory quad-layout quad-same-floorplan
 	$(MAKE) --no-print-directory quad-checks
-	$(MAKE) --no-print-directory clock-agreement HANDOFF_SOURCE=release
-	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory clock-agreement
+	$(MAKE) --no-print-directory reset-x-checks
 	$(call signoff_four,$(SIGNOFF_CONFIG),$(BUILD)/signoff/$(TOP),$(SIGNOFF_130_CONFIG),$(BUILD)/signoff/$(TOP)_130, \
 	  $(QUAD_CONFIG),$(BUILD)/signoff/quad,$(QUAD_130_CONFIG),$(BUILD)/signoff/quad_130)
-	$(MAKE) --no-print-directory eco-signoff
 
 clean::
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR)

@@ -14,7 +14,8 @@
             "seconds": 10, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=drops", "+test=tables", "+test=position", "+test=scans", "+test=burst",
                          "+test=reset_core", "+test=reset_bus", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-                         "+test=random +seed=1", "+test=random +seed=2"]},
+                         "+test=random +seed=1", "+test=random +seed=2",
+                         "+test=reset_access"]},
   "spec": "doc/interface.rst",
   "model": "model/projector_model.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],

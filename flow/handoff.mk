@@ -1,6 +1,6 @@
-# the hand-off takes the changed layouts of the metal-only change that the release delivers (HANDOFF_SOURCE=eco,
-# change HANDOFF_ECO), or both revisions' layouts as the stages built them (HANDOFF_SOURCE=release)
-HANDOFF_SOURCE ?= eco
+# the hand-off takes both revisions' layouts as the stages built them (HANDOFF_SOURCE=release), or the changed
+# layouts of a metal-only change (HANDOFF_SOURCE=eco, change HANDOFF_ECO)
+HANDOFF_SOURCE ?= release
 HANDOFF_ECO ?= reset_gates
 
 # by revision: layout folder, and the sign-off folders and runs of the 118 and 130 MHz grades

@@ -86,6 +86,7 @@ module dap_projector #(
 
   // bus to core access
   logic                      core_active;
+  logic                      slave_core_active;
   logic                      access_req;
   logic                      access_write;
   logic [13:0]               access_addr;
@@ -553,12 +554,16 @@ module dap_projector #(
   assign st_empty = links_empty & ~merge_events & ~calib_events & ~image_events;
 
   // control bus and registers
+  // the slave takes the core as inactive from the first edge after the core reset asserts, on a timed path,
+  // because core_active and the access results clear through their clear pins late in that cycle
+  assign slave_core_active = core_active & rst_core_sync_n;
+
   axil_slave u_axil (
     .clk_bus      (clk_bus),
     .rst_n        (rst_bus_sync_n),
     .scan_en      (scan_en),
     .core_rst_n   (rst_core_sync_n),
-    .core_active  (core_active),
+    .core_active  (slave_core_active),
     .axil_awvalid (axil_awvalid),
     .axil_awready (axil_awready),
     .axil_awaddr  (axil_awaddr),
@@ -594,6 +599,7 @@ module dap_projector #(
     .rst_n            (rst_core_sync_n),
     .scan_en          (scan_en),
     .core_active      (core_active),
+    .bus_rst_n        (rst_bus_sync_n),
     .access_req       (access_req),
     .access_write     (access_write),
     .access_addr      (access_addr),

@@ -1,13 +1,13 @@
 # unknown-value reset test: the design under the bench's reset run, with the values that the reset paths through
 # clear pins leave unknown. RESET_X_DESIGN is source or netlist, RESET_X_REVISION base or quad, and
-# RESET_X_CHANGE a metal-only change of eco/metal, or none for the release
+# RESET_X_CHANGE a metal-only change of eco/metal, or none for the revision's own source and layout
 RESET_X_DESIGN ?= source
 RESET_X_REVISION ?= base
-RESET_X_CHANGE ?= $(or $(RELEASE_ECO),none)
+RESET_X_CHANGE ?= none
 RESET_X_THREADS ?= 4
-# the bench cases and their run
-RESET_X_BENCH_PATCH ?= eco/metal/reset_gates_tb.patch
-RESET_X_BENCH_RUN ?= eco/metal/reset_gates.bench
+# the bench's run, and a patch of a copy of the testbench where a change adds cases to it
+RESET_X_BENCH_PATCH ?=
+RESET_X_ARGS ?= +test=reset_access
 
 ifeq ($(filter $(RESET_X_DESIGN),source netlist),)
 $(error RESET_X_DESIGN is source or netlist, not $(RESET_X_DESIGN))
@@ -30,12 +30,11 @@ RESET_X_DIR = $(BUILD)/reset_x/$(RESET_X_NAME)
 RESET_X_MODEL_DIR = $(RESET_X_DIR)/$(RESET_X_DESIGN)
 RESET_X_RTL_FILES = $(patsubst rtl/%,$(RESET_X_DIR)/rtl/%,$(DESIGN_FILES))
 RESET_X_BENCH_FILES = $(patsubst tb/%,$(RESET_X_DIR)/tb/%,$(DESIGN_BENCH_FILES))
-RESET_X_ARGS = $(shell cat $(RESET_X_BENCH_RUN))
 RESET_X_LOG = $(patsubst +test=%,%,$(firstword $(RESET_X_ARGS)))
 
-# the model's inputs come from the layout, or with RESET_X_FROM=saved from the copies of the delivered change's
+# the model's inputs come from the layout, or with RESET_X_FROM=saved from the copies of the release layouts'
 # inputs in tests/reset_x/inputs, so that make test runs the test on the source without a layout. make
-# reset-x-save writes those copies from the changed layouts, and make reset-x-saved-check fails where they differ
+# reset-x-save writes those copies from the layouts, and make reset-x-saved-check fails where they differ
 RESET_X_FROM ?= layout
 RESET_X_SAVED = tests/reset_x/inputs/$(RESET_X_NAME)
 RESET_X_LAYOUT_TABLE = $(RESET_X_LAYOUT)/reset_paths_$(1)_slow_1p08V_125C.tsv
@@ -65,7 +64,9 @@ $(RESET_X_DIR)/tb.done: $(wildcard tb/*) $(RESET_X_BENCH_PATCH)
 	rm -rf $(RESET_X_DIR)/tb $@
 	mkdir -p $(RESET_X_DIR)/tb
 	cp -p tb/* $(RESET_X_DIR)/tb/
-	patch -p1 -s -d $(RESET_X_DIR) --no-backup-if-mismatch < $(RESET_X_BENCH_PATCH)
+	for patch in $(RESET_X_BENCH_PATCH); do \
+	  patch -p1 -s -d $(RESET_X_DIR) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	touch $@
 
 # the layout is read as it stands, and its reset path tables are made only where they are missing

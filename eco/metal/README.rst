@@ -1,0 +1,17 @@
+Metal-only changes
+==================
+
+Each change is a source patch (``NAME.patch``), the gates that make it on spare cells (``NAME.gates`` for the
+base, ``NAME_quad.gates`` for revision ``quad``) and, where it adds test cases, a testbench patch
+(``NAME_tb.patch``) with the runs that it adds (``NAME.bench``). ``make metal-eco ECO=NAME`` applies the patch to a
+copy of the source and makes the change on the routed layout of the revision (doc/plan.rst, "Metal-only
+changes").
+
+``reset_gates`` is the change of release 1.4, made on the release 1.3 layouts of both revisions. Since release 1.5
+the source and the testbench hold it: ``rtl/ctrl_regs.sv`` and ``rtl/dap_projector.sv`` as ``reset_gates.patch``
+gives them, ``tb/dap_projector_tests.svh`` as ``reset_gates_tb.patch`` gives it, and ``design.json`` with the run
+of ``reset_gates.bench``. Its four files are kept as the record of that change. They apply to the source of the
+release 1.3 and 1.4 commits, from which release 1.4 is built, and not to the source of release 1.5.
+
+``ready_gate`` is the attempt on spare cells at design review row P3 (run record 019), which was not delivered. It
+applies to the source of release 1.4 alone.
