@@ -33,7 +33,7 @@ AXI4-Lite slave                       ready outputs low; an accepted       retur
 Link ready outputs                    low                                  unchanged
 ===================================== ==================================== ====================================
 
-While either internal reset is asserted, every AXI4-Lite ready output (``axil_awready``, ``axil_wready``, ``axil_arready``) is low. The internal core reset can assert at a core edge between two bus edges, and the ready outputs then fall within that bus cycle, so the host must not start an access while it asserts the core reset. While the core reset is asserted, every ``linkN_ready`` and ``drain_tvalid`` is low. A write that the slave accepted before a bus reset, and that the core has already started, may or may not take effect; the order is free.
+While either internal reset is asserted, every AXI4-Lite ready output (``axil_awready``, ``axil_wready``, ``axil_arready``) is low at every bus edge from the second core edge after it asserts. The internal core reset reaches the AXI4-Lite port and the control registers at the first bus edge at or after it asserts, and at the first bus edge at or after it releases. A transfer that completes at the bus edge at which it arrives is answered with SLVERR, and no transfer is taken after that edge until the ready outputs open again, at the bus edge after the release. The host may present an access at any time while it asserts either reset. While the core reset is asserted, every ``linkN_ready`` and ``drain_tvalid`` is low. A write that the slave accepted before a bus reset, and that the core has already started, may or may not take effect; the order is free.
 
 From the first core edge after the internal bus reset asserts until it releases, the core starts no access, no command (``START``, ``FLUSH``, ``CLEAR_IMAGE``, ``CLEAR_LAST``, ``CLEAR_COUNTERS``) and no table request, and prepares no error response from the slave's access registers. A table request raised before that edge completes. A write that the core had not started by that edge does not take effect, and no register or table row takes part of it. The synchronized bus reset reaches these registers as a data signal, so a bus reset that meets an access can never start a command that the host did not write.
 

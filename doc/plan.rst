@@ -44,7 +44,26 @@ The chip delivers ``clk_bus`` with its rising edges aligned to those of ``clk_co
 
 Each reset port is active low and feeds a two-flop synchronizer clocked by the clock of its domain. The port drives the data input of the first flop, not a reset pin, so assertion is synchronized as well as release. The internal reset falls at the second clock edge after the port falls and rises at the second edge after the port rises. It drives the reset pins of its domain's registers and changes only just after a clock edge, so it is timed for recovery and removal like a data path. The paths from a clear pin through its register to the register's loads are not timed, and the reset tree is slow, so the synchronized core reset also gates every SRAM enable, ``linkN_ready`` and ``drain_tvalid`` as a data signal. Each of them is then low at the first edge after the reset asserts, on a timed path. A bus reset during an access clears the slave's access registers through their clear pins at times that differ by register, while the core decodes them on the core clock. The synchronized bus reset therefore closes the slave's request where it enters ``ctrl_regs``, so that from the first core edge after the bus reset asserts no access starts there and none is left waiting, and it also gates the data inputs of the command registers, of ``access_error`` and of the raising of ``host_req``, so that no late path through the decode reaches them. No command starts, no table request is raised and no error response is prepared from that edge, on bus-to-core paths of one core period that sign-off times. In the same way the slave reads ``core_active`` through a gate that the synchronized core reset closes, so that an access that the slave has accepted is answered with SLVERR at the next bus edge whatever the cleared core registers do in that cycle. SRAM enables, the AXI4-Lite ready outputs and the SLVERR logic see only synchronized resets. In mode ``shift``, ``test_mode`` selects the reset port in place of the synchronizer output, so the tester drives every reset pin directly. Both clocks must run while either reset is asserted, because the synchronizers need their edges.
 
-A core reset empties the link registers, FIFOs and pipeline, returns registers, counters and pointers to their reset values, releases the drain places and stops the scan. The bus domain receives the synchronized core reset as a registered signal. The synchronized core reset also clears a bus register at once, which holds the AXI4-Lite ready outputs low and sets again at the first bus edge after the release. The ready outputs are thus timed in the bus clock alone, except when the core reset asserts at a core edge between two bus edges: they then fall within that bus cycle, through the register's clear pin, on a path that timing does not check. While the core reset is asserted, an access that the slave has already accepted is answered with SLVERR at the next bus edge. A bus reset alone returns ``axil_slave`` to idle and leaves the core running. SRAM contents survive both resets. The effect of each reset at the ports is tabled in the interface specification.
+A core reset empties the link registers, FIFOs and pipeline, returns registers, counters and pointers to their reset values, releases the drain places and stops the scan. While the core reset is asserted, an access that the slave has already accepted is answered with SLVERR at the next bus edge. A bus reset alone returns ``axil_slave`` to idle and leaves the core running. SRAM contents survive both resets. The effect of each reset at the ports is tabled in the interface specification.
+
+The AXI4-Lite port and ``ctrl_regs`` take the core reset from a second point, the port reset. A latch on ``clk_bus`` (``u_port_reset``, the kit's ``sg13g2_dlhq_1``, instantiated in the RTL) is open while ``clk_bus`` is high and passes the synchronized core reset. The port reset clears every register of ``ctrl_regs``, ``core_active`` among them, and the slave's ready register, and it gates the three ready outputs (``axil_awready``, ``axil_wready``, ``axil_arready``) as a data signal. The SRAM enables, ``linkN_ready``, ``drain_tvalid``, the slave's ``core_active`` gate and every other core register keep the synchronizer's output.
+
+========================================== =========================================== ==========================================
+Internal core reset asserts                Port reset                                  Ready outputs
+========================================== =========================================== ==========================================
+at a bus edge                              falls at once, through the open latch       low before the next bus edge, on a path
+                                                                                       of one bus period that borrows from the
+                                                                                       latch
+at a core edge between two bus edges       held by the closed latch, falls at the      low before the bus edge after that, on a
+                                           next bus edge                               path of one bus period from the latch's
+                                                                                       opening edge
+========================================== =========================================== ==========================================
+
+The ready outputs are thus low at every bus edge from the second core edge after the internal core reset asserts, and each path to them starts at a bus edge or borrows from one, with a whole bus period less the 6.8 ns output budget (8.6 ns at 130 MHz). ``ctrl_regs`` enters reset at the bus edge at which the ready outputs begin to fall, never earlier, so no transfer is taken while the logic behind the port is in reset. A transfer that completes at that edge was offered before the reset reached the port, and it is answered with SLVERR at the next bus edge because the slave's ``core_active`` gate has closed. The port reset releases the same way, at once when the core reset releases at a bus edge and at the next bus edge otherwise. ``ctrl_regs`` and the ready register then leave reset on paths that sign-off times for recovery and removal against the next core edge and the next bus edge, and the ready outputs open at the bus edge after the release.
+
+Three other designs were rejected. A core register that gates the ready outputs leaves them one core period less the output budget, which is 0.50 ns at 130 MHz once the clock latency and uncertainty are taken off, against the 0.77 ns that the launching flop, the gate and the port buffer take at the slow corner before any wire (design review row P3). A bus register that samples the synchronized core reset closes them one bus edge later than the two-core-edge bound above. Sampling the synchronizer's first stage breaks the two-flop synchronizer rule. The latch gives the path a bus period in both cases and needs no timing exception. Timing treats the latch as a level-sensitive endpoint and startpoint. A reset that asserts at a bus edge arrives while the latch is open and borrows time from it, and one that asserts between bus edges meets the latch's hold check at its closing edge, which is the same instant.
+
+In mode ``shift`` the port reset is the synchronizer's output, which ``test_mode`` makes the reset port itself, so the latch is bypassed and the tester drives these clear pins directly, as every other. The latch is not a scan cell. Both revisions and both speed grades use the same port reset.
 
 The minimum reset length of 16 bus cycles (32 core cycles) follows from the longest sequence that a reset must cover. A bus reset needs 2 bus cycles for its synchronizer and 1 more for the SLVERR answer. A host table access that the core started before a bus reset must end before the slave accepts a new one, and takes under 20 core cycles (10 bus cycles). That gives 13 bus cycles, rounded up to 16. The core synchronizer needs 2 core cycles, well inside that.
 

@@ -59,8 +59,9 @@ module axil_slave (
   logic transfer_load;
   logic transfer_clock;
 
-  // the core's reset clears this bus register at once, so no transfer is taken while the core is in reset, and the
-  // ready outputs are timed in the bus clock alone. After a core reset they open at the next bus edge
+  // the core reset reaches this port through a latch on clk_bus, so it changes only while clk_bus is high. It closes
+  // the ready outputs directly, on a timed path, and the register keeps them closed until the bus edge after the
+  // release
   logic ready_enable;
 
   always_ff @(posedge clk_bus or negedge core_rst_n) begin
@@ -71,9 +72,9 @@ module axil_slave (
     end
   end
 
-  assign axil_arready = arready_held & ready_enable;
-  assign axil_awready = awready_held & ready_enable;
-  assign axil_wready = wready_held & ready_enable;
+  assign axil_arready = arready_held & ready_enable & core_rst_n;
+  assign axil_awready = awready_held & ready_enable & core_rst_n;
+  assign axil_wready = wready_held & ready_enable & core_rst_n;
 
   // core_active and the access_* inputs are core registers, timed across one core cycle
   assign core_ready = core_active & ~access_busy;
@@ -104,9 +105,14 @@ module axil_slave (
           end
         end
 
+        // a core reset that asserted since the ready was raised reaches the port only at this edge, so a
+        // transfer taken here is answered at once and never reaches the core
         BUS_READ_ACCEPT: begin
           arready_held <= 1'b0;
-          if (read_taken) begin
+          if (read_taken && !core_active) begin
+            axil_rvalid <= 1'b1;
+            state <= BUS_READ_RESPONSE;
+          end else if (read_taken) begin
             access_req <= 1'b1;
             state <= BUS_WAIT;
           end else begin
@@ -117,7 +123,10 @@ module axil_slave (
         BUS_WRITE_ACCEPT: begin
           awready_held <= 1'b0;
           wready_held <= 1'b0;
-          if (write_taken) begin
+          if (write_taken && !core_active) begin
+            axil_bvalid <= 1'b1;
+            state <= BUS_WRITE_RESPONSE;
+          end else if (write_taken) begin
             access_req <= 1'b1;
             state <= BUS_WAIT;
           end else begin
@@ -182,14 +191,19 @@ module axil_slave (
     end else begin
       case (state)
         BUS_READ_ACCEPT: begin
-          if (read_taken) begin
+          if (read_taken && !core_active) begin
+            axil_rdata <= '0;
+            axil_rresp <= RESP_SLVERR;
+          end else if (read_taken) begin
             access_write <= 1'b0;
             access_addr <= axil_araddr[15:2];
           end
         end
 
         BUS_WRITE_ACCEPT: begin
-          if (write_taken) begin
+          if (write_taken && !core_active) begin
+            axil_bresp <= RESP_SLVERR;
+          end else if (write_taken) begin
             access_write <= 1'b1;
             access_addr <= axil_awaddr[15:2];
             access_wdata <= axil_wdata;

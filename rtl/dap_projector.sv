@@ -69,6 +69,8 @@ module dap_projector #(
 
   logic                      rst_core_sync_n;
   logic                      rst_bus_sync_n;
+  logic                      rst_port_latched_n;
+  logic                      rst_port_n;
 
   // links
   logic [3:0]                link_valid;
@@ -230,6 +232,17 @@ module dap_projector #(
     .test_mode (test_mode),
     .rst_out_n (rst_core_sync_n)
   );
+
+  // the core reset as the bus port and the control registers see it. The latch is open while clk_bus is high,
+  // so a reset that asserts at a bus edge passes at once and one that asserts between bus edges waits for the
+  // next one; the ready outputs then close on a path that starts at a bus edge or borrows from it
+  sg13g2_dlhq_1 u_port_reset (
+    .D    (rst_core_sync_n),
+    .GATE (clk_bus),
+    .Q    (rst_port_latched_n)
+  );
+
+  assign rst_port_n = test_mode ? rst_core_sync_n : rst_port_latched_n;
 
   reset_sync u_reset_bus (
     .clk       (clk_bus),
@@ -562,7 +575,7 @@ module dap_projector #(
     .clk_bus      (clk_bus),
     .rst_n        (rst_bus_sync_n),
     .scan_en      (scan_en),
-    .core_rst_n   (rst_core_sync_n),
+    .core_rst_n   (rst_port_n),
     .core_active  (slave_core_active),
     .axil_awvalid (axil_awvalid),
     .axil_awready (axil_awready),
@@ -596,7 +609,7 @@ module dap_projector #(
     .NUM_ELEMENTS (NUM_ELEMENTS)
   ) u_regs (
     .clk_core         (clk_core),
-    .rst_n            (rst_core_sync_n),
+    .rst_n            (rst_port_n),
     .scan_en          (scan_en),
     .core_active      (core_active),
     .bus_rst_n        (rst_bus_sync_n),

@@ -51,3 +51,8 @@ reason = "each reset port is sampled by a two-flop synchronizer in its own clock
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "accesses are word aligned, so the two low address bits are ignored"
+
+[[allow]]
+what = "latch"
+names = ["u_port_reset"]
+reason = "the core reset reaches the AXI4-Lite port and the control registers through a latch on clk_bus, so that the ready outputs close on a timed path whichever core edge the reset asserts at"

@@ -123,7 +123,7 @@ reset-x-saved-check: $(RESET_X_DIR)/lists.tsv $(foreach grade,$(RESET_GRADES),$(
 
 # what the simulator reads: the patched source with the clock gate's model, or the final netlist with the kit's
 # cell models
-RESET_X_DESIGN_FILES = $(if $(filter netlist,$(RESET_X_DESIGN)),$(RESET_X_LAYOUT)/final.v,$(RESET_X_RTL_FILES) $(CLOCK_GATE_MODEL))
+RESET_X_DESIGN_FILES = $(if $(filter netlist,$(RESET_X_DESIGN)),$(RESET_X_LAYOUT)/final.v,$(RESET_X_RTL_FILES) $(RTL_CELL_MODELS))
 RESET_X_SIM_MODELS = $(SRAM_SIM_MODELS) $(if $(filter netlist,$(RESET_X_DESIGN)),$(CELL_SIM_MODELS))
 
 .PHONY: reset-x-inputs
