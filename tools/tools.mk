@@ -105,7 +105,8 @@ SRAM_SIM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-CLOCK_GATE_MODEL := sim/sg13g2_slgcp_1.sv
+# own models of the kit cells that the source instantiates, for the simulator runs on the source
+RTL_CELL_MODELS := sim/sg13g2_slgcp_1.sv sim/sg13g2_dlhq_1.sv
 milliseconds = $$(( ($$(date +%s%N) - $(1)) / 1000000 ))
 
 .PHONY: four-state four-state-rtl four-state-rtl12 four-state-netlist four-state-fault four-state-final scan-sim scan-sim-pass scan-sim-fault
@@ -140,11 +141,11 @@ endef
 four-state: four-state-rtl four-state-rtl12 four-state-netlist four-state-fault
 
 four-state-rtl:
-	$(call four_state_run,rtl,$(RTL_FILES) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),pass)
+	$(call four_state_run,rtl,$(RTL_FILES) $(RTL_CELL_MODELS),$(SRAM_SIM_MODELS),pass)
 
 # the smallest element count that the design accepts, elaborated and run the same way
 four-state-rtl12:
-	$(call four_state_run,rtl12,$(RTL_FILES) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),pass,-G ELEMENTS=12)
+	$(call four_state_run,rtl12,$(RTL_FILES) $(RTL_CELL_MODELS),$(SRAM_SIM_MODELS),pass,-G ELEMENTS=12)
 
 four-state-netlist: $(SYNTH_NETLIST)
 	$(call four_state_run,netlist,$(SYNTH_NETLIST),$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),pass)
@@ -157,7 +158,7 @@ four-state-fault: $(SYNTH_NETLIST)
 	sed -i "0,/$(FOUR_STATE_FAULT_LINE)/{//d}" $(FOUR_STATE_DIR)/broken_rtl/$(FOUR_STATE_FAULT_FILE)
 	! cmp -s $(filter %/$(FOUR_STATE_FAULT_FILE),$(RTL_FILES)) $(FOUR_STATE_DIR)/broken_rtl/$(FOUR_STATE_FAULT_FILE) \
 	  || { echo "four-state: no reset line '$(FOUR_STATE_FAULT_LINE)' in $(FOUR_STATE_FAULT_FILE)"; exit 1; }
-	$(call four_state_run,broken_rtl,$(addprefix $(FOUR_STATE_DIR)/broken_rtl/,$(notdir $(RTL_FILES))) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),fail)
+	$(call four_state_run,broken_rtl,$(addprefix $(FOUR_STATE_DIR)/broken_rtl/,$(notdir $(RTL_FILES))) $(RTL_CELL_MODELS),$(SRAM_SIM_MODELS),fail)
 	python3 tests/four_state/tie_reset.py $(SYNTH_NETLIST) $(FOUR_STATE_DIR)/broken_netlist.v $(FOUR_STATE_FAULT_PORT)
 	$(call four_state_run,broken_netlist,$(FOUR_STATE_DIR)/broken_netlist.v,$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),fail)
 
@@ -271,7 +272,7 @@ reset-x-expect: reset-x-inputs
 # the model refuses a list with no register, a list that names a register missing from the design stops the
 # simulation, and each broken copy of the source fails the check that guards the rule it breaks
 RESET_X_FAULT_MISSING := no_such_register
-reset_x_fault_files = $(patsubst $(RESET_X_DIR)/rtl/%,$(RESET_X_FAULT_DIR)/$(1)/rtl/%,$(RESET_X_RTL_FILES)) $(CLOCK_GATE_MODEL)
+reset_x_fault_files = $(patsubst $(RESET_X_DIR)/rtl/%,$(RESET_X_FAULT_DIR)/$(1)/rtl/%,$(RESET_X_RTL_FILES)) $(RTL_CELL_MODELS)
 
 reset-x-fault: reset-x-fault-inputs
 	@if python3 tests/reset_x/reset_x_model.py --lists $(RESET_X_FAULT_DIR)/empty/lists.tsv $(RESET_X_TABLE_ARGS) \
@@ -281,7 +282,7 @@ reset-x-fault: reset-x-fault-inputs
 	  grep -q "lists no register" $(RESET_X_FAULT_DIR)/empty/model.log
 	python3 tests/reset_x/reset_x_model.py --lists $(RESET_X_FAULT_DIR)/no_register/lists.tsv $(RESET_X_TABLE_ARGS) \
 	  --design source --out $(RESET_X_FAULT_DIR)/no_register | tail -1
-	$(call reset_x_run,no_register,$(RESET_X_RTL_FILES) $(CLOCK_GATE_MODEL),$(SRAM_SIM_MODELS),$(RESET_X_FAULT_DIR)/no_register,$(RESET_X_FAULT_DIR)/no_register/run,elaborate)
+	$(call reset_x_run,no_register,$(RESET_X_RTL_FILES) $(RTL_CELL_MODELS),$(SRAM_SIM_MODELS),$(RESET_X_FAULT_DIR)/no_register,$(RESET_X_FAULT_DIR)/no_register/run,elaborate)
 	$(call reset_x_run,ready,$(call reset_x_fault_files,ready),$(SRAM_SIM_MODELS),$(RESET_X_DIR)/source,$(RESET_X_FAULT_DIR)/ready/run,check:ready)
 	$(call reset_x_run,link,$(call reset_x_fault_files,link),$(SRAM_SIM_MODELS),$(RESET_X_DIR)/source,$(RESET_X_FAULT_DIR)/link/run,check:link)
 	$(call reset_x_run,drain,$(call reset_x_fault_files,drain),$(SRAM_SIM_MODELS),$(RESET_X_DIR)/source,$(RESET_X_FAULT_DIR)/drain/run,check:drain)
