@@ -233,6 +233,8 @@ signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-stat
   floorplan-check eq eq-final
 	$(MAKE) --no-print-directory quad-layout quad-same-floorplan
 	$(MAKE) --no-print-directory quad-checks
+	$(MAKE) --no-print-directory port-reset port-reset-fault
+	$(MAKE) --no-print-directory quad-do-port-reset
 	$(MAKE) --no-print-directory clock-agreement
 	$(MAKE) --no-print-directory reset-x-checks
 	$(call signoff_four,$(SIGNOFF_CONFIG),$(BUILD)/signoff/$(TOP),$(SIGNOFF_130_CONFIG),$(BUILD)/signoff/$(TOP)_130, \

@@ -241,7 +241,7 @@ Duties of the host
 
 SRAM contents are unknown after power-up and survive both resets. After power-up, and after every core reset, the host must clear the images and the last-time table (``CLEAR_IMAGE`` and ``CLEAR_LAST``) before the next scan starts, and load the calibration table and the matrix if they were not loaded before. In revision ``quad`` the calibration rows also carry the quadratic coefficients, zero where no term is wanted.
 
-The host must not start an AXI4-Lite access while it asserts the core reset. The internal core reset can assert at a core edge between two bus edges, and the ready outputs then fall within that bus cycle, on a path that no timing check covers, so the host could see a ready that the block no longer takes. No change in the metal layers can close this at 130 MHz (design review, P3).
+The core reset may be asserted at any time, also while the host presents or completes an access. It reaches the AXI4-Lite port at the first bus edge at or after the internal core reset asserts, through a latch on ``clk_bus``, so the ready outputs close on paths that sign-off times whichever core edge it asserts at. A transfer that completes at that bus edge is answered with SLVERR, and none is taken after it until the bus edge after the release (design review, P3). Release 1.4's layouts lack this latch, and a chip that receives them must keep the host from starting an access while it asserts the core reset.
 
 The bus reset may be asserted at any time, also while an access is in flight, for example by a watchdog that resets the bus master. The access's response is then lost, and a write that the core had already started may or may not take effect, but from the first core edge after the internal bus reset asserts the block starts no command, raises no table request and prepares no error response, on paths that sign-off times (design review, P4). Release 1.3's layouts lack this gating, and a chip that receives them must keep the bus reset from asserting while an access is in flight.
 

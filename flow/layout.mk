@@ -308,6 +308,36 @@ reset-paths-fault: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/reset_path
 	  fi; \
 	  grep "^Error" $$log; grep -q "no reset synchronizer found" $$log
 
+# the port reset's latch, the ready outputs behind it and the recovery and removal of every clear pin that it
+# drives, at both grades, setup at the slow corner and hold at the fast; any miss fails
+define port_reset_session
+$(LAYOUT_ENV) SDC=$(LAYOUT_SDC) CORE_PERIOD=$(1) PORT_CORNER=$(2) PORT_SPEF=$(LAYOUT_DIR)/$(3).spef \
+  $(PNR) -exit flow/port_reset.tcl > $(4) 2>&1
+endef
+
+.PHONY: port-reset port-reset-fault
+port-reset: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/port_reset.tcl
+	@rm -f $(LAYOUT_DIR)/port_reset.txt
+	@for grade in $(RESET_GRADES); do \
+	  name=$${grade%%:*}; period=$${grade##*:}; \
+	  for entry in $(RESET_CORNERS); do \
+	    corner=$${entry%%:*}; spef=$${entry##*:}; log=$(LAYOUT_DIR)/port_reset_$${name}_$${corner}.log; \
+	    $(call port_reset_session,$${period},$${corner},$${spef},$${log}) \
+	      || { grep "^port reset" $$log; tail -3 $$log; exit 1; }; \
+	    grep -q "^port_reset done" $$log || { echo "port reset: $$log has no closing line"; exit 1; }; \
+	    grep "^port reset" $$log >> $(LAYOUT_DIR)/port_reset.txt; \
+	  done; \
+	done
+	@cat $(LAYOUT_DIR)/port_reset.txt
+
+# a bus period shorter than the ready outputs' 6.8 ns budget must fail them
+port-reset-fault: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/port_reset.tcl
+	@log=$(LAYOUT_DIR)/port_reset_fault.log; \
+	  if $(call port_reset_session,3.0,slow_1p08V_125C,final_slow,$$log); then \
+	    echo "port reset: a 6 ns bus period passed"; exit 1; \
+	  fi; \
+	  grep -E "ready axil_[a-z]+: .*\(FAIL\)" $$log && grep -q "checks failed" $$log
+
 .PHONY: place place-checks global-route layout layout-picture layout-report floorplan-check
 place: $(PLACED_DEF) $(PLACED_NETLIST) place-checks
 

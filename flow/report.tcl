@@ -24,19 +24,33 @@ read_timed_constraints
 
 report_design_area
 
-# worst and total slack by capture clock, setup at the slow corner and hold at the fast
+# worst and total slack by capture clock, setup at the slow corner and hold at the fast. A latch that
+# borrows has a setup slack of zero by construction, so latch data pins are reported apart
+proc latch_data_pin {pin} {
+  return [string match {sg13g2_dl[hl]*} [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 foreach clock $clocks {
   foreach {corner delay} {slow max fast min} {
-    set worst [find_timing_paths -path_delay $delay -corner $corner -path_group $clock -group_path_count 1]
+    set worst {}
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -path_group $clock -group_path_count 1000 \
+      -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[latch_data_pin $pin]} {
+        puts [format "timing latch %s %-4s %s: slack %.3f ns" [get_full_name $pin] $corner $delay [get_property $path slack]]
+      } elseif {$worst eq {}} {
+        set worst $path
+      }
+    }
     set failing [find_timing_paths -path_delay $delay -corner $corner -path_group $clock \
-      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max -1e-6]
     set total 0.0
     foreach path $failing {
       set total [expr {$total + [get_property $path slack]}]
     }
     puts [format "timing %-8s %-4s %s: worst %.3f ns, total %.3f ns over %d endpoints" $clock $corner $delay \
-      [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "nan"}] $total [llength $failing]]
+      [expr {$worst ne {} ? [get_property $worst slack] : "nan"}] $total [llength $failing]]
   }
 }
 
