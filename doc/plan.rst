@@ -296,7 +296,29 @@ Cell                         Count Use in the synthesized base netlist
 
 Each cluster also holds four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every spare input, the flop's clock included, is tied low through a tie cell of its own cluster, at most eight inputs to a tie cell (the kit's fanout limit), and the flop's reset (``RESET_B``) is tied high, so that it holds reset inactive. Outputs are left open. The spare flops are not in the scan chains, because their scan inputs are tied.
 
-The clusters lie along the middle of each area that holds logic, at a pitch that follows how much logic the area holds. The lanes between the image columns and beside the matrix column, up to the notch, carry the image controller, the control registers and most buses, and have a cluster every 180 um. The west strip with the links and merge and the east strip with the drain and the AXI4-Lite slave have one every 300 um, and the room beside ``u_last`` has one. The image, matrix and calibration channels have two per macro width (392 um). The rule holds when every register of every unit lies within 250 um of a cluster. On the placed designs of the release run the farthest register of any unit is 198.9 um away in the base (``u_image[k]``) and 202.5 um in ``quad`` (``g_link[k]``), as run record 018 gives. The floorplan check holds the count, the mix, the places, the ties and that rule.
+The clusters lie along the middle of each area that holds logic, at a pitch that follows how much logic the area holds. The lanes between the image columns and beside the matrix column, up to the notch, carry the image controller, the control registers and most buses, and have a cluster every 180 um. The west strip with the links and merge and the east strip with the drain and the AXI4-Lite slave have one every 300 um, and the room beside ``u_last`` has one. The image, matrix and calibration channels have two per macro width (392 um). The rule holds when every register of every unit lies within 250 um of a cluster. On the placed designs of the release run the farthest register of any unit is 198.9 um away in the base (``u_image[k]``) and 202.5 um in ``quad`` (``g_link[k]``), as run record 018 gives.
+
+A late control fix also needs the nets that clear, start or decode an access, and in release 1.4 these were the long part of the change. The synchronized bus reset existed only beside the slave, 900 to 1,300 um from ``u_regs``, so three spare buffers carried it there, and the change's longest new nets came out 829.8 um in the base and 1,121.3 um in ``quad`` (run record 019). A second rule therefore holds these nets near the clusters of the units that use them:
+
+=================== ============================================================ =======================
+Net                 Taken at                                                     Units that must load it
+=================== ============================================================ =======================
+``rst_core_sync_n`` output of the test-mode multiplexer behind ``u_reset_core``  none named
+``rst_bus_sync_n``  output of the test-mode multiplexer behind ``u_reset_bus``   ``u_axil``, ``u_regs``
+``rst_port_n``      output of the test-mode multiplexer behind ``u_port_reset``  ``u_axil``, ``u_regs``
+``access_req``      ``Q`` of ``u_axil.access_req``                               ``u_regs``
+decode              ``D`` of the five command registers, the two ``state`` bits  ``u_regs``
+                    and ``host_req`` of ``u_regs``, and the enable of its access
+                    clock gate
+=================== ============================================================ =======================
+
+The decode is taken at the pins that it feeds, because synthesis renames the region, register and control-write matches inside it, and each of them ends at one of these pins. A net includes the buffers and inverters that repeat it, and a fix can tap any pin of that tree. The gates of the top level belong to no unit.
+
+The rule holds when every unit in the table loads its net and, for every load of a listed net in any unit, the cluster nearest that load lies within 180 um of a pin of the net's tree. Distances run from a cell's centre to a cluster's planned point, as for registers. A fix that changes how a net acts on a load is built in that cluster, because the metal-only stage takes the free spare nearest the pins that a gate connects. Its gates then drive the load over at most the register distance, and the only wire that the net's own driver gains is the tap. A tap must therefore stay a short wire that needs no spare buffer, inside the 250 um over which the register rule already lets a spare gate drive a register. The distance is set to the lane pitch of 180 um, so that a net meets it by passing the neighbouring cluster of a lane, and a carry like release 1.4's, three buffers and up to 1,121.3 um of wire, becomes a tap of at most 180 um. It does not grow with the wider pitch of the strips and channels, because a tap costs the same wire anywhere. A load within 180 um of its cluster meets the rule by itself, since it is a pin of the tree.
+
+At detailed placement the farthest figure is 158.5 um in the base (``rst_core_sync_n`` in ``u_merge``, at cluster 5) and 92.7 um in ``quad`` (the same net in ``u_calib``, at cluster 25). The bus reset, the port reset, the access request and the decode lie within 88.9 um of the clusters of their loads in both revisions, so the spares meet the rule where they stand.
+
+The floorplan check holds the count, the mix, the places, the ties and both rules, and prints the farthest figure of every net and unit.
 
 The spares are placed and fixed before global placement (stage ``6_1_spares``). The spares, the tie cells and their nets are marked don't-touch, so that no repair, resizing or buffering changes them. Filler cells fill only the space around them.
 

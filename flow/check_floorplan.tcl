@@ -17,6 +17,7 @@ set utilization_limit [expr {[info exists ::env(UTILIZATION_LIMIT)] ? $::env(UTI
 set least_image_channel 120.0
 set least_west_channel 40.0
 set corner_reach 200.0
+set net_reach 180.0
 set top_signal_layer Metal5
 set chain_count 8
 
@@ -660,6 +661,139 @@ foreach unit [lsort [array names farthest]] {
 verdict [expr {[array size farthest] > 0 && [llength $reach_faults] == 0}] spare-reach [expr {[llength $reach_faults] ? \
   "registers beyond $spare_reach um of a cluster: [join $reach_faults {, }]" : \
   "every register within $spare_reach um of a cluster"}]
+
+# control nets: each load's nearest cluster must have a pin of the net's tree within reach
+proc unit_of {inst} {
+  set parts [split [string map {\\ ""} [$inst getName]] .]
+  return [expr {[llength $parts] > 1 ? [lindex $parts 0] : ""}]
+}
+proc center_of {inst} {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# a net with the buffers and inverters that repeat it: every pin on it, and the loads beyond it
+proc net_tree {net} {
+  set nets [list $net]
+  set pins {}
+  set loads {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      lappend pins $inst
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} {
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && $next ni $nets} {
+            lappend nets $next
+          }
+        }
+      } else {
+        lappend loads $inst
+      }
+    }
+  }
+  return [list $pins $loads]
+}
+
+# a synchronized reset is the output of the test-mode multiplexer behind its last stage
+proc reset_root {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm Q] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} {
+    return ""
+  }
+  set loads [lindex [net_tree [[$inst findITerm Q] getNet]] 1]
+  if {[llength $loads] != 1 || ![string match sg13g2_mux2* [[[lindex $loads 0] getMaster] getName]]} {
+    return ""
+  }
+  set output [[lindex $loads 0] findITerm X]
+  return [expr {$output eq "NULL" ? "" : [$output getNet]}]
+}
+proc pin_net {name pin} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    return ""
+  }
+  set net [[$inst findITerm $pin] getNet]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+# name, net, units that must load it. The decode is taken at the pins of the registers and gate that it
+# feeds, because synthesis renames the address match nets inside it
+set control_nets [list \
+  rst_core_sync_n [reset_root {u_reset_core.stage2$_DFF_P_}] {} \
+  rst_bus_sync_n [reset_root {u_reset_bus.stage2$_DFF_P_}] {u_axil u_regs} \
+  rst_port_n [reset_root u_port_reset] {u_axil u_regs} \
+  access_req [pin_net {u_axil.access_req$_DFFE_PP0P_} Q] {u_regs}]
+foreach register {cmd_start cmd_flush cmd_clear_image cmd_clear_last counters_clear} {
+  lappend control_nets "decode $register" [pin_net "u_regs.$register\$_DFF_PP0_" D] {u_regs}
+}
+foreach register {{state\[0\]} {state\[1\]} host_req} {
+  lappend control_nets "decode [string map {\\ ""} $register]" [pin_net "u_regs.$register\$_DFFE_PP0P_" D] {u_regs}
+}
+lappend control_nets "decode access_gate" [pin_net u_regs.u_access_gate.u_cell GATE] {u_regs}
+
+set net_faults {}
+foreach {name net required} $control_nets {
+  if {$net eq ""} {
+    lappend net_faults "$name not found"
+    continue
+  }
+  lassign [net_tree $net] pins loads
+  set points [lmap inst $pins {center_of $inst}]
+  set near_pin {}
+  foreach entry $clusters {
+    lassign $entry - cluster_x cluster_y
+    set nearest 1e9
+    foreach point $points {
+      set nearest [expr {min($nearest, hypot([lindex $point 0] - $cluster_x, [lindex $point 1] - $cluster_y))}]
+    }
+    lappend near_pin $nearest
+  }
+  array unset reach
+  array unset load_count
+  foreach inst $loads {
+    set unit [unit_of $inst]
+    if {$unit eq ""} {
+      continue
+    }
+    lassign [center_of $inst] x y
+    set cluster 0
+    set distance 1e9
+    foreach entry $clusters {
+      set d [expr {hypot($x - [lindex $entry 1], $y - [lindex $entry 2])}]
+      if {$d < $distance} {
+        set distance $d
+        set cluster [lindex $entry 0]
+      }
+    }
+    incr load_count($unit)
+    if {![info exists reach($unit)] || [lindex $near_pin $cluster] > [lindex $reach($unit) 0]} {
+      set reach($unit) [list [lindex $near_pin $cluster] $cluster]
+    }
+  }
+  foreach unit $required {
+    if {![info exists reach($unit)]} {
+      lappend net_faults "$name has no load in $unit"
+    }
+  }
+  if {[array size reach] == 0} {
+    lappend net_faults "$name loads no unit"
+  }
+  foreach unit [lsort -dictionary [array names reach]] {
+    lassign $reach($unit) distance cluster
+    puts [format "      net reach %-22s %-16s %6.1f um at cluster %02d, %d loads" $name $unit $distance $cluster $load_count($unit)]
+    if {$distance > $net_reach} {
+      lappend net_faults [format "%s in %s %.1f um" $name $unit $distance]
+    }
+  }
+}
+verdict [expr {[llength $net_faults] == 0}] spare-nets [expr {[llength $net_faults] ? \
+  "[llength $net_faults] faults: [join [lrange $net_faults 0 3] {; }]" : \
+  "[expr {[llength $control_nets] / 3}] control nets within $net_reach um of the nearest cluster of each load"}]
 
 if {$failures > 0} {
   puts "floorplan check: FAIL, $failures items"

@@ -374,22 +374,28 @@ power-groups: flow/power_groups.py
 floorplan-check: $(PLACED_DEF) flow/check_floorplan.tcl
 	@LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$(PLACED_DEF) SDC=$(LAYOUT_SDC) \
 	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(ok|FAIL|  +chain|  +spare reach|  +logic|floorplan check|Error)" $(LAYOUT_DIR)/check_floorplan.log; \
+	  status=$$?; grep -E "^(ok|FAIL|  +chain|  +spare reach|  +net reach|  +logic|floorplan check|Error)" $(LAYOUT_DIR)/check_floorplan.log; \
 	  grep -q "^floorplan check: PASS" $(LAYOUT_DIR)/check_floorplan.log && test $$status -eq 0
 
-# the check must fail on a placed copy with one spare moved off its cluster, and on one with a spare
-# input tied from another cluster
+# the check must fail on placed copies that break the spares (one spare moved off its cluster, one spare input
+# tied from another cluster) and on copies that break the control nets' reach (the bus reset with no load in
+# u_regs, a decode register moved beyond reach of its cluster, the port reset's latch missing), each on its item
+SPARE_FAULTS := spare_moved:spares spare_retied:spares bus_reset_unloaded:spare-nets decode_moved:spare-nets \
+  port_latch_missing:spare-nets
+
 .PHONY: floorplan-check-faults
 floorplan-check-faults: $(PLACED_DEF) flow/check_floorplan.tcl flow/spare_faults.py
 	python3 flow/spare_faults.py $(PLACED_DEF) $(LAYOUT_DIR)
-	@for fault in spare_moved spare_retied; do \
+	@for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; item=$${entry##*:}; \
 	  LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$(LAYOUT_DIR)/$$fault.def SDC=$(LAYOUT_SDC) \
 	    $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan_$$fault.log 2>&1; \
-	  grep -E "^FAIL  spares" $(LAYOUT_DIR)/check_floorplan_$$fault.log \
+	  echo "$$fault.def:"; grep -E "^FAIL" $(LAYOUT_DIR)/check_floorplan_$$fault.log; \
+	  grep -qE "^FAIL  $$item " $(LAYOUT_DIR)/check_floorplan_$$fault.log \
 	    && grep -q "^floorplan check: FAIL" $(LAYOUT_DIR)/check_floorplan_$$fault.log \
-	    || { echo "floorplan check passed $$fault.def"; exit 1; }; \
+	    || { echo "floorplan check did not fail $$fault.def on $$item"; exit 1; }; \
 	done
-	rm -f $(LAYOUT_DIR)/spare_moved.def $(LAYOUT_DIR)/spare_retied.def
+	rm -f $(foreach entry,$(SPARE_FAULTS),$(LAYOUT_DIR)/$(firstword $(subst :, ,$(entry))).def)
 
 clean::
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.v $(LAYOUT_DIR)/*.log $(LAYOUT_DIR)/*.png \
