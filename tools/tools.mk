@@ -79,23 +79,55 @@ endef
 export STRIP_SCAN_OUT
 
 # simulation
+# the source's kit cells take their own models ahead of the kit's, whose latch output changes in the same step as
+# the edge that opens it, so that a register clocked or cleared at that edge sees the old value, as in silicon
+BENCH_SIM_OPTIONS := --seed 1 --timescale 1ns/1ps -nospecify
+
 $(BENCH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(BENCH_FILES) design.json tools/tools.mk,$(SIM_VERSION) $(RTL_FILES) $(BENCH_FILES))
+	$(call stamp,$(RTL_FILES) $(RTL_CELL_MODELS) $(BENCH_FILES) design.json tools/tools.mk,$(SIM_VERSION) $(RTL_FILES) $(BENCH_FILES))
 
 $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sha256
 	rm -f $@
-	printf '%s\n' $(addprefix -I ,$(BENCH_INC)) $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) > $(BENCH_DIR)/files.f
+	printf '%s\n' $(addprefix -I ,$(BENCH_INC)) $(RTL_FILES) $(RTL_CELL_MODELS) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) \
+	  > $(BENCH_DIR)/files.f
 	python3 -c "import json; [print(a) for a in json.load(open('design.json'))['bench']['plusargs'] or ['']]" \
 	  > $(BENCH_DIR)/runs.txt
 	run=0; while read -r args; do \
 	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
 	  echo "bench run $$run: $${args:-default}"; \
-	  $(SIM) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed 1 -nospecify $$args > $$log 2>&1 \
+	  $(SIM) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $(BENCH_SIM_OPTIONS) $$args > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
 	  grep -E "^FIGURE" $$log; \
 	  grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || { tail -20 $$log; exit 1; }; \
 	done < $(BENCH_DIR)/runs.txt
 	touch $@
+
+# the reset runs from random register values, in two states, as a chip powers up; the same runs with the kit's
+# latch model must fail, because its output changes in the step of the clock edge that opens it
+BENCH_RANDOM_RUNS := +test=reset_access +test=reset_core
+BENCH_RANDOM_STARTS := 1 2
+BENCH_RANDOM_DIR := $(BENCH_DIR)/random_start
+
+.PHONY: bench-random-start
+bench-random-start: $(BENCH_DIR)/pass
+	@mkdir -p $(BENCH_RANDOM_DIR)
+	@grep -v "^sim/sg13g2_dlhq_1.sv$$" $(BENCH_DIR)/files.f > $(BENCH_RANDOM_DIR)/kit_latch.f
+	@! cmp -s $(BENCH_DIR)/files.f $(BENCH_RANDOM_DIR)/kit_latch.f || { echo "bench-random-start: no latch model in $(BENCH_DIR)/files.f"; exit 1; }
+	@for files in own:$(BENCH_DIR)/files.f kit_latch:$(BENCH_RANDOM_DIR)/kit_latch.f; do \
+	  name=$${files%%:*}; list=$${files#*:}; failed=0; \
+	  for start in $(BENCH_RANDOM_STARTS); do \
+	    for run in $(BENCH_RANDOM_RUNS); do \
+	      log=$(BENCH_RANDOM_DIR)/$${name}_$${run#+test=}_$$start.log; \
+	      $(SIM) sim -f $$list --top $(BENCH_TOP) $(BENCH_SIM_OPTIONS) --two-state=random:$$start \
+	        --two-state-module $(TOP) $$run > $$log 2>&1; status=$$?; \
+	      if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
+	      else verdict=fail; failed=$$((failed + 1)); fi; \
+	      echo "bench random start $$name $$run start $$start: $$verdict"; \
+	      grep -m 2 "ERROR" $$log; \
+	    done; \
+	  done; \
+	  if [ $$name = own ]; then test $$failed -eq 0 || exit 1; else test $$failed -gt 0 || exit 1; fi; \
+	done
 
 # design-for-test checks
 DFT_DIR := $(BUILD)/dft
