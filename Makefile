@@ -180,31 +180,35 @@ include flow/metal_eco.mk
 # unknown values through the reset paths that timing does not check, on the source or a final netlist
 include tests/reset_x/reset_x.mk
 
-# the unknown-value reset test on both revisions' source and final netlists, with the layouts' reset paths; row P3's
-# check reported but left out of the verdict and seen to fail on its own while the row is open; the saved inputs
-# equal to the layouts'; and the test's own faults
-RESET_X_P3 := open
+# the unknown-value reset test on both revisions' source and final netlists, with the layouts' reset paths, in the
+# bench's reset runs; release 1.4's source from its saved inputs, which must fail the ready_p3 check of design
+# review row P3 alone; the saved inputs equal to the layouts'; and the test's own faults. reset_access meets
+# every cycle of an access, and the other runs reset with events in flight
+RESET_X_RUNS := reset_access reset_core reset_bus reset_both
 
 .PHONY: reset-x-checks reset-x-quick
 reset-x-checks:
 	for revision in base quad; do \
-	  $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision $(if $(filter open,$(RESET_X_P3)),RESET_X_OPEN_P3=1) \
-	  && $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision RESET_X_DESIGN=netlist \
-	    $(if $(filter open,$(RESET_X_P3)),RESET_X_OPEN_P3=1) \
-	  && $(if $(filter open,$(RESET_X_P3)),$(MAKE) --no-print-directory reset-x-expect RESET_X_REVISION=$$revision \
-	    RESET_X_EXPECT=ready_p3 &&) \
-	  $(MAKE) --no-print-directory reset-x-saved-check RESET_X_REVISION=$$revision || exit 1; \
+	  for run in $(RESET_X_RUNS); do \
+	    $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision RESET_X_ARGS=+test=$$run \
+	    && $(MAKE) --no-print-directory reset-x RESET_X_REVISION=$$revision RESET_X_DESIGN=netlist \
+	      RESET_X_ARGS=+test=$$run || exit 1; \
+	  done; \
+	  $(MAKE) --no-print-directory reset-x-expect RESET_X_REVISION=$$revision RESET_X_SOURCE=release_1v4 \
+	    RESET_X_FROM=saved RESET_X_EXPECT=ready_p3 \
+	  && $(MAKE) --no-print-directory reset-x-saved-check RESET_X_REVISION=$$revision || exit 1; \
 	done
 	$(MAKE) --no-print-directory reset-x-fault
 
 # the same test on both revisions' source from the saved inputs, with no layout
 reset-x-quick:
 	for revision in base quad; do \
-	  $(MAKE) --no-print-directory reset-x RESET_X_FROM=saved RESET_X_REVISION=$$revision \
-	    $(if $(filter open,$(RESET_X_P3)),RESET_X_OPEN_P3=1) \
-	  $(if $(filter open,$(RESET_X_P3)),&& $(MAKE) --no-print-directory reset-x-expect RESET_X_FROM=saved \
-	    RESET_X_REVISION=$$revision RESET_X_EXPECT=ready_p3) \
-	  || exit 1; \
+	  for run in $(RESET_X_RUNS); do \
+	    $(MAKE) --no-print-directory reset-x RESET_X_FROM=saved RESET_X_REVISION=$$revision \
+	      RESET_X_ARGS=+test=$$run || exit 1; \
+	  done; \
+	  $(MAKE) --no-print-directory reset-x-expect RESET_X_REVISION=$$revision RESET_X_SOURCE=release_1v4 \
+	    RESET_X_FROM=saved RESET_X_EXPECT=ready_p3 || exit 1; \
 	done
 
 # figures of the integration notes, from both handed-off layouts and the sign-off reports of both speed grades

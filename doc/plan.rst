@@ -380,26 +380,29 @@ A release that delivers a change hands off the changed layouts of both revisions
 Unknown-value reset test
 ------------------------
 
-Timing does not follow a path from a clear pin through its register, so in the core cycle in which a synchronized reset asserts, whatever a cleared register drives settles at a time that no check bounds. The unknown-value reset test runs the bench with that uncertainty turned into unknown values, in four states, on the source or on a final netlist. It lives in ``tests/reset_x``.
+Timing does not follow a path from a clear pin through its register, so in the core cycle in which a reset asserts, whatever a cleared register drives settles at a time that no check bounds. The unknown-value reset test runs the bench with that uncertainty turned into unknown values, in four states, on the source or on a final netlist. It lives in ``tests/reset_x``.
 
-The model is made from a final layout and is written to ``build/reset_x/NAME`` with the lists it comes from. The inputs of the delivered change's model, the lists and the rows of the two tables that miss setup, are also kept in ``tests/reset_x/inputs``. ``make reset-x-save`` writes them from the changed layouts, ``make reset-x-saved-check`` in ``make signoff`` fails where they differ from those layouts' inputs, and ``RESET_X_FROM=saved`` takes them, so that ``make test`` runs the test on the source without a layout. ``reset_x_lists.tcl``, run by the router's timer on ``final.odb``, lists every register with its clock, its clock gate and the resets whose synchronizer reaches its clear pin, and every clock gate, macro and output port with its clock. ``reset_x_model.py`` reads these lists with the setup tables that ``flow/reset_paths.tcl`` writes at the slow corner for both grades, and writes ``missing.tsv`` and the SystemVerilog that the test's top module includes. For a reset R that asserts at edge e, the edge at which R's second stage falls, the model takes these rules:
+The model is made from a final layout and is written to ``build/reset_x/NAME`` with the lists it comes from. ``reset_x_lists.tcl``, run by the router's timer on ``final.odb``, lists the resets, every register with its clock, its clock gate and the resets that reach its clear pin, and every clock gate, macro and output port with its clock. A reset is a two-flop synchronizer, or a latch that a synchronizer drives and whose output reaches clear pins. The port reset ``u_port_reset`` is such a latch, so the registers of ``ctrl_regs`` and the slave's ``ready_enable`` are listed as cleared by the port reset and not by the core synchronizer. ``reset_x_model.py`` reads these lists with the setup tables that ``flow/reset_paths.tcl`` writes at the slow corner for both grades, and writes ``missing.tsv`` and the SystemVerilog that the test's top module includes. The tables have one section for each reset. The port reset's paths start at the latch, and a core reset that reaches the latch while it is open adds the time that it borrows. An endpoint of the port reset that the core synchronizer clears is classed as a cleared register, because the core reset asserts no later than the port reset.
+
+A reset R asserts at edge e, the edge at which R's second stage falls or, for the port reset, the bus edge at which the latch passes the core reset. That is the core reset's own edge when it is a bus edge, and the next edge otherwise. The model takes these rules:
 
 - The cleared registers of R are the registers whose clear pins R reaches.
-- An endpoint misses when its row has negative slack at either grade and is not gated. A gated endpoint is one that R also reaches without a clear pin, as at the gates of design review rows P2 and P4. The capture edge is the first edge of the endpoint's clock after e. The timer times a bus endpoint of the core reset for an e between bus edges, so when e is a bus edge a core period is added to its slack before it is judged.
+- An endpoint misses when its row has negative slack at either grade and is not gated. A gated endpoint is one that R also reaches without a clear pin, as at the gates of design review rows P2 and P4 and at the port reset's own gate of the ready outputs. The capture edge is the first edge of the endpoint's clock after e. The timer times a bus endpoint of the core reset for an e between bus edges, so when e is a bus edge a core period is added to its slack before it is judged. The port reset always asserts at a bus edge, and its slacks are judged as they stand.
 - At its capture edge, a register that misses takes an unknown value if its clock ticks at that edge, and holds it until it next loads. Behind a clock gate that misses, the gate may or may not pass, so each register is made unknown where its data differs from its output, and wholly unknown where its own data pin misses too. A register that an asserted reset holds at its clear pin keeps its value.
 - A checked output or SRAM enable whose path misses is judged at its sampling edge on the value that it takes with R's cleared registers unknown. Those registers are made unknown for 0.1 ns shortly before the edge and are given back their cleared values before it, so that no register sees the window. Every other output is judged on its settled value.
 
-In the source, a register is made unknown by forcing and releasing its variable, and for a clock gate that misses the gate is made to pass at that edge, so that each register behind it shows the value that it would load. In a netlist the flop's notifier is toggled, which leaves the flop unknown until its next load. The kit's latch table ignores its notifier while the latch is open or closed, so a clock gate that misses is modelled through the data and output pins of the flops behind it. Note that an unknown condition of an ``if`` statement takes the ``else`` branch in the source, which can hide an unknown that the netlist shows.
+In the source, a register is made unknown by forcing and releasing its variable, and for a clock gate that misses the gate is made to pass at that edge, so that each register behind it shows the value that it would load. In a netlist the flop's notifier is toggled, which leaves the flop unknown until its next load. The kit's latch table ignores its notifier while the latch is open or closed, so a clock gate that misses is modelled through the data and output pins of the flops behind it. The port reset is read at the latch's output in both. At time 0 the test fills every macro with a random word in each row, as silicon powers up with some value in every bit. Unknown rows would not be the reset paths' doing, and in a netlist they never clear, because the scrub reads them and the last-time table's write mask then carries the unknown into every later write. Note that an unknown condition of an ``if`` statement takes the ``else`` branch in the source, which can hide an unknown that the netlist shows.
 
-The checks below are made at every edge of the output's clock. A reset counts as asserted from the first edge after e until its release. Outside a reset the outputs are judged from the first reset that the run applies, because SRAM contents are unknown until the host has cleared the tables after power-up.
+The checks below are made at every edge of the output's clock. For every check but the ready checks, a reset counts as asserted from the first edge after e until its release. Outside a reset the outputs are judged from the first reset that the run applies, because SRAM contents are unknown until the host has cleared the tables after power-up.
 
 ========== ================================================================================================
 Check      Fails when
 ========== ================================================================================================
-ready      ``axil_awready``, ``axil_wready`` or ``axil_arready`` is unknown, or high while either reset
-           is asserted
-ready_p3   the same, at the bus edge that follows a core reset asserted between bus edges, where the
-           ready outputs' paths through the clear pin miss (design review row P3)
+ready      ``axil_awready``, ``axil_wready`` or ``axil_arready`` is unknown, or high at a bus edge from the
+           second core edge after either internal reset asserts
+ready_p3   the same, at the two bus edges that follow a core reset asserted between bus edges (design
+           review row P3). At the first of them the ready outputs may be high, but they must be known with
+           the core reset's cleared registers unknown wherever their paths through a clear pin miss
 link       a ``linkN_ready`` is unknown, or high while the core reset is asserted
 drain      ``drain_tvalid`` is unknown, or high while the core reset is asserted
 sram       ``A_MEN``, ``A_WEN`` or ``A_REN`` of a macro is unknown, or high while the core reset is
@@ -409,9 +412,7 @@ command    ``cmd_start``, ``cmd_flush``, ``cmd_clear_image``, ``cmd_clear_last``
 response   a response's valid or code is unknown, or SLVERR answers an access that no core reset met
 ========== ================================================================================================
 
-The response check assumes that the host makes no access which the specification answers with SLVERR, so the test takes only the bench's reset runs (``reset_access``, ``reset_core``, ``reset_bus`` and ``reset_both``). The verdict is ``RESET-X PASS`` when every check has judged something and failed nothing, a reset was applied, and the bench has ended in ``BENCH PASS``. A run stops once 500 checks have failed.
-
-The run is the one named in ``eco/metal/reset_gates.bench``, ``test=reset_access``, which ``eco/metal/reset_gates_tb.patch`` adds to the bench. It clears the tables, then asserts the core reset, the bus reset and both around a table read (``u_cal``), a register read (``START_PIXEL``) and a ``START`` write. The internal reset asserts in turn at every core edge from two cycles before the bus edge at which the access is presented to three cycles after its response. After each reset the bench checks the outcome with its own model: a response is lost only to a bus reset, SLVERR comes only from a core reset and within four core cycles of it, read data match the model, and a ``START`` that took effect leaves the scan running with the pointers that it loads. It then reads the address again, ``STATUS`` and ``ID``.
+The response check assumes that the host makes no access which the specification answers with SLVERR, so the test takes only the bench's reset runs. ``test=reset_access`` clears the tables, then asserts the core reset, the bus reset and both around a table read (``u_cal``), a register read (``START_PIXEL``) and a ``START`` write. The internal reset asserts in turn at every core edge from two cycles before the bus edge at which the access is presented to three cycles after its response. ``test=reset_core``, ``test=reset_bus`` and ``test=reset_both`` apply their reset once in mid-traffic and then in each core cycle of four kinds of access. After each reset the bench checks the outcome with its own model. The verdict is ``RESET-X PASS`` when every check has judged something and failed nothing, a reset was applied, and the bench has ended in ``BENCH PASS``. The ready_p3 check is not judged in a run that asserts no core reset (``test=reset_bus``). A run stops once 500 checks have failed. Its log lists each group of registers that the run made unknown, with the number of bits, those still unknown at the end and whether a check failed after it, and each group of the model that it never made unknown.
 
 ================================ ===============================================================================
 Variable of ``make reset-x``     Values
@@ -419,13 +420,20 @@ Variable of ``make reset-x``     Values
 ``RESET_X_DESIGN``               ``source`` (default), or ``netlist`` for the layout's ``final.v`` with the
                                  kit's cell models
 ``RESET_X_REVISION``             ``base`` (default) or ``quad``
-``RESET_X_CHANGE``               a metal-only change whose layout is in ``build/metal_eco``, by default the
-                                 delivered one (``reset_gates``), or ``none`` for the release layouts and source
-``RESET_X_OPEN_P3``              ``1`` reports the ready_p3 check without counting it in the verdict
-``RESET_X_ARGS``                 the bench's plusargs, by default those of ``eco/metal/reset_gates.bench``
+``RESET_X_SOURCE``               ``release`` (default) for the revision's source and layout, or
+                                 ``release_1v4`` for release 1.4's source, with the layouts of release 1.4 in
+                                 ``build/release_1v4`` or its saved inputs
+``RESET_X_FROM``                 ``layout`` (default), or ``saved`` for the saved inputs below
+``RESET_X_CHANGE``               ``none`` (default), or a metal-only change whose layout is in
+                                 ``build/metal_eco``
+``RESET_X_ARGS``                 the bench's plusargs, by default ``+test=reset_access``
 ================================ ===============================================================================
 
-The source is the revision's, patched with the change, and the bench is patched with ``eco/metal/reset_gates_tb.patch``. The layout's reset path tables are made where they are missing. The ready_p3 check counts in the verdict by default, so a design with row P3 open fails on it. ``make reset-x-fault`` checks the test itself. A list with no register must stop the model, and a list that names a register missing from the design must stop the simulation. Six copies of the source, each with one rule broken (a ready output, a link ready, the stream valid and the ``u_last`` enables each held high in reset, ``CLEAR_LAST`` raised by ``START``, and every read answered SLVERR), must each fail the check that guards it.
+The source is the revision's (for ``quad`` patched with ``eco/quad.patch``). Release 1.4's source is the same copy patched back with ``tests/reset_x/release_1v4.patch``, which holds the source difference between the commits before and after the port reset latch, and release 1.4's layouts are the changed layouts of its metal-only change. The layout's reset path tables are made again when its database, its extraction or ``flow/reset_paths.tcl`` change.
+
+The inputs of each revision's model, the lists and the rows of the two tables that miss setup, are also kept in ``tests/reset_x/inputs`` (``base_release``, ``quad_release``). ``make reset-x-save`` writes them from the release layouts, ``make reset-x-saved-check`` fails where they differ from those layouts' inputs, and ``RESET_X_FROM=saved`` takes them, so that the test runs on the source without a layout. Release 1.4's inputs are kept as ``base_release_1v4`` and ``quad_release_1v4``.
+
+``make reset-x-checks``, in ``make signoff``, runs the four reset runs on the source and the final netlist of both revisions, release 1.4's source of both revisions from its saved inputs, which must fail the ready_p3 check and pass every other (``make reset-x-expect RESET_X_EXPECT=ready_p3``), the saved-input check and ``make reset-x-fault``. ``make reset-x-quick``, in ``make test``, runs the four reset runs and release 1.4's source from the saved inputs. ``make reset-x-fault`` checks the test itself. A list with no register must stop the model, and a list that names a register missing from the design must stop the simulation. Six copies of the source, each with one rule broken (a ready output held high in the bus reset, a link ready, the stream valid and the ``u_last`` enables each held high in reset, ``CLEAR_LAST`` raised by ``START``, and every read answered SLVERR), must each fail the check that guards it.
 
 
 Sizes and margins

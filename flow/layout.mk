@@ -270,8 +270,9 @@ $(LAYOUT_DIR)/hold_classes.txt: $(LAYOUT_DIR)/final_timing.log flow/hold_classes
 .PHONY: hold-classes
 hold-classes: $(LAYOUT_DIR)/hold_classes.txt
 
-# paths from each synchronized reset through the clear pins of its registers, with the timer's clear arcs
-# on, at both speed grades (name:core period) and both corners (corner:parasitics), one session each
+# paths from each synchronized reset, and from each latch that passes one on, through the clear pins of its
+# registers, with the timer's clear arcs on, at both speed grades (name:core period) and both corners
+# (corner:parasitics), one session each
 RESET_GRADES := 118:8.474 130:7.692
 RESET_CORNERS := slow_1p08V_125C:final_slow fast_1p32V_m40C:final_fast
 
@@ -295,7 +296,7 @@ reset-paths: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/reset_paths.tcl
 	done
 	@cat $(LAYOUT_DIR)/reset_paths.txt
 	@sessions=$$(( $(words $(RESET_GRADES)) * $(words $(RESET_CORNERS)) )); \
-	  resets=$$(grep -c "^reset_paths synchronizer" $(LAYOUT_DIR)/reset_paths.txt); \
+	  resets=$$(grep -cE "^reset_paths (synchronizer|latch) " $(LAYOUT_DIR)/reset_paths.txt); \
 	  classes=$$(grep -c "^reset_paths period=" $(LAYOUT_DIR)/reset_paths.txt); \
 	  test $$resets -ge $$sessions && test $$(( resets % sessions )) -eq 0 && test $$classes -eq $$(( resets * 7 )) \
 	  || { echo "reset paths: $$resets reset sections and $$classes class lines over $$sessions sessions"; exit 1; }

@@ -131,6 +131,44 @@ foreach clock [all_clocks] {
   }
 }
 
+# reset latches
+# a latch whose data pin a synchronizer drives and whose output reaches clear pins passes that reset on to
+# them, as the port reset does for the bus port and the control registers. Its paths start at the latch
+set latch_clock {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock [get_name $clock] -cells -level_sensitive] {
+    dict set latch_clock [get_full_name $cell] [get_name $clock]
+  }
+}
+set latches {}
+dict for {clock sync} $synchronizers {
+  foreach pin [get_fanout -from [dict get $sync output] -endpoints_only -flat] {
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {![dict exists $latch_clock $name]} {
+      continue
+    }
+    set found {}
+    foreach output [outputs_of $cell] {
+      set clears [reached_clears $output]
+      if {[llength $clears]} {
+        lappend found [list $output $clears]
+      }
+    }
+    if {[llength $found] != 1} {
+      continue
+    }
+    lassign [lindex $found 0] output clears
+    dict set latches $name [dict create port [dict get $sync port] passes $clock clock [dict get $latch_clock $name] \
+      output $output clears $clears]
+    puts "reset_paths latch reset=$name passes=[dict get $sync port] clock=[dict get $latch_clock $name]\
+      output=[get_full_name $output] clear_pins=[llength $clears]"
+  }
+}
+
 # the class of a path's end; check stands for the recovery or removal check on a clear pin of this reset
 proc endpoint_class {end clears cleared} {
   if {[$end is_top_level_port]} {
@@ -166,16 +204,27 @@ proc cleared_through {path clears} {
   error "reset paths: a path to [get_full_name [get_property $path endpoint]] passes no clear pin"
 }
 
-# ends that the synchronized reset also reaches without a clear pin, such as the AND gates that hold the
-# SRAM enables and the ready and valid outputs while it is asserted
+# the sources of the tables: each synchronizer under its reset port, then each latch under its own name
+set sources {}
 dict for {clock sync} $synchronizers {
+  dict set sources [dict get $sync port] [dict create clock $clock output [dict get $sync output] \
+    clears [dict get $sync clears] passes -]
+}
+dict for {name latch} $latches {
+  dict set sources $name [dict create clock [dict get $latch clock] output [dict get $latch output] \
+    clears [dict get $latch clears] passes [dict get $latch port]]
+}
+
+# ends that the reset also reaches without a clear pin, such as the AND gates that hold the SRAM enables and
+# the ready and valid outputs while it is asserted
+dict for {reset source} $sources {
   set gated {}
-  foreach pin [get_fanout -from [dict get $sync output] -endpoints_only -flat] {
+  foreach pin [get_fanout -from [dict get $source output] -endpoints_only -flat] {
     if {![dict exists $async_pins [get_full_name $pin]]} {
       dict set gated [get_full_name $pin] 1
     }
   }
-  dict set synchronizers $clock gated $gated
+  dict set sources $reset gated $gated
 }
 
 # the timer skips preset and clear arcs by default; from here paths continue from a clear pin through
@@ -186,18 +235,26 @@ set class_names {port sram other_register cleared_register clock_gate scan_data 
 set file [open $table.new w]
 puts $file [join {reset clock check class slack startpoint through endpoint gated} \t]
 set total 0
-dict for {clock sync} $synchronizers {
-  set reset [dict get $sync port]
-  set clear_pins [dict get $sync clears]
-  set gated [dict get $sync gated]
+dict for {reset source} $sources {
+  set clock [dict get $source clock]
+  set clear_pins [dict get $source clears]
+  set gated [dict get $source gated]
   set clears {}
   set cleared {}
   foreach pin $clear_pins {
     dict set clears [get_full_name $pin] 1
     dict set cleared [get_full_name [get_cells -of_objects $pin]] 1
   }
+  # a latch passes its reset no earlier than the synchronizer asserts it, so the registers that the
+  # synchronizer clears are held by then as well
+  set passes [dict get $source passes]
+  if {$passes ne "-"} {
+    foreach pin [dict get $sources $passes clears] {
+      dict set cleared [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
 
-  set paths [find_timing_paths -path_delay $delay -through [dict get $sync output] -through $clear_pins \
+  set paths [find_timing_paths -path_delay $delay -through [dict get $source output] -through $clear_pins \
     -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set worst {}
   set count {}
@@ -248,4 +305,4 @@ dict for {clock sync} $synchronizers {
 }
 close $file
 file rename -force $table.new $table
-puts "reset_paths done: [dict size $synchronizers] resets, $total endpoints, written to $table"
+puts "reset_paths done: [dict size $sources] resets, $total endpoints, written to $table"

@@ -1,8 +1,10 @@
 # unknown-value reset test: the design under the bench's reset run, with the values that the reset paths through
-# clear pins leave unknown. RESET_X_DESIGN is source or netlist, RESET_X_REVISION base or quad, and
-# RESET_X_CHANGE a metal-only change of eco/metal, or none for the revision's own source and layout
+# clear pins leave unknown. RESET_X_DESIGN is source or netlist, RESET_X_REVISION base or quad, RESET_X_SOURCE
+# release for the revision's own source and layout or release_1v4 for release 1.4's, and RESET_X_CHANGE a
+# metal-only change of eco/metal, or none
 RESET_X_DESIGN ?= source
 RESET_X_REVISION ?= base
+RESET_X_SOURCE ?= release
 RESET_X_CHANGE ?= none
 RESET_X_THREADS ?= 4
 # the bench's run, and a patch of a copy of the testbench where a change adds cases to it
@@ -15,12 +17,26 @@ endif
 ifeq ($(filter $(RESET_X_REVISION),base quad),)
 $(error RESET_X_REVISION is base or quad, not $(RESET_X_REVISION))
 endif
+ifeq ($(filter $(RESET_X_SOURCE),release release_1v4),)
+$(error RESET_X_SOURCE is release or release_1v4, not $(RESET_X_SOURCE))
+endif
+ifneq ($(RESET_X_SOURCE),release)
+ifneq ($(RESET_X_CHANGE),none)
+$(error RESET_X_SOURCE=$(RESET_X_SOURCE) takes no metal-only change)
+endif
+endif
 
-# the layout whose reset paths make the model, and whose final netlist is simulated
-ifeq ($(RESET_X_CHANGE),none)
+# the layout whose reset paths make the model, and whose final netlist is simulated. Release 1.4's source is the
+# present one patched back, and its layouts are copies of the release 1.4 layouts in build/release_1v4, since
+# make builds only the present ones
+ifeq ($(RESET_X_CHANGE)$(RESET_X_SOURCE),nonerelease)
 RESET_X_NAME = $(RESET_X_REVISION)_release
 RESET_X_LAYOUT = $(if $(filter quad,$(RESET_X_REVISION)),$(QUAD_LAYOUT_DIR),$(LAYOUT_DIR))
 RESET_X_PATCHES = $(if $(filter quad,$(RESET_X_REVISION)),eco/quad.patch)
+else ifeq ($(RESET_X_CHANGE),none)
+RESET_X_NAME = $(RESET_X_REVISION)_$(RESET_X_SOURCE)
+RESET_X_LAYOUT = $(BUILD)/$(RESET_X_SOURCE)/$(if $(filter quad,$(RESET_X_REVISION)),layout_quad,layout)
+RESET_X_PATCHES = $(if $(filter quad,$(RESET_X_REVISION)),eco/quad.patch) tests/reset_x/$(RESET_X_SOURCE).patch
 else
 RESET_X_NAME = $(RESET_X_REVISION)_$(RESET_X_CHANGE)
 RESET_X_LAYOUT = $(BUILD)/metal_eco/$(RESET_X_CHANGE)$(if $(filter quad,$(RESET_X_REVISION)),_quad)
@@ -69,9 +85,13 @@ $(RESET_X_DIR)/tb.done: $(wildcard tb/*) $(RESET_X_BENCH_PATCH)
 	done
 	touch $@
 
-# the layout is read as it stands, and its reset path tables are made only where they are missing
-$(RESET_X_LAYOUT)/reset_paths_%_slow_1p08V_125C.tsv:
+# the layout is read as it stands, and its reset path tables are made again when the database, its extraction
+# or the script change. make reset-paths writes the same tables
+$(RESET_X_DIR)/tables.inputs: FORCE
 	@test -f $(RESET_X_LAYOUT)/final.odb || { echo "reset-x: no final layout in $(RESET_X_LAYOUT)" >&2; exit 1; }
+	$(call stamp,$(RESET_X_LAYOUT)/final.odb $(RESET_X_LAYOUT)/final_slow.spef flow/reset_paths.tcl $(LAYOUT_SDC),$(RESET_X_LAYOUT))
+
+$(RESET_X_LAYOUT)/reset_paths_%_slow_1p08V_125C.tsv: $(RESET_X_DIR)/tables.inputs
 	@period=$(lastword $(subst :, ,$(filter $*:%,$(RESET_GRADES)))); log=$(RESET_X_LAYOUT)/reset_paths_$*_slow_1p08V_125C.log; \
 	  $(LAYOUT_ENV) LAYOUT_DIR=$(RESET_X_LAYOUT) LAYOUT_THREADS=$(RESET_X_THREADS) SDC=$(LAYOUT_SDC) CORE_PERIOD=$$period \
 	    RESET_CORNER=slow_1p08V_125C \
@@ -135,7 +155,7 @@ RESET_X_FAULT_DIR = $(RESET_X_DIR)/faults
 RESET_X_FAULT_REGISTER := u_axil.ready_enable
 RESET_X_FAULT_SOURCES := ready link drain sram command response
 RESET_X_FAULT_ready_FILE := axil_slave.sv
-RESET_X_FAULT_ready_OLD := assign axil_awready = awready_held & ready_enable;
+RESET_X_FAULT_ready_OLD := assign axil_awready = awready_held & ready_enable & core_rst_n;
 RESET_X_FAULT_ready_NEW := assign axil_awready = awready_held | ~rst_n;
 RESET_X_FAULT_link_FILE := dap_projector.sv
 RESET_X_FAULT_link_OLD := link_ready & {NUM_LINKS{rst_core_sync_n}};

@@ -138,6 +138,37 @@ if {[dict size $resets] != [llength [all_clocks]]} {
   error "reset lists: [dict size $resets] reset synchronizers for [llength [all_clocks]] clocks"
 }
 
+# reset latches: a latch whose data pin a synchronizer drives and whose output reaches clear pins, such as the
+# port reset. The registers behind it are listed as cleared by the latch, not by the synchronizer
+set latch_cells {}
+foreach cell [all_registers -cells -level_sensitive] {
+  dict set latch_cells [get_full_name $cell] $cell
+}
+set latches {}
+foreach {reset sync} $resets {
+  set second [dict get $register_cells [dict get $sync second]]
+  foreach pin [get_fanout -from [get_pins -of_objects $second -filter "direction == output"] -endpoints_only -flat] {
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $latch_cells $name]} {
+      continue
+    }
+    set cell [dict get $latch_cells $name]
+    lassign [reached [get_pins -of_objects $cell -filter "direction == output"]] loads clears
+    if {![llength $clears]} {
+      continue
+    }
+    set cleared {}
+    foreach clear $clears {
+      dict set cleared [get_full_name [get_cells -of_objects $clear]] 1
+    }
+    dict set latches $name [dict create passes $reset cell $cell cleared $cleared]
+    puts "reset lists: $name passes $reset and clears [dict size $cleared] registers"
+  }
+}
+
 set file [open $table.new w]
 puts $file "# written by [info script] from $layout_dir/final.odb"
 puts $file [join {kind name clock gate resets} \t]
@@ -146,6 +177,11 @@ foreach {reset sync} $resets {
   set second [dict get $register_cells [dict get $sync second]]
   set clock [lindex [clock_of_pin [get_pins -of_objects $second -filter "is_register_clock"]] 0]
   puts $file [join [list synchronizer [dict get $sync second] $clock - $reset] \t]
+}
+
+foreach {name latch} $latches {
+  set clock [lindex [clock_of_pin [get_pins -of_objects [dict get $latch cell] -filter "is_register_clock"]] 0]
+  puts $file [join [list latch $name $clock - [dict get $latch passes]] \t]
 }
 
 # registers, with their clock, clock gate and the resets whose synchronizer clears them
@@ -161,7 +197,7 @@ dict for {name cell} $register_cells {
     continue
   }
   set by {}
-  foreach {reset sync} $resets {
+  foreach {reset sync} [concat $resets $latches] {
     if {[dict exists [dict get $sync cleared] $name]} {
       lappend by $reset
     }

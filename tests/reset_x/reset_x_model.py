@@ -8,15 +8,19 @@ import sys
 CORE = "clk_core"
 BUS = "clk_bus"
 
-# the edges at which a path from a reset asserting at edge e is captured, by the reset's clock and the
-# endpoint's clock: the first edge of the endpoint's clock after e
+# the edges at which a path from a reset asserting at edge e is captured, by the reset and the endpoint's
+# clock: the first edge of the endpoint's clock after e. The port reset is the core reset passed on by a latch
+# on the bus clock, so it asserts at a bus edge
 CASES = {
     "core_next": "core reset, first core edge after it asserts",
     "core_bus_between": "core reset asserted between bus edges, the bus edge that follows",
     "core_bus_on": "core reset asserted at a bus edge, the bus edge after that",
     "bus_core_next": "bus reset, first core edge after it asserts",
     "bus_next": "bus reset, first bus edge after it asserts",
+    "port_core_next": "port reset, first core edge after it asserts",
+    "port_bus_next": "port reset, first bus edge after it asserts",
 }
+ROLES = ["core", "bus", "port"]
 
 CHECKED_PORTS = ["axil_awready", "axil_wready", "axil_arready", "link0_ready", "link1_ready", "link2_ready",
                  "link3_ready", "drain_tvalid", "axil_bvalid", "axil_rvalid", "axil_bresp[0]", "axil_bresp[1]",
@@ -32,7 +36,7 @@ def fail(text):
 
 
 def read_lists(path):
-    lists = {"synchronizer": {}, "register": {}, "clock_gate": {}, "macro": {}, "port": {}}
+    lists = {"synchronizer": {}, "latch": {}, "register": {}, "clock_gate": {}, "macro": {}, "port": {}}
     with open(path) as handle:
         rows = list(csv.reader((line for line in handle if not line.startswith("#")), delimiter="\t"))
     if not rows or rows[0] != ["kind", "name", "clock", "gate", "resets"]:
@@ -63,21 +67,21 @@ def read_table(path):
     return table
 
 
-def case_of(reset_clock, end_clock, slack, core_period):
+def case_of(role, end_clock, slack, core_period):
     """The cases in which the endpoint misses, for one grade's slack."""
     cases = []
-    if reset_clock == CORE and end_clock == CORE and slack < 0:
+    if role == "core" and end_clock == CORE and slack < 0:
         cases.append("core_next")
-    elif reset_clock == CORE and end_clock == BUS:
+    elif role == "core" and end_clock == BUS:
         # the timer takes the core edge between bus edges; a core edge that is a bus edge leaves a core period more
         if slack < 0:
             cases.append("core_bus_between")
         if slack + core_period < 0:
             cases.append("core_bus_on")
-    elif reset_clock == BUS and end_clock == CORE and slack < 0:
-        cases.append("bus_core_next")
-    elif reset_clock == BUS and end_clock == BUS and slack < 0:
-        cases.append("bus_next")
+    elif role == "bus" and slack < 0:
+        cases.append("bus_core_next" if end_clock == CORE else "bus_next")
+    elif role == "port" and slack < 0:
+        cases.append("port_core_next" if end_clock == CORE else "port_bus_next")
     return cases
 
 
@@ -116,11 +120,24 @@ def main():
     for name, entry in lists["synchronizer"].items():
         if len(entry["resets"]) != 1 or entry["clock"] not in (CORE, BUS):
             fail("synchronizer %s has no single reset and clock" % name)
-        resets[entry["resets"][0]] = {"second": name, "clock": entry["clock"]}
+        resets[entry["resets"][0]] = {"second": name, "clock": entry["clock"],
+                                      "role": "core" if entry["clock"] == CORE else "bus"}
     if sorted(entry["clock"] for entry in resets.values()) != [BUS, CORE]:
         fail("the lists name synchronizers on %s" % ", ".join(entry["clock"] for entry in resets.values()))
-    reset_of_clock = {entry["clock"]: reset for reset, entry in resets.items()}
+    reset_of_role = {entry["role"]: reset for reset, entry in resets.items()}
+
+    # the port reset: a latch on the bus clock that passes the core reset on to clear pins of its own
+    if len(lists["latch"]) > 1:
+        fail("the lists name %d reset latches; the model takes one" % len(lists["latch"]))
+    for name, entry in lists["latch"].items():
+        if entry["clock"] != BUS or entry["resets"] != [reset_of_role["core"]]:
+            fail("latch %s does not pass %s on %s" % (name, reset_of_role["core"], BUS))
+        resets[name] = {"second": name, "clock": BUS, "role": "port"}
+        reset_of_role["port"] = name
     cleared = {reset: sorted(name for name, entry in registers.items() if reset in entry["resets"]) for reset in resets}
+    for name, entry in registers.items():
+        if any(reset not in resets for reset in entry["resets"]):
+            fail("register %s is cleared by %s, which is no synchronizer or latch" % (name, ",".join(entry["resets"])))
     for reset, names in cleared.items():
         if not names:
             fail("no register is cleared by %s" % reset)
@@ -167,13 +184,13 @@ def main():
                 fail("%s: %s has no clock" % (path, end))
             slack = float(row["slack"])
             slacks[(reset, end)][grade] = slack
-            for case in case_of(resets[reset]["clock"], clock, slack, period):
+            for case in case_of(resets[reset]["role"], clock, slack, period):
                 missing[case].setdefault(end, {"kind": kind, "name": name, "pin": pin, "class": row["class"],
                                                "clock": clock, "through": row["through"], "reset": reset})
             if kind == "port" and name not in CHECKED_PORTS and slack < 0:
                 unchecked[name] += 1
 
-    case_reset = {case: reset_of_clock[CORE if case.startswith("core") else BUS] for case in CASES}
+    case_reset = {case: reset_of_role.get(case.split("_")[0]) for case in CASES}
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "missing.tsv"), "w") as handle:
@@ -204,9 +221,9 @@ def main():
                                       or "nothing misses"))
     for name, count in sorted(unchecked.items()):
         print("reset model: port %s misses but is not checked" % name)
-    print("reset model: %d registers cleared by %s, %d by %s; written to %s" % (
-        len(cleared[reset_of_clock[CORE]]), reset_of_clock[CORE], len(cleared[reset_of_clock[BUS]]),
-        reset_of_clock[BUS], args.out))
+    print("reset model: %s; written to %s" % (", ".join(
+        "%d registers cleared by %s" % (len(cleared[reset_of_role[role]]), reset_of_role[role])
+        for role in ROLES if role in reset_of_role), args.out))
 
 
 class ModelWriter:
@@ -251,7 +268,7 @@ class ModelWriter:
         return self.groups[key]
 
     def reset_index(self, reset):
-        return 0 if self.resets[reset]["clock"] == CORE else 1
+        return ROLES.index(self.resets[reset]["role"])
 
     def clock_signal(self, cell):
         if self.design == "netlist":
@@ -287,7 +304,7 @@ class ModelWriter:
         self.emit("localparam int CASES = %d;" % len(self.missing))
         self.emit("string case_names [CASES] = '{%s};" % ", ".join('"%s"' % case for case in self.missing))
         self.emit("int case_resets [CASES] = '{%s};" % ", ".join(
-            str(self.reset_index(self.case_reset[case])) for case in self.missing))
+            str(ROLES.index(case.split("_")[0])) for case in self.missing))
         self.emit("localparam int MACROS = %d;" % len(self.lists["macro"]))
         self.emit("string macro_names [MACROS] = '{%s};" % ", ".join('"%s"' % name for name in sorted(self.lists["macro"])))
         self.emit("string command_names [%d] = '{%s};" % (len(COMMANDS), ", ".join(
@@ -296,11 +313,12 @@ class ModelWriter:
         self.emit("bit differs_before [%d];" % max(1, self.behind_most))
 
     def synchronizers(self):
-        core = self.resets[[r for r in self.resets if self.resets[r]["clock"] == CORE][0]]["second"]
-        bus = self.resets[[r for r in self.resets if self.resets[r]["clock"] == BUS][0]]["second"]
-        self.emit("// synchronized resets, core then bus")
-        self.emit("function automatic logic [1:0] reset_state();")
-        self.emit("  return {%s, %s};" % (self.output(bus), self.output(core)))
+        seconds = {entry["role"]: entry["second"] for entry in self.resets.values()}
+        # without a reset latch the port reset never asserts
+        port = "%s.Q" % self.path(seconds["port"]) if "port" in seconds else "1'b1"
+        self.emit("// synchronized resets, core then bus, and the port reset")
+        self.emit("function automatic logic [2:0] reset_state();")
+        self.emit("  return {%s, %s, %s};" % (port, self.output(seconds["bus"]), self.output(seconds["core"])))
         self.emit("endfunction")
         self.emit()
 
@@ -411,8 +429,9 @@ class ModelWriter:
                 self.emit("      work_%d = %s;" % (index, target))
                 for bit, cell in members:
                     select = "" if bit is None else "[%d]" % bit
-                    self.emit("      if (work_%d%s !== held_%d%s) begin work_%d%s = 1'bx; count_unknown(%d); end"
-                              % (index, select, index, select, index, select, self.group(cell, "clock_gate")))
+                    self.emit("      if (work_%d%s !== held_%d%s && !(%s)) begin work_%d%s = 1'bx; count_unknown(%d); end"
+                              % (index, select, index, select, self.held_by_clear(cell), index, select,
+                                 self.group(cell, "clock_gate")))
                 self.emit("      force %s = type(%s)'(work_%d);" % (target, target, index))
                 self.emit("      release %s;" % target)
 
@@ -463,6 +482,12 @@ class ModelWriter:
             if len(found) != 1:
                 fail("command register %s is %d registers in the lists" % (command, len(found)))
             cells.append(found[0])
+        self.emit("// power-up contents of the macros: a random word in every row")
+        self.emit("task automatic fill_macros();")
+        for name in macros:
+            memory = "%s.i_SRAM_1P_behavioral_bm_bist.memory" % self.path(name)
+            self.emit("  for (int row = 0; row < $size(%s); row++) %s[row] = {$urandom, $urandom};" % (memory, memory))
+        self.emit("endtask")
         self.emit("function automatic logic [%d:0] commands();" % (len(COMMANDS) - 1))
         self.emit("  return {%s};" % ", ".join(self.output(cell) for cell in reversed(cells)))
         self.emit("endfunction")

@@ -20,12 +20,13 @@ module reset_x_tb;
 
   `include "reset_x_names.svh"
 
-  // reset and edge bookkeeping, core then bus
+  // reset and edge bookkeeping, core, bus and port; the port reset is the core reset as the bus port and the
+  // control registers take it
   int edge_count = 0;
-  logic [1:0] reset_view;
-  logic [1:0] reset_before = 2'b00;
-  int assert_edge [2] = '{-10, -10};
-  int resets_seen [2] = '{0, 0};
+  logic [2:0] reset_view;
+  logic [2:0] reset_before = 3'b000;
+  int assert_edge [3] = '{-10, -10, -10};
+  int resets_seen [3] = '{0, 0, 0};
   bit armed = 0;
   bit watching = 0;
   logic bus_clock_before = 1'b0;
@@ -42,7 +43,6 @@ module reset_x_tb;
   int failed [CHECKS];
   realtime first_failure = 0;
   realtime first_bench_error = 0;
-  bit open_p3 = 0;
   bit run_refused = 0;
 
   always @(u_bench.error_count)
@@ -52,10 +52,10 @@ module reset_x_tb;
 
   task automatic report(check_t check, string text);
     failed[check]++;
-    if (first_failure == 0 && check != CHECK_READY_P3) first_failure = $realtime;
+    if (first_failure == 0) first_failure = $realtime;
     if (failed[check] <= MAX_REPORTS)
       $display("FAIL reset-x %s at %0.1f ns, core edge %0d: %s", check_names[check], $realtime, edge_count + 1, text);
-    if (check != CHECK_READY_P3 && ++failures == STOP_AFTER) begin
+    if (++failures == STOP_AFTER) begin
       $display("reset-x stopped after %0d failures", failures);
       $finish;
     end
@@ -88,8 +88,8 @@ module reset_x_tb;
     $fatal(1, "reset-x: the model has no case %s", name);
   endfunction
 
-  // settled and windowed views of the checked ports; index 0 is settled, 1 and 2 are the windows of the
-  // core and the bus reset
+  // settled and windowed views of the checked ports; index 0 is settled, 1 to 3 are the windows of the
+  // core, the bus and the port reset
   typedef struct packed {
     logic [2:0] ready;
     logic [3:0] link;
@@ -100,8 +100,8 @@ module reset_x_tb;
     logic [1:0] rresp;
   } ports_t;
 
-  ports_t port_view [3];
-  logic [3*MACROS-1:0] sram_view [3];
+  ports_t port_view [4];
+  logic [3*MACROS-1:0] sram_view [4];
 
   function automatic ports_t sample_ports();
     ports_t view;
@@ -163,10 +163,14 @@ module reset_x_tb;
 
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0004;
 
+  // silicon powers up with a value in every bit of a macro. Unknown rows are not the reset paths' doing, and in a
+  // netlist they never clear, because the scrub reads them and the last-time table's write mask then carries the
+  // unknown into every later write
+  initial fill_macros();
+
   // each core edge: first the edge's own updates, then the windows, then the samples for the next edge
   initial begin : phases
     string run;
-    open_p3 = $test$plusargs("reset_x_open_p3");
     if (!$value$plusargs("test=%s", run) || !(run inside {runs})) begin
       $display("FAIL reset-x setup: test=%s is not one of the bench's reset runs", run);
       run_refused = 1;
@@ -183,21 +187,21 @@ module reset_x_tb;
   end
 
   task automatic after_edge();
-    logic [1:0] state;
+    logic [2:0] state;
     #(AFTER_EDGE);
     edge_count++;
     state = reset_state();
     bus_edge_previous = bus_edge_now;
     bus_edge_now = bus_clock_before === 1'b0 && u_bench.clk_bus === 1'b1;
-    for (int r = 0; r < 2; r++)
+    for (int r = 0; r < 3; r++)
       if (reset_before[r] === 1'b1 && state[r] === 1'b0) begin
         assert_edge[r] = edge_count;
         if (armed) begin
           resets_seen[r]++;
-          reset_events++;
+          if (r < 2) reset_events++;
         end
       end
-    if (!armed && state === 2'b11 && u_bench.checking) armed = 1;
+    if (!armed && state[1:0] === 2'b11 && u_bench.checking) armed = 1;
     reset_view = state;
     for (int c = 0; c < CASES; c++)
       if (due_now[c]) case_after(c);
@@ -205,7 +209,7 @@ module reset_x_tb;
 
   // cases due at the next edge, and the windows of the resets whose checked outputs miss there
   task automatic window_phase();
-    bit window [2];
+    bit window [3];
     bit next_is_bus;
     next_is_bus = !bus_edge_now;
     foreach (due_next[c]) due_next[c] = 0;
@@ -214,8 +218,10 @@ module reset_x_tb;
     due_next[case_index("core_bus_on")] = assert_edge[0] == edge_count - 1 && bus_edge_previous;
     due_next[case_index("bus_core_next")] = assert_edge[1] == edge_count;
     due_next[case_index("bus_next")] = assert_edge[1] == edge_count - 1;
+    due_next[case_index("port_core_next")] = assert_edge[2] == edge_count;
+    due_next[case_index("port_bus_next")] = assert_edge[2] == edge_count - 1;
 
-    window = '{0, 0};
+    window = '{0, 0, 0};
     foreach (due_next[c])
       if (due_next[c]) begin
         foreach (port_names[p])
@@ -223,7 +229,7 @@ module reset_x_tb;
         for (int pin = 0; pin < 3 * MACROS; pin++)
           if (sram_pin_misses(c, pin)) window[case_resets[c]] = 1;
       end
-    for (int r = 0; r < 2; r++)
+    for (int r = 0; r < 3; r++)
       if (window[r]) begin
         cleared_unknown(r);
         #(WINDOW_LENGTH / 2);
@@ -301,22 +307,26 @@ module reset_x_tb;
 
   task automatic check_bus_edge(bit core_in, bit bus_in);
     bit windowed;
+    bit closed;
+    bit row_p3;
     logic value;
     ports_t view;
     string phase;
     string names [3] = '{"axil_awready", "axil_wready", "axil_arready"};
     phase = phase_name(core_in, bus_in);
 
-    // ready outputs: low while either reset is asserted, never unknown. A late path at the bus edge after
-    // a core reset asserted between bus edges is the case of design review row P3, counted on its own line
+    // ready outputs: never unknown, and low at every bus edge from the second core edge after either reset
+    // asserts. The two bus edges that follow a core reset asserted between bus edges are the case of design
+    // review row P3, counted on their own line
+    closed = (core_in && assert_edge[0] < edge_count) || (bus_in && assert_edge[1] < edge_count);
+    row_p3 = due_next[case_index("core_bus_between")] || (core_in && assert_edge[0] == edge_count - 2);
     for (int i = 0; i < 3; i++) begin
       check_t check;
       if (!core_in && !bus_in && !watching) break;
       value = port_value(names[i], 0, windowed);
-      check = windowed && due_next[case_index("core_bus_between")] && port_misses(case_index("core_bus_between"), names[i])
-              ? CHECK_READY_P3 : CHECK_READY;
+      check = row_p3 ? CHECK_READY_P3 : CHECK_READY;
       checked[check]++;
-      if ($isunknown(value) || ((core_in || bus_in) && value))
+      if ($isunknown(value) || (closed && value))
         report(check, $sformatf("%s is %b, %s%s", names[i], value, phase, windowed ? ", late path" : ""));
     end
 
@@ -363,7 +373,8 @@ module reset_x_tb;
     failing = "";
     bench_errors = u_bench.error_count;
     bench_done = u_bench.test_finished;
-    $display("reset-x resets: %0d core, %0d bus, over %0d core edges", resets_seen[0], resets_seen[1], edge_count);
+    $display("reset-x resets: %0d core, %0d bus, %0d port, over %0d core edges", resets_seen[0], resets_seen[1],
+             resets_seen[2], edge_count);
     unknown_at_end();
     foreach (group_bits[g])
       if (group_bits[g] != 0) begin
@@ -375,19 +386,18 @@ module reset_x_tb;
                  after != 0 && after >= group_first[g] ? $sformatf("failure at %0.1f ns after it", after)
                                                         : "no failure after it");
       end
-    for (int c = 0; c < CHECKS; c++) begin
-      string note;
-      note = "";
-      if (c == CHECK_READY_P3) note = open_p3 ? " (design review P3, open: not counted)" : " (design review P3)";
-      if (checked[c] == 0 && c != CHECK_READY_P3) begin
+      else if (group_names[g] != "none") $display("reset-x never unknown %s", group_names[g]);
+    for (int c = 0; c < CHECKS; c++)
+      if (checked[c] == 0 && c == CHECK_READY_P3 && resets_seen[0] == 0)
+        $display("reset-x check %s: not judged, the run asserts no core reset", check_names[c]);
+      else if (checked[c] == 0) begin
         $display("reset-x check %s: nothing was checked", check_names[c]);
         failing = {failing, " ", check_names[c]};
       end
       else begin
-        $display("reset-x check %s: %0d checked, %0d failed%s", check_names[c], checked[c], failed[c], note);
-        if (failed[c] != 0 && !(c == CHECK_READY_P3 && open_p3)) failing = {failing, " ", check_names[c]};
+        $display("reset-x check %s: %0d checked, %0d failed", check_names[c], checked[c], failed[c]);
+        if (failed[c] != 0) failing = {failing, " ", check_names[c]};
       end
-    end
     if (resets_seen[0] + resets_seen[1] == 0) failing = {failing, " resets"};
     if (run_refused) failing = {failing, " setup"};
     if (bench_errors != 0 || !bench_done) begin
