@@ -263,20 +263,18 @@ clean::
 # unknown-value reset test (tests/reset_x), run in four states on the source or a final netlist; the inputs and the
 # broken copies are made by tests/reset_x/reset_x.mk
 RESET_X_SIM_OPTIONS = --seed 1 --threads $(RESET_X_THREADS) --build-threads $(RESET_X_THREADS) --timescale 1ns/1ps
-# design review P3 is open: RESET_X_OPEN_P3=1 reports its check but leaves it out of the verdict
-RESET_X_OPEN_P3 ?=
 
 .PHONY: reset-x reset-x-fault
 
 # name, design files, models, model folder, log, expected outcome: pass, check:NAME (that check must fail),
-# or elaborate (the simulation must stop before it runs, on the name RESET_X_FAULT_MISSING)
+# only:NAME (that check must fail and every other pass), or elaborate (the simulation must stop before it runs,
+# on the name RESET_X_FAULT_MISSING)
 define reset_x_run
 	@mkdir -p $(dir $(5))
 	@printf '%s\n' +define+FUNCTIONAL -nospecify -I $(4) -I $(RESET_X_DIR)/tb $(2) $(addprefix -v ,$(3)) \
 	  $(RESET_X_BENCH_FILES) tests/reset_x/reset_x_tb.sv > $(5).f
 	@start=$$(date +%s%N); \
-	  $(SIM) sim -f $(5).f --top reset_x_tb $(RESET_X_SIM_OPTIONS) $(RESET_X_ARGS) \
-	    $(if $(RESET_X_OPEN_P3),+reset_x_open_p3) > $(5).log 2>&1; \
+	  $(SIM) sim -f $(5).f --top reset_x_tb $(RESET_X_SIM_OPTIONS) $(RESET_X_ARGS) > $(5).log 2>&1; \
 	  status=$$?; \
 	  echo "reset-x $(1): exit $$status after $(call milliseconds,$$start) ms, expected to $(6)"; \
 	  grep -E "^(reset-x (resets|unknown|check|bench|first|stopped)|RESET-X|BENCH (PASS|FAIL))" $(5).log; \
@@ -285,6 +283,8 @@ define reset_x_run
 	    pass) test $$status -eq 0 && grep -qx "RESET-X PASS" $(5).log && grep -qx "BENCH PASS" $(5).log ;; \
 	    check:*) test $$status -ne 0 && grep -q "^RESET-X FAIL" $(5).log \
 	      && grep -Eq "^reset-x check $(patsubst check:%,%,$(6)): [0-9]+ checked, [1-9][0-9]* failed" $(5).log ;; \
+	    only:*) test $$status -ne 0 && grep -qx "RESET-X FAIL: $(patsubst only:%,%,$(6))" $(5).log \
+	      && grep -Eq "^reset-x check $(patsubst only:%,%,$(6)): [0-9]+ checked, [1-9][0-9]* failed" $(5).log ;; \
 	    elaborate) test $$status -ne 0 && ! grep -q "^RESET-X" $(5).log \
 	      && grep -v warning $(5).log | grep -q "$(RESET_X_FAULT_MISSING)" && grep -m 3 "$(RESET_X_FAULT_MISSING)" $(5).log ;; \
 	    *) false ;; \
@@ -294,12 +294,12 @@ endef
 reset-x: reset-x-inputs
 	$(call reset_x_run,$(RESET_X_NAME) $(RESET_X_DESIGN) $(RESET_X_LOG),$(RESET_X_DESIGN_FILES),$(RESET_X_SIM_MODELS),$(RESET_X_MODEL_DIR),$(RESET_X_MODEL_DIR)/$(RESET_X_LOG),pass)
 
-# a run that must fail one check, RESET_X_EXPECT: the command check on the source of release 1.3
-# (RESET_X_CHANGE=none), and the ready_p3 check of design review row P3 wherever that row is open
+# a run that must fail exactly one check, RESET_X_EXPECT, and pass every other: the ready_p3 check of design
+# review row P3 on release 1.4's source (RESET_X_SOURCE=release_1v4)
 .PHONY: reset-x-expect
 reset-x-expect: reset-x-inputs
 	@test -n "$(RESET_X_EXPECT)" || { echo "$@: name the check that must fail with RESET_X_EXPECT" >&2; exit 1; }
-	$(call reset_x_run,$(RESET_X_NAME) $(RESET_X_DESIGN) $(RESET_X_LOG) $(RESET_X_EXPECT),$(RESET_X_DESIGN_FILES),$(RESET_X_SIM_MODELS),$(RESET_X_MODEL_DIR),$(RESET_X_MODEL_DIR)/$(RESET_X_LOG)_$(RESET_X_EXPECT),check:$(RESET_X_EXPECT))
+	$(call reset_x_run,$(RESET_X_NAME) $(RESET_X_DESIGN) $(RESET_X_LOG) $(RESET_X_EXPECT),$(RESET_X_DESIGN_FILES),$(RESET_X_SIM_MODELS),$(RESET_X_MODEL_DIR),$(RESET_X_MODEL_DIR)/$(RESET_X_LOG)_$(RESET_X_EXPECT),only:$(RESET_X_EXPECT))
 
 # the model refuses a list with no register, a list that names a register missing from the design stops the
 # simulation, and each broken copy of the source fails the check that guards the rule it breaks
