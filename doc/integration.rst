@@ -236,6 +236,20 @@ Each grade's functional constraints are handed off as plain SDC, which reads in 
 ``make handoff`` reads each file in OpenSTA alone, with no file of the project and with sourcing refused, on the hand-off netlist with the corner's Liberty and parasitics. Every port that a path starts or ends at must then have the same setup and hold slack, to within 1 fs, as with the block's own constraints on the same views. A copy that still sources the helper must fail to read, and a copy whose budgets count from the clock port must fail on the slacks. The read-back also checks each file against the periods of its grade's limits.
 
 
+Drop-in against an earlier release
+----------------------------------
+
+A release takes the place of the earlier one in the chip when its outline, pins, abstract, obstructions, macro places, power grid and timing-model pins and arcs are those of the earlier one. Cell places, clock trees and spare places may change. Three make targets set both revisions' present views and final layouts against an earlier release's build folder (``DROPIN_BUILD``). The earlier layouts are by default those that the stages built (``layout`` and ``layout_quad`` of that folder). Where the chip holds the changed layouts of a metal-only change instead, ``DROPIN_LAYOUT_base`` and ``DROPIN_LAYOUT_quad`` name those folders (for release 1.4, ``metal_eco/reset_gates`` and ``metal_eco/reset_gates_quad``). ``DROPIN_VIEWS_base`` and ``DROPIN_VIEWS_quad`` name other views than that folder's ``handoff/dap_projector`` and ``handoff/dap_projector_quad``.
+
+``make dropin-compare`` fails on any difference in the items that must be equal. It also compares the spare places and the spares taken, which ``DROPIN_OPTIONS="--without spares"`` leaves out where the layouts were built again from a new source or the earlier release holds no spare cells.
+
+``make dropin-spares`` then states the change of the spare cells. For each revision it counts the spare cells and the tie cells of the clusters that keep their place and master, that moved, that have another master or that stand in one layout only, and lists every spare that either layout takes with its use in each. A spare that the earlier release's change took is free again in a layout built from a source that holds that change. The statement fails only where a DEF cannot be read or holds no spare cell, never on a change of place.
+
+``make dropin-arcs`` prints, for each revision, corner and port, the largest change of the port's timing-model arcs, with the arc and table that give it. The change is the present value less the earlier one at the same point of a delay table (``cell_rise``, ``cell_fall``) or constraint table (``rise_constraint``, ``fall_constraint``), largest in size over every point and arc of the port. Transition tables are not included. The models take their indices from the slews and loads of the layout, so two tables of one arc often have different indices. They are then compared at the points of both that lie inside the range of each, read between points by linear interpolation as a timer reads them, and the table is marked with an asterisk. The target fails where an arc or a table stands in one model only, or where a table cannot be read.
+
+``make clock-agreement CLOCK_AGAINST="BASE QUAD"`` sets the chip's mean register arrival of each clock and corner beside that of the earlier release's layout folders, from the clock insertion logs in them, and still fails where the two present revisions differ by more than 50 ps. ``DROPIN_NAMES`` and ``CLOCK_NAMES`` give the column heads of the present release and the earlier one (for example ``"1.5 1.4"``).
+
+
 Duties of the host
 ------------------
 

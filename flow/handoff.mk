@@ -61,11 +61,17 @@ handoff: $(HANDOFF_LAYOUTS)
 	$(HANDOFF_MAKE_quad) handoff-model
 
 # both revisions must clock their registers alike, so that a chip takes either one. The changed layouts are also
-# set against the layouts that the change was made on, for the chip's mean register arrival of each clock
+# set against the layouts that the change was made on, for the chip's mean register arrival of each clock, and the
+# release layouts against the layout folders of an earlier release that CLOCK_AGAINST names, base first, whose
+# clock insertion logs are read as they stand. CLOCK_NAMES gives the column heads of this release and that one
+CLOCK_AGAINST ?=
+CLOCK_NAMES ?= this earlier
+
 .PHONY: clock-agreement
 ifeq ($(HANDOFF_SOURCE),release)
 clock-agreement: clock-insertion quad-do-clock-insertion flow/clock_agreement.py
-	python3 flow/clock_agreement.py $(HANDOFF_LAYOUT_base) $(HANDOFF_LAYOUT_quad)
+	python3 flow/clock_agreement.py $(HANDOFF_LAYOUT_base) $(HANDOFF_LAYOUT_quad) \
+	  $(if $(strip $(CLOCK_AGAINST)),--against $(CLOCK_AGAINST) --names $(CLOCK_NAMES))
 else
 clock-agreement: flow/clock_agreement.py
 	$(HANDOFF_MAKE_base) clock-insertion
@@ -301,7 +307,7 @@ HANDOFF_QUAD_VIEWS = $(BUILD)/handoff/$(TOP)_quad
 HANDOFF_COMPARE_DIR = $(BUILD)/handoff_check/compare
 HANDOFF_COMPARE_OPTIONS = --block $(TOP) --corners $(HANDOFF_CORNER_PARTS)
 
-handoff-compare: flow/compare_views.py
+handoff-compare: flow/compare_views.py flow/liberty.py
 	python3 flow/compare_views.py $(HANDOFF_BASE_VIEWS) $(HANDOFF_QUAD_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
 	rm -rf $(HANDOFF_COMPARE_DIR)/moved_pin
 	mkdir -p $(HANDOFF_COMPARE_DIR)/moved_pin
@@ -382,19 +388,40 @@ clean::
 
 # drop-in: each revision's abstract and timing-model pins and arcs against the views of an earlier release, and its
 # outline, macros, pins, grid and spare places against that release's final DEF; DROPIN_BUILD is that release's
-# build folder. The spares that the layout takes beyond that release's must be those that its metal-only change
-# reports taken, and none for a layout as the stages built it. Releases before 1.3 hold no spare cells, so
-# DROPIN_OPTIONS="--without spares" leaves their places out
+# build folder. Its layouts are by default those that the stages built, and DROPIN_LAYOUT_base and
+# DROPIN_LAYOUT_quad name others, such as the changed layouts of a release that delivered a metal-only change.
+# The spares that the layout takes beyond that release's must be those that its metal-only change reports taken,
+# and none for a layout as the stages built it. Releases before 1.3 hold no spare cells, and a layout built again
+# from a new source may place its spares elsewhere, so DROPIN_OPTIONS="--without spares" leaves their places out.
+# make dropin-spares then states their change
 DROPIN_BUILD ?=
+DROPIN_LAYOUT_base ?= $(DROPIN_BUILD)/layout
+DROPIN_LAYOUT_quad ?= $(DROPIN_BUILD)/layout_quad
+DROPIN_VIEWS_base ?= $(DROPIN_BUILD)/handoff/$(TOP)
+DROPIN_VIEWS_quad ?= $(DROPIN_BUILD)/handoff/$(TOP)_quad
 DROPIN_OPTIONS ?=
+# column heads of this release and the earlier one in the statements of make dropin-spares and dropin-arcs
+DROPIN_NAMES ?= this earlier
 DROPIN_DIR = $(HANDOFF_COMPARE_DIR)/dropin
 DROPIN_FLOORPLAN = python3 flow/same_floorplan.py $(DROPIN_OPTIONS) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-# revision, earlier release's layout folder
+# the views in build/handoff must be those of the present layouts of HANDOFF_SOURCE
+define dropin_views_current
+	@test -n "$(DROPIN_BUILD)" || { echo "$@: set DROPIN_BUILD to the earlier release's build folder" >&2; exit 1; }
+	@for name in $(TOP) $(TOP)_quad; do \
+	  sha256sum --check --quiet $(HANDOFF_CHECK_ROOT)/$$name/source.sha256 \
+	    || { echo "$@: $(BUILD)/handoff/$$name is not of the present layout, so run make handoff first" >&2; exit 1; }; \
+	done
+	@grep -q " $(HANDOFF_LAYOUT_base)/final.def$$" $(HANDOFF_CHECK_ROOT)/$(TOP)/source.sha256 \
+	  && grep -q " $(HANDOFF_LAYOUT_quad)/final.def$$" $(HANDOFF_CHECK_ROOT)/$(TOP)_quad/source.sha256 \
+	  || { echo "$@: the views in $(BUILD)/handoff are not of the layouts of HANDOFF_SOURCE=$(HANDOFF_SOURCE)" >&2; exit 1; }
+endef
+
+# revision
 define dropin_floorplan
 	$(if $(filter eco,$(HANDOFF_SOURCE)),sed -nE 's/^metal eco: taken +\S+ +(\S+) .*/\1/p' $(HANDOFF_LAYOUT_$(1))/metal_eco.log,true) \
 	  > $(DROPIN_DIR)/taken_$(1).txt
-	$(DROPIN_FLOORPLAN) --expect-taken $(DROPIN_DIR)/taken_$(1).txt $(DROPIN_BUILD)/$(2)/final.def $(HANDOFF_LAYOUT_$(1))/final.def
+	$(DROPIN_FLOORPLAN) --expect-taken $(DROPIN_DIR)/taken_$(1).txt $(DROPIN_LAYOUT_$(1))/final.def $(HANDOFF_LAYOUT_$(1))/final.def
 
 endef
 
@@ -404,14 +431,14 @@ define dropin_moved_spare
 	awk '/^COMPONENTS /{ inside = 1 } /^END COMPONENTS/{ inside = 0 } \
 	  inside && !moved && $$2 ~ /^spare_[0-9]+_/ && $$3 !~ /tie/ && $$5 == "FIXED" { $$7 += 480; moved = 1; print $$2 > "$(DROPIN_DIR)/moved_spare.txt" } 1' \
 	  $(HANDOFF_LAYOUT_base)/final.def > $(DROPIN_DIR)/moved_spare.def
-	$(DROPIN_FLOORPLAN) --expect-taken $(DROPIN_DIR)/taken_base.txt $(DROPIN_BUILD)/layout/final.def $(DROPIN_DIR)/moved_spare.def \
+	$(DROPIN_FLOORPLAN) --expect-taken $(DROPIN_DIR)/taken_base.txt $(DROPIN_LAYOUT_base)/final.def $(DROPIN_DIR)/moved_spare.def \
 	  > $(DROPIN_DIR)/moved_spare.log; \
 	  status=$$?; grep -E "^(FAIL|  - |ok taken)" $(DROPIN_DIR)/moved_spare.log; \
 	  echo "drop-in moved_spare: exit $$status, expected to fail on the spares"; \
 	  test $$status -ne 0 && grep -q "^FAIL spares" $(DROPIN_DIR)/moved_spare.log
 	rm $(DROPIN_DIR)/moved_spare.def
 	cat $(DROPIN_DIR)/taken_base.txt $(DROPIN_DIR)/moved_spare.txt > $(DROPIN_DIR)/taken_wrong.txt
-	$(DROPIN_FLOORPLAN) --expect-taken $(DROPIN_DIR)/taken_wrong.txt $(DROPIN_BUILD)/layout/final.def $(HANDOFF_LAYOUT_base)/final.def \
+	$(DROPIN_FLOORPLAN) --expect-taken $(DROPIN_DIR)/taken_wrong.txt $(DROPIN_LAYOUT_base)/final.def $(HANDOFF_LAYOUT_base)/final.def \
 	  > $(DROPIN_DIR)/taken_wrong.log; \
 	  status=$$?; grep -E "^(FAIL|  spare)" $(DROPIN_DIR)/taken_wrong.log; \
 	  echo "drop-in taken_wrong: exit $$status, expected to fail on the spares taken"; \
@@ -423,20 +450,98 @@ define dropin_spares_left_out
 endef
 
 .PHONY: dropin-compare
-dropin-compare: flow/compare_views.py flow/same_floorplan.py flow/spare_use.py
-	@test -n "$(DROPIN_BUILD)" || { echo "dropin-compare: set DROPIN_BUILD to the earlier release's build folder" >&2; exit 1; }
-	@for name in $(TOP) $(TOP)_quad; do \
-	  sha256sum --check --quiet $(HANDOFF_CHECK_ROOT)/$$name/source.sha256 \
-	    || { echo "dropin-compare: $(BUILD)/handoff/$$name is not of the present layout, so run make handoff first" >&2; exit 1; }; \
-	done
-	@grep -q " $(HANDOFF_LAYOUT_base)/final.def$$" $(HANDOFF_CHECK_ROOT)/$(TOP)/source.sha256 \
-	  && grep -q " $(HANDOFF_LAYOUT_quad)/final.def$$" $(HANDOFF_CHECK_ROOT)/$(TOP)_quad/source.sha256 \
-	  || { echo "dropin-compare: the views in $(BUILD)/handoff are not of the layouts of HANDOFF_SOURCE=$(HANDOFF_SOURCE)" >&2; exit 1; }
+dropin-compare: flow/compare_views.py flow/liberty.py flow/same_floorplan.py flow/spare_use.py
+	$(dropin_views_current)
 	rm -rf $(DROPIN_DIR)
 	mkdir -p $(DROPIN_DIR)
-	python3 flow/compare_views.py $(DROPIN_BUILD)/handoff/$(TOP) $(HANDOFF_BASE_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
-	python3 flow/compare_views.py $(DROPIN_BUILD)/handoff/$(TOP)_quad $(HANDOFF_QUAD_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
-	$(call dropin_floorplan,base,layout)
-	$(call dropin_floorplan,quad,layout_quad)
+	python3 flow/compare_views.py $(DROPIN_VIEWS_base) $(HANDOFF_BASE_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
+	python3 flow/compare_views.py $(DROPIN_VIEWS_quad) $(HANDOFF_QUAD_VIEWS) $(HANDOFF_COMPARE_OPTIONS)
+	$(call dropin_floorplan,base)
+	$(call dropin_floorplan,quad)
 	$(if $(filter spares,$(DROPIN_OPTIONS)),$(dropin_spares_left_out),$(dropin_moved_spare))
-	$(call compare_removed_arc,$(DROPIN_BUILD)/handoff/$(TOP),$(HANDOFF_BASE_VIEWS),$(HANDOFF_COMPARE_DIR)/dropin_removed_arc)
+	$(call compare_removed_arc,$(DROPIN_VIEWS_base),$(HANDOFF_BASE_VIEWS),$(HANDOFF_COMPARE_DIR)/dropin_removed_arc)
+
+# statement of each revision's spare and tie cells against the earlier release's layout: how many keep their place
+# and master, how many moved or changed, and what became of every spare taken in either layout. It fails only where
+# a DEF cannot be read or holds no spare, as a copy of the base layout's DEF without its spares and one that ends
+# inside its components must show. A copy with one spare moved by one site must be stated with that spare moved,
+# and pass
+DROPIN_SPARES_DIR = $(HANDOFF_COMPARE_DIR)/dropin_spares
+DROPIN_SPARES = python3 flow/spare_change.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --names $(DROPIN_NAMES)
+
+# revision
+define dropin_spare_change
+	$(DROPIN_SPARES) $(DROPIN_LAYOUT_$(1))/final.def $(HANDOFF_LAYOUT_$(1))/final.def > $(DROPIN_SPARES_DIR)/$(1).rst; \
+	  status=$$?; cat $(DROPIN_SPARES_DIR)/$(1).rst; test $$status -eq 0
+
+endef
+
+# damaged copy, text of the read's failure
+define dropin_spares_damaged
+	$(DROPIN_SPARES) $(DROPIN_LAYOUT_base)/final.def $(DROPIN_SPARES_DIR)/$(1).def > $(DROPIN_SPARES_DIR)/$(1).log; \
+	  status=$$?; grep -E "^(FAIL|spare change)" $(DROPIN_SPARES_DIR)/$(1).log; \
+	  echo "drop-in spares $(1): exit $$status, expected to fail on $(2)"; \
+	  test $$status -ne 0 && grep -q "^FAIL  read: .*$(2)" $(DROPIN_SPARES_DIR)/$(1).log
+	rm $(DROPIN_SPARES_DIR)/$(1).def
+endef
+
+.PHONY: dropin-spares
+dropin-spares: flow/spare_change.py flow/spare_use.py
+	@test -n "$(DROPIN_BUILD)" || { echo "$@: set DROPIN_BUILD to the earlier release's build folder" >&2; exit 1; }
+	rm -rf $(DROPIN_SPARES_DIR)
+	mkdir -p $(DROPIN_SPARES_DIR)
+	$(call dropin_spare_change,base)
+	$(call dropin_spare_change,quad)
+	awk '/^COMPONENTS /{ inside = 1 } /^END COMPONENTS/{ inside = 0 } !(inside && $$1 == "-" && $$2 ~ /^spare_[0-9]+_/)' \
+	  $(HANDOFF_LAYOUT_base)/final.def > $(DROPIN_SPARES_DIR)/no_spares.def
+	$(call dropin_spares_damaged,no_spares,no spare cell)
+	sed '/^END COMPONENTS/,$$d' $(HANDOFF_LAYOUT_base)/final.def > $(DROPIN_SPARES_DIR)/cut_components.def
+	$(call dropin_spares_damaged,cut_components,no complete COMPONENTS section)
+	awk '/^COMPONENTS /{ inside = 1 } /^END COMPONENTS/{ inside = 0 } \
+	  inside && !moved && $$2 ~ /^spare_[0-9]+_/ && $$3 !~ /tie/ && $$5 == "FIXED" { $$7 += 480; moved = 1 } 1' \
+	  $(HANDOFF_LAYOUT_base)/final.def > $(DROPIN_SPARES_DIR)/moved_spare.def
+	$(DROPIN_SPARES) $(HANDOFF_LAYOUT_base)/final.def $(DROPIN_SPARES_DIR)/moved_spare.def > $(DROPIN_SPARES_DIR)/moved_spare.log; \
+	  status=$$?; grep -E "^(FAIL|spare cells|  moved|spare change)" $(DROPIN_SPARES_DIR)/moved_spare.log; \
+	  echo "drop-in spares moved_spare: exit $$status, expected to pass with one spare cell moved"; \
+	  test $$status -eq 0 && grep -qE "^spare cells( +[0-9]+){3} +1 +0 +0 +0$$" $(DROPIN_SPARES_DIR)/moved_spare.log
+	rm $(DROPIN_SPARES_DIR)/moved_spare.def
+
+# the largest change of each port's delay and constraint tables at each corner against the earlier release's
+# timing models, for the chip. It fails where an arc or table stands in one model only or a table cannot be read,
+# as a copy of the base views with one arc taken out and one with a row of a table cut short must show
+DROPIN_ARCS_DIR = $(HANDOFF_COMPARE_DIR)/dropin_arcs
+DROPIN_ARCS = python3 flow/arc_change.py --block $(TOP) --corners $(HANDOFF_CORNER_PARTS) --names $(DROPIN_NAMES)
+
+# revision, views of this release
+define dropin_arc_change
+	$(DROPIN_ARCS) $(DROPIN_VIEWS_$(1)) $(2) > $(DROPIN_ARCS_DIR)/$(1).rst; \
+	  status=$$?; cat $(DROPIN_ARCS_DIR)/$(1).rst; test $$status -eq 0
+
+endef
+
+# damaged copy, what must fail at the first corner
+define dropin_arcs_damaged
+	$(DROPIN_ARCS) $(DROPIN_VIEWS_base) $(DROPIN_ARCS_DIR)/$(1) > $(DROPIN_ARCS_DIR)/$(1).log; \
+	  status=$$?; grep -E "^(FAIL|arc change:)" $(DROPIN_ARCS_DIR)/$(1).log; \
+	  echo "drop-in arcs $(1): exit $$status, expected to fail on $(2) at $(HANDOFF_ARC_CORNER)"; \
+	  test $$status -ne 0 && grep -qE "^FAIL  $(HANDOFF_ARC_CORNER) $(2)" $(DROPIN_ARCS_DIR)/$(1).log
+	rm -rf $(DROPIN_ARCS_DIR)/$(1)
+endef
+
+.PHONY: dropin-arcs
+dropin-arcs: flow/arc_change.py flow/liberty.py
+	$(dropin_views_current)
+	rm -rf $(DROPIN_ARCS_DIR)
+	mkdir -p $(DROPIN_ARCS_DIR)/removed_arc $(DROPIN_ARCS_DIR)/cut_row
+	$(call dropin_arc_change,base,$(HANDOFF_BASE_VIEWS))
+	$(call dropin_arc_change,quad,$(HANDOFF_QUAD_VIEWS))
+	ln -s $(abspath $(HANDOFF_BASE_VIEWS))/*.lib $(DROPIN_ARCS_DIR)/removed_arc/
+	ln -s $(abspath $(HANDOFF_BASE_VIEWS))/*.lib $(DROPIN_ARCS_DIR)/cut_row/
+	rm $(DROPIN_ARCS_DIR)/removed_arc/$(TOP)_$(HANDOFF_ARC_CORNER).lib $(DROPIN_ARCS_DIR)/cut_row/$(TOP)_$(HANDOFF_ARC_CORNER).lib
+	awk '!done && /^[ \t]*timing\(\) *\{/ { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) { skip = 0; done = 1 }; next } 1' \
+	  $(HANDOFF_BASE_VIEWS)/$(TOP)_$(HANDOFF_ARC_CORNER).lib > $(DROPIN_ARCS_DIR)/removed_arc/$(TOP)_$(HANDOFF_ARC_CORNER).lib
+	$(call dropin_arcs_damaged,removed_arc,arcs: .* only in the earlier model)
+	awk '!done && /^[ \t]*values\("[^"]*,[^"]*"/ { sub(/,[^,"]*"/, "\""); done = 1 } 1' \
+	  $(HANDOFF_BASE_VIEWS)/$(TOP)_$(HANDOFF_ARC_CORNER).lib > $(DROPIN_ARCS_DIR)/cut_row/$(TOP)_$(HANDOFF_ARC_CORNER).lib
+	$(call dropin_arcs_damaged,cut_row,read: .* values in)

@@ -103,7 +103,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs sign-off's lock, design, bench, coverage and mutant checks of the 118 MHz base, the lock, design and bench checks of the 130 MHz base and the lock and design checks of both `quad` configurations, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check of both grades on the placed base and `quad` designs, the floorplan target check with its spare cells (and two damaged copies, which must fail), the scan shift simulation of the placed netlist, the lock, design and bench checks of the delivered change's 118 MHz configuration of both revisions on the patched source and testbench, and the unknown-value reset test on that source of both revisions from its saved inputs, with row P3's own check seen to fail. `make layout` builds the routed base design and its GDS in `build/layout`, and `make quad-layout` revision `quad` in `build/layout_quad`; both are built for 130 MHz (`CORE_PERIOD` 7.692 ns). `make signoff` rebuilds both revisions, makes the delivered change on each (`make eco-layouts`), and runs the project's own checks (`make eco-checks` for the change: timing, equivalence, base layers, reset paths, the four-state and scan shift runs of its final netlists, the unknown-value reset test on its source and netlists and on release 1.3's source, and the check that the saved test inputs equal the layouts'), `make clock-agreement`, which fails when the revisions' mean register arrivals differ by more than 50 ps at any corner, for the release layouts and for the changed ones, and then the whole sign-off of the four release configurations and of the four configurations of the changed layouts, four side by side, in `build/signoff/dap_projector`, `dap_projector_130`, `quad`, `quad_130` and `eco_reset_gates`, `eco_reset_gates_130`, `eco_reset_gates_quad`, `eco_reset_gates_quad_130`. After it, `make handoff` writes the views for the chip (GDS, LEF, Liberty and SPEF of each corner, netlist, each grade's constraints as plain SDC for each corner, each grade's sign-off report, shift constraints) of both changed layouts into `build/handoff` and checks them (`HANDOFF_SOURCE=release` takes the layouts as the stages built them), the constraints in OpenSTA alone against the block's own port slacks, and `make integration-figures` renews the measured tables of the integration notes. `make dropin-compare DROPIN_BUILD=<folder>` compares both revisions' views and final DEFs with those of an earlier release's build folder, spare places and the spares taken included, with `DROPIN_OPTIONS="--without spares"` for a release before 1.3. `make base-layers BASE_LAYERS_AFTER=<gds>` compares every layer that is not metal or via, Cont and the front end included, flattened, between `BASE_LAYERS_BEFORE` (by default `build/layout/final.gds`) and the GDS after a metal-only change, and fails on any difference, on a layer that the kit does not define, or on a layer that only one file holds. `make base-layers-fault` runs it on copies of `BASE_LAYERS_BEFORE` with one standard cell moved by one site and with a shape on an undefined layer, which must fail, and with one Metal2 shape added, which must pass. `make path-classes` lists the setup endpoints within a slack of the final layout by class of path, and `make hold-classes` classes the cells of hold repair by the path through each. `make reset-paths` times the paths from each synchronized reset through the clear pins of its registers at both grades, setup at the slow corner and hold at the fast, and lists the worst by class of endpoint without failing on a miss (runs/013-reset-paths.rst); `make reset-paths-fault` checks that it finds no synchronizer under the shift constraints. `make metal-eco ECO=NAME` and its companions make and check a metal-only change (section above), `make metal-eco-faults` shows the stage refusing four bad changes, and `make eco-pictures` draws the changed layouts. `make reset-x` runs the unknown-value reset test (doc/plan.rst, "Unknown-value reset test"), and `make reset-x-fault` shows it failing on broken inputs. `make power-groups` splits the power of a sign-off run (folder `POWER_SIGNOFF_DIR`, by default `build/signoff/dap_projector`) by group: each SRAM table, the registers of each unit, gated and ungated, the clock tree, clock gates, hold cells, buffers, tie and filler cells, other logic and the spare cells, into `POWER_GROUPS_FILE` (by default `build/layout/power_groups.rst`); with `LAYOUT_DIR=build/layout_quad` it splits revision `quad`'s.
+It runs sign-off's lock, design, bench, coverage and mutant checks of the 118 MHz base, the lock, design and bench checks of the 130 MHz base and the lock and design checks of both `quad` configurations, the four-state reset check, the flow through detailed placement with its placement checks, equivalence of the placed netlist with the RTL, the early constraint check of both grades on the placed base and `quad` designs, the floorplan target check with its spare cells (and two damaged copies, which must fail), the scan shift simulation of the placed netlist, the lock, design and bench checks of the delivered change's 118 MHz configuration of both revisions on the patched source and testbench, and the unknown-value reset test on that source of both revisions from its saved inputs, with row P3's own check seen to fail. `make layout` builds the routed base design and its GDS in `build/layout`, and `make quad-layout` revision `quad` in `build/layout_quad`; both are built for 130 MHz (`CORE_PERIOD` 7.692 ns). `make signoff` rebuilds both revisions, makes the delivered change on each (`make eco-layouts`), and runs the project's own checks (`make eco-checks` for the change: timing, equivalence, base layers, reset paths, the four-state and scan shift runs of its final netlists, the unknown-value reset test on its source and netlists and on release 1.3's source, and the check that the saved test inputs equal the layouts'), `make clock-agreement`, which fails when the revisions' mean register arrivals differ by more than 50 ps at any corner, for the release layouts and for the changed ones, and then the whole sign-off of the four release configurations and of the four configurations of the changed layouts, four side by side, in `build/signoff/dap_projector`, `dap_projector_130`, `quad`, `quad_130` and `eco_reset_gates`, `eco_reset_gates_130`, `eco_reset_gates_quad`, `eco_reset_gates_quad_130`. After it, `make handoff` writes the views for the chip (GDS, LEF, Liberty and SPEF of each corner, netlist, each grade's constraints as plain SDC for each corner, each grade's sign-off report, shift constraints) of both changed layouts into `build/handoff` and checks them (`HANDOFF_SOURCE=release` takes the layouts as the stages built them), the constraints in OpenSTA alone against the block's own port slacks, and `make integration-figures` renews the measured tables of the integration notes. `make dropin-compare DROPIN_BUILD=<folder>` compares both revisions' views and final DEFs with those of an earlier release's build folder, spare places and the spares taken included, with `DROPIN_OPTIONS="--without spares"` for a release before 1.3 or for layouts built again from a new source. `DROPIN_LAYOUT_base` and `DROPIN_LAYOUT_quad` name the earlier layouts where the chip holds others than those that the stages built, such as a metal-only change's. `make dropin-spares` then states how the spare and tie cells changed, and `make dropin-arcs` prints the largest change of each port's timing-model arcs at each corner (doc/integration.rst, "Drop-in against an earlier release"). `make clock-agreement CLOCK_AGAINST="<base folder> <quad folder>"` also sets the chip's mean register arrival beside that of an earlier release's layouts. `make base-layers BASE_LAYERS_AFTER=<gds>` compares every layer that is not metal or via, Cont and the front end included, flattened, between `BASE_LAYERS_BEFORE` (by default `build/layout/final.gds`) and the GDS after a metal-only change, and fails on any difference, on a layer that the kit does not define, or on a layer that only one file holds. `make base-layers-fault` runs it on copies of `BASE_LAYERS_BEFORE` with one standard cell moved by one site and with a shape on an undefined layer, which must fail, and with one Metal2 shape added, which must pass. `make path-classes` lists the setup endpoints within a slack of the final layout by class of path, and `make hold-classes` classes the cells of hold repair by the path through each. `make reset-paths` times the paths from each synchronized reset through the clear pins of its registers at both grades, setup at the slow corner and hold at the fast, and lists the worst by class of endpoint without failing on a miss (runs/013-reset-paths.rst); `make reset-paths-fault` checks that it finds no synchronizer under the shift constraints. `make metal-eco ECO=NAME` and its companions make and check a metal-only change (section above), `make metal-eco-faults` shows the stage refusing four bad changes, and `make eco-pictures` draws the changed layouts. `make reset-x` runs the unknown-value reset test (doc/plan.rst, "Unknown-value reset test"), and `make reset-x-fault` shows it failing on broken inputs. `make power-groups` splits the power of a sign-off run (folder `POWER_SIGNOFF_DIR`, by default `build/signoff/dap_projector`) by group: each SRAM table, the registers of each unit, gated and ungated, the clock tree, clock gates, hold cells, buffers, tie and filler cells, other logic and the spare cells, into `POWER_GROUPS_FILE` (by default `build/layout/power_groups.rst`); with `LAYOUT_DIR=build/layout_quad` it splits revision `quad`'s.
 
 The tools the project needs are the installed `signoff` command (the project's sign-off: only `SIGNOFF PASS` is signed off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, reports and the GDS merge, OpenSTA (`sta`) for reading the hand-off constraints alone, Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every build product and is never committed.
 
