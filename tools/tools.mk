@@ -30,18 +30,21 @@ EQ_REAL = $(shell mkdir -p $(EQ_DIR) && cd $(EQ_DIR) && pwd -P)
 EQ_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-EQ_INPUTS = $(RTL_FILES) $(EQ_NETLIST) $(SYNTH_DIR)/stages/ladder.txt tools/tools.mk
+# the reference is the source, with the stages of its synthesis as hints, or with EQ_GOLDEN_NETLIST another netlist
+EQ_GOLDEN_NETLIST ?=
+EQ_GOLDEN = $(or $(EQ_GOLDEN_NETLIST),$(RTL_FILES))
+EQ_INPUTS = $(EQ_GOLDEN) $(EQ_NETLIST) $(if $(EQ_GOLDEN_NETLIST),,$(SYNTH_DIR)/stages/ladder.txt) tools/tools.mk
 
 $(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
-	$(call stamp,$(EQ_INPUTS),$(EQCHECK_VERSION) $(SYNTH_VERSION) $(EQ_NETLIST))
+	$(call stamp,$(EQ_INPUTS),$(EQCHECK_VERSION) $(SYNTH_VERSION) $(EQ_NETLIST) golden $(EQ_GOLDEN))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	rm -rf $(EQ_REAL)/in $(EQ_REAL)/pass $(EQ_REAL)/eq.log $(EQ_REAL)/report.json
 	mkdir -p $(EQ_REAL)/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_REAL)/in/ref.findings -o $(EQ_REAL)/in/ref.v $(RTL_FILES) > $(EQ_REAL)/ref.log 2>&1 \
+	  --findings $(EQ_REAL)/in/ref.findings -o $(EQ_REAL)/in/ref.v $(EQ_GOLDEN) > $(EQ_REAL)/ref.log 2>&1 \
 	  || { cat $(EQ_REAL)/ref.log; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/in/st
+	$(if $(EQ_GOLDEN_NETLIST),,cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/in/st)
 	python3 -c "$$STRIP_SCAN_OUT" $(EQ_NETLIST) $(EQ_REAL)/in/net.v
 	printf '%s\n' \
 	  "input_paths:" \
@@ -56,7 +59,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	  "clock: ['clk_core', 'clk_bus']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
-	  "hints: ['in/st']" \
+	  $(if $(EQ_GOLDEN_NETLIST),,"hints: ['in/st']") \
 	  "threads: 8" \
 	  "budget_wall_s: 1200" \
 	  "report_json: report.json" \
