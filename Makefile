@@ -59,10 +59,13 @@ synth: $(SYNTH_NETLIST)
 
 eq: $(EQ_DIR)/pass
 
-# the routed netlist, proved in a folder of its own
+# the routed netlist, proved in a folder of its own against the placed netlist, which make eq proves against the
+# source. Proved against the source directly, quad's routed netlist left the quadratic term's product undecided
+# within the budget, because the routed repair restructures gates in its cone
 .PHONY: eq-final
-eq-final: $(LAYOUT_DIR)/final.v
-	$(MAKE) --no-print-directory eq EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_DIR=$(EQ_DIR)_final
+eq-final: $(LAYOUT_DIR)/final.v eq
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_GOLDEN_NETLIST=$(PLACED_NETLIST) \
+	  EQ_DIR=$(EQ_DIR)_final
 
 bench: $(BENCH_DIR)/pass
 
@@ -209,6 +212,17 @@ reset-x-quick:
 	  done; \
 	  $(MAKE) --no-print-directory reset-x-expect RESET_X_REVISION=$$revision RESET_X_SOURCE=release_1v4 \
 	    RESET_X_FROM=saved RESET_X_EXPECT=ready_p3 || exit 1; \
+	done
+
+# a trial metal-only change, not delivered, on both revisions' layouts: spares only, the base layers, equivalence with
+# its patch and the changed paths' timing at both grades
+TRIAL_ECO := flush_gate
+
+.PHONY: eco-trial
+eco-trial: layout quad-layout
+	for revision in base quad; do \
+	  $(MAKE) --no-print-directory ECO=$(TRIAL_ECO) ECO_REVISION=$$revision metal-eco metal-eco-base-layers \
+	    metal-eco-timing metal-eco-eq || exit 1; \
 	done
 
 # figures of the integration notes, from both handed-off layouts and the sign-off reports of both speed grades

@@ -28,7 +28,7 @@ endef
 metal-eco-faults: $(BUILD)/layout/final.odb flow/metal_eco.tcl
 	$(call metal_eco_fault,no_spare,no free spare for gate wide)
 	$(call metal_eco_fault,no_net,no net u_regs.no_such_net)
-	$(call metal_eco_fault,no_pin,no pin u_regs._1945_/Z)
+	$(call metal_eco_fault,no_pin,no pin u_regs.counters_clear\$$_DFF_PP0_/Z)
 	$(call metal_eco_fault,fanout,drives 9 loads)
 
 # pictures of the change that the release delivers, on both revisions: the routed layout dimmed, the spares that

@@ -15,3 +15,10 @@ release 1.3 and 1.4 commits, from which release 1.4 is built, and not to the sou
 
 ``ready_gate`` is the attempt on spare cells at design review row P3 (run record 019), which was not delivered. It
 applies to the source of release 1.4 alone.
+
+``flush_gate`` is a trial on spare cells that is not delivered. It qualifies the stage on the release 1.5 layouts of
+both revisions, whose source takes the synchronized bus reset into ``u_regs``. The change passes ``cmd_flush`` to the
+image controller only while the bus reset is inactive, so a ``FLUSH`` that the core raises at the edge at which the
+bus reset asserts, and whose response that reset discards, does not take effect. Each revision takes one spare
+multiplexer beside ``u_regs``, driven from the buffer that carries the bus reset into ``u_regs``. It applies to the
+source of release 1.5.
