@@ -347,7 +347,7 @@ Metal-only changes
 
 A late fix to either routed revision can be made in the metal layers alone, on the spare cells described above.
 
-A change is kept in ``eco/metal/`` as two files of one name: ``NAME.patch``, the RTL change, and ``NAME.gates``, the gates that implement it on spare cells. ``make metal-eco ECO=NAME`` applies the patch to a copy of the RTL in ``build/metal_eco/NAME/rtl``, synthesizes that copy for the equivalence check and sign-off, and runs the change on the revision's final database (``ECO_REVISION=quad`` for revision ``quad``, whose layout must be built first). The result is written to ``build/metal_eco/NAME`` (``NAME_quad`` for ``quad``, from ``NAME_quad.gates`` and the same patch) with its own DEF, netlist, extraction and GDS, and the revision's layout is left as it is. Where the change has test cases, ``NAME_tb.patch`` patches a copy of the testbench beside the source, and ``NAME.bench`` lists the plusargs of the runs that it adds, one run a line. The stage runs on four threads, apart from the layout stages' own count, which their stamps hold. Release 1.4 delivers the change ``reset_gates`` (run record 019), which ``make signoff`` makes and signs off on both revisions. Otherwise nothing runs unless ``ECO`` is given.
+A change is kept in ``eco/metal/`` as two files of one name: ``NAME.patch``, the RTL change, and ``NAME.gates``, the gates that implement it on spare cells. ``make metal-eco ECO=NAME`` applies the patch to a copy of the RTL in ``build/metal_eco/NAME/rtl``, synthesizes that copy for the equivalence check and sign-off, and runs the change on the revision's final database (``ECO_REVISION=quad`` for revision ``quad``, whose layout must be built first). The result is written to ``build/metal_eco/NAME`` (``NAME_quad`` for ``quad``, from ``NAME_quad.gates`` and the same patch) with its own DEF, netlist, extraction and GDS, and the revision's layout is left as it is. Where the change has test cases, ``NAME_tb.patch`` patches a copy of the testbench beside the source, and ``NAME.bench`` lists the plusargs of the runs that it adds, one run a line. The stage runs on four threads, apart from the layout stages' own count, which their stamps hold. Release 1.4 delivered the change ``reset_gates`` (run record 019), which the source holds since release 1.5. Nothing runs unless ``ECO`` is given.
 
 The gates file has one entry a line, and ``#`` starts a comment. A net is named as in the final netlist, or as ``INSTANCE/PIN`` for the net on an existing pin, and output pins name new nets.
 
@@ -367,9 +367,9 @@ Entry                                            Meaning
 
 Each new cell takes the free spare of its function nearest the centroid of the pins that it connects to, and the spares are then swapped while that shortens the summed distance. The spare's inputs move from their tie nets to the change's nets, and a spare flop's clock moves to the leaf net found for it. The touched nets lose their wires and are routed again in Metal1 to Metal5 by an incremental global route and the detailed router. No cell is added, moved or resized and the grid is not touched, so a tie cell left without a load stays in place. The stage fails if a cell finds no free spare of its function, if a named net or pin does not exist, if a touched net drives more than 8 loads, if any cell, place, master, pin outside the change or supply shape differs after the change, or if the router leaves a rule or antenna violation. The router may move a few neighbouring signal wires to make room. That changes only metal, and those nets are listed with the changed ones in ``changed_nets.txt``.
 
-``make metal-eco-timing`` extracts the changed layout and times the paths through the changed nets at both grades. ``make metal-eco-eq`` proves the changed netlist equal to the patched RTL, and ``make metal-eco-signoff`` runs ``signoff/dap_projector_eco.toml`` and ``signoff/dap_projector_eco_130.toml``. These include the limits of the changed revision, are named after them (``dap_projector-eco`` to ``dap_projector_quad_130-eco``), name the patched RTL and testbench through a design file that make writes, and compare the layout with the revision's final DEF in their ``[frozen]`` table. Cells, placement, the clock tree apart from the spare flops that join it, ports, pins, outline and everything on TopMetal1 and above must be as before. ``make metal-eco-base-layers`` compares every layer that is not metal or via in the GDS before and after, and ``make metal-eco-reset-paths`` times the paths from each synchronized reset through the clear pins on the changed layout, as ``make reset-paths`` does on a layout of the stages. ``make metal-eco-faults`` runs the stage on four changes in ``tests/cases/metal_eco`` that it must refuse. The stage was qualified on a trial change that is not delivered (run record 017).
+``make metal-eco-timing`` extracts the changed layout and times the paths through the changed nets at both grades. ``make metal-eco-eq`` proves the changed netlist equal to the patched RTL in two steps: ``flow/eco_netlist.py`` makes the change's connections in the revision's placed netlist, finding each routed net there through its driver and the repeaters that later stages added, and the changed routed netlist is proved against that netlist, which is then proved against the patched RTL with the hints of the revision's synthesis. Proved against the RTL directly, ``quad``'s routed netlists leave the quadratic term's product undecided, and ``make metal-eco-signoff`` runs ``signoff/dap_projector_eco.toml`` and ``signoff/dap_projector_eco_130.toml``. These include the limits of the changed revision, are named after them (``dap_projector-eco`` to ``dap_projector_quad_130-eco``), name the patched RTL and testbench through a design file that make writes, and compare the layout with the revision's final DEF in their ``[frozen]`` table. Cells, placement, the clock tree apart from the spare flops that join it, ports, pins, outline and everything on TopMetal1 and above must be as before. ``make metal-eco-base-layers`` compares every layer that is not metal or via in the GDS before and after, and ``make metal-eco-reset-paths`` times the paths from each synchronized reset through the clear pins on the changed layout, as ``make reset-paths`` does on a layout of the stages. ``make metal-eco-faults`` runs the stage on four changes in ``tests/cases/metal_eco`` that it must refuse. The stage was qualified on a trial change that is not delivered (run record 017), and again on the release 1.5 layouts with the trial ``flush_gate``, which ``make eco-trial`` makes and checks on both revisions (run record 021).
 
-A release that delivers a change hands off the changed layouts of both revisions. ``HANDOFF_ECO`` names the change (``reset_gates``), and ``HANDOFF_SOURCE`` selects the layouts that the hand-off targets take: ``eco``, the default, for ``build/metal_eco/NAME`` and ``build/metal_eco/NAME_quad``, or ``release`` for the layouts as the stages built them. A changed layout's folder has no layout stage rules, so make reads its files as they stand and never runs a stage in it, and ``LAYOUT_FROZEN=1`` reads any other layout folder the same way. Make fails where a file of the changed layout is missing, where its extraction is older than its database, or where the digests in its ``metal_eco.inputs`` no longer match the revision's final database, the gates file and the stage's scripts. The change must then be made again.
+A release that delivers a change hands off the changed layouts of both revisions. ``HANDOFF_SOURCE`` selects the layouts that the hand-off targets take: ``release``, the default, for the layouts as the stages built them, or ``eco`` for ``build/metal_eco/NAME`` and ``build/metal_eco/NAME_quad``, where ``HANDOFF_ECO`` names the change. A changed layout's folder has no layout stage rules, so make reads its files as they stand and never runs a stage in it, and ``LAYOUT_FROZEN=1`` reads any other layout folder the same way. Make fails where a file of the changed layout is missing, where its extraction is older than its database, or where the digests in its ``metal_eco.inputs`` no longer match the revision's final database, the gates file and the stage's scripts. The change must then be made again.
 
 * ``make handoff`` writes and checks the views of both changed layouts. Each grade's report comes from the change's sign-off runs (``build/signoff/eco_NAME``, ``eco_NAME_130``, ``eco_NAME_quad`` and ``eco_NAME_quad_130``), and the read-back requires it to be a run of the revision's own change configuration at that grade that lists the handed-off final DEF among its inputs with the DEF's present digest. A copy of the views that holds the other revision's reports must fail on the reports.
 * ``make dropin-compare`` compares each changed final DEF with the earlier release's and lists the spares that the change took. A spare is taken when one of its inputs has left its tie net or its output drives a net. The list must equal the spares that the stage reports taken in ``metal_eco.log``, and it must be empty for a layout as the stages built it.

@@ -180,9 +180,18 @@ metal-eco-reset-paths: $(ECO_DIR)/final_timing.log flow/reset_paths.tcl
 	done
 	@cat $(ECO_DIR)/reset_paths.txt
 
-# the changed netlist against the patched source, with the hints of its own synthesis
-metal-eco-eq: $(ECO_DIR)/final.v metal-eco-synth
-	$(ECO_MAKE) eq EQ_NETLIST=$(ECO_DIR)/final.v
+# the changed netlist is proved against the revision's placed netlist with the change's connections made there,
+# and that netlist against the patched source with the hints of the revision's synthesis. Proved against the
+# source directly, quad's routed netlists leave the quadratic term's product undecided
+$(ECO_DIR)/placed.v: $(ECO_BASE)/final.v $(ECO_DIR)/final.v $(ECO_BASE)/9_detail_place.v flow/eco_netlist.py
+	python3 flow/eco_netlist.py $(ECO_BASE)/final.v $(ECO_DIR)/final.v $(ECO_BASE)/9_detail_place.v $@
+	@! python3 flow/eco_netlist.py $(ECO_BASE)/final.v $(ECO_BASE)/final.v $(ECO_BASE)/9_detail_place.v \
+	  $(ECO_DIR)/placed_unchanged.v 2> $(ECO_DIR)/placed_unchanged.log \
+	  || { echo "eco netlist: a netlist set against itself was taken as a change"; exit 1; }
+
+metal-eco-eq: $(ECO_DIR)/placed.v metal-eco-synth
+	$(ECO_MAKE) eq EQ_NETLIST=$(ECO_DIR)/final.v EQ_GOLDEN_NETLIST=$(ECO_DIR)/placed.v EQ_DIR=$(ECO_DIR)/eq_routed
+	$(ECO_MAKE) eq EQ_NETLIST=$(ECO_DIR)/placed.v SYNTH_DIR=$(dir $(ECO_BASE_NETLIST)) EQ_DIR=$(ECO_DIR)/eq
 
 # every layer that is not metal or via must match the revision's GDS
 metal-eco-base-layers: $(ECO_DIR)/final.gds
