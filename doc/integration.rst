@@ -81,11 +81,11 @@ The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SR
    :start-after: .. figures: clocks
    :end-before: .. figures: end clocks
 
-Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision at either grade. Each revision lies within the tolerance given there. The means of release 1.4's changed layouts differ from those of release 1.3 by up to 3 ps (``clk_core`` at the slow corner, 2.917 against 2.914 ns), and those of ``clk_bus`` by less than 1 ps, so a chip balanced for release 1.3 takes release 1.4 as it is. Release 1.3's means differ from those of release 1.2 by up to 41 ps (``clk_core`` at the fast corner, 1.253 against 1.294 ns), so a chip balanced for release 1.2 must allow for that or balance again.
+Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision at either grade. Each revision lies within the tolerance given there. The means of release 1.4's changed layouts differ from those of release 1.3 by up to 3 ps (``clk_core`` at the slow corner, 2.917 against 2.914 ns), and those of ``clk_bus`` by less than 1 ps, so a chip balanced for release 1.3 takes release 1.4 as it is. The means of release 1.5 differ from those of release 1.4's changed layouts by up to 29 ps (``clk_bus`` at the slow corner, 2.896 against 2.925 ns, and ``clk_core`` at the fast corner, 1.284 against 1.254 ns), so a chip balanced for release 1.4 must allow for that or balance again. Release 1.3's means differ from those of release 1.2 by up to 41 ps (``clk_core`` at the fast corner, 1.253 against 1.294 ns), so a chip balanced for release 1.2 must allow for that or balance again.
 
 ``make handoff`` checks this on the views, once for each grade. It links each revision's timing model alone in a small top (``tests/model_top``), clocks the top's registers at the block's mean register arrival measured on the hand-off netlist and parasitics, and applies the periods and port budgets of the grade's limits. Setup is checked at the slow corner and hold at the fast one, and the worst slack of each interface is printed. The same check with the top's registers clocked at the clock port must fail hold on the link inputs, which shows the alignment that the chip must provide.
 
-The worst slack that sign-off found inside the block in functional mode is given below for each revision and grade.
+The worst slack that sign-off found inside the block in functional mode is given below for each revision and grade. Since release 1.5 the worst setup slack is that of the data pin of ``u_port_reset``, the latch on ``clk_bus`` that passes the core reset to the AXI4-Lite port. A reset that asserts at a bus edge arrives while the latch is open and borrows time from it, so its setup slack is zero by construction, and the path continues from the latch to the ready outputs, which meet with more than 5.8 ns to spare at 130 MHz. The worst register setup slack at 130 MHz in the flow's own timing of the final layouts is +0.060 ns in the base and +0.051 ns in ``quad``.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: timing
@@ -248,6 +248,8 @@ A release takes the place of the earlier one in the chip when its outline, pins,
 ``make dropin-arcs`` prints, for each revision, corner and port, the largest change of the port's timing-model arcs, with the arc and table that give it. The change is the present value less the earlier one at the same point of a delay table (``cell_rise``, ``cell_fall``) or constraint table (``rise_constraint``, ``fall_constraint``), largest in size over every point and arc of the port. Transition tables are not included. The models take their indices from the slews and loads of the layout, so two tables of one arc often have different indices. They are then compared at the points of both that lie inside the range of each, read between points by linear interpolation as a timer reads them, and the table is marked with an asterisk. The target fails where an arc or a table stands in one model only, or where a table cannot be read.
 
 ``make clock-agreement CLOCK_AGAINST="BASE QUAD"`` sets the chip's mean register arrival of each clock and corner beside that of the earlier release's layout folders, from the clock insertion logs in them, and still fails where the two present revisions differ by more than 50 ps. ``DROPIN_NAMES`` and ``CLOCK_NAMES`` give the column heads of the present release and the earlier one (for example ``"1.5 1.4"``).
+
+Release 1.5 replaces release 1.4's changed layouts in both revisions (run record 022). Outline, pins, abstract, obstructions, macro places, grid and the 508 model pins with their 990 arcs at each corner are equal, and the 492 spare cells and 205 tie cells stand at the same places with the same masters; the 23 spares of the base and 21 of ``quad`` that release 1.4's change took are free again, because the source holds that change. The scan outputs follow chains stitched anew, and ``scan_out[4]`` of the base changes most, by +1.71 ns at the slow corner, in shift mode alone. Of the functional arcs the largest changes are those of the port reset: the ready outputs' arcs from ``clk_bus`` are up to 1.30 ns later at the slow corner (4.89 against 3.59 ns at light load), within the 6.8 ns output budget, and the minimum period of ``clk_bus`` rises from 3.52 to 5.16 ns in the base and from 3.54 to 5.74 ns in ``quad`` at the slow corner, far below the bus period. ``make dropin-arcs`` lists the largest change of every port at every corner.
 
 
 Duties of the host
