@@ -185,7 +185,7 @@ Figure                              slow_1p08V_125C  typ_1p20V_25C    fast_1p32V
 Supply, cells and SRAMs             1.08 V           1.20 V           1.32 V
 Temperature of the SRAM view        125 C            25 C             -55 C
 ``A_CLK`` to ``A_DOUT``             6.31 to 6.73     3.77 to 4.03     2.32 to 2.48
-Hold on ``A_DIN`` and ``A_BM``      1.05             0.75             0.41
+Hold on ``A_DIN`` and ``A_BM``      1.05             0.64             0.41
 Hold on ``A_ADDR``                  0.85             not used         0.34
 Setup on ``A_WEN``, ``A_MEN``, max  0.97             not used         0.51
 Scan flop clock-to-Q, minimum       0.27             not used         0.12
@@ -251,15 +251,68 @@ Clock tree
 
 ``clk_core`` enters on the south edge at the foot of the column gap, just below the inner corner. Its trunk runs up the gap, with branches along the channels to the lanes, east to the drain and control strip and north into the west arm. The tree is estimated at about 3 ns from port to registers at the slow corner.
 
-The SRAM clock pins are taken from the tree about 1.1 ns ahead of the lane and table registers at the slow corner. This lengthens each SRAM read path by that much and covers the macros' input hold, as derived below. The offset is set from the first tree against both corners' Liberty hold figures. The SRAM clock pins are driven with sharp slews, since the macros' hold grows with clock slew.
+The SRAM clock pins have trees of their own and are clocked ahead of the registers, which lengthens each SRAM read path by the lead and covers the macros' input hold, as derived below. The SRAM clock pins are driven with sharp slews, since the macros' hold grows with clock slew.
+
+Memory clock plan
+~~~~~~~~~~~~~~~~~
+
+The memories fall in three groups, each with a tree of its own from a root beside the clock port:
+
+- the image macros (the eight ``u_image`` macros in the south arm), whose ``A_DIN`` pins the lane sum registers drive with no logic between;
+- the last-time macro ``u_last`` at the top of the west arm, whose ``A_DIN`` pins ``last_wdata_q`` in ``u_calib`` drives from beside the pins;
+- the table macros (``u_cal`` and the four ``u_matrix`` macros up the west arm), whose ``A_DIN`` pins are reached through logic or buffers and keep more than 0.15 ns of hold before repair, and whose read paths at 130 MHz want the lead at the slow corner.
+
+The lead of a macro is the registers' mean arrival less the arrival at its ``A_CLK`` pin, at one corner. Each tree is padded at its root until its latest macro leads by the group's target at the group's corner. Padding cells, like the trees, take about 0.4 to 0.5 of their slow delay at the fast corner, so one chain cannot set both corners, and the other corner's lead follows from the tree. Release 1.5 set the lead of one tree of all 14 macros at the slow corner only, 1.1 ns. Its fast lead was whatever the tree gave, 0.42 to 0.47 ns, and the image macros' ``A_DIN`` hold before repair sat within a few picoseconds of the repair's margin, so that three pins crossed it per picosecond of SRAM clock (run record 014).
+
+====================================== ================ ================ ================ ==========================================
+Figure (ns)                            Image macros     ``u_last``       Table macros     What sets it
+====================================== ================ ================ ================ ==========================================
+Target of the latest macro             0.70, fast       0.58, fast       1.15, slow       below
+Window of each macro's lead, fast      0.64 to 0.85     0.52 to 0.75     0.35 to 0.65     ``A_DIN`` hold
+Window of each macro's lead, slow      1.40 to 2.00     1.10 to 1.90     1.10 to 1.50     slow hold; setup into the macros; reads
+Spread of the leads within a group     at most 0.10     one macro        at most 0.10     the tree's balance on estimated wires
+====================================== ================ ================ ================ ==========================================
+
+The image lead is bound from below by the hold of ``A_DIN`` at the fast corner. With the registers' mean arrival M (1.27 ns), a sum register arriving d from the mean, the memory leading by L, the sum register's clock-to-output c and the macro's hold h, and 5% derates early on the launch and late on the capture::
+
+    slack = 0.95 (M + d + c) - 1.05 (M - L) - h - 0.05 = 1.05 L + 0.95 (d + c) - 0.10 M - h - 0.05
+
+The worst case takes the scan flop's least clock-to-output (0.118 ns) with no wire, and the macro's rise hold with sharp data and clock edges (0.411 ns), so the slack is at least 1.05 L + 0.95 d - 0.476 ns. The lanes' sum registers, behind the lanes' clock gates, arrived 0.09 ns before the mean in run record 014, so a worst pin of +0.10 ns needs L >= 0.63 ns, and the window starts at 0.64 ns. The target of 0.70 ns leaves +0.17 ns in that worst case, and +0.14 ns after a shift of 30 ps in the SRAM clock such as run record 014 found, above the repair's margin of 0.05 ns. Nothing near binds the fast lead from above: the read registers' hold from ``A_DOUT`` (access at least 2.32 ns at the fast corner) holds to a lead of about 1.9 ns. The upper end of 0.85 ns catches a tree padded past its target.
+
+At the slow corner the image lead follows at about 1.6 ns. The slow hold of ``A_DIN`` (1.05 ns) needs about 1.4 ns with sum registers 0.3 ns early, which sets the lower end of the slow window. The lead costs the paths into the macros the same time. At 7.692 ns, 7.692 - L - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-output with derate - 0.20 clock derate leaves 5.80 - L for the logic and wire in front of ``A_ADDR``, ``A_WEN``, ``A_MEN``, ``A_BM`` and ``A_DIN``, 3.8 ns at the window's upper end of 2.00 ns, where the lanes' registered addresses and the reset gates' enables need well under 2 ns.
+
+``u_last`` takes its data from ``last_wdata_q``, which the placer puts beside its pins, so its edge is sharp as the sum registers' are. The smaller macro's rise hold at sharp edges is 0.358 ns. At release 1.5's lead of 0.44 ns its worst ``A_DIN`` pin held +0.064 ns before repair, and at 0.58 ns +0.24 ns (run record 023). The window starts at 0.52 ns, where the first of these layouts would hold +0.15 ns, and a 30 ps shift +0.12 ns. ``u_last`` has a tree of its own because it is the farthest macro from the port: balanced with the other table macros, it could not be given that lead.
+
+The table macros are padded at the slow corner, since their read paths from ``A_DOUT`` into ``matrix_q`` and ``cal_q`` gain the slow lead. The matrix read was ``quad``'s third-worst class at 130 MHz with +0.16 ns at a slow lead of 1.13 ns (run record 022), and a fast target of 0.45 ns gave slow leads from 1.04 to 1.12 ns (run record 023), so the latest table macro is held at 1.15 ns, with the window from 1.10 ns. The fast lead that follows, about 0.45 ns, leaves their ``A_DIN`` pins more than 0.15 ns of hold. More lead would take the same time off the table macros' address and write paths, which the host and the matrix fetch drive through longer logic than the lanes.
+
+The image tree reaches its macros from the port in about 0.50 ns at the fast corner, which leaves room for the image target. The table and last-time trees have to reach the west arm, 1.2 to 2.7 mm from the port. Built by the tree builder from the port, their trunks crossed the south arm's macro rows, routed round them, and came out up to 0.15 ns later at the fast corner than estimated. Their trunks are therefore chains of ``buf_16`` cells every 420 um up the column gap and the corridor beside the west arm's macros, to the middle of the table macros and to ``u_last``'s row, and the tree builder builds the rest from there. One tree of all 14 macros is balanced to its farthest sink and could not give the image macros more than about 0.62 ns of lead (run record 023).
+
+Port register window
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the registers' mean arrival, so a register that takes an input port and arrives d before the mean loses d from that port's setup, and one that drives an output port and arrives d after the mean loses d from its. The other side of each costs hold. Every register that takes or drives a data port (the links, ``pos_*``, the drain and the AXI4-Lite ports) must arrive within a window about the mean of its clock:
+
+==================================== ================ ================
+Register (ns from the mean)           Slow corner      Fast corner
+==================================== ================ ================
+Takes an input port                   -0.10 to +0.20   -0.15 to +0.10
+Drives an output port                 -0.20 to +0.10   -0.10 to +0.15
+Both                                  -0.10 to +0.10   -0.10 to +0.10
+==================================== ================ ================
+
+The reset ports' paths are bounded by delays that ignore the clock latency, and the scan and test ports are timed in shift mode, so they have no window.
+
+The setup sides come from the tightest budgets at 130 MHz. For ``pos_*`` the block has 7.692 - 4.2 - 0.25 uncertainty - 0.34 setup = 2.90 ns. The position compare into ``u_image_ctrl`` takes about 2.37 ns with derates, and the derates on the clock between the reference register and the capture register about 0.24 ns (release 1.5's base, where ``jump_end`` arrived 0.23 ns early and met by +0.06 ns). That leaves 0.29 ns, of which the window gives 0.10 ns to the clock and keeps 0.19 ns, release 1.4's margin of +0.18 ns. For ``linkN_ready`` the block has 7.692 - 3.8 - 0.25 = 3.64 ns, of which the synchronized core reset's gate takes about 3.45 ns (``quad``, run record 022), so a launching register may come 0.10 ns late. The hold sides allow 0.20 ns at the slow corner, inside the 0.23 ns (3% of the 130 MHz period) that sign-off allows any port register, and 0.10 ns at the fast corner, where an input register that late needs 0.10 ns more of path from its port than one at the mean. The fast corner's setup sides are wider, since every port path there keeps more than 2 ns of setup slack, and routed wires move a branch about as much at the fast corner as at the slow one while padding cells move it less than half as much.
+
+The routed tree moves branches by up to 0.25 ns against the estimates that it was built on: long trunk wires route longer than their estimates around the macro columns, and the branches near the root then come early once the root is padded back to the target. The first repair after routing therefore groups the port registers by the nearest clock gate up the tree, or by their leaf buffer where no gate stands between. A group whose mean arrival is more than 0.05 ns early at either corner gets delay cells ahead of its gate or leaf, to the mean at both corners as nearly as the cells allow, the larger of the two misses being the one that counts. A group more than 0.05 ns late is first taken one buffer up the tree, where that buffer's input net drives fewer than 8 pins and the buffer keeps other loads, and is then padded to the mean. ``make clock-plan`` measures every macro's lead and every port register's arrival on the final layout, at both corners, and fails outside these windows.
 
 The ``clk_bus`` tree serves only ``axil_slave`` and would be about 1.3 ns deep. A delay at its root brings its insertion delay to that of the ``clk_core`` registers, so that paths between the domains see little skew. The match is checked in timing at both corners.
 
 Both register trees of both revisions are padded at the root to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one, so that the chip balances its clocks once for either revision. The padding is set after the tree on estimates and again after routing on the extracted wires, and the revisions' means must agree within 50 ps at every corner. The trees are built from ``buf_4`` and ``buf_8``. With ``buf_2`` in the list the two revisions' trees used it in different numbers, and since its delay grows more from the fast to the slow corner than the larger buffers', no padding brought both to one target at both corners (run record 011).
 
-The targets are kept for the 130 MHz grade, so that a chip balanced for release 1.1 takes either grade unchanged. The padding is common to the launch and capture of every register path, and sign-off removes its variation as reconvergence pessimism, so only the branches below the root cost on-chip variation. Port paths, which count from the mean arrival, pay 5% of the insertion, about 15 ps for the padding. The SRAM lead also stays at 1.1 ns. At 7.692 ns it leaves an estimated 0.89 ns on the SRAM read (below) and about 4.7 ns for the address logic, and neither limits the grade.
+The targets are kept for the 130 MHz grade, so that a chip balanced for release 1.1 takes either grade unchanged. The padding is common to the launch and capture of every register path, and sign-off removes its variation as reconvergence pessimism, so only the branches below the root cost on-chip variation. Port paths, which count from the mean arrival, pay 5% of the insertion, about 15 ps for the padding. The memory leads are the same at both grades (memory clock plan above).
 
-Hold repair pads only the ends that miss its margin, and the repair after routing runs twice, the second time on the first one's extracted result, with a margin of 0.05 ns. Without that, the repair padded ends that already met its margin, and most of those cells were not needed on the routed layout (run record 011).
+Hold is repaired only after routing, on the extracted wires. The repair pads only the ends that miss its margin of 0.05 ns, and it runs twice, the second time on the first one's extracted result. Without that, the repair padded ends that already met its margin, and most of those cells were not needed on the routed layout (run record 011). Repaired on estimates after the tree and after global routing as well, it left 145 of the base's 236 hold cells and 212 of ``quad``'s 432 as buffers that no path needed at the end (run record 023).
 
 Clock nets keep to the kit's fanout limit of 8, which the Liberty sets as its default for all nets. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and their branches are balanced against the ungated ones. Every register group that holds its value on most cycles of the workload has a gate: the link FIFO entries and counts, the merge register, the calibration and image pipeline stages, the SRAM output registers, the image controller's pointers and records, the host read data, the drain buffers and beat registers, the settings and counters, and the AXI4-Lite slave's access registers. Release 1.1 gated about 2,600 more flops, which lowered the workload's power from 58.2 to about 47 mW in the base (run record 009).
 
@@ -488,38 +541,39 @@ Vertical wires use Metal2 and Metal4 at a 0.48 um pitch. The 110 um column gap h
 SRAM read at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================================================================= ========
-Item                                                              ns
-================================================================= ========
-Clock period                                                      8.474
-SRAM clock ahead of the capture register                          +1.10
-Setup uncertainty                                                 -0.25
-Setup of the capture register (scan flop)                         -0.34
-``A_CLK`` to ``A_DOUT``, worst entry of the slow table            -6.73
-5% late derate on the access                                      -0.34
-Derate on the tree branches that launch and capture do not share  -0.20
-Wire from ``A_DOUT`` to the register at the pins                  -0.05
-Slack (estimate)                                                  1.67
-================================================================= ========
+The table macros are the tightest, with the least lead (memory clock plan).
 
-At 7.692 ns the same estimate leaves 0.89 ns. The read path closes without the early clock too at 8.474 ns (0.57 ns), so there the offset serves the input hold below. It costs the paths into the SRAMs 1.1 ns. For the address and controls, 8.474 - 1.1 - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-Q with derate - 0.2 clock derate leaves about 5.5 ns for logic and wire, which is ample for registered addresses.
+================================================================= ======== ========
+Item (ns)                                                         8.474    7.692
+================================================================= ======== ========
+Table macro's clock ahead of the capture register (slow lead)     +1.10    +1.10
+Setup uncertainty                                                 -0.25    -0.25
+Setup of the capture register (scan flop)                         -0.34    -0.34
+``A_CLK`` to ``A_DOUT``, worst entry of the slow table            -6.73    -6.73
+5% late derate on the access                                      -0.34    -0.34
+Derate on the tree branches that launch and capture do not share  -0.20    -0.20
+Wire from ``A_DOUT`` to the register at the pins                  -0.05    -0.05
+Slack (estimate)                                                  1.66     0.88
+================================================================= ======== ========
+
+The image macros lead by about 0.5 ns more and gain that much. The read registers' own placement and wire took up to 0.7 ns of the 130 MHz estimate in ``quad`` (run record 022), which the lower end of the table window covers. The lead costs the paths into the macros the same time. For the address and controls of an image macro, 7.692 - 1.70 - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-Q with derate - 0.2 clock derate leaves about 4.1 ns for logic and wire, which is ample for registered addresses.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
-The sum register drives ``A_DIN`` directly. It is clocked 1.1 ns after the SRAM, so its output first changes 1.1 ns plus its clock-to-Q after the SRAM's edge.
+The sum register drives ``A_DIN`` directly, so its output first changes the lead plus its clock-to-Q after the SRAM's edge. The leads are the image macros' (memory clock plan). The clock derates take 0.10 M less 0.05 L (0.09 ns fast, 0.21 ns slow) off these margins, and a sum register that arrives early takes its own offset, as the memory clock plan's formula counts.
 
 ========================================================== ============== ==============
 Item (ns)                                                  Slow           Fast
 ========================================================== ============== ==============
-SRAM clock ahead of the sum register                       1.10           about 0.50
+SRAM clock ahead of the sum register                       about 1.6      0.70
 Clock-to-Q of the sum register, minimum, 5% early derate   0.26           0.11
 Hold on ``A_DIN``                                          -1.05          -0.41
 Hold uncertainty                                           -0.05          -0.05
-Margin before clock derate (estimate)                      0.26           0.15
+Margin before clock derate (estimate)                      0.76           0.35
 ========================================================== ============== ==============
 
-The fast offset assumes that the tree's delay scales like the cells' clock-to-Q from slow to fast (0.12 / 0.27). Where the first tree leaves a miss, delay is added on ``A_DIN``, whose setup slack is several ns because its setup requirement is negative. With the SRAM clock only 0.5 ns early, the same sum misses by 0.2 to 0.35 ns at the slow corner on every image data pin, depending on the sum register's load (row R11 of the design review table).
+Where a layout leaves a miss, hold repair adds delay on ``A_DIN``, whose setup slack is several ns because its setup requirement is negative. With the SRAM clock only 0.5 ns early, the same sum misses by 0.2 to 0.35 ns at the slow corner on every image data pin, depending on the sum register's load (row R11 of the design review table).
 
 Latency
 ~~~~~~~
