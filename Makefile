@@ -225,6 +225,21 @@ eco-trial: layout quad-layout
 	    metal-eco-timing metal-eco-eq || exit 1; \
 	done
 
+# sensitivity of the memory clock plan: the base laid out again with every memory tree 30 ps later at the
+# fast corner, toward the margin of A_DIN's hold; not delivered. Its clock plan and hold classes must
+# still pass with no hold cell in the SRAM class
+LEAD_TRIAL_DIR := $(BUILD)/lead_trial
+LEAD_TRIAL_SHIFT := 0.03
+.PHONY: lead-trial
+lead-trial: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(LEAD_TRIAL_DIR) \
+	  LAYOUT_IMAGE_LEAD_FAST=$$(awk 'BEGIN { print $(LAYOUT_IMAGE_LEAD_FAST) - $(LEAD_TRIAL_SHIFT) }') \
+	  LAYOUT_LAST_LEAD_FAST=$$(awk 'BEGIN { print $(LAYOUT_LAST_LEAD_FAST) - $(LEAD_TRIAL_SHIFT) }') \
+	  LAYOUT_TABLE_LEAD_SLOW=$$(awk 'BEGIN { print $(LAYOUT_TABLE_LEAD_SLOW) - 2 * $(LEAD_TRIAL_SHIFT) }') \
+	  layout clock-plan hold-classes
+	@grep -E "into or out of an SRAM" $(LEAD_TRIAL_DIR)/hold_classes.txt | head -n 1 | awk '{ if ($$7 != 0) { \
+	  print "lead-trial: " $$7 " hold cells in the SRAM class"; exit 1 } else print "lead-trial: no hold cell in the SRAM class" }'
+
 # figures of the integration notes, from both handed-off layouts and the sign-off reports of both speed grades
 .PHONY: integration-figures
 integration-figures: $(HANDOFF_LAYOUTS)
@@ -254,6 +269,8 @@ signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-stat
 	$(MAKE) --no-print-directory port-reset port-reset-fault
 	$(MAKE) --no-print-directory quad-do-port-reset
 	$(MAKE) --no-print-directory clock-agreement
+	$(MAKE) --no-print-directory clock-plan clock-plan-fault
+	$(MAKE) --no-print-directory quad-do-clock-plan
 	$(MAKE) --no-print-directory reset-x-checks
 	$(call signoff_four,$(SIGNOFF_CONFIG),$(BUILD)/signoff/$(TOP),$(SIGNOFF_130_CONFIG),$(BUILD)/signoff/$(TOP)_130, \
 	  $(QUAD_CONFIG),$(BUILD)/signoff/quad,$(QUAD_130_CONFIG),$(BUILD)/signoff/quad_130)

@@ -48,36 +48,156 @@ global_route -start_incremental
 # the registers of both clocks at the targets, the memories the lead ahead of them. The delay that
 # the tree's stage put in is taken out first, so that the new chain has room to reach them
 source $flow_dir/clock_delay.tcl
-set memories [memory_clock_pins]
 set core_roots [strip_delays clk_core]
-set memory_root clk_core_sram_root/A
-set core_root [lsearch -all -inline -not -exact $core_roots $memory_root]
-if {[llength $core_roots] != 2 || [llength $core_root] != 1} {
-  error "clock insertion: clk_core drives $core_roots, not the register and memory trees"
+set memory_roots [lmap kind $memory_kinds {string cat clk_core_ ${kind}_sram_root/A}]
+set core_root [lmap root $core_roots {expr {$root in $memory_roots ? [continue] : $root}}]
+if {[llength $core_roots] != [llength $memory_roots] + 1 || [llength $core_root] != 1} {
+  error "clock insertion: clk_core drives $core_roots, not the register tree and the memory trees"
 }
 set register_targets [list slow $::env(INSERTION_SLOW) fast $::env(INSERTION_FAST)]
-set memory_targets [list slow [expr {$::env(INSERTION_SLOW) - $::env(MEMORY_LEAD)}]]
 
 # a tree that scales unlike the average between the corners misses one target early and the other
 # late. Trees of both revisions scale alike, so their agreement, which clock-agreement checks on the
-# final layouts, is closer than either miss; a miss over 100 ps fails here. The memories need only
-# keep their lead within 50 ps, which covers their hold
-set trees [list \
-  clk_core $core_root {mean_clock_arrival clk_core} $register_targets 0.10 \
-  memories $memory_root {mean_pin_arrival $memories} $memory_targets 0.05 \
-  clk_bus [strip_delays clk_bus] {mean_clock_arrival clk_bus} $register_targets 0.10]
+# final layouts, is closer than either miss; a miss over 100 ps fails here. The latest memory of each
+# group is then padded to its lead over the registers' mean as padded, at the corner that the memory
+# clock plan names for the group; the other corner's lead follows (doc/plan.rst, "Clock tree")
 set misses {}
-foreach {name root measure targets tolerance} $trees {
-  dict for {corner time} [delay_tree $root $measure $targets] {
+proc pad_tree {name root measure targets tolerance} {
+  set reached [delay_tree $root $measure $targets]
+  # a chain that leaves every corner short, or every corner over, by more than 10 ps gets a second try
+  # on top of it, since a cell's delay depends on what drives it and what it drives
+  set misses [lmap {corner time} $reached {expr {$time - [dict get $targets $corner]}}]
+  if {[tcl::mathfunc::min {*}[lmap miss $misses {expr {abs($miss)}}]] > 0.010
+      && ([tcl::mathfunc::max {*}$misses] < 0 || [tcl::mathfunc::min {*}$misses] > 0)} {
+    set reached [delay_tree $root $measure $targets]
+  }
+  dict for {corner time} $reached {
     set target [dict get $targets $corner]
     puts [format "clock insertion %s %s: %.3f ns, target %.3f ns" $name $corner $time $target]
     if {abs($time - $target) > $tolerance} {
-      lappend misses [format "%s reaches %.3f ns at the %s corner, not the target %.3f ns" $name $time $corner $target]
+      lappend ::misses [format "%s reaches %.3f ns at the %s corner, not the target %.3f ns" $name $time $corner $target]
     }
   }
 }
+# the register tree's branches two levels below its root are brought level first. Its trunk nets route
+# longer than their estimates where they pass the macro rows, by up to 60% of their capacitance, so a
+# whole branch can come 0.25 ns later than the others; each branch that is more than 30 ps earlier
+# than the latest at both corners gets delay cells ahead of it, towards the latest, and the root's
+# padding then takes the mean back to its target
+set branches [tree_branches $core_root]
+set latest [dict create slow -1 fast -1]
+set index 0
+foreach {buffer pins} $branches {
+  set ::group_pins(branch_$index) $pins
+  foreach corner {slow fast} {
+    set arrival [group_arrival branch_$index $corner]
+    dict set branch_arrival $index $corner $arrival
+    dict set latest $corner [expr {max([dict get $latest $corner], $arrival)}]
+  }
+  incr index
+}
+# the root's padding can give back about 0.1 ns, so a tree whose latest branch lies further than that
+# above the mean of all registers is left as it is and listed
+set headroom 0.10
+set level [expr {[dict get $latest slow] - [mean_clock_arrival clk_core slow] <= $headroom}]
+set index 0
+set balanced 0
+foreach {buffer pins} $branches {
+  set behind [lmap corner {slow fast} {expr {[dict get $latest $corner] - [dict get $branch_arrival $index $corner]}}]
+  puts [format "clock branch %s: %d registers, %.3f and %.3f ns behind the latest (slow, fast)" $buffer [llength $pins] {*}$behind]
+  if {$level && [tcl::mathfunc::min {*}$behind] > 0.030} {
+    delay_tree $buffer/A [list group_arrival branch_$index] $latest
+    incr balanced
+  }
+  incr index
+}
+puts "clock branches: [expr {[llength $branches] / 2}], $balanced brought level[expr {$level ? "" : ", none, since the latest lies more than $headroom ns above the mean"}]"
+
+pad_tree clk_core $core_root {mean_clock_arrival clk_core} $register_targets 0.10
+foreach kind $memory_kinds {
+  lassign [memory_lead $kind] corner lead
+  pad_tree ${kind}_memories clk_core_${kind}_sram_root/A [list memory_latest $kind] \
+    [list $corner [expr {[mean_clock_arrival clk_core $corner] - $lead}]] 0.02
+}
+pad_tree clk_bus [strip_delays clk_bus] {mean_clock_arrival clk_bus} $register_targets 0.10
 if {[llength $misses]} {
   error "clock insertion: [join $misses {; }]"
+}
+
+# the registers of the data ports are held near the mean arrival from which the port budgets count
+# (doc/plan.rst, "Clock tree"). The routed tree moves branches by up to 0.2 ns against the estimates
+# that it was built on, since long trunk wires route longer than their estimates, so a group of port
+# registers behind one clock gate, or behind one leaf buffer where no gate stands between, whose mean
+# arrival is earlier than the mean by more than the pad limit at either corner gets delay cells ahead
+# of that gate or leaf, to the mean at both corners. One that is later than the mean by more than the
+# limit is first taken one level up the tree where that is safe. clock_plan.py judges every register
+# against the plan's window on the final layout
+set means [dict create]
+foreach clock {clk_core clk_bus} {
+  foreach corner {slow fast} {
+    dict set means $clock $corner [mean_clock_arrival $clock $corner]
+  }
+}
+set groups [dict create]
+dict for {cell entry} [port_registers] {
+  lassign $entry clock pin way
+  dict lappend groups [list $clock [clock_group_root $pin]] $pin
+}
+set pad_limits [dict create slow $::env(PORT_PAD_SLOW) fast $::env(PORT_PAD_FAST)]
+set padded 0
+dict for {key pins} $groups {
+  lassign $key clock root
+  set ::group_pins($padded) $pins
+  set offsets {}
+  set early 0
+  set late 0
+  foreach corner {slow fast} {
+    set offset [expr {[group_arrival $padded $corner] - [dict get $means $clock $corner]}]
+    lappend offsets [format %+.3f $offset]
+    if {$offset < -[dict get $pad_limits $corner]} {
+      set early 1
+    }
+    if {$offset > [dict get $pad_limits $corner]} {
+      set late 1
+    }
+  }
+  puts [format "port registers %s behind %s: %d, from the mean %s ns (slow, fast)" $clock $root [llength $pins] \
+    [join $offsets {, }]]
+  # a late group is taken one buffer up the tree where that is safe (lift_clock_pin), and then padded
+  if {$late} {
+    set moved [lift_clock_pin $root]
+    puts "port registers behind $root: $moved"
+    set early [string match lifted* $moved]
+  }
+  if {$early} {
+    set reached [delay_tree $root [list group_arrival $padded] [dict get $means $clock]]
+    puts [format "port registers behind %s padded to %s ns (slow, fast), mean %s" $root \
+      [join [lmap {corner time} $reached {format %.3f $time}] {, }] \
+      [join [lmap {corner time} [dict get $means $clock] {format %.3f $time}] {, }]]
+    incr padded
+  }
+  set ::group_pins($padded) {}
+}
+puts "port registers: [dict size $groups] groups, $padded padded"
+
+# hold of each macro's data inputs at the fast corner before this round's repairs, the figure that the
+# memory clock plan bounds (doc/plan.rst, "Clock tree"); clock_plan.py reads it from the first round
+foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] {
+  set slacks {}
+  foreach pin [get_pins $inst/A_DIN*] {
+    set path [lindex [find_timing_paths -path_delay min -scene fast -to $pin -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "eco: no hold path to [get_full_name $pin]"
+    }
+    lappend slacks [get_property $path slack]
+  }
+  if {![llength $slacks]} {
+    error "eco: no A_DIN pin on $inst"
+  }
+  set slacks [lsort -real $slacks]
+  puts [format "sram input hold before repair: %s pins=%d worst=%+.4f median=%+.4f" $inst [llength $slacks] \
+    [lindex $slacks 0] [lindex $slacks [expr {[llength $slacks] / 2}]]]
 }
 
 # setup slack in hand, because the nets that are laid again below lose some of it

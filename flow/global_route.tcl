@@ -10,13 +10,12 @@ global_route -congestion_report_file $layout_dir/11_global_route_congestion.rpt
 estimate_parasitics -global_routing
 read_timed_constraints
 
-# as after the tree, the test controls are free so that the shift paths keep their hold repair
+# as after the tree, the test controls are free, and hold waits for the routed wires
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05 {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -16,8 +16,11 @@ LAYOUT_PIN_DEF ?= flow/pins_1v0.def
 # layout the flow's worst setup reads 0.03 to 0.08 ns below sign-off's (run record 006). Once hold
 # repair padded only the ends below its margin, the flow read the hold of port inputs up to 0.02 ns
 # above sign-off's (scan_in and link data at the fast corner, run record 011), so the hold margin
-# covers that as well as the nets that the repair changes and routes again
-LAYOUT_SETUP_MARGIN := 0.05
+# covers that as well as the nets that the repair changes and routes again. With 0.05 ns of setup in
+# hand the base's port paths from pos_* ended at +0.056 ns at 130 MHz with their registers at the
+# mean arrival (run record 023); the release's target for the 130 MHz margin is +0.18 ns, so the
+# repair keeps 0.25 ns in hand, which leaves room for the nets that it routes again
+LAYOUT_SETUP_MARGIN := 0.25
 LAYOUT_HOLD_MARGIN := 0.05
 
 # mean clock arrival of the registers at the slow and the fast corner, the same for every clock
@@ -26,14 +29,25 @@ LAYOUT_HOLD_MARGIN := 0.05
 # came out 58 ps late), and the fast one is the slow one scaled as the trees scale on average
 LAYOUT_INSERTION_SLOW := 2.90
 LAYOUT_INSERTION_FAST := 1.27
-# memory clocks run this far ahead of the registers: the read path gains that much, and the
-# hold of A_DIN and A_BM (1.05 ns at the slow corner) is covered by it
-LAYOUT_MEMORY_LEAD := 1.1
+# the memory clock plan (doc/plan.rst, "Clock tree"): each group of macros has a tree of its own, padded
+# until its latest macro leads the registers' mean arrival by this much, at the fast corner for the
+# image macros and u_last, where the lead covers the hold of A_DIN, and at the slow corner for the
+# other table macros, where it serves their reads at 130 MHz. The other corner's lead follows
+LAYOUT_IMAGE_LEAD_FAST := 0.70
+LAYOUT_LAST_LEAD_FAST := 0.58
+LAYOUT_TABLE_LEAD_SLOW := 1.15
+# a group of port registers whose mean arrival the routed tree leaves earlier than the registers'
+# mean by more than these (slow, fast) is padded to the mean, and one that is later by more is taken one
+# level up the tree first
+LAYOUT_PORT_PAD_SLOW := 0.05
+LAYOUT_PORT_PAD_FAST := 0.05
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) CORE_PERIOD=$(CORE_PERIOD) \
   LAYOUT_THREADS=$(LAYOUT_THREADS) $(if $(LAYOUT_PIN_DEF),PIN_DEF=$(LAYOUT_PIN_DEF)) \
   SETUP_MARGIN=$(LAYOUT_SETUP_MARGIN) HOLD_MARGIN=$(LAYOUT_HOLD_MARGIN) \
-  INSERTION_SLOW=$(LAYOUT_INSERTION_SLOW) INSERTION_FAST=$(LAYOUT_INSERTION_FAST) MEMORY_LEAD=$(LAYOUT_MEMORY_LEAD) \
+  INSERTION_SLOW=$(LAYOUT_INSERTION_SLOW) INSERTION_FAST=$(LAYOUT_INSERTION_FAST) IMAGE_LEAD_FAST=$(LAYOUT_IMAGE_LEAD_FAST) \
+  LAST_LEAD_FAST=$(LAYOUT_LAST_LEAD_FAST) TABLE_LEAD_SLOW=$(LAYOUT_TABLE_LEAD_SLOW) \
+  PORT_PAD_SLOW=$(LAYOUT_PORT_PAD_SLOW) PORT_PAD_FAST=$(LAYOUT_PORT_PAD_FAST) \
   $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS="$(LAYOUT_HOOKS)")
 LAYOUT_COMMON = flow/load.tcl flow/plan.tcl
 
@@ -269,6 +283,54 @@ $(LAYOUT_DIR)/hold_classes.txt: $(LAYOUT_DIR)/final_timing.log flow/hold_classes
 
 .PHONY: hold-classes
 hold-classes: $(LAYOUT_DIR)/hold_classes.txt
+
+# the memory clock plan and the port register window (doc/plan.rst, "Clock tree"): each macro's clock
+# lead over the registers' mean arrival and each port register's arrival against the mean of its clock,
+# at the slow and the fast corner in a session each, and the hold of A_DIN at the fast corner before
+# the first repair after routing, judged against the plan's windows
+CLOCK_PLAN_WINDOWS := --image-lead-slow=1.40:2.00 --image-lead-fast=0.64:0.85 --table-lead-slow=1.10:1.50 --table-lead-fast=0.35:0.65 \
+  --last-lead-slow=1.10:1.90 --last-lead-fast=0.52:0.75 \
+  --memory-spread=0.10 \
+  --port-in-slow=-0.10:0.20 --port-in-fast=-0.15:0.10 --port-out-slow=-0.20:0.10 --port-out-fast=-0.10:0.15 \
+  --din-hold-min=0.10
+CLOCK_PLAN_CORNERS := slow_1p08V_125C:final_slow fast_1p32V_m40C:final_fast
+CLOCK_PLAN_CHECK = $(LAYOUT_PYTHON) flow/clock_plan.py $(CLOCK_PLAN_WINDOWS) --name $(LAYOUT_DIR) \
+  --slow $(LAYOUT_DIR)/clock_plan_slow_1p08V_125C.tsv --fast $(LAYOUT_DIR)/clock_plan_fast_1p32V_m40C.tsv
+
+$(LAYOUT_DIR)/clock_plan.txt: $(LAYOUT_DIR)/final_timing.log $(LAYOUT_DIR)/12_1_eco.log flow/clock_plan.tcl \
+    flow/clock_delay.tcl flow/clock_plan.py
+	@for entry in $(CLOCK_PLAN_CORNERS); do \
+	  corner=$${entry%%:*}; spef=$${entry##*:}; \
+	  $(LAYOUT_ENV) LAYOUT_THREADS=$(ANALYSIS_THREADS) PLAN_CORNER=$$corner PLAN_SPEF=$(LAYOUT_DIR)/$$spef.spef \
+	    PLAN_DB=$(LAYOUT_DIR)/final.odb PLAN_FILE=$(LAYOUT_DIR)/clock_plan_$$corner.tsv \
+	    $(PNR) -exit flow/clock_plan.tcl > $(LAYOUT_DIR)/clock_plan_$$corner.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/clock_plan_$$corner.log; exit 1; }; \
+	done
+	@$(CLOCK_PLAN_CHECK) --din-hold $(LAYOUT_DIR)/12_1_eco.log > $@.new; status=$$?; cat $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
+.PHONY: clock-plan clock-plan-fault
+clock-plan: $(LAYOUT_DIR)/clock_plan.txt
+
+# the check must fail on damaged copies of its inputs: a macro clocked 0.2 ns later, a port register
+# 0.3 ns earlier, an A_DIN hold below the plan's bound, and a list cut short
+clock-plan-fault: $(LAYOUT_DIR)/clock_plan.txt
+	@fault=$(LAYOUT_DIR)/clock_plan_fault; mkdir -p $$fault; \
+	slow=$(LAYOUT_DIR)/clock_plan_slow_1p08V_125C.tsv; fast=$(LAYOUT_DIR)/clock_plan_fast_1p32V_m40C.tsv; \
+	hold=$(LAYOUT_DIR)/12_1_eco.log; check="$(LAYOUT_PYTHON) flow/clock_plan.py $(CLOCK_PLAN_WINDOWS) --name fault"; \
+	awk -F'\t' -v OFS='\t' '$$1 == "memory" && !done { $$4 = sprintf("%.4f", $$4 + 0.2); done = 1 } 1' $$slow > $$fault/memory.tsv; \
+	awk -F'\t' -v OFS='\t' '$$1 == "port" && !done { $$5 = sprintf("%.4f", $$5 - 0.3); done = 1 } 1' $$slow > $$fault/port.tsv; \
+	sed '0,/worst=[-+0-9.]*/s//worst=+0.0900/' $$hold | grep "^sram input hold" > $$fault/hold.log; \
+	head -n 20 $$slow > $$fault/short.tsv; \
+	for damaged in memory port short; do \
+	  if $$check --slow $$fault/$$damaged.tsv --fast $$fast --din-hold $$hold > $$fault/$$damaged.txt 2>&1; then \
+	    echo "clock-plan-fault: the check passed a damaged list ($$damaged)" >&2; exit 1; fi; \
+	  tail -n 2 $$fault/$$damaged.txt | head -n 1; \
+	done; \
+	if $$check --slow $$slow --fast $$fast --din-hold $$fault/hold.log > $$fault/hold.txt 2>&1; then \
+	  echo "clock-plan-fault: the check passed an A_DIN hold of +0.090 ns" >&2; exit 1; fi; \
+	tail -n 2 $$fault/hold.txt | head -n 1; \
+	echo "clock-plan-fault: the check failed on each of four damaged inputs"
 
 # paths from each synchronized reset, and from each latch that passes one on, through the clear pins of its
 # registers, with the timer's clear arcs on, at both speed grades (name:core period) and both corners

@@ -109,7 +109,9 @@ proc read_layout_settings {} {
 proc load_stage {name {constraints 1}} {
   read_timing_views
   read_db $::layout_dir/$name.odb
-  set ::clock_tree_built [expr {[[ord::get_db_block] findNet clk_core_sram] ne "NULL"}]
+  # the memories' own clock nets exist once the trees are built (one net in release 1.5, three since)
+  set block [ord::get_db_block]
+  set ::clock_tree_built [expr {[$block findNet clk_core_sram] ne "NULL" || [$block findNet clk_core_image_sram] ne "NULL"}]
   if {$constraints} {
     read_timed_constraints
   } else {
