@@ -226,8 +226,10 @@ eco-trial: layout quad-layout
 	done
 
 # sensitivity of the memory clock plan: the base laid out again with every memory tree 30 ps later at the
-# fast corner, toward the margin of A_DIN's hold; not delivered. Its clock plan and hold classes must
-# still pass with no hold cell in the SRAM class
+# fast corner (the table tree, which is padded at the slow corner, 60 ps there), toward the margin of
+# A_DIN's hold; not delivered. It passes with no hold cell in the SRAM class and every A_DIN pin above
+# the repair's margin before repair. Its leads lie outside the plan's windows where the targets sit
+# within 30 ps of the windows' ends, so its clock plan is printed, not judged
 LEAD_TRIAL_DIR := $(BUILD)/lead_trial
 LEAD_TRIAL_SHIFT := 0.03
 .PHONY: lead-trial
@@ -236,9 +238,18 @@ lead-trial: $(SYNTH_NETLIST)
 	  LAYOUT_IMAGE_LEAD_FAST=$$(awk 'BEGIN { print $(LAYOUT_IMAGE_LEAD_FAST) - $(LEAD_TRIAL_SHIFT) }') \
 	  LAYOUT_LAST_LEAD_FAST=$$(awk 'BEGIN { print $(LAYOUT_LAST_LEAD_FAST) - $(LEAD_TRIAL_SHIFT) }') \
 	  LAYOUT_TABLE_LEAD_SLOW=$$(awk 'BEGIN { print $(LAYOUT_TABLE_LEAD_SLOW) - 2 * $(LEAD_TRIAL_SHIFT) }') \
-	  layout clock-plan hold-classes
+	  layout hold-classes
+	-$(MAKE) --no-print-directory LAYOUT_DIR=$(LEAD_TRIAL_DIR) \
+	  LAYOUT_IMAGE_LEAD_FAST=$$(awk 'BEGIN { print $(LAYOUT_IMAGE_LEAD_FAST) - $(LEAD_TRIAL_SHIFT) }') \
+	  LAYOUT_LAST_LEAD_FAST=$$(awk 'BEGIN { print $(LAYOUT_LAST_LEAD_FAST) - $(LEAD_TRIAL_SHIFT) }') \
+	  LAYOUT_TABLE_LEAD_SLOW=$$(awk 'BEGIN { print $(LAYOUT_TABLE_LEAD_SLOW) - 2 * $(LEAD_TRIAL_SHIFT) }') \
+	  clock-plan
 	@grep -E "into or out of an SRAM" $(LEAD_TRIAL_DIR)/hold_classes.txt | head -n 1 | awk '{ if ($$7 != 0) { \
 	  print "lead-trial: " $$7 " hold cells in the SRAM class"; exit 1 } else print "lead-trial: no hold cell in the SRAM class" }'
+	@awk '/^sram input hold before repair:/ { n++; sub(/worst=/, "", $$8); if ($$8 + 0 < $(LAYOUT_HOLD_MARGIN)) bad++ } \
+	  END { if (n != 14) { print "lead-trial: " n + 0 " macros' A_DIN hold listed, not 14"; exit 1 } \
+	  if (bad) { print "lead-trial: " bad " macros' A_DIN hold below the repair's margin before repair"; exit 1 } \
+	  print "lead-trial: every macro's A_DIN hold above the repair's margin before repair" }' $(LEAD_TRIAL_DIR)/12_1_eco.log
 
 # figures of the integration notes, from both handed-off layouts and the sign-off reports of both speed grades
 .PHONY: integration-figures

@@ -268,7 +268,7 @@ The lead of a macro is the registers' mean arrival less the arrival at its ``A_C
 Figure (ns)                            Image macros     ``u_last``       Table macros     What sets it
 ====================================== ================ ================ ================ ==========================================
 Target of the latest macro             0.70, fast       0.58, fast       1.15, slow       below
-Window of each macro's lead, fast      0.64 to 0.85     0.52 to 0.75     0.35 to 0.65     ``A_DIN`` hold
+Window of each macro's lead, fast      0.64 to 0.85     0.55 to 0.75     0.35 to 0.65     ``A_DIN`` hold
 Window of each macro's lead, slow      1.40 to 2.00     1.10 to 1.90     1.10 to 1.50     slow hold; setup into the macros; reads
 Spread of the leads within a group     at most 0.10     one macro        at most 0.10     the tree's balance on estimated wires
 ====================================== ================ ================ ================ ==========================================
@@ -281,7 +281,7 @@ The worst case takes the scan flop's least clock-to-output (0.118 ns) with no wi
 
 At the slow corner the image lead follows at about 1.6 ns. The slow hold of ``A_DIN`` (1.05 ns) needs about 1.4 ns with sum registers 0.3 ns early, which sets the lower end of the slow window. The lead costs the paths into the macros the same time. At 7.692 ns, 7.692 - L - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-output with derate - 0.20 clock derate leaves 5.80 - L for the logic and wire in front of ``A_ADDR``, ``A_WEN``, ``A_MEN``, ``A_BM`` and ``A_DIN``, 3.8 ns at the window's upper end of 2.00 ns, where the lanes' registered addresses and the reset gates' enables need well under 2 ns.
 
-``u_last`` takes its data from ``last_wdata_q``, which the placer puts beside its pins, so its edge is sharp as the sum registers' are. The smaller macro's rise hold at sharp edges is 0.358 ns. At release 1.5's lead of 0.44 ns its worst ``A_DIN`` pin held +0.064 ns before repair, and at 0.58 ns +0.24 ns (run record 023). The window starts at 0.52 ns, where the first of these layouts would hold +0.15 ns, and a 30 ps shift +0.12 ns. ``u_last`` has a tree of its own because it is the farthest macro from the port: balanced with the other table macros, it could not be given that lead.
+``u_last`` takes its data from ``last_wdata_q``, which the placer puts beside its pins, so its edge is sharp as the sum registers' are. The same worst case with the smaller macro's rise hold at sharp edges (0.358 ns) gives at least 1.05 L + 0.95 d - 0.423 ns. ``last_wdata_q`` sits behind a clock gate of ``u_calib`` and arrived 0.04 ns before the mean in release 1.5's base, so with d = -0.05 ns a worst pin of +0.10 ns needs L >= 0.55 ns, where the window starts. The target of 0.58 ns leaves +0.14 ns in that worst case and +0.11 ns after a 30 ps shift. At release 1.5's lead of 0.44 ns its worst pin held +0.064 ns before repair (run record 023). ``u_last`` has a tree of its own because it is the farthest macro from the port: balanced with the other table macros, it could not be given that lead.
 
 The table macros are padded at the slow corner, since their read paths from ``A_DOUT`` into ``matrix_q`` and ``cal_q`` gain the slow lead. The matrix read was ``quad``'s third-worst class at 130 MHz with +0.16 ns at a slow lead of 1.13 ns (run record 022), and a fast target of 0.45 ns gave slow leads from 1.04 to 1.12 ns (run record 023), so the latest table macro is held at 1.15 ns, with the window from 1.10 ns. The fast lead that follows, about 0.45 ns, leaves their ``A_DIN`` pins more than 0.15 ns of hold. More lead would take the same time off the table macros' address and write paths, which the host and the matrix fetch drive through longer logic than the lanes.
 
@@ -302,7 +302,7 @@ Both                                  -0.10 to +0.10   -0.10 to +0.10
 
 The reset ports' paths are bounded by delays that ignore the clock latency, and the scan and test ports are timed in shift mode, so they have no window.
 
-The setup sides come from the tightest budgets at 130 MHz. For ``pos_*`` the block has 7.692 - 4.2 - 0.25 uncertainty - 0.34 setup = 2.90 ns. The position compare into ``u_image_ctrl`` takes about 2.37 ns with derates, and the derates on the clock between the reference register and the capture register about 0.24 ns (release 1.5's base, where ``jump_end`` arrived 0.23 ns early and met by +0.06 ns). That leaves 0.29 ns, of which the window gives 0.10 ns to the clock and keeps 0.19 ns, release 1.4's margin of +0.18 ns. For ``linkN_ready`` the block has 7.692 - 3.8 - 0.25 = 3.64 ns, of which the synchronized core reset's gate takes about 3.45 ns (``quad``, run record 022), so a launching register may come 0.10 ns late. The hold sides allow 0.20 ns at the slow corner, inside the 0.23 ns (3% of the 130 MHz period) that sign-off allows any port register, and 0.10 ns at the fast corner, where an input register that late needs 0.10 ns more of path from its port than one at the mean. The fast corner's setup sides are wider, since every port path there keeps more than 2 ns of setup slack, and routed wires move a branch about as much at the fast corner as at the slow one while padding cells move it less than half as much.
+The setup sides come from the tightest budgets at 130 MHz. For ``pos_*`` the block has 7.692 - 4.2 - 0.25 uncertainty - 0.34 setup = 2.90 ns. The position compare into ``u_image_ctrl`` takes about 2.37 ns with derates, and the derates on the clock between the reference register and the capture register about 0.24 ns (release 1.5's base, where ``jump_end`` arrived 0.23 ns early and met by +0.06 ns). That leaves 0.29 ns, of which the window gives 0.10 ns to the clock and keeps 0.19 ns, release 1.4's margin of +0.18 ns. For ``linkN_ready`` the block has 7.692 - 3.8 - 0.25 = 3.64 ns, of which the synchronized core reset's gate takes about 3.45 ns (``quad``, run record 022), so a launching register may come 0.10 ns late. The hold sides allow 0.20 ns at the slow corner, well inside the 0.50 ns that sign-off allows a port register in a block with macros (release 1.5's base passed with 0.36 ns), and 0.10 ns at the fast corner, where an input register that late needs 0.10 ns more of path from its port than one at the mean. The fast corner's setup sides are wider, since every port path there keeps more than 2 ns of setup slack, and routed wires move a branch about as much at the fast corner as at the slow one while padding cells move it less than half as much.
 
 The routed tree moves branches by up to 0.25 ns against the estimates that it was built on: long trunk wires route longer than their estimates around the macro columns, and the branches near the root then come early once the root is padded back to the target. The first repair after routing therefore groups the port registers by the nearest clock gate up the tree, or by their leaf buffer where no gate stands between. A group whose mean arrival is more than 0.05 ns early at either corner gets delay cells ahead of its gate or leaf, to the mean at both corners as nearly as the cells allow, the larger of the two misses being the one that counts. A group more than 0.05 ns late is first taken one buffer up the tree, where that buffer's input net drives fewer than 8 pins and the buffer keeps other loads, and is then padded to the mean. ``make clock-plan`` measures every macro's lead and every port register's arrival on the final layout, at both corners, and fails outside these windows.
 

@@ -289,7 +289,7 @@ hold-classes: $(LAYOUT_DIR)/hold_classes.txt
 # at the slow and the fast corner in a session each, and the hold of A_DIN at the fast corner before
 # the first repair after routing, judged against the plan's windows
 CLOCK_PLAN_WINDOWS := --image-lead-slow=1.40:2.00 --image-lead-fast=0.64:0.85 --table-lead-slow=1.10:1.50 --table-lead-fast=0.35:0.65 \
-  --last-lead-slow=1.10:1.90 --last-lead-fast=0.52:0.75 \
+  --last-lead-slow=1.10:1.90 --last-lead-fast=0.55:0.75 \
   --memory-spread=0.10 \
   --port-in-slow=-0.10:0.20 --port-in-fast=-0.15:0.10 --port-out-slow=-0.20:0.10 --port-out-fast=-0.10:0.15 \
   --din-hold-min=0.10
