@@ -52,7 +52,7 @@ proc memory_trunk {root kind} {
   set step 0
   foreach y $ys {
     incr step
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_core_${kind}_sram_trunk_$step]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_core_${kind}_sram_repeater_$step]
     [$cell findITerm A] connect $net
     if {$step == [llength $ys]} {
       set net [$block findNet clk_core_${kind}_sram]
