@@ -247,9 +247,9 @@ lead-trial: $(SYNTH_NETLIST)
 	@grep -E "into or out of an SRAM" $(LEAD_TRIAL_DIR)/hold_classes.txt | head -n 1 | awk '{ if ($$7 != 0) { \
 	  print "lead-trial: " $$7 " hold cells in the SRAM class"; exit 1 } else print "lead-trial: no hold cell in the SRAM class" }'
 	@awk '/^sram input hold before repair:/ { n++; sub(/worst=/, "", $$8); if ($$8 + 0 < $(LAYOUT_HOLD_MARGIN)) bad++ } \
-	  END { if (n != 14) { print "lead-trial: " n + 0 " macros' A_DIN hold listed, not 14"; exit 1 } \
-	  if (bad) { print "lead-trial: " bad " macros' A_DIN hold below the repair's margin before repair"; exit 1 } \
-	  print "lead-trial: every macro's A_DIN hold above the repair's margin before repair" }' $(LEAD_TRIAL_DIR)/12_1_eco.log
+	  END { if (n != 14) { print "lead-trial: A_DIN hold listed for " n + 0 " macros, not 14"; exit 1 } \
+	  if (bad) { print "lead-trial: " bad " macros with A_DIN hold below the repair margin before repair"; exit 1 } \
+	  print "lead-trial: every macro has A_DIN hold above the repair margin before repair" }' $(LEAD_TRIAL_DIR)/12_1_eco.log
 
 # figures of the integration notes, from both handed-off layouts and the sign-off reports of both speed grades
 .PHONY: integration-figures
