@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, and rows P2 and P3 the reset gating of release 1.2, reviewed the same way. Row P4 comes from the reset-path record of release 1.3. Rows P5 to P8 were found by a review by cases of the metal-only change of release 1.4, worked from the requirements, the specification and the change alone: each reset asserted in each core cycle of a read and of a write, both resets together, the first access after each reset, test mode, both speed grades and revision ``quad``. Row P5 is a fault of the change as first written. Rows P6 to P8 are faults of release 1.3 that the same cases reached. Row P9 was found by a review by cases of the port reset of release 1.5, which closes row P3, worked from the requirements, the specification and the change alone: each reset asserted in each core cycle of a read and of a write, at and between bus edges, both resets together, the first access after each reset, scan shift with ``test_mode``, both speed grades and revision ``quad``. The clock gates added to the pipeline registers in release 1.1 were also worked through by cases (host writes to the tables, scrub write-backs, ``IDLE_LIMIT`` written at any cycle, a core reset at any cycle, the wrap of the cycle count that times the image stages, and revision ``quad``'s extra stage), and no case was found in which a register or port differs from release 1.0's. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
+Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, and rows P2 and P3 the reset gating of release 1.2, reviewed the same way. Row P4 comes from the reset-path record of release 1.3. Rows P5 to P8 were found by a review by cases of the metal-only change of release 1.4, worked from the requirements, the specification and the change alone: each reset asserted in each core cycle of a read and of a write, both resets together, the first access after each reset, test mode, both speed grades and revision ``quad``. Row P5 is a fault of the change as first written. Rows P6 to P8 are faults of release 1.3 that the same cases reached. Row P9 was found by a review by cases of the port reset of release 1.5, which closes row P3, worked from the requirements, the specification and the change alone: each reset asserted in each core cycle of a read and of a write, at and between bus edges, both resets together, the first access after each reset, scan shift with ``test_mode``, both speed grades and revision ``quad``. Rows P10 to P14 were found by a review by cases of the memory clock plan and the port register window of release 1.6, worked from the requirements, the plan and the kit's Liberty views alone, and all five are fixed in the plan. The clock gates added to the pipeline registers in release 1.1 were also worked through by cases (host writes to the tables, scrub write-backs, ``IDLE_LIMIT`` written at any cycle, a core reset at any cycle, the wrap of the cycle count that times the image stages, and revision ``quad``'s extra stage), and no case was found in which a register or port differs from release 1.0's. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,29 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - medium
      - Fixed before release, in the simulation set-up alone. The project's simulator runs of the source take its own model of the latch, whose output changes after the edge, ahead of the kit's, as the four-state check and the unknown-value reset test already did. The design is unchanged. Counting only on a counter's own event would also hide the first case in simulation, but it adds logic for a case that timing already excludes, so it was not taken.
      - ``make bench-random-start``: ``test=reset_access`` and ``test=reset_core`` from two random starts in two states pass with the own model, and ``test=reset_access`` fails from both with the kit's. Sign-off's gate-level simulation, which gives a register a latch's old value at its opening edge, passes on the synthesized and final netlists from three random starts and from all ones. The review's sweeps found no other fault (run record 021).
+   * - P10
+     - The image macros' lead bound took the hold of ``A_DIN`` as 0.36 ns, the fall constraint or the rise at a loaded edge. A sum register's sharp rising edge meets 0.411 ns, and the least clock-to-output with its derate is 0.112 ns. With the sum registers 0.15 ns early the worst pin then holds +0.082 ns at a lead of 0.70 ns, and +0.051 ns after a shift of 30 ps.
+     - medium
+     - The bound takes the Liberty's sharp-edge worst case with no wire and the lanes' measured offset of 0.09 ns (run record 014): the window starts at 0.64 ns, and the target of 0.70 ns leaves +0.17 ns in that worst case. ``u_last``'s bound is derived the same way (0.55 ns).
+     - ``make clock-plan`` on both revisions, which fails below +0.10 ns of ``A_DIN`` hold before repair; ``make lead-trial`` (run record 024).
+   * - P11
+     - The table macros were padded at the fast corner only, to 0.45 ns. Their slow lead then follows from the tree's ratio between the corners, 0.95 ns or less where the cells take 0.42 of their slow delay at the fast corner, and ``quad``'s matrix read at 130 MHz, +0.16 ns at a slow lead of 1.13 ns, falls to about -0.03 ns.
+     - medium
+     - The table tree is padded at the slow corner to 1.15 ns, with the window from 1.10 ns; its fast lead follows, about 0.5 ns.
+     - ``make clock-plan``; sign-off setup at 130 MHz.
+   * - P12
+     - The plan's sections "SRAM read at the slow corner" and "SRAM input hold" still took one lead of 1.1 ns and a fast lead scaled like the clock-to-output, left out the clock derates, and claimed that the read closes without the lead at 118 MHz.
+     - medium
+     - Both sections follow the memory clock plan. The read is given for the table macros' slow lead at both periods, and the claim about 118 MHz is gone.
+     - The plan.
+   * - P13
+     - A group of port registers that routing leaves early by the same time at both corners, as a routed wire does, cannot be padded into the window at both: delay cells move the fast corner less than half as far as the slow one, so a group 0.25 ns early needs at least 0.36 ns of padding for the fast side and at most 0.35 ns for the slow side.
+     - medium
+     - The padding takes the least of the larger miss, and the check fails a layout that still lies outside. The register trees take wide wires on their upper half, which kept the routed branches of both revisions within 0.09 ns of each other, so no group comes that far off.
+     - ``make clock-plan`` on both revisions.
+   * - P14
+     - Smaller points: the typical hold of ``A_DIN`` in the Memories table was the slowest-clock entry (0.75 ns for 0.64 ns); the image slow window's lower end of 1.30 ns leaves -0.05 ns of slow hold with sum registers 0.30 ns early; the window for the port registers left out the reset synchronizers' first stages, which sign-off's port rule might count.
+     - low
+     - The table reads 0.64 ns, and the image slow window starts at 1.40 ns. The reset ports are bounded by delays that ignore the clock latency, and sign-off allows a port register 0.50 ns in this block (release 1.5's base passed at 0.36 ns).
+     - The plan; sign-off's clocks check.
+

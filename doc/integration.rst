@@ -75,7 +75,7 @@ Grade     ``clk_core``   ``clk_bus``    Constraints                  Sign-off co
 
 ``clk_bus`` must be ``clk_core`` divided by two in the chip's clock generator, with its rising edges aligned to those of ``clk_core`` at the block's two clock ports, because the block times the paths between the two domains as synchronous and has no synchronizer on them. Inside the block, a delay at the root of the ``clk_bus`` tree brings its registers level with the ``clk_core`` registers. Both clocks must run whenever either reset is asserted. In shift mode the tester's 25 MHz clock drives both clock ports.
 
-The ``clk_core`` port feeds two trees, one to the registers and one to the 14 SRAM clock pins (``A_CLK``). The SRAM tree runs ahead of the registers by design, which covers the macros' input hold. It concerns only the block's own timing. Both revisions' register trees, of ``clk_core`` and of ``clk_bus``, are built to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one. The flow pads each tree's root to it after routing, on the extracted wires, and ``make clock-agreement`` fails if the two revisions' means differ by more than 50 ps at any corner. Both grades share the trees, so the figures below hold for either. The insertion delays are measured on the final layout of each revision by ``flow/clock_insertion.tcl``, one corner in a session of its own, with that corner's Liberty and extracted parasitics and propagated clocks. The arrival at each pin is taken midway between its early and late arrival under the 5% derate, as the block's constraints take it.
+The ``clk_core`` port feeds four trees: one to the registers and, since release 1.6, three to the 14 SRAM clock pins (``A_CLK``), one for the image macros, one for ``u_last`` and one for the other table macros. The SRAM trees run ahead of the registers by design, which covers the macros' input hold and serves their reads. Each is padded to its lead over the registers' mean arrival at one corner: the image macros 0.70 ns and ``u_last`` 0.58 ns at the fast corner, the table macros 1.15 ns at the slow one (the design specification's memory clock plan). The leads concern only the block's own timing, and the chip sees them only as the shortest clock tree path of the Liberty model (below). The registers that take or drive a data port lie within a window about their clock's mean arrival, from -0.10 to +0.20 ns at the slow corner for those that take an input and from -0.20 to +0.10 ns for those that drive an output, so the mean in the tables below is the arrival at every port register within that window. ``make clock-plan`` measures both on every final layout. Both revisions' register trees, of ``clk_core`` and of ``clk_bus``, are built to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one. The flow pads each tree's root to it after routing, on the extracted wires, and ``make clock-agreement`` fails if the two revisions' means differ by more than 50 ps at any corner. Both grades share the trees, so the figures below hold for either. The insertion delays are measured on the final layout of each revision by ``flow/clock_insertion.tcl``, one corner in a session of its own, with that corner's Liberty and extracted parasitics and propagated clocks. The arrival at each pin is taken midway between its early and late arrival under the 5% derate, as the block's constraints take it.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: clocks
