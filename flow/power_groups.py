@@ -13,6 +13,7 @@ SRAMS = [
 SRAM_CELL = re.compile(r"RM_IHPSG13_")
 REGISTER = re.compile(r"sg13g2_s?df\w+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
+LATCH = re.compile(r"sg13g2_dl[hl]\w*_\d+$")
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 DELAY = re.compile(r"sg13g2_dlygate4sd\d_\d+$")
@@ -184,6 +185,8 @@ def clock_network(instances, inputs):
             net = pins.get("CLK")
         elif SRAM_CELL.match(cell):
             net = pins.get("A_CLK")
+        elif LATCH.match(cell):
+            net = pins.get("GATE")
         else:
             continue
         if not isinstance(net, str):
@@ -224,6 +227,8 @@ def group(name, cell, pins, ports, tree, gated):
         return f"registers {unit(name)}, {'gated' if gated[name] else 'ungated'}"
     if CLOCK_GATE.match(cell):
         return "clock gates"
+    if LATCH.match(cell):
+        return f"latches {unit(name)}"
     # the delay cells that set a tree's insertion delay count with the tree, not with hold repair
     if name in tree:
         return "clock tree cells"
@@ -283,6 +288,7 @@ def main():
                    key=lambda name: (name == "top level", name))
     order = [label for label, _ in SRAMS]
     order += [f"registers {name}, {kind}" for name in units for kind in ("gated", "ungated")]
+    order += sorted(label for label in counts if label.startswith("latches "))
     order += ["clock tree cells", "clock gates", "hold delay cells", "port buffers", "repair buffers",
               "tie cells", "antenna and fill cells", "other logic", "spare cells"]
     if set(counts) - set(order):
