@@ -111,17 +111,17 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - A core reset asserts just after a core edge and reaches the registers through a reset tree several ns long and their clear pins. Timing checks no path from a clear pin through its register, so an SRAM enable, ``linkN_ready`` or ``drain_tvalid`` driven by a cleared register can change late in the cycle and reach the next edge unsettled. A macro can then take a spurious write and lose a row, against the rule that SRAM contents survive a reset.
      - high
      - The synchronized core reset gates each macro's enable in its wrapper, and ``linkN_ready`` and ``drain_tvalid`` at the ports, as a data signal on timed paths, so each is low at the first edge after the reset asserts whatever the cleared registers do. The AND gates hold their outputs while the reset is low, so the late paths through the clear pins cannot move them.
-     - test=reset_core, test=reset_both (ports low during reset, tables read back after it), sign-off timing of the gating paths at both grades. With the clear arcs timed on the release 1.3 layouts (``make reset-paths``, setup at the slow corner, 118 and 130 MHz), the cleared registers behind the gates miss by up to 1.72 and 2.50 ns at an SRAM enable and 1.04 and 1.82 ns at ``link3_ready`` in the base, and by 0.90 and 1.68 ns and 2.30 and 3.08 ns in ``quad``; ``drain_tvalid`` meets (+0.45 ns or more). Every hold path through a clear pin meets (+0.40 ns or more). The gates hold their outputs, so these misses cannot reach the pins (run records 013 and 018). On the changed layouts of release 1.4 the same paths read -1.82 and -2.60 ns at an SRAM enable and -1.04 and -1.82 ns at ``link3_ready`` in the base, and -0.91 and -1.69 ns and -2.26 and -3.04 ns in ``quad``, with ``drain_tvalid`` at +0.51 ns or more, and the unknown-value reset test finds no SRAM enable, ``linkN_ready`` or ``drain_tvalid`` unknown or high during a reset in either revision (run record 019). The address, data and mask pins of a macro are not gated, and they can also change late. The kit's SRAM Liberty, at every corner of both macro sizes, applies the setup and hold checks of ``A_ADDR`` only when ``(A_WEN | A_REN) & A_MEN``, those of ``A_DIN`` and ``A_BM`` only when ``A_WEN & A_MEN``, and those of ``A_WEN`` and ``A_REN`` only when ``A_MEN``. Only ``A_MEN`` is checked in every cycle, and the gate holds it low at that edge, so a late address, data or mask pin breaks no check of the macro. On the release 1.5 layouts the same paths read -0.53 and -1.31 ns at an SRAM enable and -1.57 and -2.35 ns at ``link3_ready`` in the base, and +1.02 and +0.24 ns and -1.56 and -2.34 ns in ``quad`` (118 and 130 MHz), with ``drain_tvalid`` at +0.17 and -0.61 ns in the base and +1.00 and +0.22 ns in ``quad``. The gates hold their outputs through all of them, and the ports that the core reset reaches ungated are ``drain_tdata`` bits alone, which ``drain_tvalid`` qualifies (run record 021).
+     - test=reset_core, test=reset_both (ports low during reset, tables read back after it), sign-off timing of the gating paths at both grades. With the clear arcs timed on the release 1.3 layouts (``make reset-paths``, setup at the slow corner, 118 and 130 MHz), the cleared registers behind the gates miss by up to 1.72 and 2.50 ns at an SRAM enable and 1.04 and 1.82 ns at ``link3_ready`` in the base, and by 0.90 and 1.68 ns and 2.30 and 3.08 ns in ``quad``; ``drain_tvalid`` meets (+0.45 ns or more). Every hold path through a clear pin meets (+0.40 ns or more). The gates hold their outputs, so these misses cannot reach the pins (run records 013 and 018). On the changed layouts of release 1.4 the same paths read -1.82 and -2.60 ns at an SRAM enable and -1.04 and -1.82 ns at ``link3_ready`` in the base, and -0.91 and -1.69 ns and -2.26 and -3.04 ns in ``quad``, with ``drain_tvalid`` at +0.51 ns or more, and the unknown-value reset test finds no SRAM enable, ``linkN_ready`` or ``drain_tvalid`` unknown or high during a reset in either revision (run record 019). The address, data and mask pins of a macro are not gated, and they can also change late. The kit's SRAM Liberty, at every corner of both macro sizes, applies the setup and hold checks of ``A_ADDR`` only when ``(A_WEN | A_REN) & A_MEN``, those of ``A_DIN`` and ``A_BM`` only when ``A_WEN & A_MEN``, and those of ``A_WEN`` and ``A_REN`` only when ``A_MEN``. Only ``A_MEN`` is checked in every cycle, and the gate holds it low at that edge, so a late address, data or mask pin breaks no check of the macro. On the release 1.5 layouts the same paths read -0.53 and -1.31 ns at an SRAM enable and -1.57 and -2.35 ns at ``link3_ready`` in the base, and +1.02 and +0.24 ns and -1.56 and -2.34 ns in ``quad`` (118 and 130 MHz), with ``drain_tvalid`` at +0.17 and -0.61 ns in the base and +1.00 and +0.22 ns in ``quad``. The gates hold their outputs through all of them, and the ports that the core reset reaches ungated are ``drain_tdata`` bits alone, which ``drain_tvalid`` qualifies (run record 021). On the release 1.6 layouts the same paths read +0.20 and -0.58 ns at an SRAM enable and -1.19 and -1.98 ns at ``link3_ready`` in the base, and +0.51 and -0.27 ns and -1.32 and -2.10 ns in ``quad``, with ``drain_tvalid`` at +0.77 and -0.01 ns in the base and +0.60 and -0.19 ns in ``quad``, and the gates hold their outputs through all of them (run record 024).
    * - P3
      - The AXI4-Lite ready gate, a core register in release 1.1, left the ready outputs one core period less the 6.8 ns output budget, 0.64 ns at 130 MHz. Moved to a bus register that the core reset clears, the outputs are timed in the bus clock, but a core reset that asserts at a core edge between bus edges still drops them within that bus cycle through the clear pin, untimed. A bus register that samples the internal reset closes them one bus edge later than the testbench allows, and sampling the synchronizer's first stage breaks the two-flop synchronizer rule.
      - medium
      - Fixed in release 1.5 in the base layers (run record 021). The AXI4-Lite port and ``ctrl_regs`` take the core reset through a latch on ``clk_bus``, ``u_port_reset`` (the kit's ``sg13g2_dlhq_1``, instantiated in the RTL), which is open while ``clk_bus`` is high. A reset that asserts at a bus edge passes at once and borrows time from the latch, and one that asserts between bus edges waits in the closed latch for the next bus edge. The port reset clears every register of ``ctrl_regs`` and the slave's ready register and gates the three ready outputs as data, so they close on a path of a whole bus period that timing checks, and ``ctrl_regs`` enters reset no earlier. A transfer that completes at the bus edge at which the reset reaches the port is answered with SLVERR at once and never reaches the core, which keeps the testbench's bound of four core cycles from the reset to SLVERR. ``test_mode`` bypasses the latch. The attempt on spare cells (``eco/metal/ready_gate``, not delivered) stays as run record 019 gives it. The integration notes no longer bar host accesses during a core reset.
-     - test=reset_core, test=reset_both, test=reset_access, and ``make bench-random-start`` (row P9). Before the fix, with the clear arcs timed, the path from the core reset through ``u_axil.ready_enable`` to ``axil_wready`` missed setup by 0.97 and 1.76 ns in the base and by 2.20 and 2.98 ns in ``quad`` on release 1.4's changed layouts (118 and 130 MHz, run record 019). ``make port-reset`` on the release 1.5 layouts, at both grades: the latch borrows 1.39 ns in the base and 1.28 ns in ``quad`` of the 7.7 ns that it allows at 130 MHz, and meets hold at its closing edge by 0.15 and 0.11 ns; the ready outputs meet setup through the latch by 5.85 and 7.42 ns in the base (130 and 118 MHz) and hold by 0.42 ns; the recovery and removal checks of the 410 clear pins behind the latch meet by 1.46 ns and 0.31 ns in the base and by 1.79 and 0.36 ns in ``quad`` at 130 MHz. With the clear arcs timed (``make reset-paths``), the ready outputs are reached only from the latch, through its gate, at +5.11 and +6.67 ns in the base and +4.45 and +6.01 ns in ``quad`` (130 and 118 MHz), and no core-reset path through a clear pin reaches them. The unknown-value reset test's ready_p3 check passes on the source and final netlists of both revisions in four reset runs, and release 1.4's source fails it alone in both revisions (run record 021).
+     - test=reset_core, test=reset_both, test=reset_access, and ``make bench-random-start`` (row P9). Before the fix, with the clear arcs timed, the path from the core reset through ``u_axil.ready_enable`` to ``axil_wready`` missed setup by 0.97 and 1.76 ns in the base and by 2.20 and 2.98 ns in ``quad`` on release 1.4's changed layouts (118 and 130 MHz, run record 019). ``make port-reset`` on the release 1.5 layouts, at both grades: the latch borrows 1.39 ns in the base and 1.28 ns in ``quad`` of the 7.7 ns that it allows at 130 MHz, and meets hold at its closing edge by 0.15 and 0.11 ns; the ready outputs meet setup through the latch by 5.85 and 7.42 ns in the base (130 and 118 MHz) and hold by 0.42 ns; the recovery and removal checks of the 410 clear pins behind the latch meet by 1.46 ns and 0.31 ns in the base and by 1.79 and 0.36 ns in ``quad`` at 130 MHz. With the clear arcs timed (``make reset-paths``), the ready outputs are reached only from the latch, through its gate, at +5.11 and +6.67 ns in the base and +4.45 and +6.01 ns in ``quad`` (130 and 118 MHz), and no core-reset path through a clear pin reaches them. The unknown-value reset test's ready_p3 check passes on the source and final netlists of both revisions in four reset runs, and release 1.4's source fails it alone in both revisions (run record 021). On the release 1.6 layouts the latch borrows 1.75 ns in the base and 1.10 ns in ``quad``, meets hold at its closing edge by 0.23 and 0.06 ns, and the recovery and removal of the 410 clear pins behind it meet by 0.50 and 0.42 ns in the base and 1.11 and 0.28 ns in ``quad`` at 130 MHz; the ready outputs are reached only from the latch, at +4.82 and +6.39 ns in the base and +5.35 and +6.91 ns in ``quad`` (130 and 118 MHz), and no core-reset path through a clear pin reaches them (run record 024).
    * - P4
      - A bus reset that asserts while a write is in flight clears the AXI4-Lite slave's access registers (``access_req``, ``access_addr``, ``access_wdata``) through their clear pins at times that differ by register and fall anywhere in the core cycle. The command registers of ``ctrl_regs`` (``cmd_flush``, ``cmd_clear_image``, ``cmd_clear_last``, ``counters_clear``) decode those registers on the core clock, and with the clear arcs timed their setup misses at 130 MHz (run record 013). A decode that sees ``access_req`` still high with a half-cleared address can start a command that the host never wrote.
      - medium
      - Fixed in release 1.4 by a change in the metal layers of both revisions (``eco/metal/reset_gates``, run record 019). The synchronized bus reset is carried from a leaf of its tree beside the slave to ``u_regs`` over spare buffers, and reaches each register that a request can start at the register's own input. Each command register takes D AND the bus reset, ``host_req`` takes D AND (the bus reset OR ``host_req``), so that a request already raised completes, and the access state goes from IDLE or DONE to IDLE. The clock gate of the access fields (``access_error``, the settings, the table request fields and ``access_rdata``) stays closed unless the core reset is asserted, so ``access_error`` is held by its clock and not by a gate at its data pin. From the first core edge after the bus reset asserts none of them can change but as the gate allows, on bus-to-core paths of one core period that sign-off times. The change takes 23 spares in the base and 21 in ``quad``.
-     - test=reset_access under the unknown-value reset test: release 1.3's source fails its command check in both revisions (42 failures in the base and 168 in ``quad``, with ``cmd_flush`` and, in ``quad``, the other command registers unknown after a bus reset), and the changed source and final netlists of both revisions pass it. On the changed layouts ``make metal-eco-reset-paths`` finds the command registers, the state bits, ``host_req`` and the access clock gate gated, and the bus reset's own paths to the gates meet by 2.0 ns or more at 130 MHz (run record 019). Sign-off times those paths and passes the changed layouts of both revisions at both grades (run record 020). The late paths through the clear pins still reach the gates' other inputs, at -0.60 ns in the base and -1.87 ns in ``quad`` at 130 MHz, and the gates hold them off. Release 1.5 holds the change in the source, where synthesis builds it from the kit's cells. On its layouts the bus reset's late paths through the clear pins reach the gated registers' other inputs at -1.16 and -1.95 ns in the base and -1.64 and -2.42 ns in ``quad`` (118 and 130 MHz), and the gates hold them off. The bus reset's path to the access clock gate meets by 1.75 and 0.96 ns in the base and 1.41 and 0.63 ns in ``quad`` (run record 021).
+     - test=reset_access under the unknown-value reset test: release 1.3's source fails its command check in both revisions (42 failures in the base and 168 in ``quad``, with ``cmd_flush`` and, in ``quad``, the other command registers unknown after a bus reset), and the changed source and final netlists of both revisions pass it. On the changed layouts ``make metal-eco-reset-paths`` finds the command registers, the state bits, ``host_req`` and the access clock gate gated, and the bus reset's own paths to the gates meet by 2.0 ns or more at 130 MHz (run record 019). Sign-off times those paths and passes the changed layouts of both revisions at both grades (run record 020). The late paths through the clear pins still reach the gates' other inputs, at -0.60 ns in the base and -1.87 ns in ``quad`` at 130 MHz, and the gates hold them off. Release 1.5 holds the change in the source, where synthesis builds it from the kit's cells. On its layouts the bus reset's late paths through the clear pins reach the gated registers' other inputs at -1.16 and -1.95 ns in the base and -1.64 and -2.42 ns in ``quad`` (118 and 130 MHz), and the gates hold them off. The bus reset's path to the access clock gate meets by 1.75 and 0.96 ns in the base and 1.41 and 0.63 ns in ``quad`` (run record 021). On the release 1.6 layouts the late paths reach the gated registers' other inputs at -0.42 and -1.20 ns in the base and -1.38 and -2.16 ns in ``quad``, the gates hold them off, and the path to the access clock gate meets by 1.99 and 1.20 ns in the base and 1.26 and 0.48 ns in ``quad`` (run record 024).
    * - P5
      - A table write or read whose ``access_req`` rises at the bus edge at which the bus reset asserts, with the first form of the P4 change, which gated only the command registers, ``access_error`` and the raising of ``host_req``. The core can still see the request at the next core edge and moves to ACCESS_TABLE, while ``host_req`` is held at 0. ACCESS_TABLE is left only on an acknowledge, which needs the request, so ``access_busy`` stays high and the slave never raises a ready again until a core reset. Without the change the row's table write lands.
      - high

@@ -251,6 +251,8 @@ A release takes the place of the earlier one in the chip when its outline, pins,
 
 Release 1.5 replaces release 1.4's changed layouts in both revisions (run record 022). Outline, pins, abstract, obstructions, macro places, grid and the 508 model pins with their 990 arcs at each corner are equal, and the 492 spare cells and 205 tie cells stand at the same places with the same masters; the 23 spares of the base and 21 of ``quad`` that release 1.4's change took are free again, because the source holds that change. The scan outputs follow chains stitched anew, and ``scan_out[4]`` of the base changes most, by +1.71 ns at the slow corner, in shift mode alone. Of the functional arcs the largest changes are those of the port reset: the ready outputs' arcs from ``clk_bus`` are up to 1.30 ns later at the slow corner (4.89 against 3.59 ns at light load), within the 6.8 ns output budget, and the minimum period of ``clk_bus`` rises from 3.52 to 5.16 ns in the base and from 3.54 to 5.74 ns in ``quad`` at the slow corner, far below the bus period. ``make dropin-arcs`` lists the largest change of every port at every corner.
 
+Release 1.6 replaces release 1.5's layouts in both revisions (run record 024). Outline, pins, abstract, obstructions, macro places, grid and the 508 model pins with their 990 arcs at each corner are equal, and the 492 spare cells and 205 tie cells stand at the same places with the same masters. The memory clocks and the register trees were built again, so the arcs' values changed: the largest change at the slow corner is -1.13 ns in the base (the setup constraint of ``link1_data[12]``) and -1.04 ns in ``quad`` (``link3_ready``'s clock-to-output), and the largest increase +0.73 ns in the base and +0.62 ns in ``quad``, both the clock-to-output of a ``drain_tdata`` bit at 23 fF (``drain_tdata[2]``, 3.50 to 4.24 ns, and ``drain_tdata[63]``, 4.00 to 4.62 ns), which the sign-off of each grade meets against the 3.4 ns budget from the mean arrival. The chip's mean register arrival moved by at most 21 ps (``clk_bus`` at the slow corner, 2.917 against 2.896 ns, and ``clk_core`` at the fast corner, 1.264 against 1.284 ns), so a chip balanced for release 1.5 must allow for that or balance again.
+
 
 Duties of the host
 ------------------
