@@ -556,7 +556,7 @@ Wire from ``A_DOUT`` to the register at the pins                  -0.05    -0.05
 Slack (estimate)                                                  1.66     0.88
 ================================================================= ======== ========
 
-The image macros lead by about 0.5 ns more and gain that much. The read registers' own placement and wire took up to 0.7 ns of the 130 MHz estimate in ``quad`` (run record 022), which the lower end of the table window covers. The lead costs the paths into the macros the same time. For the address and controls of an image macro, 7.692 - 1.70 - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-Q with derate - 0.2 clock derate leaves about 4.1 ns for logic and wire, which is ample for registered addresses.
+The image macros lead by about 0.5 ns more and gain that much. In ``quad`` the matrix read measured +0.16 ns at 130 MHz with a slow lead of 1.13 ns (run record 022), about 0.7 ns below this estimate, from the read registers' own placement and wire; the lower end of the table window keeps that read above +0.1 ns. The lead costs the paths into the macros the same time. For the address and controls of an image macro, 7.692 - 1.70 - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-Q with derate - 0.2 clock derate leaves about 4.1 ns for logic and wire, which is ample for registered addresses.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~

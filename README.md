@@ -6,7 +6,7 @@ The projector (`dap_projector`) builds element images of a scanning X-ray fluore
 
 The picture is the routed base layout of release 1.6, with the spare cells in white (`make layout`); doc/images/layout_quad.png is revision `quad`, and doc/images/layout_eco.png and layout_eco_quad.png show release 1.4's metal-only change on release 1.3's layouts. The notch in the northeast is left empty for the chip's encoder and timing block.
 
-This is release 1.6, the commit that adds runs/024-release.rst: the next tapeout of all layers of both revisions, with no change of function. The source is release 1.5's. The memory clock is planned so that hold repair at the macros no longer depends on a few picoseconds of routing, and the registers that take or drive a port are held near the mean clock arrival from which the port budgets count (doc/plan.rst, "Memory clock plan" and "Port register window", runs/023-memory-clock.rst). The chip receives the release 1.6 layouts of both revisions, each a drop-in replacement for release 1.5's layout of its revision: the same outline, pins, abstract, obstructions, macro places, power grid, spare places and timing-model pins and arcs, with new cell places and clock trees. All four configurations are signed off: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 5ea4504, beside the locked limits, ended in `SIGNOFF PASS` for each revision at each grade, with every project check passing, `make clock-plan` among them, and `signoff run --release` on each of the four did too (runs/024-release.rst). The release commit differs from 5ea4504 in documents, the two layout pictures, `runs/signoff.csv`, which that run wrote, the integration figures, which `make integration-figures` wrote from that run, the power groups script (`flow/power_groups.py`) and the lead trial's last step in the Makefile, none of which `make signoff` calls.
+This is release 1.6, the commit that adds runs/024-release.rst: the next tapeout of all layers of both revisions, with no change of function. The source is release 1.5's. The memory clock is planned so that hold repair at the macros no longer depends on a few picoseconds of routing, and the registers that take or drive a port are held near the mean clock arrival from which the port budgets count (doc/plan.rst, "Memory clock plan" and "Port register window", runs/023-memory-clock.rst). The chip receives the release 1.6 layouts of both revisions, each a drop-in replacement for release 1.5's layout of its revision: the same outline, pins, abstract, obstructions, macro places, power grid, spare places and timing-model pins and arcs, with new cell places and clock trees. All four configurations are signed off: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 5ea4504, beside the locked limits, ended in `SIGNOFF PASS` for each revision at each grade, with every project check passing, `make clock-plan` among them, and `signoff run --release` on each of the four did too (runs/024-release.rst). The release commit differs from 5ea4504 in documents, the two layout pictures, `runs/signoff.csv`, which that run wrote, the integration figures, which `make integration-figures` wrote from that run and the power groups script (`flow/power_groups.py`), none of which `make signoff` calls.
 
 ## Releases
 
@@ -119,10 +119,12 @@ Closed in release 1.6:
 - Drop-in: against the views and final DEFs of release 1.5, both revisions' outline, pins, abstract, obstructions, timing-model pins and 990 arcs at each corner, macro places, grid and the 492 spare and 205 tie cells are equal (`make dropin-compare`, `make dropin-spares`). The largest arc changes are -1.13 ns (base, `link1_data[12]` setup) and -1.04 ns (`quad`, `link3_ready`) at the slow corner, and the largest increases +0.73 ns (base, `drain_tdata[2]`) and +0.62 ns (`quad`, `drain_tdata[63]`), the clock-to-output of a drain bit; `make dropin-arcs` gives every port at every corner. The chip's mean register arrival moved by at most 21 ps against release 1.5's (`clk_bus` slow +0.021 ns, `clk_core` fast -0.020 ns), and the revisions agree within 34 ps (`make clock-agreement`). doc/integration.rst, "Drop-in against an earlier release", gives these for the chip team.
 - Power groups: `flow/power_groups.py` classes the port reset latch of release 1.5, on which it stopped.
 - Design review rows P2 to P4 carry the reset path figures of the release 1.6 layouts (`make reset-paths`, `make port-reset`).
+- CI (`make test`) passed with an empty HOME in a clean checkout of commit ecc93fa (whose tree differs from the release commit only in documents: the README, one sentence of the plan and the run records) in 742 s.
 
 Open or not run:
 
 - The lead trial was laid out and classed but not signed off; it is not delivered.
+- The metal-only change stage was not qualified again on the release 1.6 layouts (`make eco-trial` was not run); the spares stand where they stood in release 1.5, on whose layouts it was last run.
 - The register trees' leveling of branches after routing acts only where the latest branch lies within 0.10 ns of the mean, and the lift of a late group of port registers only where its upper net's driver stands within 150 um. Neither was needed by the delivered layouts' port registers beyond what is listed in runs/023-memory-clock.rst, and a layout whose tree routes further apart would fail `make clock-plan` rather than pass.
 - The memory leads at the slow corner follow from the padding cells' choice and moved by 0.2 ns between the delivered base and the lead trial; the plan's slow windows are checked, not set.
 - The unknown-value reset test never makes `quad`'s `s9_stamp` unknown, so it is not shown harmless, and `u_merge.slot_*`, `quad`'s `weight_q` and the bus reset's late `u_regs` fields cannot be made unknown, because a timed reset path shuts their clock gate first.
