@@ -159,7 +159,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$unplaced == 0}] placement "$unplaced instances unplaced"
-verdict [expr {[llength $macros] == 14}] macros "[llength $macros] memories, 14 planned"
+verdict [expr {[llength $macros] == [llength $macro_slots]}] macros "[llength $macros] memories, [llength $macro_slots] planned"
 
 set keep_outs {}
 set keep_out_faults {}
@@ -230,8 +230,11 @@ foreach macro $macros {
   if {$orient ne "MX"} {
     continue
   }
+  # the nearest memory above, or else the edge of the core above: a mirrored memory above turns its back,
+  # so the pins then face an open channel up to it, as they do up to the core's edge
   set facing ""
-  set gap 1e9
+  set top [expr {$x0 < $inner_x - $die_margin_x ? $die_y1 - $die_margin_y : $inner_y - $die_margin_y}]
+  set gap [expr {$top - $y1}]
   foreach other $macros {
     lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
     if {$other ne $macro && $ox0 < $x1 && $x0 < $ox1 && $oy0 >= $y1 && $oy0 - $y1 < $gap} {
@@ -240,8 +243,9 @@ foreach macro $macros {
     }
   }
   set least [expr {$unit eq "image" ? $least_image_channel : $least_west_channel}]
-  if {$facing eq "" || [$facing getOrient] ne "R0" || $gap < $least} {
-    lappend arrangement_faults "$name faces no R0 memory across a channel of $least um"
+  if {$gap < $least} {
+    lappend arrangement_faults [format "%s faces %s across %.1f um, less than %.0f um" $name \
+      [expr {$facing eq "" ? "the core's edge" : [$facing getName]}] $gap $least]
   }
 }
 set lowest_west ""
@@ -255,7 +259,7 @@ if {$lowest_west ne "" && ![string match *matrix* [$lowest_west getName]]} {
   lappend arrangement_faults "the lowest memory of the west arm is [$lowest_west getName], not a matrix"
 }
 verdict [expr {[llength $arrangement_faults] == 0}] orientation [expr {[llength $arrangement_faults] ? \
-  [join [lrange $arrangement_faults 0 3] "; "] : "images in the south arm, tables in the west, each pair facing across its channel"}]
+  [join [lrange $arrangement_faults 0 3] "; "] : "images in the south arm, tables in the west, each memory's pins facing a channel"}]
 
 # pins by interface: edge, layer and reach from the inner corner
 set interfaces {

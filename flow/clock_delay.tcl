@@ -136,9 +136,13 @@ proc pin_arrival {pin corner} {
 proc delay_tree {root_pin measure targets} {
   set probe [get_full_name [get_pins -of_objects [get_cells -of_objects [get_pins $root_pin]] -filter "direction == output"]]
   set aims {}
+  set before {}
   dict for {corner target} $targets {
-    dict set aims $corner [expr {$target - [uplevel #0 "$measure $corner"] + [pin_arrival $probe $corner]}]
+    set measured [uplevel #0 "$measure $corner"]
+    lappend before [format "%s %.3f (target %.3f)" $corner $measured $target]
+    dict set aims $corner [expr {$target - $measured + [pin_arrival $probe $corner]}]
   }
+  puts "delay tree $root_pin before its delay cells: [join $before {, }]"
   lassign $aims first first_aim
   set pin $root_pin
   while {$first_aim - [pin_arrival $probe $first] > 0.45} {

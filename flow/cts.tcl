@@ -35,8 +35,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $tree_cells -sink_cluster
 # 420 um, to the middle of the table macros and to u_last's row, where the tree builder starts the
 # rest. Built by the tree builder from the port, these trees crossed the south arm's macro rows: their
 # wires routed round them, and the trees came out up to 0.15 ns later at the fast corner than
-# estimated (run record 023)
-set memory_trunks {image {} table {420 840 1260 1680} last {420 840 1260 1680 2100}}
+# estimated (run record 023). The heights are the plan's (flow/plan.tcl)
 proc memory_trunk {root kind} {
   set ys [dict get $::memory_trunks $kind]
   if {![llength $ys]} {

@@ -1,4 +1,10 @@
-# arrangement of the outline, in microns
+# arrangement of the outline, in microns. The layout plan is the 16-element block of both revisions
+# (base), or the derivative of 12 elements (e12), which has an outline of its own (doc/plan.rst,
+# "Derivative of 12 elements")
+set layout_plan [expr {[info exists ::env(LAYOUT_PLAN)] ? $::env(LAYOUT_PLAN) : "base"}]
+if {$layout_plan ni {base e12}} {
+  error "unknown layout plan $layout_plan"
+}
 set keep_out 10.0
 set die_margin_x 10.08
 set die_margin_y 11.34
@@ -9,6 +15,29 @@ set east_strip 150.0
 set image_channel 130.0
 set matrix_channel 60.0
 set calib_channel 70.0
+set least_channel 40.0
+if {$layout_plan eq "e12"} {
+  # the table column moves 30 um east, so that the link FIFOs and merge keep the base's density in
+  # their fence on a shorter west arm
+  set corridor 170.0
+}
+
+# rows of macros, bottom up, each with the gap above it, and the channels that pins face, as
+# {row gap}: the image rows of the south arm in two columns, the table rows of the west arm
+if {$layout_plan eq "base"} {
+  set image_gaps [list $image_channel [expr {2 * $keep_out}] $image_channel $keep_out]
+  set table_gaps [list $matrix_channel [expr {2 * $keep_out}] $matrix_channel [expr {2 * $keep_out}] $calib_channel $keep_out]
+  set image_channels [list 0 $image_channel 2 $image_channel]
+  set table_channels [list 0 $matrix_channel 2 $matrix_channel 4 $calib_channel]
+} else {
+  # three image rows: the lone top row faces up into a channel of its own; three matrix rows, the
+  # calibration macro facing the third across the calibration channel, and u_last alone on top,
+  # facing the core's north edge across the least channel
+  set image_gaps [list $image_channel [expr {2 * $keep_out}] $image_channel]
+  set table_gaps [list $matrix_channel [expr {2 * $keep_out}] $calib_channel [expr {2 * $keep_out}] $least_channel]
+  set image_channels [list 0 $image_channel 2 $image_channel]
+  set table_channels [list 0 $matrix_channel 2 $calib_channel 4 $least_channel]
+}
 
 # layers
 set signal_layers Metal2-Metal5
@@ -49,16 +78,16 @@ set narrow_width [expr {[$narrow_master getWidth] / double($dbu)}]
 # rows face in pairs across a channel, the lower one mirrored so that its pins face up
 set south_rows {}
 set y [snap_up [expr {$core_y0 + $keep_out}] $row_height]
-foreach gap [list $image_channel $pair_gap $image_channel $keep_out] {
+foreach gap $image_gaps {
   lappend south_rows $y
   set y [snap_up [expr {$y + $macro_height + $gap}] $row_height]
 }
 set south_top $y
 
-# west arm: matrix pairs at the bottom, then the calibration and last-time pair
+# west arm: matrix pairs at the bottom, then the calibration and last-time macros
 set west_rows {}
 set y [snap_up [expr {$south_top + $keep_out}] $row_height]
-foreach gap [list $matrix_channel $pair_gap $matrix_channel $pair_gap $calib_channel $keep_out] {
+foreach gap $table_gaps {
   lappend west_rows $y
   set y [snap_up [expr {$y + $macro_height + $gap}] $row_height]
 }
@@ -75,7 +104,7 @@ set die_outline [list 0 0 $die_x1 0 $die_x1 $die_south_top $die_notch_x $die_sou
 
 # strips along the west and east edges, fenced for the units the plan puts there; the west
 # fence also takes the room beside the narrow last-time macro
-set last_y [lindex $west_rows 5]
+set last_y [lindex $west_rows end]
 set west_fence [list \
   [list $core_x0 $core_y0 [expr {$image_west_x - $keep_out}] $south_top] \
   [list $core_x0 $south_top [expr {$table_x - $keep_out}] $core_y1] \
@@ -84,15 +113,38 @@ set west_fence [list \
 set east_fence [list [list [expr {$image_east_x + $macro_width + $keep_out}] $core_y0 $core_x1 $south_top]]
 set fenced_units [list west $west_fence {g_link* u_merge*} east $east_fence {u_drain* u_axil*}]
 
-# macro slots: unit, index, x, y, orientation
+# macro slots: unit, index, x, y, orientation. Image macros go by pairs of lanes, one column a pair;
+# the lower row of a facing pair is mirrored so that its pins face up
 set macro_slots {}
-for {set k 0} {$k < 8} {incr k} {
-  set row [expr {2 * ($k / 4) + $k % 2}]
-  set x [expr {($k / 2) % 2 ? $image_east_x : $image_west_x}]
-  lappend macro_slots [list image $k $x [lindex $south_rows $row] [expr {$k % 2 ? "R0" : "MX"}]]
+if {$layout_plan eq "base"} {
+  for {set k 0} {$k < 8} {incr k} {
+    set row [expr {2 * ($k / 4) + $k % 2}]
+    set x [expr {($k / 2) % 2 ? $image_east_x : $image_west_x}]
+    lappend macro_slots [list image $k $x [lindex $south_rows $row] [expr {$k % 2 ? "R0" : "MX"}]]
+  }
+  for {set m 0} {$m < 4} {incr m} {
+    lappend macro_slots [list matrix $m $table_x [lindex $west_rows $m] [expr {$m % 2 ? "R0" : "MX"}]]
+  }
+  lappend macro_slots [list cal {} $table_x [lindex $west_rows 4] MX]
+  lappend macro_slots [list last {} [expr {$table_x + $macro_width - $narrow_width}] $last_y R0]
+} else {
+  # lanes 0 to 3 as in the base; lanes 4 and 5 side by side in the top row, facing up
+  for {set k 0} {$k < 6} {incr k} {
+    set row [expr {$k < 4 ? $k % 2 : 2}]
+    set x [expr {($k < 4 ? ($k / 2) % 2 : $k % 2) ? $image_east_x : $image_west_x}]
+    lappend macro_slots [list image $k $x [lindex $south_rows $row] [expr {$row == 1 ? "R0" : "MX"}]]
+  }
+  for {set m 0} {$m < 3} {incr m} {
+    lappend macro_slots [list matrix $m $table_x [lindex $west_rows $m] [expr {$m % 2 ? "R0" : "MX"}]]
+  }
+  lappend macro_slots [list cal {} $table_x [lindex $west_rows 3] R0]
+  lappend macro_slots [list last {} [expr {$table_x + $macro_width - $narrow_width}] $last_y MX]
 }
-for {set m 0} {$m < 4} {incr m} {
-  lappend macro_slots [list matrix $m $table_x [lindex $west_rows $m] [expr {$m % 2 ? "R0" : "MX"}]]
+
+# trunks of the table and last-time clock trees: buffer heights up the column gap, every 420 um to the
+# middle of the table macros and to u_last's row (flow/cts.tcl)
+if {$layout_plan eq "base"} {
+  set memory_trunks {image {} table {420 840 1260 1680} last {420 840 1260 1680 2100}}
+} else {
+  set memory_trunks {image {} table {420 840 1260} last {420 840 1260 1680}}
 }
-lappend macro_slots [list cal {} $table_x [lindex $west_rows 4] MX]
-lappend macro_slots [list last {} [expr {$table_x + $macro_width - $narrow_width}] $last_y R0]
