@@ -81,6 +81,20 @@ define signoff_grades
 	  test $$first_status -eq 0 && test $$second_status -eq 0
 endef
 
+# six configurations side by side, three threads each: configuration and arguments, then folder, six times
+define signoff_six
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(2).log $(4).log $(6).log $(8).log $(10).log $(12).log
+	@status=0; pids=""; \
+	  for entry in "$(1):$(2)" "$(3):$(4)" "$(5):$(6)" "$(7):$(8)" "$(9):$(10)" "$(11):$(12)"; do \
+	    config=$${entry%%:*}; folder=$${entry#*:}; \
+	    signoff run $$config -j 3 --out $$folder $(SIGNOFF_ARGS) > $$folder.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for job in $$pids; do wait $$job || status=1; done; \
+	  tail -q -n 1 $(2).log $(4).log $(6).log $(8).log $(10).log $(12).log; \
+	  test $$status -eq 0
+endef
+
 # four configurations side by side, four threads each: configuration and arguments, then folder, four times
 define signoff_four
 	@mkdir -p $(BUILD)/signoff
@@ -95,12 +109,15 @@ define signoff_four
 	  test $$status -eq 0
 endef
 
-# the quad configurations name the patched source, so their design check follows the patch
-signoff-quick: quad-rtl
+# the quad and e12 configurations name the copied source, so their design checks follow the copy; the
+# derivative's bench runs at 12 elements, which the testbench reads from the ID register
+signoff-quick: quad-rtl e12-rtl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/quick
 	signoff run $(SIGNOFF_130_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/quick_130
 	signoff run $(QUAD_CONFIG) --only lock,design -j 4 --out $(BUILD)/signoff/quick_quad
 	signoff run $(QUAD_130_CONFIG) --only lock,design -j 4 --out $(BUILD)/signoff/quick_quad_130
+	signoff run $(E12_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/quick_e12
+	signoff run $(E12_130_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/quick_e12_130
 
 early:
 	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF, the layout stages define none yet" >&2; exit 1; }
@@ -177,6 +194,89 @@ quad-early: quad-rtl
 clean::
 	rm -rf $(QUAD_DIR) $(QUAD_LAYOUT_DIR)
 
+# derivative e12: the base revision built for 12 elements, which the specification accepts (12 to 16), in an
+# outline, floorplan, clock, grid, chains and spares of its own (doc/plan.rst, "Derivative of 12 elements").
+# The source is the base's with only the top's element count set, copied into build/e12/rtl
+E12_ELEMENTS := 12
+E12_DIR := $(BUILD)/e12
+E12_LAYOUT_DIR := $(BUILD)/layout_e12
+# the derivative goes into a chip of its own, so its clock insertion is its own (doc/plan.rst)
+E12_INSERTION_SLOW := 2.72
+E12_INSERTION_FAST := 1.22
+E12_CONFIG := signoff/$(TOP)_e12.toml
+E12_130_CONFIG := signoff/$(TOP)_e12_130.toml
+E12_RTL_FILES := $(patsubst rtl/%,$(E12_DIR)/rtl/%,$(DESIGN_FILES))
+E12_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(E12_DIR)/synth LAYOUT_DIR=$(E12_LAYOUT_DIR) \
+  EQ_DIR=$(E12_DIR)/eq BENCH_DIR=$(E12_DIR)/bench DFT_DIR=$(E12_DIR)/dft RTL_FILES="$(E12_RTL_FILES)" \
+  SIGNOFF_CONFIG=$(E12_CONFIG) POWER_SIGNOFF_DIR=$(BUILD)/signoff/e12 LAYOUT_PLAN=e12 LAYOUT_PIN_DEF= \
+  LAYOUT_INSERTION_SLOW=$(E12_INSERTION_SLOW) LAYOUT_INSERTION_FAST=$(E12_INSERTION_FAST)
+
+# the top's default element count is the only change, and exactly one line must take it
+$(E12_DIR)/rtl.done: $(wildcard rtl/*)
+	rm -rf $(E12_DIR)/rtl $@
+	mkdir -p $(E12_DIR)/rtl
+	cp -p rtl/* $(E12_DIR)/rtl/
+	sed -i 's/^\(  parameter int NUM_ELEMENTS = \)16$$/\1$(E12_ELEMENTS)/' $(E12_DIR)/rtl/$(TOP).sv
+	test "$$(diff rtl/$(TOP).sv $(E12_DIR)/rtl/$(TOP).sv | grep -c '^>')" -eq 1
+	grep -qx '  parameter int NUM_ELEMENTS = $(E12_ELEMENTS)' $(E12_DIR)/rtl/$(TOP).sv
+	touch $@
+
+.PHONY: e12-rtl e12-synth e12-layout e12-checks e12-signoff e12-early
+e12-rtl: $(E12_DIR)/rtl.done
+
+# any other phony target of the derivative, such as e12-do-layout-report
+e12-do-%: e12-rtl
+	$(E12_MAKE) $*
+
+e12-synth: e12-rtl
+	$(E12_MAKE) synth
+
+e12-layout: e12-synth
+	$(E12_MAKE) layout
+
+# the project's own checks on the derivative's netlists
+e12-checks: e12-layout
+	$(E12_MAKE) four-state four-state-final floorplan-check scan-sim scan-sim-final eq eq-final
+
+# the project's checks of make signoff on the derivative, each with its damaged inputs where it has them, and
+# the tables of hold cells, setup paths and reset paths by class
+.PHONY: e12-signoff-checks e12-power-groups
+e12-signoff-checks: e12-layout signoff/power_sources_e12.toml
+	$(MAKE) --no-print-directory e12-checks
+	$(E12_MAKE) floorplan-check-faults
+	$(E12_MAKE) port-reset port-reset-fault
+	$(E12_MAKE) clock-plan clock-plan-fault
+	for run in $(RESET_X_RUNS); do \
+	  $(MAKE) --no-print-directory reset-x RESET_X_REVISION=e12 RESET_X_ARGS=+test=$$run \
+	  && $(MAKE) --no-print-directory reset-x RESET_X_REVISION=e12 RESET_X_DESIGN=netlist \
+	    RESET_X_ARGS=+test=$$run || exit 1; \
+	done
+	$(MAKE) --no-print-directory reset-x-fault RESET_X_REVISION=e12
+	$(E12_MAKE) hold-classes path-classes reset-paths
+
+# power by group at each grade, from the sign-off runs of the derivative
+e12-power-groups:
+	$(E12_MAKE) power-groups POWER_SIGNOFF_DIR=$(BUILD)/signoff/e12 POWER_GROUPS_FILE=$(E12_LAYOUT_DIR)/power_groups.rst
+	$(E12_MAKE) power-groups POWER_SIGNOFF_DIR=$(BUILD)/signoff/e12_130 POWER_GROUPS_FILE=$(E12_LAYOUT_DIR)/power_groups_130.rst
+
+# both grades of the derivative's layout
+e12-signoff: e12-layout signoff/power_sources_e12.toml
+	$(call signoff_grades,$(E12_CONFIG),$(E12_130_CONFIG),$(BUILD)/signoff/e12,$(BUILD)/signoff/e12_130)
+
+# the placed derivative against both grades' constraints
+e12-early: e12-rtl
+	$(E12_MAKE) $(E12_LAYOUT_DIR)/9_detail_place.def
+	signoff run $(E12_CONFIG) --early $(E12_LAYOUT_DIR)/9_detail_place.def --out $(BUILD)/signoff/early_e12
+	signoff run $(E12_130_CONFIG) --early $(E12_LAYOUT_DIR)/9_detail_place.def --out $(BUILD)/signoff/early_e12_130
+
+# supply feed points of the derivative follow its own routed grid
+signoff/power_sources_e12.toml: $(E12_LAYOUT_DIR)/final.def signoff/power_sources.py
+	python3 signoff/power_sources.py $< > $@.new
+	mv $@.new $@
+
+clean::
+	rm -rf $(E12_DIR) $(E12_LAYOUT_DIR)
+
 # metal-only changes on the routed database of either revision
 include flow/metal_eco.mk
 
@@ -219,8 +319,8 @@ reset-x-quick:
 TRIAL_ECO := flush_gate
 
 .PHONY: eco-trial
-eco-trial: layout quad-layout
-	for revision in base quad; do \
+eco-trial: layout quad-layout e12-layout
+	for revision in base quad e12; do \
 	  $(MAKE) --no-print-directory ECO=$(TRIAL_ECO) ECO_REVISION=$$revision metal-eco metal-eco-base-layers \
 	    metal-eco-timing metal-eco-eq || exit 1; \
 	done
@@ -283,8 +383,11 @@ signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-stat
 	$(MAKE) --no-print-directory clock-plan clock-plan-fault
 	$(MAKE) --no-print-directory quad-do-clock-plan
 	$(MAKE) --no-print-directory reset-x-checks
-	$(call signoff_four,$(SIGNOFF_CONFIG),$(BUILD)/signoff/$(TOP),$(SIGNOFF_130_CONFIG),$(BUILD)/signoff/$(TOP)_130, \
-	  $(QUAD_CONFIG),$(BUILD)/signoff/quad,$(QUAD_130_CONFIG),$(BUILD)/signoff/quad_130)
+	$(MAKE) --no-print-directory e12-signoff-checks
+	$(call signoff_six,$(SIGNOFF_CONFIG),$(BUILD)/signoff/$(TOP),$(SIGNOFF_130_CONFIG),$(BUILD)/signoff/$(TOP)_130, \
+	  $(QUAD_CONFIG),$(BUILD)/signoff/quad,$(QUAD_130_CONFIG),$(BUILD)/signoff/quad_130, \
+	  $(E12_CONFIG),$(BUILD)/signoff/e12,$(E12_130_CONFIG),$(BUILD)/signoff/e12_130)
+	$(MAKE) --no-print-directory e12-power-groups
 
 clean::
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR)

@@ -20,7 +20,10 @@ HANDOFF_SIGNOFF_base := $(TOP) $(TOP)_130
 HANDOFF_SIGNOFF_quad := quad quad_130
 HANDOFF_RUNS_base := $(TOP) $(TOP)_130
 HANDOFF_RUNS_quad := $(TOP)_quad $(TOP)_quad_130
-HANDOFF_LAYOUTS := layout quad-layout
+HANDOFF_LAYOUT_e12 := $(BUILD)/layout_e12
+HANDOFF_SIGNOFF_e12 := e12 e12_130
+HANDOFF_RUNS_e12 := $(TOP)_e12 $(TOP)_e12_130
+HANDOFF_LAYOUTS := layout quad-layout e12-layout
 else
 $(error HANDOFF_SOURCE is eco or release, not $(HANDOFF_SOURCE))
 endif
@@ -30,12 +33,13 @@ endif
 HANDOFF_MAKE_base = $(MAKE) --no-print-directory LAYOUT_DIR=$(HANDOFF_LAYOUT_base) HANDOFF_NAME=$(TOP) ECO=
 HANDOFF_MAKE_quad = $(if $(filter release,$(HANDOFF_SOURCE)),$(QUAD_MAKE),$(MAKE) --no-print-directory \
   LAYOUT_DIR=$(HANDOFF_LAYOUT_quad)) HANDOFF_NAME=$(TOP)_quad ECO=
+HANDOFF_MAKE_e12 = $(E12_MAKE) HANDOFF_NAME=$(TOP)_e12 ECO=
 
 # hand-off views: the timing model of each corner is written in a session of its own, from
 # constraints without the driving cells, which the model would otherwise count into every arc.
 # The models hold no clock period, so the one set written at the layout's period serves both speed grades
 HANDOFF_NAME ?= dap_projector
-HANDOFF_REVISION = $(if $(filter $(TOP)_quad,$(HANDOFF_NAME)),quad,base)
+HANDOFF_REVISION = $(if $(filter $(TOP)_quad,$(HANDOFF_NAME)),quad,$(if $(filter $(TOP)_e12,$(HANDOFF_NAME)),e12,base))
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_NAME)
 HANDOFF_CORNERS := slow_1p08V_125C:final_slow typ_1p20V_25C:final fast_1p32V_m40C:final_fast
 
@@ -49,7 +53,8 @@ HANDOFF_GRADE_NUMBERS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$
 HANDOFF_GRADE_CONFIGS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry))))
 HANDOFF_GRADE_RUNS = $(foreach entry,$(HANDOFF_GRADES),$(word 1,$(subst :, ,$(entry))):$(word 3,$(subst :, ,$(entry))))
 
-# views and checks of both revisions
+# views and checks of both revisions, and of the derivative of a release, which has its own outline and is
+# compared with neither
 .PHONY: handoff handoff-source
 handoff: $(HANDOFF_LAYOUTS)
 	$(HANDOFF_MAKE_base) handoff-views
@@ -59,6 +64,12 @@ handoff: $(HANDOFF_LAYOUTS)
 	$(HANDOFF_MAKE_base) handoff-compare
 	$(HANDOFF_MAKE_base) handoff-model
 	$(HANDOFF_MAKE_quad) handoff-model
+ifeq ($(HANDOFF_SOURCE),release)
+	$(HANDOFF_MAKE_e12) handoff-views
+	$(HANDOFF_MAKE_e12) handoff-check-fault
+	$(HANDOFF_MAKE_e12) handoff-constraints-fault
+	$(HANDOFF_MAKE_e12) handoff-model
+endif
 
 # both revisions must clock their registers alike, so that a chip takes either one. The changed layouts are also
 # set against the layouts that the change was made on, for the chip's mean register arrival of each clock, and the
@@ -545,3 +556,37 @@ dropin-arcs: flow/arc_change.py flow/liberty.py
 	awk '!done && /^[ \t]*values\("[^"]*,[^"]*"/ { sub(/,[^,"]*"/, "\""); done = 1 } 1' \
 	  $(HANDOFF_BASE_VIEWS)/$(TOP)_$(HANDOFF_ARC_CORNER).lib > $(DROPIN_ARCS_DIR)/cut_row/$(TOP)_$(HANDOFF_ARC_CORNER).lib
 	$(call dropin_arcs_damaged,cut_row,read: .* values in)
+
+# line by line, each revision's final DEF and netlist against the earlier release's, for a release that builds the
+# earlier layouts again unchanged. It fails on any line that differs, as the base DEF against a copy of itself with one
+# component moved by one site must show
+DROPIN_FILES_DIR = $(HANDOFF_COMPARE_DIR)/dropin_files
+# earlier file, this file, name
+define dropin_same_file
+	@diff $(1) $(2) > $(DROPIN_FILES_DIR)/$(3).diff; status=$$?; \
+	  lines=$$(grep -c '^[<>]' $(DROPIN_FILES_DIR)/$(3).diff); \
+	  echo "drop-in files $(3): $$(wc -l < $(2)) lines, $$lines lines differ"; \
+	  test $$status -eq 0
+endef
+
+.PHONY: dropin-files
+dropin-files:
+	@test -n "$(DROPIN_BUILD)" || { echo "$@: set DROPIN_BUILD to the earlier release's build folder" >&2; exit 1; }
+	@rm -rf $(DROPIN_FILES_DIR)
+	@mkdir -p $(DROPIN_FILES_DIR)
+	$(call dropin_same_file,$(DROPIN_LAYOUT_base)/final.def,$(HANDOFF_LAYOUT_base)/final.def,base_def)
+	$(call dropin_same_file,$(DROPIN_LAYOUT_base)/final.v,$(HANDOFF_LAYOUT_base)/final.v,base_netlist)
+	$(call dropin_same_file,$(DROPIN_LAYOUT_quad)/final.def,$(HANDOFF_LAYOUT_quad)/final.def,quad_def)
+	$(call dropin_same_file,$(DROPIN_LAYOUT_quad)/final.v,$(HANDOFF_LAYOUT_quad)/final.v,quad_netlist)
+	@awk '/^COMPONENTS /{ inside = 1 } /^END COMPONENTS/{ inside = 0 } \
+	  inside && !moved && $$1 == "-" && $$5 == "PLACED" { $$7 += 480; moved = 1 } 1' \
+	  $(HANDOFF_LAYOUT_base)/final.def > $(DROPIN_FILES_DIR)/moved_cell.def
+	@! $(MAKE) --no-print-directory dropin-same-file DROPIN_SAME_BEFORE=$(HANDOFF_LAYOUT_base)/final.def \
+	  DROPIN_SAME_AFTER=$(DROPIN_FILES_DIR)/moved_cell.def DROPIN_SAME_NAME=moved_cell \
+	  || { echo "drop-in files: a DEF with one cell moved was taken as equal"; exit 1; }
+	@echo "drop-in files moved_cell: failed, as it must"
+	@rm $(DROPIN_FILES_DIR)/moved_cell.def
+
+.PHONY: dropin-same-file
+dropin-same-file:
+	$(call dropin_same_file,$(DROPIN_SAME_BEFORE),$(DROPIN_SAME_AFTER),$(DROPIN_SAME_NAME))

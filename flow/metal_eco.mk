@@ -1,4 +1,4 @@
-# metal-only change on the routed database of either revision (ECO_REVISION base or quad). The source change
+# metal-only change on the routed database of either revision or the derivative (ECO_REVISION base, quad or e12). The source change
 # is eco/metal/NAME.patch, applied to a copy of the revision's source, and the gates that implement it on spare
 # cells are eco/metal/NAME.gates. Revision quad's layout is read as it stands, so build it first
 ECO ?=
@@ -62,7 +62,7 @@ metal-eco metal-eco-synth metal-eco-timing metal-eco-eq metal-eco-base-layers me
 else
 
 # one source patch serves both revisions; the gates and the build folder are the revision's own
-ECO_NAME := $(ECO)$(if $(filter quad,$(ECO_REVISION)),_quad)
+ECO_NAME := $(ECO)$(if $(filter quad e12,$(ECO_REVISION)),_$(ECO_REVISION))
 ECO_PATCH ?= eco/metal/$(ECO).patch
 ECO_GATES ?= eco/metal/$(ECO_NAME).gates
 ECO_DIR := $(BUILD)/metal_eco/$(ECO_NAME)
@@ -81,8 +81,19 @@ ECO_BASE_NETLIST := $(QUAD_DIR)/synth/$(TOP).v
 ECO_REVISION_PATCHES := eco/quad.patch
 ECO_DESIGNS := designs/$(TOP)_quad.json designs/$(TOP)_quad_130.json
 ECO_LIMITS := $(TOP)_quad
+else ifeq ($(ECO_REVISION),e12)
+ECO_BASE := $(E12_LAYOUT_DIR)
+ECO_BASE_NETLIST := $(E12_DIR)/synth/$(TOP).v
+ECO_REVISION_PATCHES :=
+ECO_DESIGNS := designs/$(TOP)_e12.json designs/$(TOP)_e12_130.json
+ECO_LIMITS := $(TOP)_e12
+# the derivative's own layout settings, so that its stages' stamps hold
+LAYOUT_PLAN := e12
+LAYOUT_PIN_DEF :=
+LAYOUT_INSERTION_SLOW := $(E12_INSERTION_SLOW)
+LAYOUT_INSERTION_FAST := $(E12_INSERTION_FAST)
 else
-$(error ECO_REVISION is base or quad, not $(ECO_REVISION))
+$(error ECO_REVISION is base, quad or e12, not $(ECO_REVISION))
 endif
 
 # the sub-make synthesizes and proves the patched source; the revision's own layout stages stay as they are
@@ -98,10 +109,11 @@ ECO_ENV = $(LAYOUT_ENV) $(ECO_STAGE_ENV)
 ECO_TB_PATCH := $(wildcard eco/metal/$(ECO)_tb.patch)
 ECO_BENCH_RUNS := $(wildcard eco/metal/$(ECO).bench)
 
-$(ECO_DIR)/rtl.done: $(wildcard rtl/*) $(wildcard tb/*) $(ECO_REVISION_PATCHES) $(ECO_PATCH) $(ECO_TB_PATCH)
+$(ECO_DIR)/rtl.done: $(wildcard rtl/*) $(wildcard tb/*) $(ECO_REVISION_PATCHES) $(ECO_PATCH) $(ECO_TB_PATCH) \
+  $(if $(filter e12,$(ECO_REVISION)),$(E12_DIR)/rtl.done)
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $@
 	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	cp -p rtl/* $(ECO_DIR)/rtl/
+	cp -p $(if $(filter e12,$(ECO_REVISION)),$(E12_DIR)/rtl/*,rtl/*) $(ECO_DIR)/rtl/
 	cp -p tb/* $(ECO_DIR)/tb/
 	for patch in $(ECO_REVISION_PATCHES) $(ECO_PATCH) $(ECO_TB_PATCH); do \
 	  patch -p1 -s -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || exit 1; \
@@ -112,7 +124,7 @@ $(ECO_DIR)/rtl.done: $(wildcard rtl/*) $(wildcard tb/*) $(ECO_REVISION_PATCHES) 
 $(ECO_DIR)/design.json $(ECO_DIR)/design_130.json &: $(ECO_DESIGNS) $(ECO_DIR)/rtl.done $(ECO_BENCH_RUNS)
 	for pair in $(word 1,$(ECO_DESIGNS)):design.json $(word 2,$(ECO_DESIGNS)):design_130.json; do \
 	  python3 -c "import json, re, sys; d = json.load(open(sys.argv[1])); folder = sys.argv[3]; \
-	    d['files'] = [re.sub(r'^(build/quad/)?rtl/', folder + '/rtl/', f) for f in d['files']]; \
+	    d['files'] = [re.sub(r'^(build/(quad|e12)/)?rtl/', folder + '/rtl/', f) for f in d['files']]; \
 	    bench = d['bench']; \
 	    bench['files'] = [re.sub(r'^tb/', folder + '/tb/', f) for f in bench['files']]; \
 	    bench['inc'] = [folder + '/tb' if f == 'tb' else f for f in bench['inc']]; \

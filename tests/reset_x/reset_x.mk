@@ -1,5 +1,5 @@
 # unknown-value reset test: the design under the bench's reset run, with the values that the reset paths through
-# clear pins leave unknown. RESET_X_DESIGN is source or netlist, RESET_X_REVISION base or quad, RESET_X_SOURCE
+# clear pins leave unknown. RESET_X_DESIGN is source or netlist, RESET_X_REVISION base, quad or e12, RESET_X_SOURCE
 # release for the revision's own source and layout or release_1v4 for release 1.4's, and RESET_X_CHANGE a
 # metal-only change of eco/metal, or none
 RESET_X_DESIGN ?= source
@@ -14,8 +14,11 @@ RESET_X_ARGS ?= +test=reset_access
 ifeq ($(filter $(RESET_X_DESIGN),source netlist),)
 $(error RESET_X_DESIGN is source or netlist, not $(RESET_X_DESIGN))
 endif
-ifeq ($(filter $(RESET_X_REVISION),base quad),)
-$(error RESET_X_REVISION is base or quad, not $(RESET_X_REVISION))
+ifeq ($(filter $(RESET_X_REVISION),base quad e12),)
+$(error RESET_X_REVISION is base, quad or e12, not $(RESET_X_REVISION))
+endif
+ifeq ($(RESET_X_REVISION)$(RESET_X_SOURCE),e12release_1v4)
+$(error the derivative has no release 1.4 source)
 endif
 ifeq ($(filter $(RESET_X_SOURCE),release release_1v4),)
 $(error RESET_X_SOURCE is release or release_1v4, not $(RESET_X_SOURCE))
@@ -31,7 +34,7 @@ endif
 # make builds only the present ones
 ifeq ($(RESET_X_CHANGE)$(RESET_X_SOURCE),nonerelease)
 RESET_X_NAME = $(RESET_X_REVISION)_release
-RESET_X_LAYOUT = $(if $(filter quad,$(RESET_X_REVISION)),$(QUAD_LAYOUT_DIR),$(LAYOUT_DIR))
+RESET_X_LAYOUT = $(if $(filter quad,$(RESET_X_REVISION)),$(QUAD_LAYOUT_DIR),$(if $(filter e12,$(RESET_X_REVISION)),$(E12_LAYOUT_DIR),$(LAYOUT_DIR)))
 RESET_X_PATCHES = $(if $(filter quad,$(RESET_X_REVISION)),eco/quad.patch)
 else ifeq ($(RESET_X_CHANGE),none)
 RESET_X_NAME = $(RESET_X_REVISION)_$(RESET_X_SOURCE)
@@ -67,13 +70,14 @@ RESET_X_TABLES = $(foreach grade,$(RESET_GRADES),$(call RESET_X_TABLE,$(firstwor
 RESET_X_TABLE_ARGS = $(foreach grade,$(RESET_GRADES),--table $(grade):$(call RESET_X_TABLE,$(firstword $(subst :, ,$(grade)))))
 
 # source and bench copies
-$(RESET_X_DIR)/rtl.done: $(wildcard rtl/*) $(RESET_X_PATCHES)
+$(RESET_X_DIR)/rtl.done: $(wildcard rtl/*) $(RESET_X_PATCHES) $(if $(filter e12,$(RESET_X_REVISION)),$(E12_DIR)/rtl.done)
 	rm -rf $(RESET_X_DIR)/rtl $@
 	mkdir -p $(RESET_X_DIR)/rtl
 	cp -p rtl/* $(RESET_X_DIR)/rtl/
 	for patch in $(RESET_X_PATCHES); do \
 	  patch -p1 -s -d $(RESET_X_DIR) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	$(if $(filter e12,$(RESET_X_REVISION)),cp -p $(E12_DIR)/rtl/$(TOP).sv $(RESET_X_DIR)/rtl/)
 	touch $@
 
 $(RESET_X_DIR)/tb.done: $(wildcard tb/*) $(RESET_X_BENCH_PATCH)
