@@ -395,6 +395,83 @@ base      gain and offset                 12 cycles     50% at freeze  ``signoff
 Each configuration includes its own limits file. The two files hold the same limits apart from the power goal, which is 10% below each revision's release 1.0 figure.
 
 
+Derivative of 12 elements
+-------------------------
+
+The derivative ``e12`` is the base revision built with ``NUM_ELEMENTS`` = 12, for an instrument that maps 12 elements. The source is the base's, copied into ``build/e12/rtl`` with only the top's element count changed, and the testbench reads the count from ``ID``. It goes into a chip of its own, so it has its own outline, floorplan, clock insertion, grid, chains, spares and hand-off views. Its levels are ``dap_projector_e12`` (118 MHz) and ``dap_projector_e12_130`` (130 MHz on the same layout), with the base's clocks, modes, budgets, drop and layers, and a planned size of 27,000 cells.
+
+The element count sets the lanes (six), the image macros (six), the matrix macros (three), the weight bus and the drain beats. The link receivers, the merge, the calibration, the image controller and the control registers do not change, since the event rate does not. Synthesis at 12 elements, at 7.692 ns as for the base:
+
+=================== ================ ================ ==================== ====================
+Unit                Base instances   ``e12``          Base cells, area     ``e12`` cells, area
+=================== ================ ================ ==================== ====================
+``image_lane``      8                6                6,999, 137,858 um2   5,385, 104,623 um2
+``drain_stream``    1                1                2,126, 66,740        1,670, 52,102
+``matrix_fetch``    1                1                571, 18,517          439, 14,712
+top level           1                1                863, 7,228           724, 5,463
+clock gates         106              98               207, 4,166           192, 3,848
+other units         11               11               13,031, 300,542      13,009, 301,477
+macros              14               11               384, 2,033,831       304, 1,582,954
+Total                                                 24,135, 2,568,882    21,703, 2,063,379
+=================== ================ ================ ==================== ====================
+
+The standard cells take 480,425 um2 against the base's 535,051 um2 (89.8%), with 7,008 registers against 7,793. In the base the placed cells took 1.329 times the synthesized area (scan flops, tie cells and placement buffers), so the derivative is expected to place about 638,000 um2 of cells and 7,800 um2 of spares.
+
+Outline
+~~~~~~~
+
+The derivative keeps the base's arrangement and its strip and channel widths, with fewer macro rows. Its south arm has three image rows in the two columns: lanes 0 to 3 face across the lower channel as in the base, and lanes 4 and 5 sit side by side in the top row, mirrored so that their pins face up into a channel of their own (130 um, as wide as the others). The west arm holds three matrix macros, ``u_cal`` facing the third across the calibration channel (70 um), and ``u_last`` alone on top, facing the core's north edge across 40 um, the least channel that the floorplan check allows in the west arm. The west arm is 427 um shorter than the base's, so the link strip's fence would hold the same link FIFOs and merge at 61% rather than 58% of its area. The corridor beside the table column is therefore 170 um rather than 200 um, which moves the column east and widens the link strip of the west arm by 30 um.
+
+=============================== ==================== ====================
+Figure                          Base                 ``e12``
+=============================== ==================== ====================
+Die, bounding box               2,059.20 x 2,509.92  2,059.20 x 2,082.78 um
+Bounding box area               5,168,427 um2        4,288,861 um2
+Notch                           934.56 x 1,409.94    934.56 x 1,186.92 um (25.9%)
+Core                            3,753,908 um2        3,091,378 um2
+Macros with their keep-outs     2,302,524 um2        1,792,467 um2
+Placeable area                  1,451,384 um2        1,298,911 um2
+Expected utilization            49.6% (measured)     49.7% (646,200 um2 at 1.329 times synthesis)
+Placed utilization              49.6%                49.6% (635,934 um2 of cells, 7,787 of spares)
+=============================== ==================== ====================
+
+The first placement came within 0.1 point of the estimate, so the outline was frozen as derived, with no correction. The specification's limits of the derivative hold no die area, so the outline above is given here and in the README for its limits to take.
+
+================================ ================== ================== ================ ===========
+Macros                           Arm                Column, rows       Orientation      Channel
+================================ ================== ================== ================ ===========
+``u_image[0]``, ``[1]``          south              west, 1 and 2      MX, R0           130 um
+``u_image[2]``, ``[3]``          south              east, 1 and 2      MX, R0           130 um
+``u_image[4]``, ``[5]``          south              west and east, 3   MX, MX           130 um
+``u_matrix[0]``, ``[1]``         west               1 and 2            MX, R0           60 um
+``u_matrix[2]``, ``u_cal``       west               3 and 4            MX, R0           70 um
+``u_last``                       west               5                  MX               40 um
+================================ ================== ================== ================ ===========
+
+The pins keep the base's edges and layers (links along the west edge, position on the notch's upright edge above the inner corner, drain and AXI4-Lite on the east edge of the south arm, clocks, resets and test at the foot of the column gap), placed by the pin placer within those regions, because the derivative's chip is planned afresh and takes no pin file of the base. At detailed placement 1,041 nets cross between the arms, against 700 in the base, because the image controller and the calibration straddle a corner that lies 204 um lower and nearer to them. Global routing of the derivative left no edge without free tracks, as in the base. The grid is the base's: Metal1 rails, TopMetal1 straps every 100.8 um as the block's supply pins, and Metal5 straps over the macros.
+
+Clock and memories
+~~~~~~~~~~~~~~~~~~
+
+The derivative's clock insertion is its own. Built to the estimates, its register tree reached 2.31 ns at the slow corner and 1.04 ns at the fast corner before any delay cell, and its image tree reached the image macros in 0.46 ns at the fast corner. The image macros' fast lead of 0.70 ns, with the 0.05 ns that routing adds, then needs the registers' mean arrival at 1.22 ns or later at the fast corner, and the delay cells that bring the tree there bring it to about 2.72 ns at the slow corner. The targets are therefore 2.72 and 1.22 ns, below the base's 2.90 and 1.27 ns, and the chip balances its clock to the derivative's views.
+
+The memory clock plan keeps the base's three groups, targets and windows (section "Memory clock plan"), because the leads are set against the registers' mean arrival and not against the port, and the lane sum registers and ``last_wdata_q`` drive the macros as they do in the base. The table and last-time trunks run up the same column gap, with ``buf_16`` cells at 420, 840 and 1,260 um to the middle of the table macros and a fourth at 1,680 um toward ``u_last``, whose row lies at 1,837 um. ``make clock-plan`` holds the derivative to the same windows.
+
+Chains and spares
+~~~~~~~~~~~~~~~~~
+
+The 7,007 scan registers form eight chains in the base's way: chain 0 holds the 99 ``clk_bus`` registers and chains 1 to 7 hold 986 or 987 ``clk_core`` registers each.
+
+The spares follow the base's rules. The clusters lie along the same logic areas at the same pitches, and hold the same 12 cells and five ties. With one cluster in the room beside ``u_last``, as in the base, the derivative's first placement put ``u_merge`` registers 183.4 um from the core reset's tree at that cluster, above the control-net reach of 180 um, because the shorter west arm spreads the merge into that room. The room therefore has its clusters at the lane pitch (two), and the figure fell to 136.5 um. That gives 37 clusters, 444 spare cells and 185 tie cells, 2.0% of the 21,703 synthesized cells. The farthest register lies 194.2 um from a cluster (``u_merge``), within the 250 um of the rule.
+
+What differs from the base:
+
+- six image and three matrix macros, in three image rows and five table rows, on a die 427 um shorter;
+- a corridor of 170 um, which widens the link strip of the west arm;
+- two clusters in the room beside ``u_last``;
+- its own pins, placed within the base's edge regions, and its own clock insertion of 2.72 and 1.22 ns.
+
+
 Metal-only changes
 ------------------
 
