@@ -30,13 +30,16 @@ EQ_REAL = $(shell mkdir -p $(EQ_DIR) && cd $(EQ_DIR) && pwd -P)
 EQ_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-# the reference is the source, with the stages of its synthesis as hints, or with EQ_GOLDEN_NETLIST another netlist
+# the reference is the source, with the stages of its synthesis as hints, or with EQ_GOLDEN_NETLIST another netlist.
+# At 12 elements the drain's beat select reaches past its six beats only in states that no reset leads to, where the
+# source leaves the data unknown, so the derivative's netlist may give any value there
+EQ_GOLDEN_X = $(if $(filter e12,$(LAYOUT_PLAN)),dont_care,free)
 EQ_GOLDEN_NETLIST ?=
 EQ_GOLDEN = $(or $(EQ_GOLDEN_NETLIST),$(RTL_FILES))
 EQ_INPUTS = $(EQ_GOLDEN) $(EQ_NETLIST) $(if $(EQ_GOLDEN_NETLIST),,$(SYNTH_DIR)/stages/ladder.txt) tools/tools.mk
 
 $(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
-	$(call stamp,$(EQ_INPUTS),$(EQCHECK_VERSION) $(SYNTH_VERSION) $(EQ_NETLIST) golden $(EQ_GOLDEN))
+	$(call stamp,$(EQ_INPUTS),$(EQCHECK_VERSION) $(SYNTH_VERSION) $(EQ_NETLIST) golden $(EQ_GOLDEN) $(EQ_GOLDEN_X))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	rm -rf $(EQ_REAL)/in $(EQ_REAL)/pass $(EQ_REAL)/eq.log $(EQ_REAL)/report.json
@@ -54,7 +57,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	  "verilog_design2_top: '$(TOP)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(EQ_LIBS))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $(EQ_GOLDEN_X)" \
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'clk_bus']" \
 	  "control_rule: off" \
