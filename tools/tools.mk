@@ -157,13 +157,16 @@ FOUR_STATE_BENCH := tests/four_state/four_state_tb.sv
 FOUR_STATE_FAULT_FILE := axil_slave.sv
 FOUR_STATE_FAULT_LINE := axil_bvalid <= 1'b0;
 FOUR_STATE_FAULT_PORT := axil_bvalid
+# a design built for another element count than 16 is run as it stands, with the bench expecting that count
+FOUR_STATE_ELEMENTS ?= 16
+FOUR_STATE_BUILT = $(if $(filter-out 16,$(FOUR_STATE_ELEMENTS)),-G ELEMENTS=$(FOUR_STATE_ELEMENTS) -G OVERRIDE=0)
 
 # name, design files, models, expected outcome (pass or fail)
 define four_state_run
 	@mkdir -p $(FOUR_STATE_DIR)
 	@printf '%s\n' +define+FUNCTIONAL -nospecify $(2) $(addprefix -v ,$(3)) $(FOUR_STATE_BENCH) > $(FOUR_STATE_DIR)/$(1).f
 	@start=$$(date +%s%N); \
-	  $(SIM) sim -f $(FOUR_STATE_DIR)/$(1).f --top four_state_tb $(DFT_SIM_OPTIONS) $(5) > $(FOUR_STATE_DIR)/$(1).log 2>&1; \
+	  $(SIM) sim -f $(FOUR_STATE_DIR)/$(1).f --top four_state_tb $(DFT_SIM_OPTIONS) $(FOUR_STATE_BUILT) $(5) > $(FOUR_STATE_DIR)/$(1).log 2>&1; \
 	  status=$$?; \
 	  echo "four-state $(1): exit $$status after $(call milliseconds,$$start) ms, expected to $(4)"; \
 	  grep -E "^(resets released|[0-9]+ core cycles|FOUR-STATE)" $(FOUR_STATE_DIR)/$(1).log; \
