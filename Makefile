@@ -208,7 +208,7 @@ E12_130_CONFIG := signoff/$(TOP)_e12_130.toml
 E12_RTL_FILES := $(patsubst rtl/%,$(E12_DIR)/rtl/%,$(DESIGN_FILES))
 E12_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(E12_DIR)/synth LAYOUT_DIR=$(E12_LAYOUT_DIR) \
   EQ_DIR=$(E12_DIR)/eq BENCH_DIR=$(E12_DIR)/bench DFT_DIR=$(E12_DIR)/dft RTL_FILES="$(E12_RTL_FILES)" \
-  SIGNOFF_CONFIG=$(E12_CONFIG) POWER_SIGNOFF_DIR=$(BUILD)/signoff/e12 LAYOUT_PLAN=e12 LAYOUT_PIN_DEF= \
+  SIGNOFF_CONFIG=$(E12_CONFIG) POWER_SIGNOFF_DIR=$(BUILD)/signoff/e12 LAYOUT_PLAN=e12 LAYOUT_PIN_DEF= FOUR_STATE_ELEMENTS=$(E12_ELEMENTS) \
   LAYOUT_INSERTION_SLOW=$(E12_INSERTION_SLOW) LAYOUT_INSERTION_FAST=$(E12_INSERTION_FAST)
 
 # the top's default element count is the only change, and exactly one line must take it
@@ -351,7 +351,8 @@ lead-trial: $(SYNTH_NETLIST)
 	  if (bad) { print "lead-trial: " bad " macros with A_DIN hold below the repair margin before repair"; exit 1 } \
 	  print "lead-trial: every macro has A_DIN hold above the repair margin before repair" }' $(LEAD_TRIAL_DIR)/12_1_eco.log
 
-# figures of the integration notes, from both handed-off layouts and the sign-off reports of both speed grades
+# figures of the integration notes, from both handed-off layouts and the sign-off reports of both speed grades, and
+# those of the derivative, which goes into a chip of its own, in a file of their own
 .PHONY: integration-figures
 integration-figures: $(HANDOFF_LAYOUTS)
 	$(HANDOFF_MAKE_base) clock-insertion
@@ -362,6 +363,11 @@ integration-figures: $(HANDOFF_LAYOUTS)
 	  $(foreach run,$(HANDOFF_SIGNOFF_base),--signoff base $(BUILD)/signoff/$(run)/report.json) \
 	  $(foreach run,$(HANDOFF_SIGNOFF_quad),--signoff quad $(BUILD)/signoff/$(run)/report.json) \
 	  --note "The figures come from the layouts and sign-off runs of commit $(shell git rev-parse --short HEAD)."
+	$(HANDOFF_MAKE_e12) clock-insertion
+	python3 flow/integration_figures.py doc/integration_figures_e12.rst --revision e12 $(HANDOFF_LAYOUT_e12) \
+	  --chains e12 $(E12_LAYOUT_DIR)/8_scan_chains.log \
+	  $(foreach run,$(HANDOFF_SIGNOFF_e12),--signoff e12 $(BUILD)/signoff/$(run)/report.json) \
+	  --note "The figures come from the layout and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
 # continuous integration
 test: signoff-quick four-state place eq early floorplan-check floorplan-check-faults scan-sim quad-early reset-x-quick

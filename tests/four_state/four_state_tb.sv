@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
 module four_state_tb #(
-  parameter int ELEMENTS = 16
+  parameter int ELEMENTS = 16,
+  // a netlist, or a source copy built for its count, takes no parameter
+  parameter bit OVERRIDE = ELEMENTS != 16
 );
 
   localparam realtime CORE_HALF = 4.237ns;
@@ -74,8 +76,7 @@ module four_state_tb #(
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  // a netlist has no parameter, so only another element count names one
-  if (ELEMENTS == 16) begin : g_default
+  if (!OVERRIDE) begin : g_default
     dap_projector u_dut (.*);
   end else begin : g_elements
     dap_projector #(
