@@ -63,6 +63,8 @@ The ready outputs are thus low at every bus edge from the second core edge after
 
 Three other designs were rejected. A core register that gates the ready outputs leaves them one core period less the output budget, which is 0.50 ns at 130 MHz once the clock latency and uncertainty are taken off, against the 0.77 ns that the launching flop, the gate and the port buffer take at the slow corner before any wire (design review row P3). A bus register that samples the synchronized core reset closes them one bus edge later than the two-core-edge bound above. Sampling the synchronizer's first stage breaks the two-flop synchronizer rule. The latch gives the path a bus period in both cases and needs no timing exception. Timing treats the latch as a level-sensitive endpoint and startpoint. A reset that asserts at a bus edge arrives while the latch is open and borrows time from it, and one that asserts between bus edges meets the latch's hold check at its closing edge, which is the same instant.
 
+Time that the latch borrows passes to the paths that start at it. A later arrival at its ``D`` pin therefore comes off the recovery of the 410 clear pins behind it when the core reset releases, and off the ready outputs when it asserts, and the borrow's own limit, about 6 ns away at 130 MHz, is never what binds. The plan holds no margin of its own for these paths. The recovery of the clear pins is held at zero by sign-off and by ``make port-reset``, and stood at +0.498 ns at 130 MHz in release 1.6's base. The hold at the latch's closing edge is held by the repair after routing, which pads every end below its margin of 0.05 ns, and stood at +0.058 ns at the fast corner in release 1.6's ``quad``. Both figures follow the hold cell that the repair puts on ``D`` and the reset tree that the repair builds behind the latch, which change from layout to layout (run record 025).
+
 In mode ``shift`` the port reset is the synchronizer's output, which ``test_mode`` makes the reset port itself, so the latch is bypassed and the tester drives these clear pins directly, as every other. The latch is not a scan cell. Both revisions and both speed grades use the same port reset.
 
 The minimum reset length of 16 bus cycles (32 core cycles) follows from the longest sequence that a reset must cover. A bus reset needs 2 bus cycles for its synchronizer and 1 more for the SLVERR answer. A host table access that the core started before a bus reset must end before the slave accepts a new one, and takes under 20 core cycles (10 bus cycles). That gives 13 bus cycles, rounded up to 16. The core synchronizer needs 2 core cycles, well inside that.
@@ -420,7 +422,7 @@ The standard cells take 480,425 um2 against the base's 535,051 um2 (89.8%), with
 Outline
 ~~~~~~~
 
-The derivative keeps the base's arrangement and its strip and channel widths, with fewer macro rows. Its south arm has three image rows in the two columns: lanes 0 to 3 face across the lower channel as in the base, and lanes 4 and 5 sit side by side in the top row, mirrored so that their pins face up into a channel of their own (130 um, as wide as the others). The west arm holds three matrix macros, ``u_cal`` facing the third across the calibration channel (70 um), and ``u_last`` alone on top, facing the core's north edge across 40 um, the least channel that the floorplan check allows in the west arm. The west arm is 427 um shorter than the base's, so the link strip's fence would hold the same link FIFOs and merge at 61% rather than 58% of its area. The corridor beside the table column is therefore 170 um rather than 200 um, which moves the column east and widens the link strip of the west arm by 30 um.
+The derivative keeps the base's arrangement and its strip and channel widths, with fewer macro rows. Its south arm has three image rows in the two columns: lanes 0 to 3 face across the lower channel as in the base, and lanes 4 and 5 sit side by side in the top row, mirrored so that their pins face up into a channel of their own (130 um, as wide as the others). The west arm holds three matrix macros, ``u_cal`` facing the third across the calibration channel (70 um), and ``u_last`` alone on top, facing the core's north edge across 40 um, the least channel that the floorplan check allows in the west arm. The die is 427 um shorter than the base's, 204 um in the south arm and 223 um in the west arm, so the link strip's fence would hold the same link FIFOs and merge (203,068 um2 at global placement in the base) at 64% of its area rather than the base's 58%. The corridor beside the table column is therefore 170 um rather than 200 um, which moves the column east and widens the link strip of the west arm by 30 um, back to 58%.
 
 =============================== ==================== ====================
 Figure                          Base                 ``e12``
@@ -448,12 +450,12 @@ Macros                           Arm                Column, rows       Orientati
 ``u_last``                       west               5                  MX               40 um
 ================================ ================== ================== ================ ===========
 
-The pins keep the base's edges and layers (links along the west edge, position on the notch's upright edge above the inner corner, drain and AXI4-Lite on the east edge of the south arm, clocks, resets and test at the foot of the column gap), placed by the pin placer within those regions, because the derivative's chip is planned afresh and takes no pin file of the base. At detailed placement 1,041 nets cross between the arms, against 700 in the base, because the image controller and the calibration straddle a corner that lies 204 um lower and nearer to them. Global routing of the derivative left no edge without free tracks, as in the base. The grid is the base's: Metal1 rails, TopMetal1 straps every 100.8 um as the block's supply pins, and Metal5 straps over the macros.
+The pins keep the base's edges and layers (links along the west edge, position on the notch's upright edge above the inner corner, drain and AXI4-Lite on the east edge of the south arm, clocks, resets and test at the foot of the column gap), placed by the pin placer within those regions, because the derivative's chip is planned afresh and takes no pin file of the base. At detailed placement 1,041 nets cross between the arms, against 700 in the base, most of the increase in nets of the image controller (111 against 4) and of the calibration (72 against 24), which placement spread across a corner that lies 204 um lower. Global routing of the derivative left no edge without free tracks, as in the base. The grid is the base's: Metal1 rails, TopMetal1 straps every 100.8 um as the block's supply pins, and Metal5 straps over the macros.
 
 Clock and memories
 ~~~~~~~~~~~~~~~~~~
 
-The derivative's clock insertion is its own. Built to the estimates, its register tree reached 2.31 ns at the slow corner and 1.04 ns at the fast corner before any delay cell, and its image tree reached the image macros in 0.46 ns at the fast corner. The image macros' fast lead of 0.70 ns, with the 0.05 ns that routing adds, then needs the registers' mean arrival at 1.22 ns or later at the fast corner, and the delay cells that bring the tree there bring it to about 2.72 ns at the slow corner. The targets are therefore 2.72 and 1.22 ns, below the base's 2.90 and 1.27 ns, and the chip balances its clock to the derivative's views.
+The derivative's clock insertion is its own. Built to the estimates, its register tree reached 2.31 ns at the slow corner and 1.04 ns at the fast corner before any delay cell, and its image tree reached the image macros in 0.46 ns at the fast corner. The image macros' fast lead of 0.70 ns, with the 0.05 ns that routing adds, then needs the registers' mean arrival at 1.22 ns or later at the fast corner, and the delay cells that bring the tree there, which take about 2.3 times their fast delay at the slow corner, bring it to about 2.72 ns there. The targets are therefore 2.72 and 1.22 ns, below the base's 2.90 and 1.27 ns, and the chip balances its clock to the derivative's views.
 
 The memory clock plan keeps the base's three groups, targets and windows (section "Memory clock plan"), because the leads are set against the registers' mean arrival and not against the port, and the lane sum registers and ``last_wdata_q`` drive the macros as they do in the base. The table and last-time trunks run up the same column gap, with ``buf_16`` cells at 420, 840 and 1,260 um to the middle of the table macros and a fourth at 1,680 um toward ``u_last``, whose row lies at 1,837 um. ``make clock-plan`` holds the derivative to the same windows.
 
@@ -463,6 +465,11 @@ Chains and spares
 The 7,007 scan registers form eight chains in the base's way: chain 0 holds the 99 ``clk_bus`` registers and chains 1 to 7 hold 986 or 987 ``clk_core`` registers each.
 
 The spares follow the base's rules. The clusters lie along the same logic areas at the same pitches, and hold the same 12 cells and five ties. With one cluster in the room beside ``u_last``, as in the base, the derivative's first placement put ``u_merge`` registers 183.4 um from the core reset's tree at that cluster, above the control-net reach of 180 um, because the shorter west arm spreads the merge into that room. The room therefore has its clusters at the lane pitch (two), and the figure fell to 136.5 um. That gives 37 clusters, 444 spare cells and 185 tie cells, 2.0% of the 21,703 synthesized cells. The farthest register lies 194.2 um from a cluster (``u_merge``), within the 250 um of the rule.
+
+Power
+~~~~~
+
+The derivative's power is estimated from the base's power by group in release 1.6 (``make power-groups``), with the image and matrix macros, the lanes' registers, the drain's and the matrix fetch's registers scaled by their counts at 12 elements, the clock tree and gates by the count of registers (7,008 against 7,793), the buffers and other logic by the count of cells (21,703 against 24,135), and every other group kept. That gives 38.6 mW at 118 MHz and 42.5 mW at 130 MHz, against the base's 46.9 and 51.6 mW, with 15.9 mW in the six image macros against 21.2 mW in eight. The estimate assumes that each macro is accessed as often as in the base's workload run.
 
 What differs from the base:
 

@@ -2,7 +2,7 @@ Metal-only changes
 ==================
 
 Each change is a source patch (``NAME.patch``), the gates that make it on spare cells (``NAME.gates`` for the
-base, ``NAME_quad.gates`` for revision ``quad``) and, where it adds test cases, a testbench patch
+base, ``NAME_quad.gates`` for revision ``quad``, ``NAME_e12.gates`` for the derivative of 12 elements) and, where it adds test cases, a testbench patch
 (``NAME_tb.patch``) with the runs that it adds (``NAME.bench``). ``make metal-eco ECO=NAME`` applies the patch to a
 copy of the source and makes the change on the routed layout of the revision (doc/plan.rst, "Metal-only
 changes").
@@ -21,4 +21,5 @@ both revisions, whose source takes the synchronized bus reset into ``u_regs``. T
 image controller only while the bus reset is inactive, so a ``FLUSH`` that the core raises at the edge at which the
 bus reset asserts, and whose response that reset discards, does not take effect. Each revision takes one spare
 multiplexer beside ``u_regs``, driven from the buffer that carries the bus reset into ``u_regs``. It applies to the
-source of release 1.5.
+source of release 1.5 and later, and qualifies the stage on the release 1.6 layouts and on the derivative's layout
+as well (``flush_gate_e12.gates``, ``make ECO=flush_gate ECO_REVISION=e12 metal-eco``).
