@@ -81,16 +81,20 @@ define signoff_grades
 	  test $$first_status -eq 0 && test $$second_status -eq 0
 endef
 
-# six configurations side by side, three threads each: configuration and arguments, then folder, six times
+# six configurations in two waves of three, five threads each: configuration and arguments, then folder, six
+# times, the 118 MHz grades first. Six side by side needed more than the machine's 47 GB, and one was stopped
 define signoff_six
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(2).log $(4).log $(6).log $(8).log $(10).log $(12).log
-	@status=0; pids=""; \
-	  for entry in "$(1):$(2)" "$(3):$(4)" "$(5):$(6)" "$(7):$(8)" "$(9):$(10)" "$(11):$(12)"; do \
-	    config=$${entry%%:*}; folder=$${entry#*:}; \
-	    signoff run $$config -j 3 --out $$folder $(SIGNOFF_ARGS) > $$folder.log 2>&1 & pids="$$pids $$!"; \
+	@status=0; \
+	  for wave in "$(1):$(2) $(5):$(6) $(9):$(10)" "$(3):$(4) $(7):$(8) $(11):$(12)"; do \
+	    pids=""; \
+	    for entry in $$wave; do \
+	      config=$${entry%%:*}; folder=$${entry#*:}; \
+	      signoff run $$config -j 5 --out $$folder $(SIGNOFF_ARGS) > $$folder.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for job in $$pids; do wait $$job || status=1; done; \
 	  done; \
-	  for job in $$pids; do wait $$job || status=1; done; \
 	  tail -q -n 1 $(2).log $(4).log $(6).log $(8).log $(10).log $(12).log; \
 	  test $$status -eq 0
 endef
