@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The projector (``dap_projector``) is a flat hard block in IHP SG13G2 with an L-shaped outline. The chip's encoder and timing block sits in the notch in its northeast corner, beside its pads, and drives the scan position into the notch's upright edge. Two revisions are delivered, the base revision and revision ``quad``. They have the same outline, pins, macro places and power grid (``flow/same_floorplan.py`` compares the final DEFs of both), so the chip takes either one in the same place. They differ only inside, as described under `Revisions`_.
+The projector (``dap_projector``) is a flat hard block in IHP SG13G2 with an L-shaped outline. The chip's encoder and timing block sits in the notch in its northeast corner, beside its pads, and drives the scan position into the notch's upright edge. Two revisions are delivered, the base revision and revision ``quad``. They have the same outline, pins, macro places and power grid (``flow/same_floorplan.py`` compares the final DEFs of both), so the chip takes either one in the same place. They differ only inside, as described under `Revisions`_. A derivative of the base revision for 12 elements, for another chip, has an outline and views of its own (`Derivative of 12 elements`_).
 
 Each revision is delivered in two speed grades, 118 MHz and 130 MHz. Both grades of a revision are signed off on one layout, which is built for 130 MHz, so they share every view but the functional constraints and the sign-off report.
 
@@ -85,7 +85,7 @@ Every port budget counts from the mean arrival of its clock at the block's regis
 
 ``make handoff`` checks this on the views, once for each grade. It links each revision's timing model alone in a small top (``tests/model_top``), clocks the top's registers at the block's mean register arrival measured on the hand-off netlist and parasitics, and applies the periods and port budgets of the grade's limits. Setup is checked at the slow corner and hold at the fast one, and the worst slack of each interface is printed. The same check with the top's registers clocked at the clock port must fail hold on the link inputs, which shows the alignment that the chip must provide.
 
-The worst slack that sign-off found inside the block in functional mode is given below for each revision and grade. Since release 1.5 the worst setup slack is that of the data pin of ``u_port_reset``, the latch on ``clk_bus`` that passes the core reset to the AXI4-Lite port. A reset that asserts at a bus edge arrives while the latch is open and borrows time from it, so its setup slack is zero by construction, and the path continues from the latch to the ready outputs, which meet with more than 5.8 ns to spare at 130 MHz. The worst register setup slack at 130 MHz in the flow's own timing of the final layouts is +0.060 ns in the base and +0.051 ns in ``quad``.
+The worst slack that sign-off found inside the block in functional mode is given below for each revision and grade. Since release 1.5 the worst setup slack is that of the data pin of ``u_port_reset``, the latch on ``clk_bus`` that passes the core reset to the AXI4-Lite port. A reset that asserts at a bus edge arrives while the latch is open and borrows time from it, so its setup slack is zero by construction, and the path continues from the latch to the ready outputs, which meet with more than 5.8 ns to spare at 130 MHz. The worst register setup slack at 130 MHz in the flow's own timing of the final layouts is +0.245 ns in the base, +0.126 ns in ``quad`` and +0.240 ns in the derivative.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: timing
@@ -210,6 +210,87 @@ The port budgets, constraints and limits of a grade are the same for both, and s
 Both revisions carry the same 492 spare cells in 41 clusters at the same places, with their inputs tied and their outputs open, for fixes in the metal and via layers alone. A late fix of that kind changes no layer below Metal1 and leaves the outline, pins, abstract and grid as they are. The GDS, netlist, parasitics and timing models of the changed block would be handed off again, and the chip's base layers and floorplan would need no change.
 
 
+Derivative of 12 elements
+-------------------------
+
+The derivative ``e12`` is the base revision built for 12 elements, for a chip of its own. Its ports, register map, interfaces, budgets, grades, resets and host duties are those of the base, and software tells it apart by ``ID`` bits [7:0], which read 12. Its outline, pins, macros, grid, clock insertion and views are its own, so it is not a drop-in for the 16-element block and is compared with neither revision. ``make handoff`` writes its views into ``build/handoff/dap_projector_e12/``, with the same file names and the same read-back and damaged copies as the base's, and ``make integration-figures`` writes its measured figures into ``integration_figures_e12.rst``.
+
+====== ============ ============
+Vertex x (um)       y (um)
+====== ============ ============
+1      0            0
+2      0            2,082.78
+3      1,124.64     2,082.78
+4      1,124.64     895.86
+5      2,059.20     895.86
+6      2,059.20     0
+====== ============ ============
+
+The bounding box is 2,059.20 by 2,082.78 um (4,288,861 um2), the notch 934.56 by 1,186.92 um (1,109,247 um2, 25.9% of the box), and the L-shaped die 3,179,614 um2. The abstract's ``SIZE`` is the bounding box, and its two ``OVERLAP`` rectangles are the south arm (0, 0 to 2,059.20, 895.86) and the west arm above it (0, 895.86 to 1,124.64, 2,082.78).
+
+================= ============================ ==================================== ====== =========
+Interface         Ports                        Edge and position (um)               Pins   Layer
+================= ============================ ==================================== ====== =========
+Event links       ``link0_*`` to ``link3_*``   west, y 600.60 to 2,042.04, link0    264    Metal3
+                                               lowest
+Scan position     ``pos_pixel``, ``pos_valid`` notch upright edge (x 1,124.64),     21     Metal3
+                                               y 916.02 to 966.42
+Drain stream      ``drain_*``                  east, y 327.60 to 399.84             87     Metal3
+Control           ``axil_*``                   east, y 798.84 to 893.76             114    Metal3
+Clocks            ``clk_core``, ``clk_bus``    south, x 925.44 and 1,102.08         2      Metal4
+Resets            ``rst_core_n``,              south, x 1,101.12 and 1,103.04       2      Metal4
+                  ``rst_bus_n``
+Test              ``scan_en``, ``test_mode``,  south, x 926.40 to 1,104.00          18     Metal4
+                  ``scan_in``, ``scan_out``
+Supply            ``VDD``, ``VSS``             20 TopMetal1 straps each              2      TopMetal1
+================= ============================ ==================================== ====== =========
+
+The pins keep the base's edges, layers and shapes, but not its positions, which the pin placer chose within each edge's region. The grid is the base's, with the TopMetal1 straps at the same x positions, and sign-off's drop analysis feeds them at y = 50, 150, ... 2,050 um, 312 points on each net (``signoff/power_sources_e12.toml``). The chip must feed the straps as it feeds the base's.
+
+=========================================== ========================= =========================
+Macros                                      Lower left (um)           Upper right (um)
+=========================================== ========================= =========================
+``u_image[0]``                              130.08, 22.68             914.56, 214.02
+``u_image[1]``                              130.08, 347.76            914.56, 539.10
+``u_image[4]``                              130.08, 559.44            914.56, 750.78
+``u_image[2]``                              1,114.56, 22.68           1,899.04, 214.02
+``u_image[3]``                              1,114.56, 347.76          1,899.04, 539.10
+``u_image[5]``                              1,114.56, 559.44          1,899.04, 750.78
+``u_matrix[0]``                             160.32, 895.86            944.80, 1,087.20
+``u_matrix[1]``                             160.32, 1,149.12          944.80, 1,340.46
+``u_matrix[2]``                             160.32, 1,360.80          944.80, 1,552.14
+``u_cal``                                   160.32, 1,625.40          944.80, 1,816.74
+``u_last`` (512x32 macro)                   528.16, 1,837.08          944.80, 2,028.42
+=========================================== ========================= =========================
+
+The derivative's register trees are built to their own insertion target, a mean register arrival of 2.72 ns at the slow corner and 1.22 ns at the fast one, below the base's 2.90 and 1.27 ns, and came out at 2.757 and 1.155 ns for ``clk_core``. The chip balances its clocks to the derivative's own means below, as the base's notes describe for the base. The memory trees follow the base's plan.
+
+.. include:: integration_figures_e12.rst
+   :start-after: .. figures: clocks
+   :end-before: .. figures: end clocks
+
+.. include:: integration_figures_e12.rst
+   :start-after: .. figures: timing
+   :end-before: .. figures: end timing
+
+.. include:: integration_figures_e12.rst
+   :start-after: .. figures: supply
+   :end-before: .. figures: end supply
+
+.. include:: integration_figures_e12.rst
+   :start-after: .. figures: scan
+   :end-before: .. figures: end scan
+
+Sign-off puts the derivative's power at the typical corner on the workload run at 43.0 mW at 118 MHz and 47.4 mW at 130 MHz, against 46.9 and 51.6 mW for the base, with 23.9 mW of it in the macros at 118 MHz. It has the base's one supply and the same rules for feeding it.
+
+What differs from the 16-element block for the chip team:
+
+- six image macros and three matrix macros, 11 in all, and 12 element images of 32 bits;
+- 12 elements in ``ID`` bits [7:0] and six drain beats for each pixel, as the interface specification gives them for an element count of 12, and SLVERR for host accesses to ``u_image[6]`` and ``u_image[7]`` or to ``u_matrix[3]``, which the derivative lacks;
+- the outline, the pin positions, the macro places and the feed points above;
+- its own clock insertion targets and views, signed off as ``dap_projector_e12`` and ``dap_projector_e12_130``.
+
+
 Hand-off views
 --------------
 
@@ -252,6 +333,8 @@ A release takes the place of the earlier one in the chip when its outline, pins,
 Release 1.5 replaces release 1.4's changed layouts in both revisions (run record 022). Outline, pins, abstract, obstructions, macro places, grid and the 508 model pins with their 990 arcs at each corner are equal, and the 492 spare cells and 205 tie cells stand at the same places with the same masters; the 23 spares of the base and 21 of ``quad`` that release 1.4's change took are free again, because the source holds that change. The scan outputs follow chains stitched anew, and ``scan_out[4]`` of the base changes most, by +1.71 ns at the slow corner, in shift mode alone. Of the functional arcs the largest changes are those of the port reset: the ready outputs' arcs from ``clk_bus`` are up to 1.30 ns later at the slow corner (4.89 against 3.59 ns at light load), within the 6.8 ns output budget, and the minimum period of ``clk_bus`` rises from 3.52 to 5.16 ns in the base and from 3.54 to 5.74 ns in ``quad`` at the slow corner, far below the bus period. ``make dropin-arcs`` lists the largest change of every port at every corner.
 
 Release 1.6 replaces release 1.5's layouts in both revisions (run record 024). Outline, pins, abstract, obstructions, macro places, grid and the 508 model pins with their 990 arcs at each corner are equal, and the 492 spare cells and 205 tie cells stand at the same places with the same masters. The memory clocks and the register trees were built again, so the arcs' values changed: the largest change at the slow corner is -1.13 ns in the base (the setup constraint of ``link1_data[12]``) and -1.04 ns in ``quad`` (``link3_ready``'s clock-to-output), and the largest increase +0.73 ns in the base and +0.62 ns in ``quad``, both the clock-to-output of a ``drain_tdata`` bit at 23 fF (``drain_tdata[2]``, 3.50 to 4.24 ns, and ``drain_tdata[63]``, 4.00 to 4.62 ns), which the sign-off of each grade meets against the 3.4 ns budget from the mean arrival. The chip's mean register arrival moved by at most 21 ps (``clk_bus`` at the slow corner, 2.917 against 2.896 ns, and ``clk_core`` at the fast corner, 1.264 against 1.284 ns), so a chip balanced for release 1.5 must allow for that or balance again.
+
+Release 1.7 delivers release 1.6's layouts of both revisions unchanged (run record 027). Built again by the release's run, their final DEFs and netlists equal release 1.6's line for line, ``make dropin-compare`` and ``make dropin-spares`` find every item equal, and ``make dropin-arcs`` finds no arc changed at any corner, so a chip that holds release 1.6 takes release 1.7's views of both revisions as they are.
 
 
 Duties of the host

@@ -1,5 +1,5 @@
 Release 1.6 findings: supply drop, port reset latch and metal-only change stage
-==============================================================================
+===============================================================================
 
 Three figures of release 1.6 (run record 024) were left without a cause or a check: the base's static drop rose while ``quad``'s did not, the base's port reset latch borrowed more and its clear pins lost recovery margin while ``quad``'s latch lost hold margin, and the metal-only change stage was not run on the delivered layouts. This record traces the first two on release 1.5's and release 1.6's whole-run builds, read as they stand, and runs the stage's trial on release 1.6's layouts. Nothing here changed a layout of release 1.6.
 

@@ -85,4 +85,4 @@ The trial change ``flush_gate`` was made on this layout with gates of its own (`
 Not run or open
 ---------------
 
-The image macros draw 3.12 mW each at 118 MHz against 2.65 mW in the base, over the same workload window of 16,448 cycles and 7,968 events, and the cause was not traced. The figures above come from the working tree; record 027 gives those of the whole run.
+The image macros draw 3.12 mW each at 118 MHz against 2.65 mW in the base, over the same workload window of 16,448 cycles and 7,968 events. The activity that sign-off reads has every macro enabled more of the time than in the base's run (``u_image[0]``'s ``A_MEN`` high 61.4% of the time against 56.0%, ``u_cal``'s 28.0% against 25.6%), and why the run at 12 elements accesses the macros more often was not traced. The figures above come from the working tree; record 027 gives those of the whole run.
