@@ -87,18 +87,19 @@ ECO_BASE_NETLIST := $(E12_DIR)/synth/$(TOP).v
 ECO_REVISION_PATCHES :=
 ECO_DESIGNS := designs/$(TOP)_e12.json designs/$(TOP)_e12_130.json
 ECO_LIMITS := $(TOP)_e12
-# the derivative's own layout settings, so that its stages' stamps hold
+# the derivative's own layout settings, given to the sub-make on its command line, so that its layout stages
+# are stamped as the derivative's build stamped them (set here, they came after the stage rules were read, and
+# one stage was stamped with the base's pin file and run again)
+ECO_LAYOUT_SETTINGS := LAYOUT_PLAN=e12 LAYOUT_PIN_DEF= LAYOUT_INSERTION_SLOW=$(E12_INSERTION_SLOW) \
+  LAYOUT_INSERTION_FAST=$(E12_INSERTION_FAST)
 LAYOUT_PLAN := e12
-LAYOUT_PIN_DEF :=
-LAYOUT_INSERTION_SLOW := $(E12_INSERTION_SLOW)
-LAYOUT_INSERTION_FAST := $(E12_INSERTION_FAST)
 else
 $(error ECO_REVISION is base, quad or e12, not $(ECO_REVISION))
 endif
 
 # the sub-make synthesizes and proves the patched source; the revision's own layout stages stay as they are
 ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eq RTL_FILES="$(ECO_RTL_FILES)" \
-  LAYOUT_DIR=$(ECO_BASE) LAYOUT_NETLIST=$(ECO_BASE_NETLIST)
+  LAYOUT_DIR=$(ECO_BASE) LAYOUT_NETLIST=$(ECO_BASE_NETLIST) $(ECO_LAYOUT_SETTINGS)
 # the change's own thread count, pinned so that its routing repeats exactly, and apart from LAYOUT_THREADS,
 # which is part of every layout stage's stamp
 ECO_THREADS ?= 4
