@@ -6,7 +6,7 @@ The projector (`dap_projector`) builds element images of a scanning X-ray fluore
 
 The pictures are the routed base layout, unchanged since release 1.6, and the routed layout of the derivative, at the same scale, with the spare cells in white (`make layout`, `make e12-layout`); doc/images/layout_quad.png is revision `quad`, and doc/images/layout_eco.png and layout_eco_quad.png show release 1.4's metal-only change on release 1.3's layouts. The notch in the northeast is left empty for the chip's encoder and timing block.
 
-This is release 1.7, the commit that adds runs/027-release.rst. It adds the derivative `e12`, the base revision built with `NUM_ELEMENTS` = 12 from the unchanged source, signed off as `dap_projector_e12` (118 MHz) and `dap_projector_e12_130` (130 MHz on the same layout), with its own outline, floorplan, clock, grid, chains, spares and hand-off views (doc/plan.rst, "Derivative of 12 elements"). The four configurations of release 1.6 are built again by the same run and are unchanged: their final DEFs and netlists equal release 1.6's line for line, and so do their sign-off figures but for one mutant that this run's proof decided. All six configurations are signed off: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 6be7b47, beside the locked limits, passed every project check and ended in `SIGNOFF PASS` for five configurations, and the sixth, `dap_projector_quad`, which the kernel stopped for want of memory with six sign-off runs side by side, passed when run again alone in the same checkout; `signoff run --release` on each of the six passed too (runs/027-release.rst). The release commit differs from 6be7b47 in documents, the layout picture of the derivative, `runs/signoff.csv`, which that run wrote, the integration figures, which `make integration-figures` wrote from that run, and the Makefile, which now runs the six sign-off runs in two waves of three, a form that no whole run has used yet.
+This is release 1.7, the commit that adds runs/027-release.rst. It adds the derivative `e12`, the base revision built with `NUM_ELEMENTS` = 12 from the unchanged source, signed off as `dap_projector_e12` (118 MHz) and `dap_projector_e12_130` (130 MHz on the same layout), with its own outline, floorplan, clock, grid, chains, spares and hand-off views (doc/plan.rst, "Derivative of 12 elements"). The four configurations of release 1.6 are built again by the same run and are unchanged: their final DEFs and netlists equal release 1.6's line for line, and so do their sign-off figures but for one mutant that this run's proof decided. All six configurations are signed off: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 6be7b47, beside the locked limits, passed every project check and ended in `SIGNOFF PASS` for five configurations, and the sixth, `dap_projector_quad`, which the kernel stopped for want of memory with six sign-off runs side by side, passed when run again alone in the same checkout; `signoff run --release` on each of the six passed too (runs/027-release.rst). The release commit differs from 6be7b47 in documents, the layout picture of the derivative, `runs/signoff.csv`, which that run wrote, the integration figures, which `make integration-figures` wrote from that run, the Makefile, which now runs the six sign-off runs in two waves of three, a form that no whole run has used yet, and `flow/metal_eco.mk`, which now gives the metal-only change's sub-make the derivative's layout settings on its command line (runs/027-release.rst).
 
 ## Releases
 
@@ -121,7 +121,7 @@ Closed in release 1.7:
 - The base's rise of static drop from 0.09% to 0.17% in release 1.6 is traced to three clock tree buffers that its tree placed at the unfed ends of Metal1 rails beside macro keep-outs, not to the memory trunks or the grid; without them the base reads 0.11%, as `quad` does. The grid and the trunks were left as they are (runs/025-release-findings.rst).
 - The base's port reset latch borrows 0.367 ns more than in release 1.5 because the tree stage's repair put a slower hold cell on its `D` pin, and the clear pins behind it lost 0.96 ns of recovery to that cell and to a reset tree that the same repair grew from 94 to 141 buffers; `quad`'s closing-edge hold fell to +0.058 ns because release 1.6's repair found it above its 0.05 ns margin and added no hold cell. The plan now says which checks hold these margins (runs/025-release-findings.rst).
 - The metal-only change stage is qualified on release 1.6's layouts, which the chip takes, and on the derivative's (`make eco-trial`).
-- CI (`make test`) runs the derivative's lock, design and bench checks and passed with an empty HOME in a clean checkout of commit 7e36d20, whose tree differs from the release commit only in documents, in 706 s.
+- CI (`make test`) runs the derivative's lock, design and bench checks and passed with an empty HOME in a clean checkout of commit 7e36d20, whose tree differs from the release commit in documents and in `flow/metal_eco.mk`, which `make test` does not use, in 706 s.
 
 Open or not run:
 
