@@ -70,3 +70,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 2.0
+
+# outline frozen at the derivative's first placement: 2,059.2 x 2,082.8 um bounding box with the northeast
+# notch, the 12-element netlist placed at 50% of its placeable area
+[[goal]]
+figure = "die_area_um2"
+min = 4288760
+max = 4288960
