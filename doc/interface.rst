@@ -150,7 +150,21 @@ Drain stream
 
 Each drained pixel is sent as ceil(N/2) beats. Beat k carries the sum of element 2k in ``drain_tdata[31:0]`` and of element 2k+1 in ``drain_tdata[63:32]``. When N is odd, the upper half of the last beat is zero. ``drain_tlast`` is high on the last beat and ``drain_tuser`` holds the pixel index on every beat. Pixels are sent in the order they are drained, which is increasing pixel index modulo 2^20. The stream keeps to AXI4-Stream: data, user and last are stable while valid is high and ready is low. While ``drain_tvalid`` is low, the other stream outputs carry no meaning.
 
-There are three drain places: two 512-bit buffers and the lanes' drain registers. A place is reserved when a drain slot is issued and released when the pixel's last beat is accepted, so no pixel is ever lost while ``drain_tready`` is low.
+The element count sets the beats of a pixel:
+
+========== =============== ==================== ==============================
+Elements   Beats per pixel ``drain_tlast`` beat Upper half of the last beat
+========== =============== ==================== ==============================
+12         6               5                    element 11
+13         7               6                    zero
+14         7               6                    element 13
+15         8               7                    zero
+16         8               7                    element 15
+========== =============== ==================== ==============================
+
+The beat counter has three bits at every element count. A reset clears it, and in functional operation it never passes the last beat. A scan shift can leave it at a count past the last beat (6 or 7 at 12 elements, 7 at 13 and 14). The next pixel then starts with beats of zero data, with ``drain_tlast`` low and ``drain_tuser`` set, until the counter wraps to zero, and its own beats follow in order. A reset after test mode avoids these beats.
+
+There are three drain places: two buffers of one pixel (512 bits at 16 elements) and the lanes' drain registers. A place is reserved when a drain slot is issued and released when the pixel's last beat is accepted, so no pixel is ever lost while ``drain_tready`` is low.
 
 Scan control
 ~~~~~~~~~~~~

@@ -18,6 +18,7 @@ module drain_stream #(
   localparam int BEATS = (NUM_ELEMENTS + 1) / 2;
   localparam int BEAT_W = (BEATS > 1) ? $clog2(BEATS) : 1;
   localparam int LAST_BEAT = BEATS - 1;
+  localparam int COUNT_BEATS = 1 << BEAT_W;
 
   logic                       lanes_pending;
   logic                       copy;
@@ -32,7 +33,7 @@ module drain_stream #(
   logic [BEATS*64-1:0]        buffer_sums [2];
   logic [19:0]                buffer_pixel [2];
   logic [BEATS*64-1:0]        lane_beats;
-  logic [BEATS*64-1:0]        send_sums;
+  logic [COUNT_BEATS*64-1:0]  send_sums;
 
   // lanes to buffer copy
   assign copy = (drain_load | lanes_pending) & ~full[fill_select];
@@ -69,7 +70,13 @@ module drain_stream #(
   assign out_free = ~drain_tvalid | drain_tready;
   assign send = out_free & full[send_select];
   assign send_last = beat == LAST_BEAT[BEAT_W-1:0];
-  assign send_sums = buffer_sums[send_select];
+
+  // counts past the last beat, which only a scan shift can leave in the counter, send zero
+  if (COUNT_BEATS == BEATS) begin : g_every_count
+    assign send_sums = buffer_sums[send_select];
+  end else begin : g_past_last
+    assign send_sums = {{(COUNT_BEATS - BEATS) * 64{1'b0}}, buffer_sums[send_select]};
+  end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
