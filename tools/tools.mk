@@ -30,16 +30,13 @@ EQ_REAL = $(shell mkdir -p $(EQ_DIR) && cd $(EQ_DIR) && pwd -P)
 EQ_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
           $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-# the reference is the source, with the stages of its synthesis as hints, or with EQ_GOLDEN_NETLIST another netlist.
-# At 12 elements the drain's beat select reaches past its six beats only in states that no reset leads to, where the
-# source leaves the data unknown, so the derivative's netlist may give any value there
-EQ_GOLDEN_X = $(if $(filter e12,$(LAYOUT_PLAN)),dont_care,free)
+# the reference is the source, with the stages of its synthesis as hints, or with EQ_GOLDEN_NETLIST another netlist
 EQ_GOLDEN_NETLIST ?=
 EQ_GOLDEN = $(or $(EQ_GOLDEN_NETLIST),$(RTL_FILES))
 EQ_INPUTS = $(EQ_GOLDEN) $(EQ_NETLIST) $(if $(EQ_GOLDEN_NETLIST),,$(SYNTH_DIR)/stages/ladder.txt) tools/tools.mk
 
 $(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
-	$(call stamp,$(EQ_INPUTS),$(EQCHECK_VERSION) $(SYNTH_VERSION) $(EQ_NETLIST) golden $(EQ_GOLDEN) $(EQ_GOLDEN_X))
+	$(call stamp,$(EQ_INPUTS),$(EQCHECK_VERSION) $(SYNTH_VERSION) $(EQ_NETLIST) golden $(EQ_GOLDEN))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	rm -rf $(EQ_REAL)/in $(EQ_REAL)/pass $(EQ_REAL)/eq.log $(EQ_REAL)/report.json
@@ -57,7 +54,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	  "verilog_design2_top: '$(TOP)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(EQ_LIBS))]" \
 	  "mode: replace" \
-	  "golden_x: $(EQ_GOLDEN_X)" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'clk_bus']" \
 	  "control_rule: off" \
@@ -210,6 +207,45 @@ four-state-final: $(FINAL_NETLIST)
 	$(call four_state_run,final,$(FINAL_NETLIST),$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),pass)
 	python3 tests/four_state/tie_reset.py $(FINAL_NETLIST) $(FOUR_STATE_DIR)/broken_final.v $(FOUR_STATE_FAULT_PORT)
 	$(call four_state_run,broken_final,$(FOUR_STATE_DIR)/broken_final.v,$(SRAM_SIM_MODELS) $(CELL_SIM_MODELS),fail)
+
+# drain beat select from every counter value that a scan shift can leave, at every accepted element count
+DRAIN_SELECT_DIR := $(DFT_DIR)/drain_select
+DRAIN_SELECT_BENCH := tests/drain_select/drain_select_tb.sv
+DRAIN_SELECT_SOURCE = $(filter %/drain_stream.sv,$(RTL_FILES))
+DRAIN_SELECT_ELEMENTS := 12 13 14 15 16
+
+# run name, drain source, element count, pass or fail
+define drain_select_run
+	@mkdir -p $(DRAIN_SELECT_DIR)
+	@start=$$(date +%s%N); \
+	  $(SIM) sim --top drain_select_tb $(DFT_SIM_OPTIONS) -G ELEMENTS=$(3) rtl/clock_gate.sv sim/sg13g2_slgcp_1.sv $(2) \
+	    $(DRAIN_SELECT_BENCH) > $(DRAIN_SELECT_DIR)/$(1).log 2>&1; status=$$?; \
+	  echo "drain-select $(1): exit $$status after $(call milliseconds,$$start) ms, expected to $(4)"; \
+	  grep -E "^([0-9]+ elements|DRAIN-SELECT)" $(DRAIN_SELECT_DIR)/$(1).log; \
+	  grep "^FAIL" $(DRAIN_SELECT_DIR)/$(1).log | head -4; \
+	  if [ "$(4)" = pass ]; then \
+	    test $$status -eq 0 && grep -qx "DRAIN-SELECT PASS" $(DRAIN_SELECT_DIR)/$(1).log; \
+	  else \
+	    test $$status -ne 0 && grep -q "^DRAIN-SELECT FAIL" $(DRAIN_SELECT_DIR)/$(1).log \
+	      && ! grep "^FAIL" $(DRAIN_SELECT_DIR)/$(1).log | grep -qv "past\|unknown" \
+	      && grep -q "count 6: drain_tdata is unknown" $(DRAIN_SELECT_DIR)/$(1).log \
+	      && grep -q "count 7: drain_tdata is unknown" $(DRAIN_SELECT_DIR)/$(1).log; \
+	  fi || { tail -5 $(DRAIN_SELECT_DIR)/$(1).log; echo "drain-select $(1): FAIL"; exit 1; }
+endef
+
+DRAIN_SELECT_RUNS := $(addprefix drain-select-elements,$(DRAIN_SELECT_ELEMENTS))
+.PHONY: drain-select $(DRAIN_SELECT_RUNS)
+
+$(DRAIN_SELECT_RUNS): drain-select-elements%:
+	$(call drain_select_run,elements$*,$(DRAIN_SELECT_SOURCE),$*,pass)
+
+# release 1.7's select, restored in a copy, leaves counts 6 and 7 unknown at 12 elements and must fail
+drain-select: $(DRAIN_SELECT_RUNS)
+	rm -rf $(DRAIN_SELECT_DIR)/release_1v7
+	mkdir -p $(DRAIN_SELECT_DIR)/release_1v7
+	cp $(DRAIN_SELECT_SOURCE) $(DRAIN_SELECT_DIR)/release_1v7/drain_stream.sv
+	patch -s $(DRAIN_SELECT_DIR)/release_1v7/drain_stream.sv < tests/drain_select/release_1v7.patch
+	$(call drain_select_run,release_1v7,$(DRAIN_SELECT_DIR)/release_1v7/drain_stream.sv,12,fail)
 
 # scan shift simulation
 # the chain lengths come from the stitching stage's report, one line a chain
