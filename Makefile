@@ -374,16 +374,17 @@ integration-figures: $(HANDOFF_LAYOUTS)
 	  --note "The figures come from the layout and sign-off runs of commit $(shell git rev-parse --short HEAD)."
 
 # continuous integration
-test: signoff-quick four-state place eq early floorplan-check floorplan-check-faults scan-sim quad-early reset-x-quick
+test: signoff-quick four-state drain-select place eq early floorplan-check floorplan-check-faults scan-sim quad-early \
+  reset-x-quick
 
 # supply feed points follow the routed grid
 signoff/power_sources.toml: $(BUILD)/layout/final.def signoff/power_sources.py
 	python3 signoff/power_sources.py $< > $@.new
 	mv $@.new $@
 
-# the project's own checks run first, then the whole sign-off of both revisions at both grades, four
-# configurations side by side; SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-state-final scan-sim scan-sim-final \
+# the project's own checks run first, then the whole sign-off of the six configurations in two waves of
+# three; SIGNOFF_ARGS=--record renews runs/signoff.csv
+signoff: $(SYNTH_NETLIST) layout signoff/power_sources.toml four-state four-state-final drain-select scan-sim scan-sim-final \
   floorplan-check eq eq-final
 	$(MAKE) --no-print-directory quad-layout quad-same-floorplan
 	$(MAKE) --no-print-directory quad-checks
