@@ -54,6 +54,7 @@ all: synth
 EQ_NETLIST = $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
 
 include tools/tools.mk
+include tools/macro_access.mk
 
 synth: $(SYNTH_NETLIST)
 
