@@ -30,6 +30,33 @@ set tree_cells {sg13g2_buf_4 sg13g2_buf_8}
 # tree came 0.37 ns later than the others (run record 023)
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $tree_cells -sink_clustering_size 8 -apply_ndr half
 
+# the memory roots below share the port's net. The tree builder put the derivative's register root 930 um
+# into the die, whose wire on the port's net made every memory tree about 50 ps later at the fast corner
+# and left the image tree later than its target (run record 028). A register root more than 400 um from
+# the port therefore gets a buffer beside the port that drives the long wire, and the root stays where the
+# builder balanced the tree from it
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set port_loads [[[$block findBTerm clk_core] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "clk_core drives [llength $port_loads] pins after the register tree, not its root alone"
+}
+set register_root [[lindex $port_loads 0] getInst]
+lassign [$register_root getLocation] root_x root_y
+set root_distance [expr {(abs($root_x - [$port_box xMin]) + abs($root_y - [$port_box yMax])) / double($dbu)}]
+puts [format "register tree root %s: %.1f um from the clock port" [$register_root getName] $root_distance]
+if {$root_distance > 400} {
+  set port_buffer_name [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 \
+    -load_pins [get_pins [$register_root getName]/A] -buffer_name clk_core_register_root \
+    -net_name clk_core_register_trunk]]
+  set port_buffer [$block findInst $port_buffer_name]
+  $port_buffer rename clk_core_register_root
+  [[$port_buffer findITerm X] getNet] setSigType CLOCK
+  $port_buffer setLocation [expr {[$port_box xMin] + round(40 * $dbu)}] [expr {[$port_box yMax] + round(20 * $dbu)}]
+  $port_buffer setPlacementStatus PLACED
+  puts "register tree root driven from a buffer beside the clock port"
+}
+
 # The trunks of the table and last-time trees run up the column gap and on up the corridor beside the
 # west arm's macros, the one straight way north that no macro blocks, as chains of buf_16 cells every
 # 420 um, to the middle of the table macros and to u_last's row, where the tree builder starts the
