@@ -279,7 +279,7 @@ The image lead is bound from below by the hold of ``A_DIN`` at the fast corner. 
 
     slack = 0.95 (M + d + c) - 1.05 (M - L) - h - 0.05 = 1.05 L + 0.95 (d + c) - 0.10 M - h - 0.05
 
-The worst case takes the scan flop's least clock-to-output (0.118 ns) with no wire, and the macro's rise hold with sharp data and clock edges (0.411 ns), so the slack is at least 1.05 L + 0.95 d - 0.476 ns. The lanes' sum registers, behind the lanes' clock gates, arrived 0.09 ns before the mean in run record 014, so a worst pin of +0.10 ns needs L >= 0.63 ns, and the window starts at 0.64 ns. The target of 0.70 ns leaves +0.17 ns in that worst case, and +0.14 ns after a shift of 30 ps in the SRAM clock such as run record 014 found, above the repair's margin of 0.05 ns. Nothing near binds the fast lead from above: the read registers' hold from ``A_DOUT`` (access at least 2.32 ns at the fast corner) holds to a lead of about 1.9 ns. The upper end of 0.85 ns catches a tree padded past its target.
+The worst case takes the scan flop's least clock-to-output (0.118 ns) with no wire, and the macro's rise hold with sharp data and clock edges (0.411 ns), so the slack is at least 1.05 L + 0.95 d - 0.476 ns. The lanes' sum registers, behind the lanes' clock gates, arrived 0.09 ns before the mean in run record 014, so a worst pin of +0.10 ns needs L >= 0.63 ns, and the window starts at 0.64 ns. The target of 0.70 ns leaves +0.17 ns in that worst case, and +0.14 ns after a shift of 30 ps in the SRAM clock such as run record 014 found, above the repair's margin of 0.05 ns. A trial layout of the base with every memory tree 30 ps later (release 1.6, ``make lead-trial``, run record 024), not delivered, kept the SRAM class of hold cells empty. Nothing near binds the fast lead from above: the read registers' hold from ``A_DOUT`` (access at least 2.32 ns at the fast corner) holds to a lead of about 1.9 ns. The upper end of 0.85 ns catches a tree padded past its target.
 
 At the slow corner the image lead follows at about 1.6 ns. The slow hold of ``A_DIN`` (1.05 ns) needs about 1.4 ns with sum registers 0.3 ns early, which sets the lower end of the slow window. The lead costs the paths into the macros the same time. At 7.692 ns, 7.692 - L - 0.25 uncertainty - 0.97 setup (``A_WEN`` and ``A_MEN``, worst entry) - 0.47 clock-to-output with derate - 0.20 clock derate leaves 5.80 - L for the logic and wire in front of ``A_ADDR``, ``A_WEN``, ``A_MEN``, ``A_BM`` and ``A_DIN``, 3.8 ns at the window's upper end of 2.00 ns, where the lanes' registered addresses and the reset gates' enables need well under 2 ns.
 
@@ -306,7 +306,9 @@ The reset ports' paths are bounded by delays that ignore the clock latency, and 
 
 The setup sides come from the tightest budgets at 130 MHz. For ``pos_*`` the block has 7.692 - 4.2 - 0.25 uncertainty - 0.34 setup = 2.90 ns. The position compare into ``u_image_ctrl`` takes about 2.37 ns with derates, and the derates on the clock between the reference register and the capture register about 0.24 ns (release 1.5's base, where ``jump_end`` arrived 0.23 ns early and met by +0.06 ns). That leaves 0.29 ns, of which the window gives 0.10 ns to the clock and keeps 0.19 ns, release 1.4's margin of +0.18 ns. For ``linkN_ready`` the block has 7.692 - 3.8 - 0.25 = 3.64 ns, of which the synchronized core reset's gate takes about 3.45 ns (``quad``, run record 022), so a launching register may come 0.10 ns late. The hold sides allow 0.20 ns at the slow corner, well inside the 0.50 ns that sign-off allows a port register in a block with macros (release 1.5's base passed with 0.36 ns), and 0.10 ns at the fast corner, where an input register that late needs 0.10 ns more of path from its port than one at the mean. The fast corner's setup sides are wider, since every port path there keeps more than 2 ns of setup slack, and routed wires move a branch about as much at the fast corner as at the slow one while padding cells move it less than half as much.
 
-The routed tree moves branches by up to 0.25 ns against the estimates that it was built on: long trunk wires route longer than their estimates around the macro columns, and the branches near the root then come early once the root is padded back to the target. The first repair after routing therefore groups the port registers by the nearest clock gate up the tree, or by their leaf buffer where no gate stands between. A group whose mean arrival is more than 0.05 ns early at either corner gets delay cells ahead of its gate or leaf, to the mean at both corners as nearly as the cells allow, the larger of the two misses being the one that counts. A group more than 0.05 ns late is first taken one buffer up the tree, where that buffer's input net drives fewer than 8 pins and the buffer keeps other loads, and is then padded to the mean. ``make clock-plan`` measures every macro's lead and every port register's arrival on the final layout, at both corners, and fails outside these windows.
+On the final layouts of release 1.7 at 130 MHz (``make path-classes``, the flow's timing), the base's worst register setup slack is +0.245 ns, from ``u_merge.slot_time`` into ``u_calib.reference``, with the ``pos_pixel`` paths at +0.258 ns. In ``quad`` it is ``pos_pixel`` into ``u_image_ctrl.jump_target`` at +0.126 ns, a path of 2.4 ns of cells that the repair did not shorten further.
+
+The routed tree moves branches by up to 0.25 ns against the estimates that it was built on: long trunk wires route longer than their estimates around the macro columns, and the branches near the root then come early once the root is padded back to the target. The first repair after routing therefore groups the port registers by the nearest clock gate up the tree, or by their leaf buffer where no gate stands between. A group whose mean arrival is more than 0.05 ns early at either corner gets delay cells ahead of its gate or leaf, to the mean at both corners as nearly as the cells allow, the larger of the two misses being the one that counts. A group more than 0.05 ns late is first taken one buffer up the tree, where that buffer's input net drives fewer than 8 pins, the net's driver stands within 150 um of the lifted cell and the buffer keeps other loads, and is then padded to the mean. The register trees take wide wires on the upper half of their levels, and after routing the branches two levels below the root are brought level where they lie apart and the latest lies within 0.10 ns of the mean (run record 023). A tree that routes further apart than these reaches allow fails ``make clock-plan``. ``make clock-plan`` measures every macro's lead and every port register's arrival on the final layout, at both corners, and fails outside these windows.
 
 The ``clk_bus`` tree serves only ``axil_slave`` and would be about 1.3 ns deep. A delay at its root brings its insertion delay to that of the ``clk_core`` registers, so that paths between the domains see little skew. The match is checked in timing at both corners.
 
@@ -315,6 +317,20 @@ Both register trees of both revisions are padded at the root to one insertion ta
 The targets are kept for the 130 MHz grade, so that a chip balanced for release 1.1 takes either grade unchanged. The padding is common to the launch and capture of every register path, and sign-off removes its variation as reconvergence pessimism, so only the branches below the root cost on-chip variation. Port paths, which count from the mean arrival, pay 5% of the insertion, about 15 ps for the padding. The memory leads are the same at both grades (memory clock plan above).
 
 Hold is repaired only after routing, on the extracted wires. The repair pads only the ends that miss its margin of 0.05 ns, and it runs twice, the second time on the first one's extracted result. Without that, the repair padded ends that already met its margin, and most of those cells were not needed on the routed layout (run record 011). Repaired on estimates after the tree and after global routing as well, it left 145 of the base's 236 hold cells and 212 of ``quad``'s 432 as buffers that no path needed at the end (run record 023).
+
+``make hold-classes`` puts each hold repair cell of a final layout in the class of the worst hold path through it, at the fast corner in functional mode. The base and ``quad`` layouts of release 1.7 are release 1.6's, so their figures hold for both releases:
+
+====================== ====== ========== ========
+Class                  Base   ``quad``   ``e12``
+====================== ====== ========== ========
+Into or out of an SRAM 0      0          0
+Scan shift             18     5          3
+Register to register   55     20         3
+Port input             79     65         61
+Port output            0      0          7
+No hold path           3      1          1
+All                    155    91         75
+====================== ====== ========== ========
 
 Clock nets keep to the kit's fanout limit of 8, which the Liberty sets as its default for all nets. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and their branches are balanced against the ungated ones. Every register group that holds its value on most cycles of the workload has a gate: the link FIFO entries and counts, the merge register, the calibration and image pipeline stages, the SRAM output registers, the image controller's pointers and records, the host read data, the drain buffers and beat registers, the settings and counters, and the AXI4-Lite slave's access registers. Release 1.1 gated about 2,600 more flops, which lowered the workload's power from 58.2 to about 47 mW in the base (run record 009).
 
@@ -437,7 +453,7 @@ Expected utilization            49.6% (measured)     49.7% (646,200 um2 at 1.329
 Placed utilization              49.6%                49.6% (635,934 um2 of cells, 7,787 of spares)
 =============================== ==================== ====================
 
-The first placement came within 0.1 point of the estimate, so the outline was frozen as derived, with no correction. The specification's limits of the derivative hold no die area, so the outline above is given here and in the README for its limits to take.
+The first placement came within 0.1 point of the estimate, so the outline was frozen as derived, with no correction. The derivative's limits hold this outline as a goal on the die area, 4,288,760 to 4,288,960 um2 of bounding box.
 
 ================================ ================== ================== ================ ===========
 Macros                           Arm                Column, rows       Orientation      Channel
@@ -457,6 +473,8 @@ Clock and memories
 
 The derivative's clock insertion is its own. Built to the estimates, its register tree reached 2.31 ns at the slow corner and 1.04 ns at the fast corner before any delay cell, and its image tree reached the image macros in 0.46 ns at the fast corner. The image macros' fast lead of 0.70 ns, with the 0.05 ns that routing adds, then needs the registers' mean arrival at 1.22 ns or later at the fast corner, and the delay cells that bring the tree there, which take about 2.3 times their fast delay at the slow corner, bring it to about 2.72 ns there. The targets are therefore 2.72 and 1.22 ns, below the base's 2.90 and 1.27 ns, and the chip balances its clock to the derivative's views.
 
+The memory roots hang on the clock port's net beside the port, together with the register tree's root, so that net must stay short. The tree builder places the register root at the tree's own centre, which lies 245 um from the port in the base and ``quad``. Built from release 1.8's source, the derivative's register root came 931 um from the port, and the wire to it on the port's net made each memory tree about 50 ps later at the fast corner, so that the image tree arrived at 0.490 ns against its target of 0.455 ns, which padding cannot reach (run record 028). A register root more than 400 um from the port is therefore driven by a ``buf_16`` beside the port, which takes the long wire off the port's net, and the root stays where the builder balanced the tree from it. The base and ``quad`` are below that distance and unchanged.
+
 The memory clock plan keeps the base's three groups, targets and windows (section "Memory clock plan"), because the leads are set against the registers' mean arrival and not against the port, and the lane sum registers and ``last_wdata_q`` drive the macros as they do in the base. The table and last-time trunks run up the same column gap, with ``buf_16`` cells at 420, 840 and 1,260 um to the middle of the table macros and a fourth at 1,680 um toward ``u_last``, whose row lies at 1,837 um. ``make clock-plan`` holds the derivative to the same windows.
 
 Chains and spares
@@ -469,7 +487,47 @@ The spares follow the base's rules. The clusters lie along the same logic areas 
 Power
 ~~~~~
 
-The derivative's power is estimated from the base's power by group in release 1.6 (``make power-groups``), with the image and matrix macros, the lanes' registers, the drain's and the matrix fetch's registers scaled by their counts at 12 elements, the clock tree and gates by the count of registers (7,008 against 7,793), the buffers and other logic by the count of cells (21,703 against 24,135), and every other group kept. That gives 38.6 mW at 118 MHz and 42.5 mW at 130 MHz, against the base's 46.9 and 51.6 mW, with 15.9 mW in the six image macros against 21.2 mW in eight. The estimate assumes that each macro is accessed as often as in the base's workload run.
+The derivative's power is estimated from the base's power by group in release 1.6 (``make power-groups``). The lanes' registers, the drain's and the matrix fetch's registers are scaled by their counts at 12 elements, the clock tree and gates by the count of registers (7,008 against 7,793), the buffers and other logic by the count of cells (21,703 against 24,135), and the macros by their accesses per cycle as below.
+
+Each macro of the derivative is accessed as often as the same macro of the base in the workload run. ``make macro-access`` counts every cycle in which a macro is enabled, by the slot that caused it, in the bench's workload run on the source at both element counts. Per macro:
+
+=============== ======================= ============ ============
+Macro           Cause                   16 elements  12 elements
+=============== ======================= ============ ============
+``u_image[k]``  event read              9,200        9,210
+                event write             9,263        9,263
+                drain read and clear    914          914
+                image clears            1,024        1,024
+                host read               24           24
+                enabled                 20,425       20,435
+``u_matrix[m]`` event read              9,263        9,263
+                host write              128          128
+``u_cal``       event read              9,263        9,263
+                host write              64           64
+``u_last``      event read and write    18,526       18,526
+                clear                   512          512
+                scrub read              8,317        6,824
+Run             core cycles             36,220       33,234
+=============== ======================= ============ ============
+
+The power figure is the mean over the whole workload run, not over the bench's window of 16,448 cycles, in which the counts are equal. The run also loads the tables and reads back image rows over AXI4-Lite, and that traffic follows the macro count (128 writes per matrix macro, 24 reads per image macro). At 12 elements the run is 176 host accesses and 2,986 core cycles shorter, so each macro is enabled 1.090 times as often per cycle. The image reads differ by 10 only because the bench's random pixels differ after the matrix load, so forwarding skipped 53 reads rather than 63. The last-time table is read in every slot without an event, so its count follows the run length.
+
+The power of an SRAM macro at sign-off is not linear in its accesses. The macro's clock pin has an internal energy for each state of ``A_MEN``, ``A_WEN`` and ``A_REN`` (80.0 pJ for a write, 68.9 pJ for a read, 91.4 pJ for both), and the power analysis weights each state by the product of the three pins' duties, as if they were independent. Scaled by that product, with the duties from the counts above, the base's figures give the derivative's macros within 1%. Scaled linearly by the access rate, they fall 7% short.
+
+====================== ========= ============== ============= ============= ==============
+Group (mW, 118 MHz)    Base      By unit count  By access     By duty       ``e12``
+                                                rate          product       measured
+====================== ========= ============== ============= ============= ==============
+Image macros           21.199    15.899         17.336        18.673        18.700
+Matrix macros          2.385     1.789          1.950         2.121         2.102
+Calibration macro      0.588     0.588          0.641         0.698         0.691
+Last-time macro        2.269     2.269          2.338         2.396         2.404
+All macros             26.442    20.546         22.265        23.888        23.896
+====================== ========= ============== ============= ============= ==============
+
+The scale factors are 1.0904 for the image macros (20,435 / 20,425 x 36,220 / 33,234) and 1.1745 by duty product (image duties 56.4%, 29.7% and 26.7% at 16 elements, 61.5%, 32.3% and 29.2% at 12). Both grades run the same cycles, so the factors hold at 130 MHz, where the image macros come to 20.571 mW against 20.600 measured. With the macros estimated by duty product the derivative comes to 42.0 mW at 118 MHz and 46.2 mW at 130 MHz, against 43.0 and 47.4 mW at sign-off (run record 027). The remaining 1.1 mW lies in the lane registers, the clock tree and other logic, and was not analysed. Figures rest on the typical-corner Liberty views of the macros and are estimates.
+
+No access serves no function at either element count. Every enabled cycle carries an event, a drain, a clear, a host access or a scrub read, and no image read is issued where forwarding applies. Once the scrub has passed over all 512 rows, its reads in idle slots (6,068 at 16 elements, 4,751 at 12) can clear nothing more while the reference time stands still, as it does between scans with ``IDLE_LIMIT`` at 0. Their number follows the time the block spends stopped, not the element count.
 
 What differs from the base:
 

@@ -70,7 +70,7 @@ Other logic              2.657      2.389      2.804
 Total                    46.871     38.616     43.027
 ======================== ========== ========== ==========
 
-At 130 MHz the derivative draws 47.400 mW against the base's 51.634 mW and an estimate of 42.546 mW. Its macros draw 3.35 mW more than the estimate, each 6 to 18% more than the base's, and its workload run enables them more of the time than the base's (run record 026).
+At 130 MHz the derivative draws 47.400 mW against the base's 51.634 mW and an estimate of 42.546 mW. Its macros draw 3.35 mW more than the estimate, each 6 to 18% more than the base's, and its workload run enables them more of the time than the base's (run record 026). The derivative thus draws 3.8 mW less than the base at 118 MHz and 4.2 mW less at 130 MHz, and 4.4 and 4.9 mW more than the estimate.
 
 Release 1.6 built again
 -----------------------
@@ -106,6 +106,11 @@ Trial change
 ------------
 
 ``make eco-trial`` made the trial change ``flush_gate`` on all three layouts of the run in 7 minutes, with the results of run records 025 and 026 to the last digit: one multiplexer taken in each (clusters 19, 18 and 28), longest new nets of 119.7, 102.3 and 286.4 um, the layers below Metal1 equal, each changed netlist equivalent to its patched source, 0 DRC and antenna violations, and changed paths at +0.617, +2.021 and +0.769 ns of setup at 130 MHz and +0.210, +0.218 and +0.449 ns of hold. On the derivative the stage's equivalence sub-make stamped the layout's pin stage with the base's pin file, because the derivative's settings were set in the include after the stage rules had been read, and ran that stage again. It wrote the same DEF, byte for byte, and no later stage ran, so the layout was not changed. The sub-make now takes those settings on its command line (commit 956d99e), and a run of the change's equivalence target on the derivative then ran no layout stage.
+
+Release commit and CI
+---------------------
+
+The release commit differs from 6be7b47 in documents, the layout picture of the derivative, ``runs/signoff.csv``, which the whole run wrote, the integration figures, which ``make integration-figures`` wrote from that run, the Makefile, which now runs the six sign-off runs in two waves of three (commit 7e36d20), and ``flow/metal_eco.mk`` (commit 956d99e). CI (``make test``), which now runs the derivative's lock, design and bench checks, passed with an empty HOME in a clean checkout of commit 7e36d20 in 706 s. That tree differs from the release commit in documents and in ``flow/metal_eco.mk``, which ``make test`` does not use.
 
 Excerpts of the sign-off reports
 --------------------------------
