@@ -81,20 +81,20 @@ The ``clk_core`` port feeds four trees: one to the registers and, since release 
    :start-after: .. figures: clocks
    :end-before: .. figures: end clocks
 
-``make clock-plan`` measured the figures below on the final layouts of release 1.7 (run record 027), whose base and ``quad`` layouts are release 1.6's. Each lead is measured from the registers' mean arrival as it came out, and the ``A_DIN`` hold is taken before the first repair after routing. The windows are the design specification's memory clock plan and port register window.
+``make clock-plan`` measured the figures below on the final layouts of release 1.8 (run record 029), whose base and ``quad`` layouts are release 1.6's. Each lead is measured from the registers' mean arrival as it came out, and the ``A_DIN`` hold is taken before the first repair after routing. The windows are the design specification's memory clock plan and port register window.
 
 ================================================ =============================== ============================================= =================== =================== =================
 Figure (ns)                                      Target                          Window                                        Base                ``quad``            ``e12``
 ================================================ =============================== ============================================= =================== =================== =================
-Image macros' lead, fast corner                  0.70 (latest)                   0.64 to 0.85                                  0.694 to 0.708      0.698 to 0.745      0.718 to 0.737
-Image macros' lead, slow corner                  follows                         1.40 to 2.00                                  1.533 to 1.560      1.597 to 1.688      1.723 to 1.765
-``u_last``'s lead, fast and slow                 0.58 fast                       0.55 to 0.75, 1.10 to 1.90                    0.586, 1.334        0.583, 1.346        0.583, 1.441
-Table macros' lead, slow corner                  1.15 (latest)                   1.10 to 1.50                                  1.138 to 1.214      1.151 to 1.230      1.144 to 1.209
-Table macros' lead, fast corner                  follows                         0.35 to 0.65                                  0.506 to 0.541      0.509 to 0.545      0.435 to 0.482
-Worst ``A_DIN`` hold before repair, image macros at least +0.10                                                                +0.300 (image 6)    +0.324 (image 6)    +0.367 (image 5)
-Worst ``A_DIN`` hold before repair, every macro  at least +0.10                                                                +0.193 (``u_last``) +0.222 (``u_last``) +0.214 (matrix 1)
-Port registers from the mean, slow corner        window                          inputs -0.10 to +0.20, outputs -0.20 to +0.10 -0.069 to +0.079    -0.074 to +0.083    -0.068 to +0.050
-Port registers from the mean, fast corner        window                          inputs -0.15 to +0.10, outputs -0.10 to +0.15 -0.042 to +0.023    -0.064 to +0.042    -0.064 to +0.038
+Image macros' lead, fast corner                  0.70 (latest)                   0.64 to 0.85                                  0.694 to 0.708      0.698 to 0.745      0.687 to 0.702
+Image macros' lead, slow corner                  follows                         1.40 to 2.00                                  1.533 to 1.560      1.597 to 1.688      1.573 to 1.603
+``u_last``'s lead, fast and slow                 0.58 fast                       0.55 to 0.75, 1.10 to 1.90                    0.586, 1.334        0.583, 1.346        0.581, 1.369
+Table macros' lead, slow corner                  1.15 (latest)                   1.10 to 1.50                                  1.138 to 1.214      1.151 to 1.230      1.176 to 1.257
+Table macros' lead, fast corner                  follows                         0.35 to 0.65                                  0.506 to 0.541      0.509 to 0.545      0.471 to 0.530
+Worst ``A_DIN`` hold before repair, image macros at least +0.10                                                                +0.300 (image 6)    +0.324 (image 6)    +0.284 (image 5)
+Worst ``A_DIN`` hold before repair, every macro  at least +0.10                                                                +0.193 (``u_last``) +0.222 (``u_last``) +0.228 (matrix 0)
+Port registers from the mean, slow corner        window                          inputs -0.10 to +0.20, outputs -0.20 to +0.10 -0.069 to +0.079    -0.074 to +0.083    -0.076 to +0.069
+Port registers from the mean, fast corner        window                          inputs -0.15 to +0.10, outputs -0.10 to +0.15 -0.042 to +0.023    -0.064 to +0.042    -0.051 to +0.023
 ================================================ =============================== ============================================= =================== =================== =================
 
 Every port budget counts from the mean arrival of its clock at the block's registers (the ``clk_core`` or ``clk_bus`` mean in the tables), not from the clock port. The chip must therefore deliver each clock to the block's port earlier, by that mean, than to its own registers that exchange data with the block, at each corner, so that both ends of every interface are clocked together. The Liberty model of each corner gives only the shortest and longest path from each clock port to a clock pin (as minimum and maximum clock tree paths, the SRAM tree included), so the target is taken from the means in the tables. Where the chip's registers are clocked d later than the block's mean, d is taken from every input budget and added to every output budget, and the chip's shortest paths from the block's outputs must cover d for hold. Where they are clocked d earlier, the reverse holds, and the chip's shortest paths into the block's inputs must cover d. The chip balances its clocks once, to the figures of the table of mean register arrival for the chip, and then takes either revision at either grade. Each revision lies within the tolerance given there. The means of release 1.4's changed layouts differ from those of release 1.3 by up to 3 ps (``clk_core`` at the slow corner, 2.917 against 2.914 ns), and those of ``clk_bus`` by less than 1 ps, so a chip balanced for release 1.3 takes release 1.4 as it is. The means of release 1.5 differ from those of release 1.4's changed layouts by up to 29 ps (``clk_bus`` at the slow corner, 2.896 against 2.925 ns, and ``clk_core`` at the fast corner, 1.284 against 1.254 ns), so a chip balanced for release 1.4 must allow for that or balance again. Release 1.3's means differ from those of release 1.2 by up to 41 ps (``clk_core`` at the fast corner, 1.253 against 1.294 ns), so a chip balanced for release 1.2 must allow for that or balance again.
@@ -276,7 +276,7 @@ Macros                                      Lower left (um)           Upper righ
 ``u_last`` (512x32 macro)                   528.16, 1,837.08          944.80, 2,028.42
 =========================================== ========================= =========================
 
-The derivative's register trees are built to their own insertion target, a mean register arrival of 2.72 ns at the slow corner and 1.22 ns at the fast one, below the base's 2.90 and 1.27 ns, and came out at 2.757 and 1.155 ns for ``clk_core``. The mean lies 0.04 ns above the slow target and 0.07 ns below the fast one, because the delay cells ahead of the root were chosen for the least miss at both corners. The chip balances its clocks to the derivative's own means below, as the base's notes describe for the base. The memory trees follow the base's plan.
+The derivative's register trees are built to their own insertion target, a mean register arrival of 2.72 ns at the slow corner and 1.22 ns at the fast one, below the base's 2.90 and 1.27 ns, and came out at 2.745 and 1.185 ns for ``clk_core``. The mean lies 0.03 ns above the slow target and 0.04 ns below the fast one, because the delay cells ahead of the root were chosen for the least miss at both corners. Its register tree's root lies 931 um into the die and is driven from a ``buf_16`` beside the clock port. The chip balances its clocks to the derivative's own means below, as the base's notes describe for the base. The memory trees follow the base's plan.
 
 .. include:: integration_figures_e12.rst
    :start-after: .. figures: clocks
@@ -294,7 +294,7 @@ The derivative's register trees are built to their own insertion target, a mean 
    :start-after: .. figures: scan
    :end-before: .. figures: end scan
 
-Sign-off puts the derivative's power at the typical corner on the workload run at 43.0 mW at 118 MHz and 47.4 mW at 130 MHz, against 46.9 and 51.6 mW for the base, with 23.9 mW of it in the macros at 118 MHz. It has the base's one supply and the same rules for feeding it.
+Sign-off puts the derivative's power at the typical corner on the workload run at 42.5 mW at 118 MHz and 46.8 mW at 130 MHz, against 46.9 and 51.6 mW for the base, with 23.9 mW of it in the macros at 118 MHz. It has the base's one supply and the same rules for feeding it.
 
 What differs from the 16-element block for the chip team:
 
@@ -309,24 +309,24 @@ Spare cells and metal-only changes
 
 Both revisions carry the same 492 spare cells in 41 clusters of 12, at the same places since release 1.3, with their inputs tied and their outputs open, for fixes in the metal and via layers alone. A cluster holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an AOI22, a multiplexer, an XOR2, two buffers and the scan flop with reset that every register uses, with four low and one high tie cell. Clusters lie every 180 um along the lanes between and beside the macro columns, every 300 um along the west and east strips, one beside ``u_last``, and two per macro width in each channel, so that every register lies within 250 um of a cluster. The spares are fixed before global placement and kept out of the chains and of every repair. The derivative carries 37 clusters under the same rules, two of them beside ``u_last``, where its shorter west arm puts registers of the merge.
 
-A late control fix needs the synchronized resets, the port reset, the access request and the decode of the control registers near the clusters of their loads. The cluster nearest each load must lie within 180 um, the lane pitch, of a pin of the net's tree (design specification, "Spare cells"). The floorplan check holds this rule and the register rule, and fails on damaged copies. The farthest figure is 158.5 um in the base, 92.7 um in ``quad`` and 136.5 um in the derivative, all for the core reset. The farthest register lies 200.8 um from a cluster in the base, 200.4 um in ``quad`` (``u_image[k]``) and 194.2 um in the derivative (``u_merge``).
+A late control fix needs the synchronized resets, the port reset, the access request and the decode of the control registers near the clusters of their loads. The cluster nearest each load must lie within 180 um, the lane pitch, of a pin of the net's tree (design specification, "Spare cells"). The floorplan check holds this rule and the register rule, and fails on damaged copies. The farthest figure is 158.5 um in the base and 92.7 um in ``quad``, both for the core reset, and 158.4 um in the derivative, for the port reset in ``u_regs``. The farthest register lies 200.8 um from a cluster in the base, 200.4 um in ``quad`` (``u_image[k]``) and 203.7 um in the derivative (``u_calib``).
 
 A change is made by ``make metal-eco ECO=NAME``, with ``ECO_REVISION=quad`` or ``ECO_REVISION=e12`` for the other layouts. It takes the RTL patch ``eco/metal/NAME.patch`` and the gates ``eco/metal/NAME.gates`` (``NAME_quad.gates`` for ``quad``, ``NAME_e12.gates`` for the derivative), maps each new gate to the nearest free spare of its function, or of a named cluster, and routes the changed nets again in Metal1 to Metal5. No cell is added, moved or resized, so the change leaves every layer below Metal1, the outline, pins, abstract and grid as they are. The GDS, netlist, parasitics and timing models of the changed block are handed off again, and the chip's base layers and floorplan need no change. The checks of a change and the gates file are described in the design specification under Metal-only changes. doc/images/layout_eco.png and layout_eco_quad.png show release 1.4's change on release 1.3's layouts.
 
-The stage is qualified on release 1.6's layouts, which release 1.7 delivers unchanged, and on the derivative's layout, with the trial ``flush_gate``, which is not delivered. It passes ``cmd_flush`` to the image controller only while the bus reset is inactive (``make eco-trial``, run records 025 to 027).
+The stage is qualified on release 1.6's layouts, which releases 1.7 and 1.8 deliver unchanged, and on release 1.8's layout of the derivative, with the trial ``flush_gate``, which is not delivered. It passes ``cmd_flush`` to the image controller only while the bus reset is inactive (``make eco-trial``, run records 025, 027 and 029).
 
 ====================================================================== ========================== ========================== ==========================
 Check                                                                  Base                       ``quad``                   ``e12``
 ====================================================================== ========================== ========================== ==========================
 Spares taken                                                           1 multiplexer (cluster 19) 1 multiplexer (cluster 18) 1 multiplexer (cluster 28)
-Longest new net                                                        119.7 um                   102.3 um                   286.4 um
+Longest new net                                                        119.7 um                   102.3 um                   151.1 um
 Layers below Metal1 against the release layout                         equal                      equal                      equal
 Changed netlist against the patched source, through the placed netlist equivalent                 equivalent                 equivalent
-Changed paths, setup at 130 and 118 MHz, hold (ns)                     +0.617, +1.399, +0.210     +2.021, +2.803, +0.218     +0.769, +1.551, +0.449
+Changed paths, setup at 130 and 118 MHz, hold (ns)                     +0.617, +1.399, +0.210     +2.021, +2.803, +0.218     +1.921, +2.703, +0.209
 Routing after the change                                               0 DRC, 0 antenna           0 DRC, 0 antenna           0 DRC, 0 antenna
 ====================================================================== ========================== ========================== ==========================
 
-The base's worst changed path is an access path through a net beside the multiplexer's cluster that the change routed again. The derivative's longest new net is the tap of the bus reset, 250 um east of the cluster next to the flush register.
+The base's worst changed path is an access path through a net beside the multiplexer's cluster that the change routed again. The derivative's longest new net is the multiplexer's output to the image controller's gate, 151.1 um.
 
 
 Hand-off views
@@ -373,6 +373,8 @@ Release 1.5 replaces release 1.4's changed layouts in both revisions (run record
 Release 1.6 replaces release 1.5's layouts in both revisions (run record 024). Outline, pins, abstract, obstructions, macro places, grid and the 508 model pins with their 990 arcs at each corner are equal, and the 492 spare cells and 205 tie cells stand at the same places with the same masters. The memory clocks and the register trees were built again, so the arcs' values changed: the largest change at the slow corner is -1.13 ns in the base (the setup constraint of ``link1_data[12]``) and -1.04 ns in ``quad`` (``link3_ready``'s clock-to-output), and the largest increase +0.73 ns in the base and +0.62 ns in ``quad``, both the clock-to-output of a ``drain_tdata`` bit at 23 fF (``drain_tdata[2]``, 3.50 to 4.24 ns, and ``drain_tdata[63]``, 4.00 to 4.62 ns), which the sign-off of each grade meets against the 3.4 ns budget from the mean arrival. The chip's mean register arrival moved by at most 21 ps (``clk_bus`` at the slow corner, 2.917 against 2.896 ns, and ``clk_core`` at the fast corner, 1.264 against 1.284 ns), so a chip balanced for release 1.5 must allow for that or balance again.
 
 Release 1.7 delivers release 1.6's layouts of both revisions unchanged (run record 027). Built again by the release's run, their final DEFs and netlists equal release 1.6's line for line, ``make dropin-compare`` and ``make dropin-spares`` find every item equal, and ``make dropin-arcs`` finds no arc changed at any corner, so a chip that holds release 1.6 takes release 1.7's views of both revisions as they are.
+
+Release 1.8 delivers the same layouts of both revisions again (run record 029). Built by the release's run from a source whose 16-element elaboration synthesizes to the same netlists, their final DEFs and netlists equal release 1.7's line for line, ``make dropin-compare`` and ``make dropin-spares`` find every item equal, ``make dropin-arcs`` finds no arc changed and ``make clock-agreement`` finds every mean register arrival unchanged, so a chip that holds release 1.7 takes release 1.8's views of both revisions as they are. Only the derivative's layout is new.
 
 
 Duties of the host

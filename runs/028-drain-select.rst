@@ -44,7 +44,7 @@ Hold after the first repair        +0.037         stopped           +0.034      
 Setup, final (path classes)        +0.240         stopped           not run           +0.131
 ================================== ============== ================= ================= ===============
 
-The image tree's figure after routing gives its target in parentheses, and the setup and hold rows are the worst register slacks of the flow's timing at 130 MHz. On the final layout of the last column, ``make clock-plan`` found every macro within the plan: image leads 0.687 to 0.702 ns fast and 1.573 to 1.603 ns slow, table leads 1.176 to 1.257 ns slow, ``u_last`` 0.581 and 1.369 ns, and the worst ``A_DIN`` hold before repair +0.228 ns (``u_matrix[0]``), +0.284 ns for the image macros. ``make path-classes`` gave a worst register setup slack of +0.131 ns at 130 MHz, ``pos_pixel[2]`` into ``u_image_ctrl.jump_end``, 2.43 ns of cells, whose register arrives 0.088 ns before the mean, inside the input window's -0.10 ns. Release 1.7's derivative had +0.240 ns at the core reset's gate of ``link3_ready``. ``make hold-classes`` found 61 hold cells, none in the SRAM class (1 shift, 18 register, 41 port input, 1 with no path) against 75 in release 1.7. ``make e12-signoff-checks`` passed on this layout in 6 minutes, with the floorplan check at 49.7% utilization and the farthest register 203.7 um from a cluster (``u_calib``). ``make e12-signoff`` then ended in ``SIGNOFF PASS`` at both grades (30 checks passed each), with 21,563 synthesized cells in sign-off's count, hold +0.051 ns and 42.50 and 46.82 mW, against release 1.7's 21,692 cells and 43.03 and 47.40 mW.
+The image tree's figure after routing gives its target in parentheses, and the setup and hold rows are the worst register slacks of the flow's timing at 130 MHz. On the final layout of the last column, ``make clock-plan`` found every macro within the plan: image leads 0.687 to 0.702 ns fast and 1.573 to 1.603 ns slow, table leads 1.176 to 1.257 ns slow, ``u_last`` 0.581 and 1.369 ns, and the worst ``A_DIN`` hold before repair +0.228 ns (``u_matrix[0]``), +0.284 ns for the image macros. The flow's final timing gave a worst register setup slack of +0.131 ns at 130 MHz, and ``make path-classes`` a worst classed endpoint of +0.134 ns, ``pos_pixel[2]`` into ``u_image_ctrl.jump_end``, 2.43 ns of cells, whose register arrives 0.088 ns before the mean, inside the input window's -0.10 ns. Release 1.7's derivative had +0.240 ns at the core reset's gate of ``link3_ready``. ``make hold-classes`` found 61 hold cells, none in the SRAM class (1 shift, 18 register, 41 port input, 1 with no path) against 75 in release 1.7. ``make e12-signoff-checks`` passed on this layout in 6 minutes, with the floorplan check at 49.7% utilization and the farthest register 203.7 um from a cluster (``u_calib``). ``make e12-signoff`` then ended in ``SIGNOFF PASS`` at both grades (30 checks passed each), with 21,563 synthesized cells in sign-off's count, hold +0.051 ns and 42.50 and 46.82 mW, against release 1.7's 21,692 cells and 43.03 and 47.40 mW.
 
 Macro power of the derivative
 -----------------------------

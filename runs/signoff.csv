@@ -56,33 +56,33 @@ dap_projector_130-eco,synth_cells,24223
 dap_projector_130-eco,timed_endpoints,38294
 dap_projector_130-eco,wire_length_um,4.63872e+06
 dap_projector_e12,bench_cycles_per_event,2
-dap_projector_e12,cell_area_um2,671626
+dap_projector_e12,cell_area_um2,677132
 dap_projector_e12,core_area_um2,4.20063e+06
 dap_projector_e12,die_area_um2,4.28886e+06
 dap_projector_e12,excepted_endpoints,18
 dap_projector_e12,exceptions,10
-dap_projector_e12,hold_slack_ns,0.050074
+dap_projector_e12,hold_slack_ns,0.050785
 dap_projector_e12,max_delays_ns,25.422
 dap_projector_e12,period_ns,8.474
-dap_projector_e12,power_mw,43.0272
+dap_projector_e12,power_mw,42.5001
 dap_projector_e12,setup_slack_ns,0
-dap_projector_e12,synth_cells,21692
+dap_projector_e12,synth_cells,21563
 dap_projector_e12,timed_endpoints,34267
-dap_projector_e12,wire_length_um,3.99508e+06
+dap_projector_e12,wire_length_um,4.05614e+06
 dap_projector_e12_130,bench_cycles_per_event,2
-dap_projector_e12_130,cell_area_um2,671626
+dap_projector_e12_130,cell_area_um2,677132
 dap_projector_e12_130,core_area_um2,4.20063e+06
 dap_projector_e12_130,die_area_um2,4.28886e+06
 dap_projector_e12_130,excepted_endpoints,18
 dap_projector_e12_130,exceptions,10
-dap_projector_e12_130,hold_slack_ns,0.050074
+dap_projector_e12_130,hold_slack_ns,0.050785
 dap_projector_e12_130,max_delays_ns,23.076
 dap_projector_e12_130,period_ns,7.692
-dap_projector_e12_130,power_mw,47.4002
+dap_projector_e12_130,power_mw,46.8195
 dap_projector_e12_130,setup_slack_ns,0
-dap_projector_e12_130,synth_cells,21692
+dap_projector_e12_130,synth_cells,21563
 dap_projector_e12_130,timed_endpoints,34267
-dap_projector_e12_130,wire_length_um,3.99508e+06
+dap_projector_e12_130,wire_length_um,4.05614e+06
 dap_projector_quad,bench_cycles_per_event,2
 dap_projector_quad,cell_area_um2,795743
 dap_projector_quad,core_area_um2,5.07158e+06
