@@ -132,7 +132,7 @@ The image macros hold a window of 512 pixels, R to R+511, where R is the retire 
 Scan position, drain and retirement
 -----------------------------------
 
-The scan position P is taken from ``pos_pixel`` on every cycle with ``pos_valid`` high while the scan runs. While the scan is stopped, or a flush is in progress, ``pos_valid`` is ignored. The position is beyond pixel p when (P - p) mod 2^20 lies from 1 to 2^19 - 1.
+The scan position P is taken from ``pos_pixel`` on every cycle with ``pos_valid`` high while the scan runs. While the scan is stopped, or from the core cycle in which ``FLUSH`` takes effect until the scan stops, ``pos_valid`` is ignored. The position is beyond pixel p when (P - p) mod 2^20 lies from 1 to 2^19 - 1.
 
 A drain pointer D names the next pixel to drain. Pixel D is drained when all of these hold:
 
@@ -171,9 +171,9 @@ Scan control
 
 ``START`` is taken only while the block is stopped. It loads D, R and P with ``START_PIXEL``, restarts the retirement wait and opens the links. Only a ``pos_valid`` received after the start changes P, and one in the core cycle in which ``START`` takes effect is ignored.
 
-A jump is a position update to P with (P - R) mod 2^20 from 512 to 2^19 - 1. Every ``linkN_ready`` is low from the cycle after the update, the merge issues every event already in the link registers and FIFOs, and then drains every remaining pixel of the window, D to R+511, without the 16-cycle wait. When the last of these drains reaches the range check, D and R are loaded with the position that started the jump, and the links open again. Events held at a link meanwhile are accepted afterwards and added to the new window. A position update during a jump changes P but does not start another jump, even when P is then more than 512 pixels beyond the new window. Pixels then drain at the normal pace.
+A jump is a position update to P with (P - D) mod 2^20 from 512 to 2^19 - 1, where D counts every drain issued up to and including the core cycle of the update. No drain at the normal pace is issued after that cycle. Every ``linkN_ready`` is low from the cycle after the update, the merge issues every event already in the link registers and FIFOs, and then drains every remaining pixel of the window, D to D+511, without the 16-cycle wait. This is the window as it stands once the drains in flight have reached the range check. When the last of these drains reaches the range check, D and R are loaded with the position J that started the jump. A position update during a jump changes P only. If P is then a jump away from J, with (P - J) mod 2^20 from 512 to 2^19 - 1, the links stay closed and another jump starts at once, which drains J to J+511. Otherwise the links open again. Events held at a link meanwhile are accepted afterwards and added to the new window. Pixels then drain at the normal pace.
 
-``FLUSH`` is taken only while the scan runs with no jump or flush in progress. The links are closed, the merge issues every event already accepted, and then drains every pixel from D up to ``FLUSH_PIXEL`` that lies in the window, without the position wait. If (``FLUSH_PIXEL`` - D) mod 2^20 is 2^19 or more, no pixel is drained. Then every image row is cleared, so that no count from beyond the last pixel stays in the images, and the scan stops. After a flush, D and R name the pixel after the last one drained, and ``CLEARING`` stays low during the flush's own clear. Events held at a link by their valid signal when a flush stops the scan are accepted after the next ``START`` and checked against the new window.
+``FLUSH`` is taken only while the scan runs with no jump or flush in progress in the core cycle in which it takes effect, so a jump started by a position update in the cycle before refuses it with SLVERR. A position update in the cycle in which ``FLUSH`` takes effect is ignored. The links are closed, the merge issues every event already accepted, and then drains every pixel from D up to ``FLUSH_PIXEL`` that lies in the window D to D+511, with D counted as for a jump, without the position wait. If (``FLUSH_PIXEL`` - D) mod 2^20 is 2^19 or more, no pixel is drained. Then every image row is cleared, so that no count from beyond the last pixel stays in the images, and the scan stops. After a flush, D and R name the pixel after the last one drained, and ``CLEARING`` stays low during the flush's own clear. Events held at a link by their valid signal when a flush stops the scan are accepted after the next ``START`` and checked against the new window.
 
 After a core reset the scan is stopped, and no drain is issued until a new scan starts. While the scan is stopped the links are held not ready.
 

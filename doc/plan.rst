@@ -142,7 +142,7 @@ Window, drain and retirement
 
 The image macros hold the pixels R to R+511, where R is the retire pointer in ``image_ctrl``. D names the next pixel to drain. D advances when the merge issues a drain slot, and R advances when that slot passes the pixel range check, in order with events. An event issued before a drain slot is therefore checked against the old R, and its sum is in what the drain reads, through forwarding when the two slots are adjacent. An event issued after the drain slot is out of range for the drained pixel.
 
-Pixel D is drained once the position has been beyond it for 16 cycles, no link register or FIFO holds an event that entered before the position passed D, and a drain place is free. To tell which events entered before that moment, ``link_rx`` stamps each event with the core cycle at which it entered its link register, and ``image_ctrl`` keeps the cycle at which the position passed D. An event that waits longer than the 16-cycle latency limit is thus still issued before the drain of its pixel.
+Pixel D is drained once the position has been beyond it for 16 cycles, no link register or FIFO holds an event that entered before the position passed D, and a drain place is free. ``image_ctrl`` keeps three records of forward moves of the position, each with the position reached, an age in cycles and a snapshot of the links' accept counts. A record's wait is over once it is 16 cycles old and every link has issued the events counted in its snapshot, and it then covers every pixel below its position. A is the oldest record, B the next and C the latest move, which every further move replaces while all three are held. Pixel D drains while A lies beyond D and A's wait is over. B replaces A once D reaches A, and also as soon as B's own wait is over, because B then covers more pixels, so under full link load the covered pixels stay within about 80 cycles of the position. A backward move pulls every record back to the new position, so that only the pixels the position left wait again. An event that waits longer than the 16-cycle latency limit is thus still issued before the drain of its pixel.
 
 There are three drain places: the lanes' drain registers and the two buffers in ``drain_stream``. A place is reserved when the drain slot is issued and released when the pixel's last beat has been accepted, so the drain registers are free whenever a new drain reaches them, and no pixel is overwritten while ``drain_tready`` is low. Why three are needed is derived under `Sizes and margins`_.
 
@@ -151,9 +151,9 @@ Scan start, jump and flush
 
 ``START`` loads D, R and the held position P with the first pixel, restarts the retirement wait and opens the links. Only a ``pos_valid`` received after the start moves P, so a new scan cannot retire its first pixels against the previous scan's position.
 
-A jump closes the links, lets the merge issue the events already accepted, then drains the pixels left in the window without the 16-cycle wait. When the last of these drains passes the range check, D and R are loaded with the position that started the jump and the links open again. Events held at a link meanwhile are accepted afterwards and go into the new window.
+A jump closes the links, lets the merge issue the events already accepted, then drains the pixels left in the window without the 16-cycle wait. The update is compared with D after that cycle's issue, and the window end is taken from it, because R lags D by the drains in flight. A drain request registered in the cycle of the update at the normal pace is dropped, so that D does not move again before the jump's drains. When the last of these drains passes the range check, D and R are loaded with the position that started the jump. If the position held by then is a jump away from the new window, another jump starts at once with the links still closed. Otherwise the links open again. Events held at a link meanwhile are accepted afterwards and go into the new window.
 
-A flush closes the links, lets the merge issue the accepted events and drains up to the last pixel without the position wait. It then clears all image rows, so that no count from beyond the last pixel is left for the next scan, and stops the scan.
+``ctrl_regs`` raises ``FLUSH`` one cycle after the write reaches the core and answers it with the scan state of that cycle, which is the state in which ``image_ctrl`` takes it, so a jump started in the cycle before refuses the flush. A position update in the cycle the flush is taken is ignored. A flush closes the links, lets the merge issue the accepted events and drains up to the last pixel without the position wait, with its range taken from D as for a jump. It then clears all image rows, so that no count from beyond the last pixel is left for the next scan, and stops the scan.
 
 Drains are issued only by the retirement wait, a jump or a flush. After a core reset no drain is issued until a new scan starts.
 

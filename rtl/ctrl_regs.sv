@@ -95,11 +95,12 @@ module ctrl_regs #(
   localparam logic [11:0] REG_DRAINED = 12'h058;
   localparam logic [11:0] REG_MAX_LATENCY = 12'h05C;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ACCESS_IDLE,
     ACCESS_TABLE,
     ACCESS_READ,
-    ACCESS_DONE
+    ACCESS_DONE,
+    ACCESS_FLUSH
   } access_state_t;
 
   access_state_t state;
@@ -116,6 +117,8 @@ module ctrl_regs #(
   logic [23:0] write_mask;
   logic [4:0]  command;
   logic        command_ok;
+  logic        flush_command;
+  logic        flush_allowed;
   logic        counters_clear;
   logic        access_start;
   logic        control_write;
@@ -193,7 +196,7 @@ module ctrl_regs #(
     if (command[0]) begin
       command_ok = (command[4:1] == 4'd0) & ~st_running & ~st_clearing;
     end else if (command[1]) begin
-      command_ok = (command[3:2] == 2'd0) & st_running & ~st_jump & ~st_flushing;
+      command_ok = command[3:2] == 2'd0;
     end else if (command[3:2] != 2'd0) begin
       command_ok = ~st_running & ~st_clearing;
     end else begin
@@ -203,6 +206,11 @@ module ctrl_regs #(
 
   assign access_start = (state == ACCESS_IDLE) & access_req;
   assign control_write = access_start & access_write & region_regs & (access_addr[9:0] == REG_CONTROL[11:2]);
+
+  // a flush is judged in the cycle it reaches the scan, with the state the scan takes it by, so that a jump
+  // started by a position update one cycle earlier refuses it
+  assign flush_command = command_ok & command[1] & ~command[0];
+  assign flush_allowed = st_running & ~st_jump & ~st_flushing;
 
   // access sequence
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -228,9 +236,11 @@ module ctrl_regs #(
             if (table_hit && !st_running) begin
               host_req <= 1'b1;
               state <= ACCESS_TABLE;
+            end else if (reg_hit && !table_hit && control_write && flush_command) begin
+              cmd_flush <= 1'b1;
+              state <= ACCESS_FLUSH;
             end else if (reg_hit && !table_hit && control_write) begin
               cmd_start <= command_ok & command[0];
-              cmd_flush <= command_ok & command[1];
               cmd_clear_image <= command_ok & command[2];
               cmd_clear_last <= command_ok & command[3];
               counters_clear <= command_ok & command[4];
@@ -261,12 +271,18 @@ module ctrl_regs #(
           end
         end
 
+        ACCESS_FLUSH: begin
+          counters_clear <= flush_allowed & command[4];
+          state <= ACCESS_DONE;
+        end
+
         default: state <= ACCESS_IDLE;
       endcase
 
       // a bus reset clears the slave's access registers through their clear pins at times that differ by
       // register, so from the first core edge after it asserts no access starts and none is left waiting, and
-      // no command or table request is raised; a request already raised stays until its acknowledge
+      // no command or table request is raised; a request already raised stays until its acknowledge, and a
+      // flush already raised keeps its counter clear
       if (!bus_rst_n) begin
         if (state == ACCESS_IDLE || state == ACCESS_DONE) begin
           state <= ACCESS_IDLE;
@@ -275,7 +291,9 @@ module ctrl_regs #(
         cmd_flush <= 1'b0;
         cmd_clear_image <= 1'b0;
         cmd_clear_last <= 1'b0;
-        counters_clear <= 1'b0;
+        if (state != ACCESS_FLUSH) begin
+          counters_clear <= 1'b0;
+        end
         if (!host_req) begin
           host_req <= 1'b0;
         end
@@ -288,7 +306,7 @@ module ctrl_regs #(
   // also opens in reset, so that a reset already asserted when simulation starts is applied
   // a bus reset closes the gate, so that no setting, table field or error response is loaded from the slave's
   // access registers while they clear
-  assign access_load = ((access_start | (state == ACCESS_READ)) & bus_rst_n) | ~rst_n;
+  assign access_load = ((access_start | (state == ACCESS_READ) | (state == ACCESS_FLUSH)) & bus_rst_n) | ~rst_n;
 
   clock_gate u_access_gate (
     .clk     (clk_core),
@@ -365,6 +383,10 @@ module ctrl_regs #(
           if (host_rvalid) begin
             access_rdata <= host_word ? host_rdata[63:32] : host_rdata[31:0];
           end
+        end
+
+        ACCESS_FLUSH: begin
+          access_error <= ~flush_allowed;
         end
 
         default: ;

@@ -110,6 +110,10 @@ module image_ctrl #(
   logic [19:0] pos_step;
   logic        jump_detect;
   logic        jump_finish;
+  logic        jump_ending;
+  logic        jump_chain;
+  logic        jump_open;
+  logic [19:0] held_ahead;
   logic        jump_reloaded;
   logic        pos_moved;
   logic        pos_forward;
@@ -121,17 +125,23 @@ module image_ctrl #(
   logic [3:0]  new_caught;
   logic        record_event;
   logic        record_reset;
+  logic        record_back;
   logic        promote;
   logic        normal_ready;
   logic        jump_ready;
   logic        flush_ready;
+  logic        normal_wanted;
+  logic        special_wanted;
   passing_t    record_a;
   passing_t    record_b;
+  passing_t    record_c;
   passing_t    aged_a;
   passing_t    aged_b;
+  passing_t    aged_c;
   passing_t    fresh;
   passing_t    record_a_next;
   passing_t    record_b_next;
+  passing_t    record_c_next;
   logic        position_load;
   logic        pointer_load;
   logic        record_load;
@@ -159,24 +169,46 @@ module image_ctrl #(
     return result;
   endfunction
 
+  function automatic logic waited(input passing_t record);
+    return (record.age == WAIT_DONE) & (&record.caught);
+  endfunction
+
+  function automatic passing_t held_back(input passing_t record, input logic [19:0] limit);
+    passing_t result;
+    result = record;
+    if (beyond(record.position, limit)) begin
+      result.position = limit;
+    end
+    return result;
+  endfunction
+
   // commands
   assign start_take = cmd_start & ~running;
   assign flush_take = cmd_flush & running & ~jump & ~flushing;
 
-  // position updates
-  assign pos_take = pos_valid & running & ~flushing;
-  assign pos_ahead = pos_pixel - retire;
-  assign pos_step = pos_pixel - position;
-  assign jump_detect = pos_take & ~jump & (pos_ahead >= 20'd512) & (pos_ahead < 20'h8_0000);
-
-  // a jump ends once every drain of the old window has passed the range check
-  assign jump_finish = jump & links_empty & (retire == jump_end) & (drain == jump_end);
-
-  // flush range from the drain pointer as it stands after this cycle's issue
+  // the window is judged from the drain pointer as it stands after this cycle's issue, because R lags it by
+  // the drains in flight and no normal drain issues after a jump or flush is taken
   assign drain_next = drain + {19'd0, drain_issue};
+
+  // position updates, ignored in the cycle a flush is taken
+  assign pos_take = pos_valid & running & ~flushing & ~flush_take;
+  assign pos_ahead = pos_pixel - drain_next;
+  assign pos_step = pos_pixel - position;
+
+  // a jump's last drain loads the new window, and in the next cycle, with the links still closed, the jump
+  // ends or goes on to the position held by then when that is a jump away from the window. An update in
+  // that cycle is judged as after the jump, so the held position is taken from registers only
+  assign jump_finish = jump & ~jump_reloaded & links_empty & (retire == jump_end) & (drain == jump_end);
+  assign jump_ending = jump & jump_reloaded;
+  assign held_ahead = position - drain;
+  assign jump_chain = jump_ending & (held_ahead >= 20'd512) & (held_ahead < 20'h8_0000);
+  assign jump_open = ~jump | (jump_ending & ~jump_chain);
+  assign jump_detect = pos_take & jump_open & (pos_ahead >= 20'd512) & (pos_ahead < 20'h8_0000);
+
+  // flush range
   assign flush_ahead = flush_pixel - drain_next;
-  assign flush_span = flush_pixel - retire;
-  assign flush_last = (flush_span < 20'd512) ? flush_pixel : retire + 20'd511;
+  assign flush_span = flush_ahead;
+  assign flush_last = (flush_span < 20'd512) ? flush_pixel : drain_next + 20'd511;
 
   // the image clear follows the last drain of the flush
   assign flush_clear = flushing & ~flush_clearing & links_empty & ~beyond(flush_end, drain);
@@ -212,9 +244,9 @@ module image_ctrl #(
         flush_clearing <= 1'b1;
       end
 
-      if (jump_detect) begin
+      if (jump_detect || jump_chain) begin
         jump <= 1'b1;
-      end else if (jump_finish) begin
+      end else if (jump_ending) begin
         jump <= 1'b0;
       end
     end
@@ -223,7 +255,7 @@ module image_ctrl #(
   // position and scan limits
   // gates of registers with a reset stay open while it is asserted, since a reset held low from
   // power-up has no falling edge and acts in simulation only on a clock edge
-  assign position_load = ~rst_n | cmd_start | pos_take | flush_take;
+  assign position_load = ~rst_n | cmd_start | pos_take | flush_take | jump_reloaded;
 
   clock_gate u_position_gate (
     .clk     (clk_core),
@@ -249,7 +281,12 @@ module image_ctrl #(
 
       if (jump_detect) begin
         jump_target <= pos_pixel;
-        jump_end <= retire + 20'd512;
+      end else if (jump_chain) begin
+        jump_target <= position;
+      end
+
+      if (jump_detect || jump_chain) begin
+        jump_end <= drain_next + 20'd512;
       end
 
       if (start_take) begin
@@ -306,7 +343,9 @@ module image_ctrl #(
     end
   end
 
-  // record A holds the oldest position move not yet drained and record B the latest
+  // records of forward moves, oldest first: A is the latest whose wait is over or the oldest still waiting,
+  // C the latest move. A record claims that the position passed every pixel below its own at or before
+  // its moment, so a waited B supersedes A, and a backward move pulls every record back to the position.
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       new_caught[l] = issued_counts[l*4 +: 4] == accept_counts[l*4 +: 4];
@@ -317,43 +356,53 @@ module image_ctrl #(
                    snapshot: accept_counts, caught: new_caught};
 
   assign record_event = (pos_moved & running & ~jump & ~flushing) | jump_reloaded;
-  assign record_reset = ~pos_forward | jump_reloaded;
-  assign promote = record_a.valid & ~beyond(record_a.position, drain);
+  assign record_reset = jump_reloaded;
+  assign record_back = ~pos_forward & ~jump_reloaded;
+  assign promote = (record_a.valid & ~beyond(record_a.position, drain)) | (record_b.valid & waited(record_b));
 
   assign aged_a = age_record(record_a, issued_counts);
   assign aged_b = age_record(record_b, issued_counts);
+  assign aged_c = age_record(record_c, issued_counts);
 
   always_comb begin
     record_a_next = aged_a;
     record_b_next = aged_b;
+    record_c_next = aged_c;
 
     if (promote) begin
       record_a_next = aged_b;
-      record_b_next.valid = 1'b0;
+      record_b_next = aged_c;
+      record_c_next.valid = 1'b0;
     end
 
-    // a backward move restarts every wait
     if (record_event) begin
       if (record_reset) begin
         record_a_next = fresh;
         record_b_next.valid = 1'b0;
+        record_c_next.valid = 1'b0;
+      end else if (record_back) begin
+        record_a_next = held_back(record_a_next, position);
+        record_b_next = held_back(record_b_next, position);
+        record_c_next = held_back(record_c_next, position);
       end else if (!record_a_next.valid) begin
         record_a_next = fresh;
-      end else begin
+      end else if (!record_b_next.valid) begin
         record_b_next = fresh;
+      end else begin
+        record_c_next = fresh;
       end
     end
 
     if (start_take) begin
       record_a_next.valid = 1'b0;
       record_b_next.valid = 1'b0;
+      record_c_next.valid = 1'b0;
     end
   end
 
   // a record changes only by an event, a start, a promotion, or while it ages or waits for a link
   assign record_load = ~rst_n | record_event | cmd_start | promote
-                     | (record_a.age != WAIT_DONE) | ~&record_a.caught
-                     | (record_b.age != WAIT_DONE) | ~&record_b.caught;
+                     | ~waited(record_a) | ~waited(record_b) | ~waited(record_c);
 
   clock_gate u_record_gate (
     .clk     (clk_core),
@@ -366,25 +415,31 @@ module image_ctrl #(
     if (!rst_n) begin
       record_a <= '0;
       record_b <= '0;
+      record_c <= '0;
     end else begin
       record_a <= record_a_next;
       record_b <= record_b_next;
+      record_c <= record_c_next;
     end
   end
 
-  // drain requests
+  // drain requests, where a normal request registered in the cycle a jump or flush is taken is dropped
   assign normal_ready = running & ~jump & ~flushing & record_a.valid & beyond(record_a.position, drain)
-                      & beyond(position, drain) & (record_a.age == WAIT_DONE) & (&record_a.caught);
+                      & beyond(position, drain) & waited(record_a);
   assign jump_ready = jump & links_empty & beyond(jump_end, drain);
   assign flush_ready = flushing & ~flush_clearing & links_empty & beyond(flush_end, drain);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      drain_request <= 1'b0;
+      normal_wanted <= 1'b0;
+      special_wanted <= 1'b0;
     end else begin
-      drain_request <= normal_ready | jump_ready | flush_ready;
+      normal_wanted <= normal_ready;
+      special_wanted <= jump_ready | flush_ready;
     end
   end
+
+  assign drain_request = (normal_wanted & ~jump & ~flushing) | special_wanted;
 
   assign link_open = running & ~jump & ~flushing;
   assign drain_pointer = drain;
