@@ -204,7 +204,7 @@ The outline is an L. The south arm runs the full width of the block, and the wes
 
 The eight image macros fill the south arm in two columns of four rows. Rows face each other in pairs across a horizontal channel, the lower macro mirrored (MX) so that its pins face up and the upper one unmirrored (R0) so that its pins face down. Each channel holds the lanes of the four macros that face it, so each accumulate loop closes inside one channel. The channels of the two columns are aligned, and the gap between the columns carries the control and weight buses to them. ``drain_stream`` and ``axil_slave`` sit in a strip along the east edge of the south arm, next to their pins. ``ctrl_regs`` is placed freely and settles in the column gap, because its table buses run to every arm (first placement record).
 
-The west arm holds the six other macros in one column above the west image column, facing in pairs, with the matrix macros at the bottom and ``u_cal`` and ``u_last`` at the top. ``calib`` sits in the channels between the tables. A strip along the west edge, and the room beside the narrower ``u_last``, hold the link registers, the FIFOs and the merge beside the link pins. The upright edge of the notch is aligned with the east side of the column gap, and the west arm's column ends a corridor short of it, so buses from the west arm drop straight into the gap. Only registered buses cross between the arms.
+The west arm holds the six other macros in one column above the west image column, facing in pairs, with the matrix macros at the bottom and ``u_cal`` and ``u_last`` at the top. In the base layout plan, which both revisions share, ``calib`` is fenced in the corridor beside the table column from the top matrix row up, next to ``u_cal``. Left free, revision ``quad``'s larger unit was split between the corridor's two ends, and the merge's slot registers followed its south half, far from the link FIFOs that feed them (run record 030). A strip along the west edge, and the room beside the narrower ``u_last``, hold the link registers, the FIFOs and the merge beside the link pins. The upright edge of the notch is aligned with the east side of the column gap, and the west arm's column ends a corridor short of it, so buses from the west arm drop straight into the gap. Only registered buses cross between the arms.
 
 ========================== ======= ============= ===========
 Macros                     Arm     Column, rows  Orientation

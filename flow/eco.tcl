@@ -63,12 +63,26 @@ set register_targets [list slow $::env(INSERTION_SLOW) fast $::env(INSERTION_FAS
 # clock plan names for the group; the other corner's lead follows (doc/plan.rst, "Clock tree")
 set misses {}
 proc pad_tree {name root measure targets tolerance} {
+  set before [lmap cell [get_cells -quiet clock_delay*] {get_full_name $cell}]
   set reached [delay_tree $root $measure $targets]
-  # a chain that leaves every corner short, or every corner over, by more than 10 ps gets a second try
-  # on top of it, since a cell's delay depends on what drives it and what it drives
+  # a chain that leaves every corner over by more than 10 ps comes out again, since cells can only add,
+  # and is chosen again for targets lowered by the overshoot: the last cell's slew also moves the tree
+  # below the root, which the tries do not see. A chain that leaves every corner short by more than
+  # 10 ps gets a second try on top of it, since a cell's delay depends on what drives it and what it drives
   set misses [lmap {corner time} $reached {expr {$time - [dict get $targets $corner]}}]
-  if {[tcl::mathfunc::min {*}[lmap miss $misses {expr {abs($miss)}}]] > 0.010
-      && ([tcl::mathfunc::max {*}$misses] < 0 || [tcl::mathfunc::min {*}$misses] > 0)} {
+  if {[tcl::mathfunc::min {*}$misses] > 0.010} {
+    set chain [lmap cell [get_cells -quiet clock_delay*] {
+      set cell_name [get_full_name $cell]
+      if {$cell_name in $before} continue
+      set cell_name
+    }]
+    puts "clock insertion $name: [llength $chain] delay cells over every target, taken out and chosen again"
+    remove_delays $chain
+    set lowered [dict map {corner target} $targets {expr {2 * $target - [dict get $reached $corner]}}]
+    set reached [delay_tree $root $measure $lowered]
+    set misses [lmap {corner time} $reached {expr {$time - [dict get $targets $corner]}}]
+  }
+  if {[tcl::mathfunc::max {*}$misses] < -0.010} {
     set reached [delay_tree $root $measure $targets]
   }
   dict for {corner time} $reached {

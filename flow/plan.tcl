@@ -113,6 +113,15 @@ set west_fence [list \
 set east_fence [list [list [expr {$image_east_x + $macro_width + $keep_out}] $core_y0 $core_x1 $south_top]]
 set fenced_units [list west $west_fence {g_link* u_merge*} east $east_fence {u_drain* u_axil*}]
 
+# the calibration unit beside its table macro, in the corridor from the top matrix row up. Left free
+# in revision quad, whose larger unit and controller shared the corridor, the placer split it between
+# the corridor's two ends, and the merge's slot registers followed its south half, 1.9 mm from the
+# link FIFOs that feed them
+if {$layout_plan eq "base"} {
+  set calib_fence [list [list [expr {$table_x + $macro_width + $keep_out}] [lindex $west_rows 3] $notch_x $core_y1]]
+  lappend fenced_units calib $calib_fence {u_calib*}
+}
+
 # macro slots: unit, index, x, y, orientation. Image macros go by pairs of lanes, one column a pair;
 # the lower row of a facing pair is mirrored so that its pins face up
 set macro_slots {}
