@@ -86,8 +86,11 @@ export STRIP_SCAN_OUT
 # the edge that opens it, so that a register clocked or cleared at that edge sees the old value, as in silicon
 BENCH_SIM_OPTIONS := --seed 1 --timescale 1ns/1ps -nospecify
 
+# the bench's included files count as its inputs too
+BENCH_INCLUDED = $(foreach dir,$(BENCH_INC),$(wildcard $(dir)/*.svh))
+
 $(BENCH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(RTL_CELL_MODELS) $(BENCH_FILES) design.json tools/tools.mk,$(SIM_VERSION) $(RTL_FILES) $(BENCH_FILES))
+	$(call stamp,$(RTL_FILES) $(RTL_CELL_MODELS) $(BENCH_FILES) $(BENCH_INCLUDED) design.json tools/tools.mk,$(SIM_VERSION) $(RTL_FILES) $(BENCH_FILES))
 
 $(BENCH_DIR)/pass: $(BENCH_DIR)/inputs.sha256
 	rm -f $@
