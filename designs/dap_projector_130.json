@@ -13,9 +13,9 @@
   "bench": {"top": "dap_projector_tb", "files": ["model/projector_model.sv", "tb/dap_projector_tb.sv"], "inc": ["tb"], "data": [],
             "seconds": 10, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=drops", "+test=tables", "+test=position", "+test=scans", "+test=burst",
-                         "+test=reset_core", "+test=reset_bus", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-                         "+test=random +seed=1", "+test=random +seed=2",
-                         "+test=reset_access"]},
+                         "+test=reset_core,reset_bus", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+                         "+test=random +seed=1", "+test=random +seed=2", "+test=reset_access",
+                         "+test=drain_in_flight,flush_meets_jump,full_load,position_dither,update_in_jump"]},
   "spec": "doc/interface.rst",
   "model": "model/projector_model.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],

@@ -82,7 +82,8 @@ package projector_model_pkg;
     POSITION_IGNORED,
     POSITION_STEP,
     POSITION_JUMP,
-    POSITION_DURING_JUMP
+    POSITION_DURING_JUMP,
+    POSITION_AMBIGUOUS
   } position_kind_t;
 
   function automatic bit [63:0] event_word(int pad, int energy, bit pileup, int timestamp, int pixel);
@@ -141,9 +142,14 @@ package projector_model_pkg;
     int weight [MAX_ELEMENTS];
   endclass
 
+  // An optional drain lies beyond the last pixel that a jump or flush must drain, within the
+  // pixels that it drains when the normal drains in flight are counted.
   class drain_record;
     bit [19:0] pixel;
     bit taken;
+    bit optional;
+    bit was_optional;
+    bit ends_flush;
     bit known;
     int base [MAX_ELEMENTS];
     contribution options [$];
@@ -478,8 +484,24 @@ package projector_model_pkg;
       record = new();
       record.pixel = pixel;
       record.taken = 0;
+      record.optional = 0;
+      record.was_optional = 0;
+      record.ends_flush = 0;
       due.push_back(record);
       schedule_next = pixel_add(pixel, 1);
+    endfunction
+
+    function void schedule_optional(bit [19:0] pixel);
+      schedule(pixel);
+      due[due.size() - 1].optional = 1;
+    endfunction
+
+    // The design's D lies from the first pixel not yet seen on the stream to the last one due,
+    // because a drain can be issued and not yet streamed.
+    function bit [19:0] drain_low();
+      foreach (due[i])
+        if (!due[i].taken) return due[i].pixel;
+      return schedule_next;
     endfunction
 
     // pixels the position passed
@@ -492,24 +514,46 @@ package projector_model_pkg;
       end
     endfunction
 
-    function position_kind_t position_update(bit [19:0] pixel);
+    function bit jump_lead(bit [19:0] pixel, bit [19:0] drain);
       int lead;
+      lead = pixel_distance(pixel, drain);
+      return lead >= WINDOW && lead < HALF_PIXEL_RANGE;
+    endfunction
+
+    // A jump or flush drains up to D+511 for D from low to high, so pixels beyond low+511 are
+    // optional. The last pixel is the limit, or none.
+    function void schedule_window(bit [19:0] low, bit [19:0] high, bit limited, bit [19:0] last);
+      bit [19:0] next;
+      next = schedule_next;
+      while ((!limited || pixel_distance(last, next) < HALF_PIXEL_RANGE) && pixel_distance(next, low) < WINDOW) begin
+        schedule(next);
+        next = pixel_add(next, 1);
+      end
+      while ((!limited || pixel_distance(last, next) < HALF_PIXEL_RANGE) && pixel_distance(next, high) < WINDOW) begin
+        schedule_optional(next);
+        next = pixel_add(next, 1);
+      end
+    endfunction
+
+    function position_kind_t position_update(bit [19:0] pixel);
+      bit [19:0] low;
+      bit [19:0] high;
       if (!running || flushing) return POSITION_IGNORED;
       if (jumping) begin
         position = pixel;
         return POSITION_DURING_JUMP;
       end
+      low = drain_low();
+      high = schedule_next;
+      if (jump_lead(pixel, low) != jump_lead(pixel, high)) begin
+        position = pixel;
+        return POSITION_AMBIGUOUS;
+      end
       position = pixel;
-      lead = pixel_distance(pixel, retire);
-      if (lead >= WINDOW && lead < HALF_PIXEL_RANGE) begin
-        bit [19:0] next;
+      if (jump_lead(pixel, high)) begin
         jumping = 1;
         jump_pixel = pixel;
-        next = schedule_next;
-        while (pixel_distance(next, retire) < WINDOW) begin
-          schedule(next);
-          next = pixel_add(next, 1);
-        end
+        schedule_window(low, high, 0, '0);
         return POSITION_JUMP;
       end
       schedule_beyond();
@@ -522,31 +566,71 @@ package projector_model_pkg;
         if (!due[i].taken) take(due[i]);
     endfunction
 
-    function void jump_end();
-      jumping = 0;
+    // A position held a jump away from the new window starts another jump over that window,
+    // with the links still closed. The result is 1 for such a chained jump.
+    function bit jump_end();
       retire = jump_pixel;
       schedule_next = jump_pixel;
+      if (jump_lead(position, jump_pixel)) begin
+        for (int i = 0; i < WINDOW; i++)
+          schedule(pixel_add(jump_pixel, i));
+        jump_pixel = position;
+        return 1;
+      end
+      jumping = 0;
       schedule_beyond();
+      return 0;
     endfunction
 
     function void flush_start();
-      bit [19:0] next;
+      bit [19:0] low;
+      bit [19:0] high;
+      int first_new;
       flushing = 1;
-      next = schedule_next;
-      if (pixel_distance(flush_pixel, next) < HALF_PIXEL_RANGE)
-        while (pixel_distance(flush_pixel, next) < HALF_PIXEL_RANGE && pixel_distance(next, retire) < WINDOW) begin
-          schedule(next);
-          next = pixel_add(next, 1);
-        end
-      foreach (due[i])
-        if (!due[i].taken) take(due[i]);
+      low = drain_low();
+      high = schedule_next;
+      first_new = due.size();
+      if (pixel_distance(flush_pixel, schedule_next) < HALF_PIXEL_RANGE) schedule_window(low, high, 1, flush_pixel);
+      for (int i = first_new; i < due.size(); i++)
+        due[i].ends_flush = due[i].optional;
     endfunction
 
     function void flush_end();
+      drop_optional();
       flushing = 0;
       running = 0;
       options.delete();
       clear_image();
+    endfunction
+
+    // Optional drains that did not come were never in the window, so their events were dropped.
+    // A flush that stops short leaves D and R at its first missing pixel.
+    function void drop_optional();
+      bit [19:0] first;
+      bit moved;
+      moved = 0;
+      while (due.size() != 0 && due[0].optional) begin
+        drain_record record;
+        record = due.pop_front();
+        if (record.ends_flush && !moved) begin
+          first = record.pixel;
+          moved = 1;
+        end
+        if (!record.taken)
+          for (int i = options.size() - 1; i >= 0; i--)
+            if (options[i].pixel == record.pixel) begin
+              record.options.push_front(options[i]);
+              options.delete(i);
+            end
+        foreach (record.options[i]) begin
+          free_accept_or_pixel--;
+          drop_pixel++;
+        end
+      end
+      if (moved) begin
+        retire = first;
+        schedule_next = first;
+      end
     endfunction
 
     // drain: read, zero, advance
@@ -573,6 +657,18 @@ package projector_model_pkg;
       if (due.size() == 0) return null;
       if (!due[0].taken) take(due[0]);
       return due[0];
+    endfunction
+
+    // the drain that a first beat of this pixel completes
+    function drain_record front_drain_for(bit [19:0] pixel);
+      if (due.size() != 0 && due[0].optional) begin
+        if (due[0].pixel == pixel) begin
+          due[0].optional = 0;
+          due[0].was_optional = 1;
+        end
+        else drop_optional();
+      end
+      return front_drain();
     endfunction
 
     // drained pixel against the model

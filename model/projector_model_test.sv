@@ -151,6 +151,80 @@ module projector_model_test;
     expect_equal(model.retire, 20'd1512, "jump ends at its own P");
     expect_equal(model.due.size(), 520, "pixels behind the later P follow");
 
+    // jump with drains in flight
+    model = fresh(0);
+    model.start_pixel = 20'd2000;
+    model.start();
+    expect_equal(model.position_update(20'd2003), POSITION_STEP, "three pixels passed");
+    record = model.front_drain();
+    foreach (observed[e]) observed[e] = 0;
+    expect_text(model.finish_drain(observed), 1, "pixel 2000 drained");
+    expect_equal(model.drain_low(), 2001, "D from the first pixel not seen");
+    expect_equal(model.position_update(20'd2514), POSITION_AMBIGUOUS, "a jump for only some drains in flight");
+    model.position = 20'd2003;
+    expect_equal(model.position_update(20'd2563), POSITION_JUMP, "a jump for every drain in flight");
+    expect_equal(model.due.size(), 514, "two pixels due and 512 more");
+    expect_equal(model.due[511].pixel, 20'd2512, "up to D+511 for the lowest D");
+    expect_equal(model.due[511].optional, 0, "the lowest D's window is drained");
+    expect_equal(model.due[512].optional, 1, "beyond it optional");
+    expect_equal(model.due[513].pixel, 20'd2514, "up to D+511 for the highest D");
+    model.cal_row[7] = {32'h0, 16'd256, 16'hFFFF};
+    outcome = model.process_event(event_word(7, 9, 0, 1, 2513), 20'd2003, error);
+    expect_equal(outcome, OUTCOME_EITHER_PIXEL, "an event on an optional pixel is free");
+    model.jump_snapshot();
+    for (int i = 0; i < 512; i++) begin
+      record = model.front_drain_for(model.due[0].pixel);
+      void'(model.finish_drain(observed));
+    end
+    record = model.front_drain_for(20'd2563);
+    expect_equal(record == null, 1, "optional drains end at another pixel");
+    expect_text(model.check_counter(ADDR_DROP_PIXEL, 1), 1, "the free event was dropped");
+    expect_equal(model.jump_end(), 0, "no jump follows");
+    expect_equal(model.retire, 20'd2563, "the jump ends at its own P");
+
+    // jump that starts another
+    model = fresh(0);
+    model.start_pixel = 20'd3000;
+    model.start();
+    expect_equal(model.position_update(20'd3600), POSITION_JUMP, "jump of 600");
+    expect_equal(model.position_update(20'd4300), POSITION_DURING_JUMP, "update 700 beyond it");
+    model.jump_snapshot();
+    model.due.delete();
+    expect_equal(model.jump_end(), 1, "the held position starts another jump");
+    expect_equal(model.jumping, 1, "links stay closed");
+    expect_equal(model.due.size(), 512, "the new window is drained");
+    expect_equal(model.due[0].pixel, 20'd3600, "from the first jump's P");
+    expect_equal(model.retire, 20'd3600, "R at the first jump's P meanwhile");
+    model.jump_snapshot();
+    model.due.delete();
+    expect_equal(model.jump_end(), 0, "the second jump ends");
+    expect_equal(model.retire, 20'd4300, "R at the held position");
+    expect_equal(model.schedule_next, 20'd4300, "D at the held position");
+
+    // flush with drains in flight
+    model = fresh(0);
+    model.start_pixel = 20'd100;
+    model.start();
+    void'(model.position_update(20'd103));
+    record = model.front_drain();
+    foreach (observed[e]) observed[e] = 0;
+    void'(model.finish_drain(observed));
+    model.flush_pixel = 20'd900;
+    model.flush_start();
+    expect_equal(model.due.size(), 514, "two due, 510 to D+511 and two optional");
+    expect_equal(model.due[512].pixel, 20'd613, "pixel 613 after D+511");
+    expect_equal(model.due[512].optional, 1, "pixel 613 optional");
+    expect_equal(model.due[511].taken, 0, "a flush takes no drain early");
+    for (int i = 0; i < 512; i++) begin
+      record = model.front_drain_for(model.due[0].pixel);
+      void'(model.finish_drain(observed));
+    end
+    record = model.front_drain_for(20'd613);
+    void'(model.finish_drain(observed));
+    model.flush_end();
+    expect_equal(model.retire, 20'd614, "R after the flush's last pixel");
+    expect_equal(model.schedule_next, 20'd614, "D after the flush's last pixel");
+
     // flush range
     model = fresh(0);
     model.start_pixel = 20'd50;

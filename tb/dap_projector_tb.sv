@@ -161,10 +161,14 @@ module dap_projector_tb;
   logic bus_sync = 1'b1;
   bit checking = 0;
 
+  // the edge at which the internal core reset releases, so that the cycle after it is cycle 1
+  longint core_release_cycle = 0;
+
   always @(posedge clk_core) begin
     core_sync_first <= rst_core_n;
     core_sync <= core_sync_first;
     core_sync_previous <= core_sync;
+    if (core_sync_first && !core_sync) core_release_cycle <= cycle;
   end
 
   always @(posedge clk_bus) begin
@@ -624,10 +628,12 @@ module dap_projector_tb;
 
   // earliest first beat per pixel
   longint earliest_beat [bit [19:0]];
+  bit [19:0] last_drained_pixel = '0;
 
   task automatic start_scan_state();
     position_history.delete();
     earliest_beat.delete();
+    last_drained_pixel = pixel_add(model.start_pixel, -1);
     jump_active = 0;
     jump_end_pending = 0;
     scan_open = 1;
@@ -641,15 +647,15 @@ module dap_projector_tb;
   endfunction
 
   // wait restarts behind a pixel
-  function automatic void restart_waits(bit [19:0] position, int count);
+  function automatic void restart_waits(bit [19:0] position, int count, longint at);
     for (int i = 0; i < count; i++) begin
       bit [19:0] pixel;
       pixel = model.due[i].pixel;
       if (model.due[i].taken || !earliest_beat.exists(pixel)) continue;
-      if (!is_beyond(position, pixel) && cycle + RESTART_MARGIN < earliest_beat[pixel])
+      if (!is_beyond(position, pixel) && at + RESTART_MARGIN < earliest_beat[pixel])
         earliest_beat[pixel] = WAIT_RESTARTED;
       else if (is_beyond(position, pixel) && earliest_beat[pixel] == WAIT_RESTARTED)
-        earliest_beat[pixel] = cycle + DRAIN_WAIT_EDGES;
+        earliest_beat[pixel] = at + DRAIN_WAIT_EDGES;
     end
   endfunction
 
@@ -664,55 +670,103 @@ module dap_projector_tb;
     return since;
   endfunction
 
-  function automatic void finish_jump();
-    int first_new;
-    model.jump_snapshot();
-    first_new = model.due.size();
-    model.jump_end();
-    for (int i = first_new; i < model.due.size(); i++)
-      earliest_beat[model.due[i].pixel] = beyond_since(model.due[i].pixel) + DRAIN_WAIT_EDGES;
-    jump_end_pending = 0;
+  function automatic int definite_due();
+    int count;
+    count = 0;
+    foreach (model.due[i])
+      if (!model.due[i].optional) count++;
+    return count;
   endfunction
 
-  function automatic void position_sample(bit [19:0] pixel);
+  function automatic void begin_jump(longint at);
+    jump_active = 1;
+    jump_end_pending = 1;
+    jump_cycle = at;
+    jump_total = definite_due();
+    jump_done = 0;
+    completed_at_jump = completed_pixels;
+  endfunction
+
+  function automatic void finish_jump();
+    int first_new;
+    bit chained;
+    model.jump_snapshot();
+    first_new = model.due.size();
+    chained = model.jump_end();
+    jump_end_pending = 0;
+    if (chained) begin
+      if (verbose) note($sformatf("jump chained to position %0d", model.jump_pixel));
+      begin_jump(cycle);
+      for (int i = first_new; i < model.due.size(); i++)
+        earliest_beat[model.due[i].pixel] = cycle;
+      return;
+    end
+    for (int i = first_new; i < model.due.size(); i++)
+      earliest_beat[model.due[i].pixel] = beyond_since(model.due[i].pixel) + DRAIN_WAIT_EDGES;
+  endfunction
+
+  // Updates can be held back while the outcome of a command that meets them is unknown, and then
+  // applied at the cycle they came.
+  bit position_deferred = 0;
+  position_record_t deferred_positions [$];
+  bit [19:0] jump_from_position = '0;
+
+  function automatic void position_apply(bit [19:0] pixel, longint at);
     position_kind_t kind;
     int first_new;
+    bit [19:0] previous;
     first_new = model.due.size();
+    previous = model.position;
     kind = model.position_update(pixel);
     if (verbose) note($sformatf("position %0d: %s", pixel, kind.name()));
     if (kind == POSITION_IGNORED) return;
-    position_history.push_back('{cycle, pixel});
+    if (kind == POSITION_AMBIGUOUS)
+      fail($sformatf("test fault: position %0d is a jump for some drains in flight and not for others", pixel));
+    position_history.push_back('{at, pixel});
     if (kind == POSITION_JUMP) begin
-      jump_active = 1;
-      jump_end_pending = 1;
-      jump_cycle = cycle;
-      jump_total = model.due.size();
-      jump_done = 0;
-      completed_at_jump = completed_pixels;
+      jump_from_position = previous;
+      begin_jump(at);
       for (int i = first_new; i < model.due.size(); i++)
-        earliest_beat[model.due[i].pixel] = cycle;
-      note_scheduled(0, cycle);
+        earliest_beat[model.due[i].pixel] = at;
+      note_scheduled(0, at);
       return;
     end
     if (kind == POSITION_STEP) begin
-      restart_waits(pixel, first_new);
+      restart_waits(pixel, first_new, at);
       for (int i = first_new; i < model.due.size(); i++)
-        earliest_beat[model.due[i].pixel] = cycle + DRAIN_WAIT_EDGES;
+        earliest_beat[model.due[i].pixel] = at + DRAIN_WAIT_EDGES;
     end
   endfunction
+
+  function automatic void position_sample(bit [19:0] pixel);
+    if (position_deferred) deferred_positions.push_back('{cycle, pixel});
+    else position_apply(pixel, cycle);
+  endfunction
+
+  longint handshake_cycle [LINKS];
 
   function automatic void handshake(int link, bit [63:0] word);
     outcome_t outcome;
     string error;
-    if (jump_end_pending) begin
+    bit [19:0] entry_position;
+
+    handshake_cycle[link] = cycle;
+
+    // An event taken in the cycle of the update that starts a jump is already in the link
+    // register, so it meets the old window.
+    entry_position = model.position;
+    if (jump_end_pending && cycle == jump_cycle) entry_position = jump_from_position;
+    else if (jump_end_pending) begin
       if (jump_done + 3 < jump_total)
         fail($sformatf("link %0d accepted an event with %0d of %0d jump drains done", link, jump_done, jump_total));
       finish_jump();
+      if (model.jumping)
+        fail($sformatf("link %0d accepted an event at the end of a jump that starts another", link));
     end
     if (!scan_open) fail($sformatf("link %0d accepted an event while the scan is stopped", link));
     if (flush_requested && cycle > flush_response_cycle + 2 && flush_response_cycle != 0)
       fail($sformatf("link %0d accepted an event after FLUSH", link));
-    outcome = model.process_event(word, model.retire_bound(model.position), error);
+    outcome = model.process_event(word, model.retire_bound(entry_position), error);
     if (error != "") fail({"test fault: ", error});
     if (verbose)
       note($sformatf("link %0d pad %0d energy %0d flag %b time 0x%05h pixel %0d: %s", link, word[8:0], word[22:9],
@@ -735,6 +789,25 @@ module dap_projector_tb;
   drain_record current;
   longint pixel_done_cycle = 0;
   bit stream_fault = 0;
+  bit stream_deferred = 0;
+
+  // An optional drain comes straight after the drains before it, so a stream that stays idle
+  // this long with drain_tready high has none.
+  localparam int OPTIONAL_IDLE_CYCLES = 64;
+  int optional_idle = 0;
+
+  function automatic void optional_sample();
+    if (in_pixel || stream_deferred || model.due.size() == 0 || !model.due[0].optional) begin
+      optional_idle = 0;
+      return;
+    end
+    if (drain_tready && drain_tvalid !== 1'b1) optional_idle++;
+    if (optional_idle >= OPTIONAL_IDLE_CYCLES) begin
+      if (verbose) note($sformatf("optional drains from pixel %0d did not come", model.due[0].pixel));
+      model.drop_optional();
+      optional_idle = 0;
+    end
+  endfunction
 
   function automatic void stream_sample();
     if (stream_hold && (drain_tvalid !== 1'b1 || drain_tdata !== held_tdata || drain_tlast !== held_tlast
@@ -744,9 +817,9 @@ module dap_projector_tb;
     held_tdata = drain_tdata;
     held_tlast = drain_tlast;
     held_tuser = drain_tuser;
-    if (drain_tvalid !== 1'b1) return;
+    if (drain_tvalid !== 1'b1 || stream_deferred) return;
     if (!in_pixel) begin
-      current = model.front_drain();
+      current = model.front_drain_for(drain_tuser);
       if (current == null) begin
         if (!stream_fault) fail($sformatf("unexpected drain beat for pixel %0d", drain_tuser));
         stream_fault = 1;
@@ -754,6 +827,8 @@ module dap_projector_tb;
       end
       in_pixel = 1;
       beat_index = 0;
+      if (current.was_optional && jump_active) jump_total++;
+      current.was_optional = 0;
       if (drain_tuser !== current.pixel)
         fail($sformatf("drained pixel %0d expected %0d", drain_tuser, current.pixel));
       if (!earliest_beat.exists(current.pixel))
@@ -789,6 +864,7 @@ module dap_projector_tb;
         earliest_beat.delete(current.pixel);
         in_pixel = 0;
         completed_pixels++;
+        last_drained_pixel = current.pixel;
         pixel_done_cycle = cycle;
         if (jump_active) begin
           jump_done++;
@@ -829,6 +905,7 @@ module dap_projector_tb;
       if (flush_requested && flush_response_cycle != 0 && cycle > flush_response_cycle + 2 && link_ready != 0)
         fail($sformatf("link ready 0x%h during a flush", link_ready));
       stream_sample();
+      optional_sample();
     end
     else begin
       stream_hold = 0;
@@ -1044,6 +1121,10 @@ module dap_projector_tb;
   task automatic flush_scan(bit [19:0] last_pixel);
     host_write(ADDR_FLUSH_PIXEL, {12'h0, last_pixel});
     command(COMMAND_FLUSH);
+    finish_flush();
+  endtask
+
+  task automatic finish_flush();
     poll_status(STATUS_RUNNING, allow(STATUS_RUNNING | STATUS_BUSY | STATUS_FLUSHING)
                                 | allow(STATUS_RUNNING | STATUS_BUSY | STATUS_FLUSHING | STATUS_EMPTY)
                                 | allow(STATUS_RUNNING | STATUS_BUSY | STATUS_FLUSHING | STATUS_EMPTY | STATUS_CLEARING)
@@ -1073,24 +1154,56 @@ module dap_projector_tb;
     check_counters();
   endtask
 
-  bit test_running = 0;
   bit test_finished = 0;
+  int test_serial = 0;
+  longint test_start_cycle = 0;
 
   `include "dap_projector_tests.svh"
 
   // watchdog
   always @(posedge clk_core)
-    if (cycle > watchdog_cycles) begin
-      $display("ERROR watchdog: %0d core cycles", cycle);
+    if (cycle - test_start_cycle > watchdog_cycles) begin
+      $display("ERROR watchdog: %0d core cycles in test %s", cycle - test_start_cycle, test_name);
       $display("BENCH FAIL");
       $finish;
     end
 
+  // Tests of one run follow each other after both resets, with the tables the model knows.
+  task automatic between_tests();
+    generating = 0;
+    stepping = 0;
+    wait_core(20);
+    foreach (link_queue[l]) link_queue[l].delete();
+    foreach (link_rate[l]) link_rate[l] = 100;
+    link_hold_low = 0;
+    ready_mode = READY_HIGH;
+    position_hold = 0;
+    position_request_cycle = -1;
+    position_deferred = 0;
+    deferred_positions.delete();
+    stream_deferred = 0;
+    reset_pulse(1, 1);
+    model.core_reset(0);
+    clear_host_state();
+    used_pads.delete();
+    foreach (pad_taken[p]) pad_taken[p] = 0;
+    wait_core(4);
+  endtask
+
   initial begin : main
-    void'($value$plusargs("test=%s", test_name));
+    string run_names;
+    string names [$];
+    int from;
+    if (!$value$plusargs("test=%s", run_names)) run_names = test_name;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
+    from = 0;
+    for (int i = 0; i <= run_names.len(); i++)
+      if (i == run_names.len() || run_names[i] == ",") begin
+        names.push_back(run_names.substr(from, i - 1));
+        from = i + 1;
+      end
     idle_write_lines();
     idle_read_lines();
     fork
@@ -1100,10 +1213,20 @@ module dap_projector_tb;
     checking = 1;
     wait (rst_core_n && rst_bus_n);
     model.core_reset(0);
-    note($sformatf("test %s seed %0d period %0.3f ns", test_name, seed, period_ns));
-    if (!known_test(test_name)) fail($sformatf("no test named %s", test_name));
-    test_running = 1;
-    wait (test_finished);
+    foreach (names[i])
+      if (!known_test(names[i])) fail($sformatf("no test named %s", names[i]));
+    foreach (names[i]) begin
+      if (error_count != 0) break;
+      if (i != 0) begin
+        between_tests();
+        test_start_cycle = cycle;
+      end
+      test_name = names[i];
+      note($sformatf("test %s seed %0d period %0.3f ns", test_name, seed, period_ns));
+      test_finished = 0;
+      test_serial++;
+      wait (test_finished);
+    end
     wait_core(20);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

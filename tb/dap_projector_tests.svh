@@ -1300,64 +1300,530 @@
     check_conservation();
   endtask
 
+  // exact timing
+
+  // to the falling edge in core cycle at, so that an input set there is sampled at edge at + 1
+  task automatic at_negedge(longint at);
+    if (cycle >= at) fail($sformatf("test fault: cycle %0d is already past at %0d", at, cycle));
+    do @(negedge clk_core); while (cycle < at);
+  endtask
+
+  // one-pixel steps every period cycles, the last sampled at cycle last
+  task automatic steps_until(longint last, int count, int period);
+    for (int i = count - 1; i >= 0; i--) begin
+      at_negedge(last - period * i - 1);
+      set_position_at(pixel_add(model.position, 1), last - period * i);
+    end
+  endtask
+
+  bit stepping = 0;
+
+  // the position moves by the two steps in turn, one every period cycles, while stepping is set
+  task automatic step_loop(int period, int first_step, int second_step);
+    longint next;
+    bit second;
+    @(negedge clk_core);
+    next = cycle + 2;
+    second = 0;
+    while (stepping) begin
+      at_negedge(next - 1);
+      if (!stepping) break;
+      set_position_at(pixel_add(model.position, second ? second_step : first_step), next);
+      second = !second;
+      next += period;
+    end
+  endtask
+
+  task automatic watch_links_close(longint since, output longint close);
+    close = 0;
+    forever begin
+      @(posedge clk_core);
+      if (link_ready == 0) begin
+        close = cycle;
+        return;
+      end
+      if (cycle > since + 200) begin
+        fail("links stay open after FLUSH");
+        return;
+      end
+    end
+  endtask
+
+  // A normal drain that is issued and has not reached the range check when a jump or flush is taken
+  // has moved the window by one pixel, so the jump or flush drains one pixel further. The events for
+  // the pixels 508 to 511 beyond the last step are in range only when such a drain has passed the
+  // check before them, and must then be drained with their pixels.
+  int in_flight_cases = 16;
+
+  task automatic jump_in_flight(bit [19:0] origin, int offset);
+    bit [19:0] last_pixel;
+    bit [19:0] target;
+    longint last;
+    longint update;
+    start_scan(origin);
+    command(COMMAND_CLEAR_COUNTERS);
+    last_pixel = pixel_add(origin, 16);
+    target = pixel_add(last_pixel, 560);
+    @(negedge clk_core);
+    last = cycle + 20 + 8 * 15;
+    update = last + offset;
+    for (int l = 0; l < LINKS; l++) send(l, good_event(l, pixel_add(last_pixel, 508 + l)), update - 1);
+    steps_until(last, 16, 8);
+    at_negedge(update - 1);
+    set_position_at(target, update);
+    wait_quiet();
+    note_in_range($sformatf("jump %0d cycles after the last step", offset), last_pixel);
+    check_counters();
+    check_quiet_pointers($sformatf("after a jump %0d cycles after the last step", offset));
+    flush_scan(target);
+    check_counters();
+  endtask
+
+  task automatic note_in_range(string phase, bit [19:0] last_pixel);
+    bit [31:0] accepted;
+    read_value(ADDR_ACCEPTED, accepted);
+    note($sformatf("%s: %0d of the events beyond the window in range, drained to the last step's pixel + %0d",
+                   phase, accepted, pixel_distance(last_drained_pixel, last_pixel)));
+  endtask
+
+  // The flush is requested at a fixed bus edge. The last step comes gap cycles before the cycle
+  // in which the links are seen to close, less one, and the events enter in that cycle.
+  task automatic flush_in_flight(bit [19:0] origin, int gap, longint close_delay, output longint close);
+    bit [19:0] last_pixel;
+    longint command_cycle;
+    longint last;
+    start_scan(origin);
+    command(COMMAND_CLEAR_COUNTERS);
+    last_pixel = pixel_add(origin, 16);
+    host_write(ADDR_FLUSH_PIXEL, {12'h0, gap >= 0 ? pixel_add(last_pixel, 690) : origin});
+    @(posedge clk_bus);
+    command_cycle = cycle + 2 * 90;
+    if (gap >= 0) begin
+      last = command_cycle + close_delay - 1 - gap;
+      if (last >= command_cycle) fail($sformatf("test fault: gap %0d leaves a step after the FLUSH request", gap));
+      for (int l = 0; l < LINKS; l++)
+        send(l, good_event(l, pixel_add(last_pixel, 508 + l)), command_cycle + close_delay - 1);
+      steps_until(last, 16, 8);
+    end
+    at_negedge(command_cycle);
+    fork
+      command(COMMAND_FLUSH);
+      watch_links_close(command_cycle, close);
+    join
+    close = close - command_cycle;
+    finish_flush();
+    if (gap >= 0) note_in_range($sformatf("flush %0d cycles after the last step", gap), last_pixel);
+    check_counters();
+    check_quiet_pointers($sformatf("after a flush %0d cycles after the last step", gap));
+    check_conservation();
+  endtask
+
+  task automatic test_drain_in_flight();
+    longint close_delay;
+    longint close;
+    watchdog_cycles = 600000;
+    bring_up(6, 40, 2500);
+    for (int offset = 1; offset <= in_flight_cases; offset++)
+      jump_in_flight(pixel_add(20'd30000, 2048 * offset), offset);
+    flush_in_flight(20'd70000, -1, 0, close_delay);
+    note($sformatf("links close %0d cycles after the FLUSH request", close_delay));
+    for (int gap = 0; gap < in_flight_cases; gap++) begin
+      flush_in_flight(pixel_add(20'd80000, 2048 * gap), int'(close_delay) + gap, close_delay, close);
+      if (close != close_delay)
+        fail($sformatf("test fault: links closed %0d cycles after the FLUSH request, not %0d", close, close_delay));
+    end
+    check_conservation();
+  endtask
+
+  // A FLUSH and an update that starts a jump, from four cycles before the write to two after its
+  // response. The stream is held and the update kept back until the response tells which was taken.
+  task automatic flush_meets_jump(bit [19:0] origin, bit update, int offset, output longint response_delay,
+                                  output bit [1:0] response);
+    bit [19:0] target;
+    bit done;
+    longint write_cycle;
+    longint update_cycle;
+    longint response_cycle;
+    string phase;
+    start_scan(origin);
+    host_write(ADDR_FLUSH_PIXEL, {12'h0, pixel_add(origin, 5)});
+    target = pixel_add(origin, 600);
+    phase = update ? $sformatf("with the update %0d cycles after the FLUSH write", offset) : "without an update";
+    @(posedge clk_bus);
+    write_cycle = cycle + 20;
+    update_cycle = write_cycle + offset;
+    ready_mode = READY_LOW;
+    stream_deferred = 1;
+    position_deferred = 1;
+    fork
+      begin
+        at_negedge(write_cycle);
+        axil_write(ADDR_CONTROL, COMMAND_FLUSH, 4'hF, response, done);
+        #(INPUT_DELAY);
+        response_cycle = response_rise_cycle;
+      end
+      if (update) begin
+        at_negedge(update_cycle - 1);
+        set_position_at(target, update_cycle);
+      end
+    join
+    while (cycle <= update_cycle) @(negedge clk_core);
+    response_delay = response_cycle - write_cycle;
+    if (!done) fail({"FLUSH got no response ", phase});
+
+    // one outcome or the other
+    if (update && response == RESPONSE_OKAY) note({"FLUSH taken ", phase});
+    else if (update) note({"FLUSH refused ", phase});
+    position_deferred = 0;
+    if (response == RESPONSE_OKAY) begin
+      if (update && update_cycle <= write_cycle) fail({"FLUSH answered OKAY during a jump ", phase});
+      deferred_positions.delete();
+      apply_write(ADDR_CONTROL, COMMAND_FLUSH, 4'hF);
+      flush_response_cycle = response_cycle;
+    end
+    else begin
+      if (!update || update_cycle > response_cycle) fail({"FLUSH refused ", phase});
+      foreach (deferred_positions[i]) position_apply(deferred_positions[i].pixel, deferred_positions[i].cycle);
+      deferred_positions.delete();
+    end
+    stream_deferred = 0;
+    ready_mode = READY_HIGH;
+
+    // the state that follows, and a later command
+    if (response == RESPONSE_OKAY) begin
+      finish_flush();
+      check_quiet_pointers({"after a FLUSH ", phase});
+      check_counters();
+      start_scan(pixel_add(origin, 1000));
+      flush_scan(pixel_add(origin, 1003));
+    end
+    else begin
+      poll_status(STATUS_JUMP, allow(STATUS_RUNNING | STATUS_BUSY | STATUS_JUMP)
+                               | allow(STATUS_RUNNING | STATUS_BUSY | STATUS_JUMP | STATUS_EMPTY)
+                               | allow(STATUS_RUNNING | STATUS_EMPTY), {"during a jump ", phase});
+      wait_quiet();
+      check_quiet_pointers({"after a jump ", phase});
+      flush_scan(pixel_add(target, 3));
+    end
+    check_counters();
+  endtask
+
+  task automatic test_flush_meets_jump();
+    longint response_delay;
+    longint ignored;
+    bit [1:0] response;
+    int refused;
+    int taken;
+    watchdog_cycles = 600000;
+    bring_up(4, 24, 2000);
+    flush_meets_jump(20'd100000, 0, 0, response_delay, response);
+    note($sformatf("FLUSH answered %0d cycles after the write", response_delay));
+    refused = 0;
+    taken = 0;
+    for (int offset = -4; offset <= response_delay + 2; offset++) begin
+      flush_meets_jump(pixel_add(20'd110000, 4096 * (offset + 4)), 1, offset, ignored, response);
+      if (response == RESPONSE_OKAY) taken++;
+      else refused++;
+    end
+    note($sformatf("FLUSH met an update in %0d cycles: %0d taken, %0d refused", taken + refused, taken, refused));
+    if (taken == 0 || refused == 0) fail("the sweep did not reach both outcomes");
+    check_conservation();
+  endtask
+
+  // drains over a window of cycles, with the position's lead over the pixel after the last drained
+  task automatic drain_window(int cycles, output int drains, output int lead_start, output int lead_end,
+                              output int partial_cycles, output int longest_gap);
+    longint completed_start;
+    longint completed_last;
+    longint last_change;
+    @(negedge clk_core);
+    completed_start = completed_pixels;
+    completed_last = completed_pixels;
+    last_change = cycle;
+    lead_start = pixel_distance(model.position, pixel_add(last_drained_pixel, 1));
+    partial_cycles = 0;
+    longest_gap = 0;
+    repeat (cycles) begin
+      @(posedge clk_core);
+      if (link_valid != 4'hF) partial_cycles++;
+      if (completed_pixels != completed_last) begin
+        if (cycle - last_change > longest_gap) longest_gap = int'(cycle - last_change);
+        completed_last = completed_pixels;
+        last_change = cycle;
+      end
+    end
+    @(negedge clk_core);
+    if (cycle - last_change > longest_gap) longest_gap = int'(cycle - last_change);
+    drains = int'(completed_pixels - completed_start);
+    lead_end = pixel_distance(model.position, pixel_add(last_drained_pixel, 1));
+  endtask
+
+  // Four links valid in every cycle with events just ahead of the position, which leads D by 300
+  // pixels and moves one pixel every 8 cycles. Latency figures come first.
+  task automatic test_full_load();
+    int latency;
+    bit [19:0] origin;
+    int drains;
+    int lead_start;
+    int lead_end;
+    int partial_cycles;
+    int longest_gap;
+    watchdog_cycles = 200000;
+    bring_up(8, 48, 2000);
+    origin = 20'd300000;
+    start_scan(origin);
+
+    // lone events in both cycle parities, then six on one link
+    for (int parity = 0; parity < 2; parity++) begin
+      longint at;
+      command(COMMAND_CLEAR_COUNTERS);
+      @(negedge clk_core);
+      at = cycle + 8;
+      if ((at - core_release_cycle) % 2 != parity) at++;
+      send(0, good_event(0, pixel_add(origin, 5)), at);
+      wait_core(60);
+      if (handshake_cycle[0] != at) fail($sformatf("test fault: the lone event entered at %0d, not %0d",
+                                                  handshake_cycle[0], at));
+      read_latency(latency);
+      if (parity) $display("FIGURE latency_lone_odd %0d", latency);
+      else $display("FIGURE latency_lone_even %0d", latency);
+    end
+    command(COMMAND_CLEAR_COUNTERS);
+    @(negedge clk_core);
+    send_events(0, 6, pixel_add(origin, 6), 4, cycle + 8);
+    wait_core(80);
+    read_latency(latency);
+    $display("FIGURE latency_burst_6 %0d", latency);
+    command(COMMAND_CLEAR_COUNTERS);
+
+    // full load
+    generate_near = 1;
+    generate_far = 8;
+    generate_depth = 3;
+    generating = 1;
+    fork
+      generator();
+    join_none
+    set_position(pixel_add(origin, 300));
+    stepping = 1;
+    fork
+      step_loop(8, 1, 1);
+    join_none
+    wait_core(2000);
+    drain_window(20000, drains, lead_start, lead_end, partial_cycles, longest_gap);
+    read_latency(latency);
+    $display("FIGURE latency_full_load %0d", latency);
+    note($sformatf("full link load: %0d drains in 20000 cycles, lead %0d then %0d pixels, at most %0d cycles between two",
+                   drains, lead_start, lead_end, longest_gap));
+    if (partial_cycles != 0) fail($sformatf("test fault: links not all valid in %0d cycles", partial_cycles));
+    if (drains < 2500 - 4) fail($sformatf("%0d drains in 20000 cycles under full link load, expected 2500", drains));
+    if (lead_end > lead_start + 4)
+      fail($sformatf("the position's lead grew from %0d to %0d pixels under full link load", lead_start, lead_end));
+    stepping = 0;
+    generating = 0;
+    wait_core(20);
+    finish_scan(20);
+    check_conservation();
+  endtask
+
+  // No events, the position 100 pixels beyond D, and every 4 cycles a step of +2 and then -1.
+  task automatic test_position_dither();
+    bit [19:0] origin;
+    int drains;
+    int lead_start;
+    int lead_end;
+    int partial_cycles;
+    int longest_gap;
+    watchdog_cycles = 100000;
+    bring_up(4, 24, 2000);
+    origin = 20'd400000;
+    start_scan(origin);
+    set_position(pixel_add(origin, 100));
+    stepping = 1;
+    fork
+      step_loop(4, 2, -1);
+    join_none
+    wait_core(200);
+    drain_window(2400, drains, lead_start, lead_end, partial_cycles, longest_gap);
+    note($sformatf("dithered position: %0d drains in 2400 cycles, lead %0d then %0d pixels, at most %0d cycles between two",
+                   drains, lead_start, lead_end, longest_gap));
+    if (drains < 300 - 4) fail($sformatf("%0d drains in 2400 cycles with a dithered position, expected 300", drains));
+    if (lead_end > lead_start + 4)
+      fail($sformatf("the position's lead grew from %0d to %0d pixels while it dithered", lead_start, lead_end));
+    stepping = 0;
+    wait_core(20);
+
+    // past the pixel that the last step back left due
+    step_position(2);
+    finish_scan();
+    check_conservation();
+  endtask
+
+  // A jump to J = D+600 and, delay cycles later, an update to J+700 with 40 events for that pixel.
+  // Without the update, an event for J held at link 0 shows when the links open.
+  task automatic update_in_jump(bit [19:0] origin, longint delay, output longint open_delay);
+    bit [19:0] target;
+    bit [19:0] held;
+    longint first;
+    start_scan(origin);
+    command(COMMAND_CLEAR_COUNTERS);
+    target = pixel_add(origin, 600);
+    held = pixel_add(target, 700);
+    @(negedge clk_core);
+    first = cycle + 4;
+    at_negedge(first - 1);
+    set_position_at(target, first);
+    if (delay < 0) send(0, good_event(0, target), first + 2);
+    else begin
+      at_negedge(first + delay - 1);
+      set_position_at(held, first + delay);
+      for (int i = 0; i < 40; i++) send(i % LINKS, good_event(i % LINKS, held), first + delay + 2 + 20 * i);
+    end
+    wait_quiet();
+    open_delay = handshake_cycle[0] - first;
+    if (delay >= 0) begin
+      bit [31:0] accepted;
+      bit [31:0] dropped;
+      read_value(ADDR_ACCEPTED, accepted);
+      read_value(ADDR_DROP_PIXEL, dropped);
+      note($sformatf("update %0d cycles into a jump: %0d events at the held position added, %0d dropped for range",
+                     delay, accepted, dropped));
+    end
+    check_quiet_pointers($sformatf("after an update %0d cycles into a jump", delay));
+    check_counters();
+    flush_scan(model.position);
+    check_counters();
+  endtask
+
+  task automatic test_update_in_jump();
+    longint open_delay;
+    longint ignored;
+    watchdog_cycles = 600000;
+    bring_up(4, 24, 2000);
+    update_in_jump(20'd200000, -1, open_delay);
+    note($sformatf("links open %0d cycles after the jump", open_delay));
+    update_in_jump(20'd210000, 20, ignored);
+    for (longint delay = open_delay - 8; delay <= open_delay + 3; delay++)
+      update_in_jump(pixel_add(20'd220000, 4096 * int'(delay - open_delay + 8)), delay, ignored);
+    check_conservation();
+  endtask
+
   // Each test runs in its own process, which keeps every compiled block small.
-  string test_names [11] = '{"workload", "drops", "tables", "position", "scans", "burst", "reset_core", "reset_bus",
-                             "reset_both", "random", "reset_access"};
+  string test_names [16] = '{"workload", "drops", "tables", "position", "scans", "burst", "reset_core", "reset_bus",
+                             "reset_both", "random", "reset_access", "drain_in_flight", "flush_meets_jump",
+                             "full_load", "position_dither", "update_in_jump"};
 
   function automatic bit known_test(string name);
     foreach (test_names[i])
       if (test_names[i] == name) return 1;
-    test_finished = 1;
     return 0;
   endfunction
 
-  initial begin
-    wait (test_running);
-    case (test_name)
-      "workload": test_workload();
-      "drops": test_drops();
-      default: ;
-    endcase
-    if (test_name == "workload" || test_name == "drops") test_finished = 1;
+  initial begin : run_first
+    int seen;
+    seen = 0;
+    forever begin
+      wait (test_serial != seen);
+      seen = test_serial;
+      case (test_name)
+        "workload": test_workload();
+        "drops": test_drops();
+        default: ;
+      endcase
+      if (test_name == "workload" || test_name == "drops") test_finished = 1;
+    end
   end
 
-  initial begin
-    wait (test_running);
-    case (test_name)
-      "tables": test_tables();
-      "position": test_position();
-      default: ;
-    endcase
-    if (test_name == "tables" || test_name == "position") test_finished = 1;
+  initial begin : run_second
+    int seen;
+    seen = 0;
+    forever begin
+      wait (test_serial != seen);
+      seen = test_serial;
+      case (test_name)
+        "tables": test_tables();
+        "position": test_position();
+        default: ;
+      endcase
+      if (test_name == "tables" || test_name == "position") test_finished = 1;
+    end
   end
 
-  initial begin
-    wait (test_running);
-    case (test_name)
-      "scans": test_scans();
-      "burst": test_burst();
-      default: ;
-    endcase
-    if (test_name == "scans" || test_name == "burst") test_finished = 1;
+  initial begin : run_third
+    int seen;
+    seen = 0;
+    forever begin
+      wait (test_serial != seen);
+      seen = test_serial;
+      case (test_name)
+        "scans": test_scans();
+        "burst": test_burst();
+        default: ;
+      endcase
+      if (test_name == "scans" || test_name == "burst") test_finished = 1;
+    end
   end
 
-  initial begin
-    wait (test_running);
-    case (test_name)
-      "reset_core": test_reset_core();
-      "reset_bus": test_reset_bus();
-      "reset_both": test_reset_both();
-      "reset_access": test_reset_access();
-      default: ;
-    endcase
-    if (test_name == "reset_core" || test_name == "reset_bus" || test_name == "reset_both" || test_name == "reset_access")
-      test_finished = 1;
+  initial begin : run_resets
+    int seen;
+    seen = 0;
+    forever begin
+      wait (test_serial != seen);
+      seen = test_serial;
+      case (test_name)
+        "reset_core": test_reset_core();
+        "reset_bus": test_reset_bus();
+        "reset_both": test_reset_both();
+        "reset_access": test_reset_access();
+        default: ;
+      endcase
+      if (test_name == "reset_core" || test_name == "reset_bus" || test_name == "reset_both"
+          || test_name == "reset_access")
+        test_finished = 1;
+    end
   end
 
-  initial begin
-    wait (test_running);
-    if (test_name == "random") begin
-      test_random();
-      test_finished = 1;
+  initial begin : run_random
+    int seen;
+    seen = 0;
+    forever begin
+      wait (test_serial != seen);
+      seen = test_serial;
+      if (test_name == "random") begin
+        test_random();
+        test_finished = 1;
+      end
+    end
+  end
+
+  initial begin : run_jumps
+    int seen;
+    seen = 0;
+    forever begin
+      wait (test_serial != seen);
+      seen = test_serial;
+      case (test_name)
+        "drain_in_flight": test_drain_in_flight();
+        "flush_meets_jump": test_flush_meets_jump();
+        "update_in_jump": test_update_in_jump();
+        default: ;
+      endcase
+      if (test_name == "drain_in_flight" || test_name == "flush_meets_jump" || test_name == "update_in_jump")
+        test_finished = 1;
+    end
+  end
+
+  initial begin : run_rates
+    int seen;
+    seen = 0;
+    forever begin
+      wait (test_serial != seen);
+      seen = test_serial;
+      case (test_name)
+        "full_load": test_full_load();
+        "position_dither": test_position_dither();
+        default: ;
+      endcase
+      if (test_name == "full_load" || test_name == "position_dither") test_finished = 1;
     end
   end
