@@ -308,7 +308,7 @@ The setup sides come from the tightest budgets at 130 MHz. For ``pos_*`` the blo
 
 On the final layouts of release 1.7 at 130 MHz (``make path-classes``, the flow's timing), the base's worst register setup slack is +0.245 ns, from ``u_merge.slot_time`` into ``u_calib.reference``, with the ``pos_pixel`` paths at +0.258 ns. In ``quad`` it is ``pos_pixel`` into ``u_image_ctrl.jump_target`` at +0.126 ns, a path of 2.4 ns of cells that the repair did not shorten further.
 
-The routed tree moves branches by up to 0.25 ns against the estimates that it was built on: long trunk wires route longer than their estimates around the macro columns, and the branches near the root then come early once the root is padded back to the target. The first repair after routing therefore groups the port registers by the nearest clock gate up the tree, or by their leaf buffer where no gate stands between. A group whose mean arrival is more than 0.05 ns early at either corner gets delay cells ahead of its gate or leaf, to the mean at both corners as nearly as the cells allow, the larger of the two misses being the one that counts. A group more than 0.05 ns late is first taken one buffer up the tree, where that buffer's input net drives fewer than 8 pins, the net's driver stands within 150 um of the lifted cell and the buffer keeps other loads, and is then padded to the mean. The register trees take wide wires on the upper half of their levels, and after routing the branches two levels below the root are brought level where they lie apart and the latest lies within 0.10 ns of the mean (run record 023). A tree that routes further apart than these reaches allow fails ``make clock-plan``. ``make clock-plan`` measures every macro's lead and every port register's arrival on the final layout, at both corners, and fails outside these windows.
+The routed tree moves branches by up to 0.25 ns against the estimates that it was built on: long trunk wires route longer than their estimates around the macro columns, and the branches near the root then come early once the root is padded back to the target. The first repair after routing therefore groups the port registers by the nearest clock gate up the tree, or by their leaf buffer where no gate stands between. A group whose mean arrival is more than 0.05 ns early at either corner gets delay cells ahead of its gate or leaf, to the mean at both corners as nearly as the cells allow, the larger of the two misses being the one that counts. A group more than 0.05 ns late is first taken one buffer up the tree, where that buffer's input net drives fewer than 8 pins, the net's driver stands within 250 um of the lifted cell and the buffer keeps other loads, and is then padded to the mean. At 150 um, a group of link 0 in the base behind a leaf 199 um from that driver stayed 0.16 ns late (run record 031). Where the group cannot be lifted, each of its registers more than 0.10 ns late at the slow corner is taken past its own leaf buffer on the same terms, and a leaf buffer that still drives such a register, then the buffer above it, becomes a ``buf_16``. The second repair after routing takes out a chain that the first put ahead of a group that is now late, because the chain's routed wires can leave the group 0.14 ns later than the estimate it was chosen on, and pads the group again. It also pads a group whose earliest register lies more than 0.08 ns early at the slow corner, so that this register comes 0.03 ns before the mean, since a gated group spreads by up to 0.1 ns about its own mean. The register trees take wide wires on the upper half of their levels, and after routing the branches two levels below the root are brought level where they lie apart and the latest lies at least 0.10 ns below the insertion target at the slow corner, which leaves the root's padding room to take the mean to the target (run records 023 and 031). A tree that routes further apart than these reaches allow fails ``make clock-plan``. ``make clock-plan`` measures every macro's lead and every port register's arrival on the final layout, at both corners, and fails outside these windows.
 
 The ``clk_bus`` tree serves only ``axil_slave`` and would be about 1.3 ns deep. A delay at its root brings its insertion delay to that of the ``clk_core`` registers, so that paths between the domains see little skew. The match is checked in timing at both corners.
 

@@ -338,8 +338,9 @@ proc group_arrival {key corner} {
 }
 
 # connects a clock pin to the input net of the buffer that drives it, one level up the tree, where that
-# net drives fewer than 8 pins, its driver stands within 150 um of the pin's cell, so that the new
-# wire adds little load to it, and the buffer keeps other loads; returns what was done
+# net drives fewer than 8 pins, its driver stands within 250 um of the pin's cell, so that the new
+# wire adds at most about 50 fF to it, and the buffer keeps other loads; returns what was done. At
+# 150 um the base's link 0 group behind a leaf 199 um from that driver stayed 0.16 ns late
 proc lift_clock_pin {pin_name} {
   set block [ord::get_db_block]
   set slash [string last / $pin_name]
@@ -380,7 +381,7 @@ proc lift_clock_pin {pin_name} {
   lassign [$upper_driver getLocation] x0 y0
   lassign [$inst getLocation] x1 y1
   set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
-  if {$distance > 150} {
+  if {$distance > 250} {
     return [format "kept: the driver of %s stands %.0f um away" [$upper getName] $distance]
   }
   $iterm disconnect

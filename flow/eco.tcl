@@ -110,10 +110,12 @@ foreach {buffer pins} $branches {
   }
   incr index
 }
-# the root's padding can give back about 0.1 ns, so a tree whose latest branch lies further than that
-# above the mean of all registers is left as it is and listed
+# the root's padding then takes the mean to its target, so the branches are brought level only where
+# the latest lies at least 0.10 ns below the target at the slow corner, which leaves the root room for a
+# chain. The derivative's latest branch lay 0.15 ns above the mean of all registers, and its link
+# registers 0.27 ns late, with 0.53 ns of room
 set headroom 0.10
-set level [expr {[dict get $latest slow] - [mean_clock_arrival clk_core slow] <= $headroom}]
+set level [expr {[dict get $latest slow] <= [dict get $register_targets slow] - $headroom}]
 set index 0
 set balanced 0
 foreach {buffer pins} $branches {
@@ -125,7 +127,7 @@ foreach {buffer pins} $branches {
   }
   incr index
 }
-puts "clock branches: [expr {[llength $branches] / 2}], $balanced brought level[expr {$level ? "" : ", none, since the latest lies more than $headroom ns above the mean"}]"
+puts "clock branches: [expr {[llength $branches] / 2}], $balanced brought level[expr {$level ? "" : ", none, since the latest lies within $headroom ns of the target"}]"
 
 pad_tree clk_core $core_root {mean_clock_arrival clk_core} $register_targets 0.10
 foreach kind $memory_kinds {
@@ -152,6 +154,31 @@ foreach clock {clk_core clk_bus} {
     dict set means $clock $corner [mean_clock_arrival $clock $corner]
   }
 }
+# the chain of delay cells that drives a clock pin and nothing else, nearest the pin first
+proc group_padding {pin} {
+  set block [ord::get_db_block]
+  set chain {}
+  while 1 {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]] || ![string match clock_delay* [$driver getName]]} {
+      return $chain
+    }
+    lappend chain [$driver getName]
+    set pin [$driver getName]/A
+  }
+}
+
 set groups [dict create]
 dict for {cell entry} [port_registers] {
   lassign $entry clock pin way
@@ -177,14 +204,69 @@ dict for {key pins} $groups {
   }
   puts [format "port registers %s behind %s: %d, from the mean %s ns (slow, fast)" $clock $root [llength $pins] \
     [join $offsets {, }]]
-  # a late group is taken one buffer up the tree where that is safe (lift_clock_pin), and then padded
+  # the second round also pads a group whose earliest register lies more than 0.08 ns before the mean at
+  # the slow corner, 20 ps inside the plan's window for inputs, since a gated group spreads by up to 0.1 ns
+  # about its own mean (link FIFO data registers of quad at -0.102 ns). Its target, at the slow corner
+  # alone, puts that register 0.03 ns before the mean, because ahead of a gate the smallest cell adds about
+  # 0.08 ns, and a chain aimed at a smaller shift is no chain
+  set targets [dict get $means $clock]
+  if {$eco_to eq "12_2_eco" && !$late && !$early} {
+    set earliest [expr {[tcl::mathfunc::min {*}[lmap pin $pins {pin_arrival $pin slow}]] - [dict get $means $clock slow]}]
+    if {$earliest < -0.08} {
+      puts [format "port registers behind %s: earliest %+.3f ns from the mean (slow)" $root $earliest]
+      set targets [list slow [expr {[group_arrival $padded slow] - 0.03 - $earliest}]]
+      set early 1
+    }
+  }
+  # a late group that the first round padded has that chain taken out, because its routed wires can
+  # leave the group far later than the estimate it was chosen on (0.14 ns in quad), and is padded again.
+  # A late group is taken one buffer up the tree where that is safe (lift_clock_pin), and then padded
   if {$late} {
-    set moved [lift_clock_pin $root]
-    puts "port registers behind $root: $moved"
-    set early [string match lifted* $moved]
+    set chain [group_padding $root]
+    if {[llength $chain]} {
+      remove_delays $chain
+      puts "port registers behind $root: [llength $chain] delay cells of the first round taken out"
+      set early 1
+      if {[group_arrival $padded slow] - [dict get $means $clock slow] > [dict get $pad_limits slow]} {
+        set moved [lift_clock_pin $root]
+        puts "port registers behind $root: $moved"
+      }
+    } else {
+      set moved [lift_clock_pin $root]
+      puts "port registers behind $root: $moved"
+      set early [string match lifted* $moved]
+      # where the group's root cannot be lifted, each of its registers more than 0.10 ns late at the slow
+      # corner, outside the plan's window for a register that drives an output, is taken past its own
+      # leaf buffer where that is safe, and a leaf buffer that still drives such a register, and then
+      # the buffer above it, become the strongest clock buffer (the derivative's link 3 group behind a
+      # leaf 602 um from the net above, and its registers 670 um from the buffer above, stayed 0.12 ns late)
+      if {!$early} {
+        foreach pin $pins {
+          if {[pin_arrival $pin slow] - [dict get $means $clock slow] > 0.10} {
+            puts "port registers behind $root: [get_full_name [get_pins $pin]] [lift_clock_pin $pin]"
+          }
+        }
+        set buffer [get_cells -of_objects [get_pins $root]]
+        foreach step {leaf upper} {
+          set late_pins [lmap pin $pins {
+            expr {[pin_arrival $pin slow] - [dict get $means $clock slow] > 0.10 ? $pin : [continue]}
+          }]
+          if {![llength $late_pins] || ![string match sg13g2_buf_* [get_property $buffer ref_name]]} {
+            break
+          }
+          if {[get_property $buffer ref_name] ne "sg13g2_buf_16"} {
+            puts "port registers behind $root: [llength $late_pins] late, [get_full_name $buffer]\
+              [get_property $buffer ref_name] made sg13g2_buf_16"
+            replace_cell $buffer sg13g2_buf_16
+          }
+          set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+            [get_pins [get_full_name $buffer]/A]] -filter "direction == output"]]
+        }
+      }
+    }
   }
   if {$early} {
-    set reached [delay_tree $root [list group_arrival $padded] [dict get $means $clock]]
+    set reached [delay_tree $root [list group_arrival $padded] $targets]
     puts [format "port registers behind %s padded to %s ns (slow, fast), mean %s" $root \
       [join [lmap {corner time} $reached {format %.3f $time}] {, }] \
       [join [lmap {corner time} [dict get $means $clock] {format %.3f $time}] {, }]]
