@@ -78,6 +78,10 @@ Target                                       Action
 ``make clock-plan``                          each macro's clock lead and each port register's arrival against the
                                              mean at both corners, which fails outside the memory clock plan and the
                                              port register window (``make clock-plan-fault`` shows it failing)
+``make clock-skew``                          the worst slacks between ``clk_bus`` and ``clk_core`` by edge of
+                                             ``clk_bus`` on the three final layouts at both grades and corners, and
+                                             the skew of each edge that they allow (integration notes, "Clocks"),
+                                             which fails where a figure is missing
 ``make reset-x``, ``make reset-x-fault``     the unknown-value reset test, and the test failing on broken inputs
 ``make reset-x-save``,                       writes the test's saved inputs from the release layouts, and fails
 ``make reset-x-saved-check``                 where they differ from those layouts' inputs

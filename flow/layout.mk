@@ -406,6 +406,46 @@ port-reset-fault: $(FINAL_FILES) $(LAYOUT_DIR)/final_timing.log flow/port_reset.
 	  fi; \
 	  grep -E "ready axil_[a-z]+: .*\(FAIL\)" $$log && grep -q "checks failed" $$log
 
+# skew of clk_bus against clk_core at the clock ports that the paths between the two domains leave, by edge of
+# clk_bus, on the three final layouts (name:folder) at both grades and both corners, one session each. The
+# layouts and their extracted parasitics are read as they stand
+SKEW_LAYOUTS = base:$(BUILD)/layout quad:$(QUAD_LAYOUT_DIR) e12:$(E12_LAYOUT_DIR)
+SKEW_DIR ?= $(BUILD)/clock_skew
+# every layout has these: bus registers at the rising edge both ways, the port reset latch at the falling edge
+# and the clear pins behind it (class:check)
+SKEW_REQUIRED := clk_bus:rise/clk_core:setup clk_bus:rise/clk_core:hold clk_bus:rise/clk_core:recovery \
+  clk_bus:rise/clk_core:removal clk_core/clk_bus:rise:setup clk_core/clk_bus:rise:hold \
+  clk_core/clk_bus:fall:setup clk_core/clk_bus:fall:hold
+
+.PHONY: clock-skew
+clock-skew: flow/clock_skew.tcl
+	@mkdir -p $(SKEW_DIR)
+	@rm -f $(SKEW_DIR)/clock_skew.txt
+	@for layout in $(SKEW_LAYOUTS); do \
+	  name=$${layout%%:*}; folder=$${layout#*:}; \
+	  for grade in $(RESET_GRADES); do \
+	    period=$${grade##*:}; \
+	    for entry in $(RESET_CORNERS); do \
+	      corner=$${entry%%:*}; spef=$${entry##*:}; log=$(SKEW_DIR)/clock_skew_$${name}_$${grade%%:*}_$${corner}.log; \
+	      LAYOUT_DIR=$$folder SDC=$(LAYOUT_SDC) CORE_PERIOD=$$period LAYOUT_THREADS=$(ANALYSIS_THREADS) \
+	        SKEW_CORNER=$$corner SKEW_SPEF=$$folder/$$spef.spef $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS="$(LAYOUT_HOOKS)") \
+	        $(PNR) -exit flow/clock_skew.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	      grep -q "^clock_skew done" $$log || { echo "clock skew: $$log has no closing line"; exit 1; }; \
+	      for figure in $(SKEW_REQUIRED); do \
+	        class=$${figure%:*}; check=$${figure##*:}; \
+	        grep -qE "^clock_skew slack .* class=$$class check=$$check endpoints=[1-9][0-9]* worst=-?[0-9]" $$log \
+	          || { echo "clock skew: no $$check figure of $$class in $$log"; exit 1; }; \
+	      done; \
+	      sed -n "s/^clock_skew limit /$$name /p" $$log >> $(SKEW_DIR)/clock_skew.txt; \
+	    done; \
+	  done; \
+	done
+	@awk '{ for (i = 2; i <= NF; i++) { split($$i, pair, "="); field[pair[1]] = pair[2] } \
+	  key = "edge=" field["edge"] " corner=" field["corner"] " " field["direction"]; \
+	  if (!(key in least) || field["skew"] + 0 < least[key] + 0) { \
+	    least[key] = field["skew"]; source[key] = $$1 " at " field["period"] " ns, " field["start"] " to " field["end"] } } \
+	  END { for (key in least) print "clock skew " key ": " least[key] " ns (" source[key] ")" }' $(SKEW_DIR)/clock_skew.txt | sort
+
 .PHONY: place place-checks global-route layout layout-picture layout-report floorplan-check
 place: $(PLACED_DEF) $(PLACED_NETLIST) place-checks
 
