@@ -320,7 +320,7 @@ reset-x-quick:
 	done
 
 # a trial metal-only change, not delivered, on both revisions' layouts: spares only, the base layers, equivalence with
-# its patch and the changed paths' timing at both grades
+# its patch and the changed paths' timing at both grades. Its change runs at commit 2df32ad (eco/metal/README.rst)
 TRIAL_ECO := flush_gate
 
 .PHONY: eco-trial

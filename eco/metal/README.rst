@@ -21,5 +21,7 @@ both revisions, whose source takes the synchronized bus reset into ``u_regs``. T
 image controller only while the bus reset is inactive, so a ``FLUSH`` that the core raises at the edge at which the
 bus reset asserts, and whose response that reset discards, does not take effect. Each revision takes one spare
 multiplexer beside ``u_regs``, driven from the buffer that carries the bus reset into ``u_regs``. It applies to the
-source of release 1.5 and later, and qualifies the stage on the release 1.6 layouts and on the derivative's layout
-as well (``flush_gate_e12.gates``, ``make ECO=flush_gate ECO_REVISION=e12 metal-eco``).
+source of releases 1.5 to 1.8 and qualifies the stage on their layouts, the derivative's included
+(``flush_gate_e12.gates``, ``make ECO=flush_gate ECO_REVISION=e12 metal-eco``). Its patch and gates files run at
+commit 2df32ad, release 1.8. They do not apply to later sources, whose ``FLUSH`` is answered from an access
+state of its own, nor to their layouts.
