@@ -80,6 +80,19 @@ proc reached_clears {from} {
   return $found
 }
 
+# whether a register takes another's output at its data pin, not only at its scan pin: the scan chain
+# can put a port's first register ahead of the other domain's second reset stage (the derivative's
+# access_wdata[18] ahead of a bus reset stage)
+proc takes_at_data {first_cell second_cell} {
+  foreach pin [get_fanout -from [outputs_of $first_cell] -endpoints_only -flat] {
+    if {![$pin is_top_level_port] && [get_full_name [get_cells -of_objects $pin]] eq [get_full_name $second_cell]
+        && [get_property $pin lib_pin_name] eq "D"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc outputs_of {cell} {
   return [get_pins -of_objects $cell -filter "direction == output"]
 }
@@ -101,7 +114,7 @@ foreach port [all_inputs] {
   set clock [dict get $clock_of $first]
   set found {}
   dict for {second second_cell} [reached_registers [outputs_of $first_cell]] {
-    if {[dict get $clock_of $second] ne $clock} {
+    if {[dict get $clock_of $second] ne $clock || ![takes_at_data $first_cell $second_cell]} {
       continue
     }
     foreach output [outputs_of $second_cell] {
