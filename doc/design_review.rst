@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, and rows P2 and P3 the reset gating of release 1.2, reviewed the same way. Row P4 comes from the reset-path record of release 1.3. Rows P5 to P8 were found by a review by cases of the metal-only change of release 1.4, worked from the requirements, the specification and the change alone: each reset asserted in each core cycle of a read and of a write, both resets together, the first access after each reset, test mode, both speed grades and revision ``quad``. Row P5 is a fault of the change as first written. Rows P6 to P8 are faults of release 1.3 that the same cases reached. Row P9 was found by a review by cases of the port reset of release 1.5, which closes row P3, worked from the requirements, the specification and the change alone: each reset asserted in each core cycle of a read and of a write, at and between bus edges, both resets together, the first access after each reset, scan shift with ``test_mode``, both speed grades and revision ``quad``. Rows P10 to P14 were found by a review by cases of the memory clock plan and the port register window of release 1.6, worked from the requirements, the plan and the kit's Liberty views alone, and all five are fixed in the plan. The clock gates added to the pipeline registers in release 1.1 were also worked through by cases (host writes to the tables, scrub write-backs, ``IDLE_LIMIT`` written at any cycle, a core reset at any cycle, the wrap of the cycle count that times the image stages, and revision ``quad``'s extra stage), and no case was found in which a register or port differs from release 1.0's. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
+Each row below is a fault of the plan, shown by a concrete case that fails, with its fix in the specification and the bench test or layout run that covers it. Rows R1 to R12 concern the plan as first written. Rows S1 to S6 concern the corrected plan, and all six are fixed in the specification. Row P1 concerns a later change to the image SRAM access scheme, and rows P2 and P3 the reset gating of release 1.2, reviewed the same way. Row P4 comes from the reset-path record of release 1.3. Rows P5 to P8 were found by a review by cases of the metal-only change of release 1.4, worked from the requirements, the specification and the change alone: each reset asserted in each core cycle of a read and of a write, both resets together, the first access after each reset, test mode, both speed grades and revision ``quad``. Row P5 is a fault of the change as first written. Rows P6 to P8 are faults of release 1.3 that the same cases reached. Row P9 was found by a review by cases of the port reset of release 1.5, which closes row P3, worked from the requirements, the specification and the change alone: each reset asserted in each core cycle of a read and of a write, at and between bus edges, both resets together, the first access after each reset, scan shift with ``test_mode``, both speed grades and revision ``quad``. Rows P10 to P14 were found by a review by cases of the memory clock plan and the port register window of release 1.6, worked from the requirements, the plan and the kit's Liberty views alone, and all five are fixed in the plan. Rows P15 to P19 are faults of release 1.8's scan control, shown by running it from its ports against the interface specification, and all five are fixed in the source. The clock gates added to the pipeline registers in release 1.1 were also worked through by cases (host writes to the tables, scrub write-backs, ``IDLE_LIMIT`` written at any cycle, a core reset at any cycle, the wrap of the cycle count that times the image stages, and revision ``quad``'s extra stage), and no case was found in which a register or port differs from release 1.0's. No target was relaxed by a fix. Test names are those of the testbench (``test=NAME``), and layout runs are named by what they report.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
    * - R1
      - All four links deliver in one cycle. The fourth event is issued last and written 18 cycles after its link register (20 in ``quad``), and events queued behind full FIFOs when the position leaves their pixel are issued after its drain and lost.
      - high
-     - The 16-cycle limit applies to an event that waits for no other (12 cycles base, 13 ``quad``, with the energy squared while the event waits). A pixel is drained only once every FIFO has issued each event that entered its link register before the position passed the pixel.
+     - An event that waits for no other is written in 12 cycles in the base and 13 in ``quad``, with the energy squared while the event waits. An event that waits behind others takes longer, and the requirement of 16 cycles for every event is not met (up to 107 cycles with four links valid in every cycle, listed as open). A pixel is drained only once every FIFO has issued each event that entered its link register before the position passed the pixel, so no event misses its pixel.
      - test=burst (lone events, four links at once, full FIFOs at a pixel change, latency 12 in base and 13 in ``quad``), test=position
    * - R2
      - The position steps from p to p+1. The merge issues a drain for R = p, and two cycles later R still equals p, so p is drained twice, R advances twice and row p+1 is never cleared.
@@ -172,4 +172,29 @@ Each row below is a fault of the plan, shown by a concrete case that fails, with
      - low
      - The table reads 0.64 ns, and the image slow window starts at 1.40 ns. The reset ports are bounded by delays that ignore the clock latency, and sign-off allows a port register 0.50 ns in this block (release 1.5's base passed at 0.36 ns).
      - The plan; sign-off's clocks check.
+   * - P15
+     - A jump or a flush beyond the window is taken one or two cycles after a normal drain of D was issued, with an event for D+512 accepted before it. R still lags D, the end is set to R+512, and pixel D+512 is never drained: the event's weights appear in pixel D+1024 of the next window, or the flush's clear wipes them.
+     - high
+     - The jump and the flush take their window from D after the cycle's issue, and a normal drain request registered in that cycle is dropped. The jump is judged against the same D.
+     - test=drain_in_flight
+   * - P16
+     - A position update that starts a jump comes in the cycle in which ``ctrl_regs`` checks a ``FLUSH``, or in the next. The write is answered OKAY and the flush is lost, or both are taken and the scan stays in JUMP until a core reset.
+     - high
+     - ``FLUSH`` is answered one cycle later with the scan state of the cycle in which it is taken, and an update in that cycle is ignored.
+     - test=flush_meets_jump
+   * - P17
+     - Four links valid in every cycle and the position 300 pixels ahead, one step every 8 cycles. The retirement wait's second record is replaced by every move, so each time D reaches the first the drains wait about 72 cycles, and the lead grows until updates become jumps.
+     - medium
+     - Three records, of which a record whose wait is over replaces the one before it.
+     - test=full_load
+   * - P18
+     - The position steps +2 and -1 in turn. A backward move restarts every wait, so the drains stop although the position stays far beyond D.
+     - medium
+     - A backward move pulls every record back to the position, so only the pixels the position left wait again.
+     - test=position_dither
+   * - P19
+     - A position update during a jump leaves P far beyond the window that the jump opens, and every event at P is dropped for pixel range until the drains at the normal pace reach it.
+     - medium
+     - Where the position held when the window is loaded is a jump away from it, another jump starts at once with the links closed.
+     - test=update_in_jump
 

@@ -75,6 +75,22 @@ Grade     ``clk_core``   ``clk_bus``    Constraints                  Sign-off co
 
 ``clk_bus`` must be ``clk_core`` divided by two in the chip's clock generator, with its rising edges aligned to those of ``clk_core`` at the block's two clock ports, because the block times the paths between the two domains as synchronous and has no synchronizer on them. Inside the block, a delay at the root of the ``clk_bus`` tree brings its registers level with the ``clk_core`` registers. Both clocks must run whenever either reset is asserted. In shift mode the tester's 25 MHz clock drives both clock ports.
 
+The block is timed with both ports exactly aligned, so the skew of each ``clk_bus`` edge against ``clk_core`` must stay within the limits below, which the timing models cannot check because the paths between the two domains lie inside the block. A late edge takes its skew from the setup and recovery slack of the paths that it launches into ``clk_core``, the clear pins behind the port reset latch ``u_port_reset`` among them, and from the hold slack of the paths that it captures from ``clk_core``, and an early edge from the hold and removal slack of the first and the setup slack of the second, so each limit is the least such slack on the three delivered layouts at either grade, with the constraints' clock uncertainty kept (``make clock-skew``).
+
+============= ========= ========== ========== ==============================================================================
+``clk_bus``   Corner    Direction  Skew at    Set by
+edge                               most (ns)
+============= ========= ========== ========== ==============================================================================
+rising        slow      late       0.436      setup, ``u_axil.access_addr`` to ``u_regs.access_rdata`` (``e12``, 130 MHz)
+rising        slow      early      0.723      hold, ``u_axil.access_addr`` to ``u_regs.host_row`` (``e12``)
+rising        fast      late       0.248      hold, ``u_regs.core_active`` to ``u_axil.arready_held`` (``e12``)
+rising        fast      early      0.285      hold, ``u_axil.access_addr`` to ``u_regs.host_row`` (``e12``)
+falling       slow      late       0.310      hold of ``u_port_reset/D`` at its closing edge (``quad``)
+falling       slow      early      6.390      ``u_port_reset/D`` before its closing edge (``quad``, 130 MHz)
+falling       fast      late       0.058      hold of ``u_port_reset/D`` at its closing edge (base)
+falling       fast      early      7.030      ``u_port_reset/D`` before its closing edge (``quad``, 130 MHz)
+============= ========= ========== ========== ==============================================================================
+
 The ``clk_core`` port feeds four trees: one to the registers and, since release 1.6, three to the 14 SRAM clock pins (``A_CLK``), one for the image macros, one for ``u_last`` and one for the other table macros. The SRAM trees run ahead of the registers by design, which covers the macros' input hold and serves their reads. Each is padded to its lead over the registers' mean arrival at one corner: the image macros 0.70 ns and ``u_last`` 0.58 ns at the fast corner, the table macros 1.15 ns at the slow one (the design specification's memory clock plan). The leads concern only the block's own timing, and the chip sees them only as the shortest clock tree path of the Liberty model (below). The registers that take or drive a data port lie within a window about their clock's mean arrival, from -0.10 to +0.20 ns at the slow corner for those that take an input and from -0.20 to +0.10 ns for those that drive an output, so the mean in the tables below is the arrival at every port register within that window. ``make clock-plan`` measures both on every final layout. Both revisions' register trees, of ``clk_core`` and of ``clk_bus``, are built to one insertion target, a mean register arrival of 2.90 ns at the slow corner and 1.27 ns at the fast one. The flow pads each tree's root to it after routing, on the extracted wires, and ``make clock-agreement`` fails if the two revisions' means differ by more than 50 ps at any corner. Both grades share the trees, so the figures below hold for either. The insertion delays are measured on the final layout of each revision by ``flow/clock_insertion.tcl``, one corner in a session of its own, with that corner's Liberty and extracted parasitics and propagated clocks. The arrival at each pin is taken midway between its early and late arrival under the 5% derate, as the block's constraints take it.
 
 .. include:: integration_figures.rst
@@ -309,11 +325,11 @@ Spare cells and metal-only changes
 
 Both revisions carry the same 492 spare cells in 41 clusters of 12, at the same places since release 1.3, with their inputs tied and their outputs open, for fixes in the metal and via layers alone. A cluster holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an AOI22, a multiplexer, an XOR2, two buffers and the scan flop with reset that every register uses, with four low and one high tie cell. Clusters lie every 180 um along the lanes between and beside the macro columns, every 300 um along the west and east strips, one beside ``u_last``, and two per macro width in each channel, so that every register lies within 250 um of a cluster. The spares are fixed before global placement and kept out of the chains and of every repair. The derivative carries 37 clusters under the same rules, two of them beside ``u_last``, where its shorter west arm puts registers of the merge.
 
-A late control fix needs the synchronized resets, the port reset, the access request and the decode of the control registers near the clusters of their loads. The cluster nearest each load must lie within 180 um, the lane pitch, of a pin of the net's tree (design specification, "Spare cells"). The floorplan check holds this rule and the register rule, and fails on damaged copies. The farthest figure is 158.5 um in the base and 92.7 um in ``quad``, both for the core reset, and 158.4 um in the derivative, for the port reset in ``u_regs``. The farthest register lies 200.8 um from a cluster in the base, 200.4 um in ``quad`` (``u_image[k]``) and 203.7 um in the derivative (``u_calib``).
+A late control fix needs the synchronized resets, the port reset, the access request and the decode of the control registers near the clusters of their loads. The cluster nearest each load must lie within 180 um, the lane pitch, of a pin of the net's tree (design specification, "Spare cells"). The floorplan check holds this rule and the register rule, and fails on damaged copies. On release 1.9's layouts the farthest figure is 125.1 um in the base and 110.5 um in ``quad``, both for the core reset, and 156.0 um in the derivative, for the decode of ``cmd_start`` in ``u_regs``. The farthest register lies 201.4 um from a cluster in the base, 199.7 um in ``quad`` (``u_image[k]``) and 201.4 um in the derivative (``u_calib``).
 
 A change is made by ``make metal-eco ECO=NAME``, with ``ECO_REVISION=quad`` or ``ECO_REVISION=e12`` for the other layouts. It takes the RTL patch ``eco/metal/NAME.patch`` and the gates ``eco/metal/NAME.gates`` (``NAME_quad.gates`` for ``quad``, ``NAME_e12.gates`` for the derivative), maps each new gate to the nearest free spare of its function, or of a named cluster, and routes the changed nets again in Metal1 to Metal5. No cell is added, moved or resized, so the change leaves every layer below Metal1, the outline, pins, abstract and grid as they are. The GDS, netlist, parasitics and timing models of the changed block are handed off again, and the chip's base layers and floorplan need no change. The checks of a change and the gates file are described in the design specification under Metal-only changes. doc/images/layout_eco.png and layout_eco_quad.png show release 1.4's change on release 1.3's layouts.
 
-The stage is qualified on release 1.6's layouts, which releases 1.7 and 1.8 deliver unchanged, and on release 1.8's layout of the derivative, with the trial ``flush_gate``, which is not delivered. It passes ``cmd_flush`` to the image controller only while the bus reset is inactive (``make eco-trial``, run records 025, 027 and 029).
+The stage is qualified on release 1.6's layouts, which releases 1.7 and 1.8 delivered unchanged, and on release 1.8's layout of the derivative, with the trial ``flush_gate``, which is not delivered. It passes ``cmd_flush`` to the image controller only while the bus reset is inactive (``make eco-trial`` at commit 2df32ad, run records 025, 027 and 029). The trial was not run on release 1.9's layouts, because its patch and gates fit release 1.8's source and layouts only (eco/metal/README.rst), so the figures below are those of release 1.8.
 
 ====================================================================== ========================== ========================== ==========================
 Check                                                                  Base                       ``quad``                   ``e12``

@@ -6,14 +6,15 @@ The projector takes detector events from four links, calibrates each one to an e
 Clocks and resets
 -----------------
 
-=============== =========== ============================================================
+=============== =========== ==================================================================================
 Port            Period      Notes
-=============== =========== ============================================================
+=============== =========== ==================================================================================
 ``clk_core``    8.474 ns    all event, table, image and drain logic
-``clk_bus``     16.948 ns   AXI4-Lite slave, clk_core divided by two, rising edges aligned
+``clk_bus``     16.948 ns   AXI4-Lite slave, clk_core divided by two, rising edges aligned, each edge within
+                            the skew limits of the integration notes, "Clocks"
 ``rst_core_n``  active low  core domain reset
 ``rst_bus_n``   active low  bus domain reset
-=============== =========== ============================================================
+=============== =========== ==================================================================================
 
 Both clocks must run while either reset is asserted. Each reset is taken into its own domain through a two-stage synchronizer that synchronizes assertion as well as release, so the internal reset asserts two clock edges after the port falls and releases two edges after it rises. A reset clears registers only after a clock edge. The synchronized core reset also closes every SRAM macro and holds every ``linkN_ready`` and ``drain_tvalid`` low directly, so each of them is low at the first clock edge after the internal core reset asserts, and an SRAM row is never disturbed by a reset.
 
@@ -37,7 +38,7 @@ While either internal reset is asserted, every AXI4-Lite ready output (``axil_aw
 
 From the first core edge after the internal bus reset asserts until it releases, the core starts no access, no command (``START``, ``FLUSH``, ``CLEAR_IMAGE``, ``CLEAR_LAST``, ``CLEAR_COUNTERS``) and no table request, and prepares no error response from the slave's access registers. A table request raised before that edge completes. A write that the core had not started by that edge does not take effect, and no register or table row takes part of it. The synchronized bus reset reaches these registers as a data signal, so a bus reset that meets an access can never start a command that the host did not write.
 
-The minimum low time of each reset port is 16 ``clk_bus`` cycles (32 ``clk_core`` cycles). This covers the two-stage synchronizer in each domain, the longest table access in the core (under 20 core cycles) and the SLVERR completion. After both ports are high, the slave accepts an access presented in any later bus cycle. An access presented earlier is held by its valid signal, as AXI4-Lite requires, and is then accepted.
+The minimum low time of each reset port is 16 ``clk_bus`` cycles (32 ``clk_core`` cycles). This covers the two-stage synchronizer in each domain, the longest table access in the core (under 20 core cycles) and the SLVERR completion. After both ports are high, the slave accepts an access presented in any later bus cycle. After a bus reset too, the ready outputs open at the bus edge after the internal release, so an access that waits is taken at the second bus edge after it. An access presented earlier is held by its valid signal, as AXI4-Lite requires, and is then accepted.
 
 SRAM contents are unknown after power-up and survive both resets. The host clears the image and last-time tables (``CLEAR_IMAGE`` and ``CLEAR_LAST``) after power-up and after every core reset, before the next scan.
 
@@ -118,7 +119,7 @@ Resolving time and extended time
 
 Timestamps wrap every 2^20 ticks. The block keeps a 31-bit reference time T, 11 wrap bits above 20 time bits, which is 0 after a core reset. Each event, in the order of the merge, is given the extended time t, the unique 31-bit value with t mod 2^20 equal to its timestamp and (t - T) mod 2^31 either below 2^19 or at least 2^31 - 2^19. T then becomes t if (t - T) mod 2^31 is below 2^19. Every event updates T, dropped ones included.
 
-When no event has been merged for ``IDLE_LIMIT`` core cycles, T advances by 2^21 (two wraps) and the count starts again. The count runs whether the scan runs or not, and a new ``IDLE_LIMIT`` applies to the count in progress. ``IDLE_LIMIT`` = 0 turns this off. The host sets ``IDLE_LIMIT`` below the number of core cycles in half a wrap, so that a quiet period never leaves T behind the timestamps.
+When no event has been merged for ``IDLE_LIMIT`` core cycles, T advances by 2^21 (two wraps) and the count starts again. The count runs whether the scan runs or not, and a new ``IDLE_LIMIT`` applies to the count as it stands. ``IDLE_LIMIT`` = 0 turns the advance off and stops the count where it stands, though each merged event still restarts it from zero. The host sets ``IDLE_LIMIT`` below the number of core cycles in half a wrap, so that a quiet period never leaves T behind the timestamps.
 
 The last-time table holds one row per pad: time in bits [19:0], a valid flag in bit 20 and the wrap count in bits [31:21], so that bits [31:21] and [19:0] together form an extended time s. An event whose pad is in range writes its extended time and valid = 1 to its pad's row, whether it is dropped or not. An event with pad below 384 is dropped for resolving time when the row is valid and (t - s) mod 2^31 is below ``RESOLVE_TIME``. A row that was cleared therefore never causes a drop.
 
@@ -138,7 +139,7 @@ A drain pointer D names the next pixel to drain. Pixel D is drained when all of 
 
 * the scan runs, with no jump or flush in progress,
 * the position has been beyond D for at least 16 cycles,
-* every event that entered a link register before the position passed D has been issued by the merge,
+* every event that entered a link register before the position passed D, or at the edge at which that position update was taken, has been issued by the merge,
 * a drain place is free.
 
 The block may wait longer than this, but it sustains one drain every 8 cycles while the position leads and ``drain_tready`` is high. An event that enters a link register after the position passed its pixel is either added to that pixel or dropped as out of range; the order is free. An event that enters after the drain of its pixel was issued is dropped as out of range.
@@ -171,9 +172,9 @@ Scan control
 
 ``START`` is taken only while the block is stopped. It loads D, R and P with ``START_PIXEL``, restarts the retirement wait and opens the links. Only a ``pos_valid`` received after the start changes P, and one in the core cycle in which ``START`` takes effect is ignored.
 
-A jump is a position update to P with (P - D) mod 2^20 from 512 to 2^19 - 1, where D counts every drain issued up to and including the core cycle of the update. No drain at the normal pace is issued after that cycle. Every ``linkN_ready`` is low from the cycle after the update, the merge issues every event already in the link registers and FIFOs, and then drains every remaining pixel of the window, D to D+511, without the 16-cycle wait. This is the window as it stands once the drains in flight have reached the range check. When the last of these drains reaches the range check, D and R are loaded with the position J that started the jump. A position update during a jump changes P only. If P is then a jump away from J, with (P - J) mod 2^20 from 512 to 2^19 - 1, the links stay closed and another jump starts at once, which drains J to J+511. Otherwise the links open again. Events held at a link meanwhile are accepted afterwards and added to the new window. Pixels then drain at the normal pace.
+A jump is a position update to P with (P - D) mod 2^20 from 512 to 2^19 - 1, where D counts every drain issued up to and including the core cycle of the update. No drain at the normal pace is issued after that cycle. Every ``linkN_ready`` is low from the cycle after the update, the merge issues every event already in the link registers and FIFOs, and then drains every remaining pixel of the window, D to D+511, without the 16-cycle wait. This is the window as it stands once the drains in flight have reached the range check. When the last of these drains reaches the range check, D and R are loaded with the position J that started the jump. A position update during a jump changes P only. If P is then a jump away from J, with (P - J) mod 2^20 from 512 to 2^19 - 1, the links stay closed and another jump starts at once, which drains J to J+511. Otherwise the links open again. Events held at a link meanwhile are accepted once the links open and are checked against the window that then holds. One whose pixel the position has already passed is added to that pixel or dropped for pixel range, and the order is free. Pixels then drain at the normal pace.
 
-``FLUSH`` is taken only while the scan runs with no jump or flush in progress in the core cycle in which it takes effect, so a jump started by a position update in the cycle before refuses it with SLVERR. A position update in the cycle in which ``FLUSH`` takes effect is ignored. The links are closed, the merge issues every event already accepted, and then drains every pixel from D up to ``FLUSH_PIXEL`` that lies in the window D to D+511, with D counted as for a jump, without the position wait. If (``FLUSH_PIXEL`` - D) mod 2^20 is 2^19 or more, no pixel is drained. Then every image row is cleared, so that no count from beyond the last pixel stays in the images, and the scan stops. After a flush, D and R name the pixel after the last one drained, and ``CLEARING`` stays low during the flush's own clear. Events held at a link by their valid signal when a flush stops the scan are accepted after the next ``START`` and checked against the new window.
+``FLUSH`` is taken only while the scan runs with no jump or flush in progress in the core cycle in which it takes effect, so a jump started by a position update in the cycle before refuses it with SLVERR. A position update in the cycle in which ``FLUSH`` takes effect is ignored. The links are closed, the merge issues every event already accepted, and then drains every pixel from D up to ``FLUSH_PIXEL`` that lies in the window D to D+511, with D counted as for a jump, without the position wait. If (``FLUSH_PIXEL`` - D) mod 2^20 is 2^19 or more, no pixel is drained. ``FLUSH`` takes ``FLUSH_PIXEL`` as it stands in the core cycle in which the command takes effect, and a later write to it applies to the next ``FLUSH``. Then every image row is cleared, so that no count from beyond the last pixel stays in the images, and the scan stops. After a flush, D and R name the pixel after the last one drained, and ``CLEARING`` stays low during the flush's own clear. Events held at a link by their valid signal when a flush stops the scan are accepted after the next ``START`` and checked against the new window.
 
 After a core reset the scan is stopped, and no drain is issued until a new scan starts. While the scan is stopped the links are held not ready.
 
@@ -210,7 +211,7 @@ Address   Name              Access Reset    Fields
 0x005C    ``MAX_LATENCY``   RO     0        [7:0] longest link register to image write, core cycles
 ========= ================= ====== ======== =========================================================
 
-Counters are 32 bits and wrap. They are cleared by a core reset and by ``CLEAR_COUNTERS``, which also clears ``MAX_LATENCY``. An event counted in the cycle of a clear may or may not be kept; the order is free. A counter read returns its value at one clock edge.
+Counters are 32 bits and wrap. They are cleared by a core reset and by ``CLEAR_COUNTERS``, which also clears ``MAX_LATENCY``. An event counted in the cycle of a clear may or may not be kept; the order is free. A read returns every field of its register, ``STATUS`` and the counters alike, as it stood at one core clock edge.
 
 ``CONTROL`` bits are commands, taken only when ``axil_wstrb[0]`` is set. Bits 31 to 5 are ignored. A write whose commands are not all allowed at that moment has no effect and returns SLVERR. A command has taken effect in the core when its write response is given.
 
@@ -253,12 +254,12 @@ Addresses       Table            Decoding
 0x8000-0xFFFF   ``u_image[k]``   k = addr[14:12], row = addr[11:3], word = addr[2]
 =============== ================ ======================================================
 
-Matrix row c of ``u_matrix[m]`` holds the signed 16-bit weights of elements 4m to 4m+3 for channel c, element 4m in bits [15:0]. Image row r of ``u_image[k]`` holds the sums of elements 2k (bits [31:0]) and 2k+1 (bits [63:32]) for the pixel in the window whose index is r modulo 512. A macro number at or above the count that N gives, and every address outside these ranges and the registers, returns SLVERR. Reads then give zero.
+Matrix row c of ``u_matrix[m]`` holds the signed 16-bit weights of elements 4m to 4m+3 for channel c, element 4m in bits [15:0]. Image row r of ``u_image[k]`` holds the sums of elements 2k (bits [31:0]) and 2k+1 (bits [63:32]) for the pixel in the window whose index is r modulo 512. When N is odd, the upper word of the last image macro belongs to no element. Events, drains and clears write zero to it, and so does a host write to it, so it reads as zero once the images have been cleared. A macro number at or above the count that N gives, and every address outside these ranges and the registers, returns SLVERR. Reads then give zero.
 
 AXI4-Lite slave
 ---------------
 
-The slave serves one access at a time. A write is accepted when ``axil_awvalid`` and ``axil_wvalid`` are both high, with ``axil_awready`` and ``axil_wready`` high together for one cycle. When a read and a write wait together, the read is served first. Responses are OKAY (0) or SLVERR (2). Addresses are word aligned, and ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` are ignored. ``axil_rdata``, ``axil_rresp`` and ``axil_bresp`` carry no meaning while their valid is low.
+The slave serves one access at a time and takes no address until the response of the previous access has been accepted. A write is accepted when ``axil_awvalid`` and ``axil_wvalid`` are both high, with ``axil_awready`` and ``axil_wready`` high together for one cycle. The next access is chosen at the bus edge at which the slave raises its ready outputs, one edge before the transfer, and a read whose ``axil_arvalid`` is high at that edge is served before a write whose ``axil_awvalid`` and ``axil_wvalid`` are both high. Responses are OKAY (0) or SLVERR (2). Addresses are word aligned, and ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` are ignored. ``axil_rdata``, ``axil_rresp`` and ``axil_bresp`` carry no meaning while their valid is low.
 
 Requests that meet
 ------------------
