@@ -340,36 +340,62 @@ detailed_placement
 
 # nets whose pins were added, removed, resized or moved lose their wires, and the incremental
 # global route and the router lay them again
-set after [layout_state]
-set block [ord::get_db_block]
-set changed [dict create]
-dict for {name cell} [dict get $after cell] {
-  if {![dict exists $before cell $name] || [dict get $before cell $name] ne $cell} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        dict set changed [[$iterm getNet] getName] [$iterm getNet]
+proc route_changes {before} {
+  set after [layout_state]
+  set block [ord::get_db_block]
+  set changed [dict create]
+  dict for {name cell} [dict get $after cell] {
+    if {![dict exists $before cell $name] || [dict get $before cell $name] ne $cell} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set changed [[$iterm getNet] getName] [$iterm getNet]
+        }
       }
     }
   }
-}
-dict for {name pins} [dict get $after net] {
-  if {![dict exists $before net $name] || [dict get $before net $name] ne $pins} {
-    set net [$block findNet $name]
-    if {![$net isSpecial]} {
-      dict set changed $name $net
+  dict for {name pins} [dict get $after net] {
+    if {![dict exists $before net $name] || [dict get $before net $name] ne $pins} {
+      set net [$block findNet $name]
+      if {![$net isSpecial]} {
+        dict set changed $name $net
+      }
     }
   }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size [dict get $before cell]] cells before, [dict size [dict get $after cell]] after,\
+    [dict size $changed] nets routed again"
+  global_route -end_incremental
+  if {[dict size $changed]} {
+    route_in_detail $::eco_to
   }
 }
-puts "eco: [dict size [dict get $before cell]] cells before, [dict size [dict get $after cell]] after,\
-  [dict size $changed] nets routed again"
+route_changes $before
 
-global_route -end_incremental
-route_in_detail $eco_to
+# a net that the route lays round a crowded area can break a slew or load limit that the repairs saw on
+# estimated wires, or not at all where case analysis holds the net constant (the derivative's scan enable
+# net behind a buf_1, routed 2 mm round: 2.68 ns against 2.51 ns), so the second round extracts the routed
+# design, repairs actual breaks alone and routes the changed nets again
+if {$eco_to eq "12_2_eco"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/${eco_to}_routed.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 $flow_dir/scale_spef.py $layout_dir/${eco_to}_routed.spef $factor $layout_dir/${eco_to}_routed_$corner.spef
+    read_spef -corner $corner $layout_dir/${eco_to}_routed_$corner.spef
+    read_spef -name shift_$corner $layout_dir/${eco_to}_routed_$corner.spef
+  }
+  # the test controls are free here, as in the route's own repair, so that the scan enable tree is judged
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set before [layout_state]
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0
+  detailed_placement
+  route_changes $before
+}
 check_placement
 global_connect
 
