@@ -82,7 +82,7 @@ The block is timed with both ports exactly aligned, so the skew of each ``clk_bu
 edge                               most (ns)
 ============= ========= ========== ========== ==============================================================================
 rising        slow      late       0.436      setup, ``u_axil.access_addr`` to ``u_regs.access_rdata`` (``e12``, 130 MHz)
-rising        slow      early      0.723      hold, ``u_axil.access_addr`` to ``u_regs.host_row`` (``e12``)
+rising        slow      early      0.724      hold, ``u_axil.access_addr`` to ``u_regs.host_row`` (``e12``)
 rising        fast      late       0.248      hold, ``u_regs.core_active`` to ``u_axil.arready_held`` (``e12``)
 rising        fast      early      0.285      hold, ``u_axil.access_addr`` to ``u_regs.host_row`` (``e12``)
 falling       slow      late       0.310      hold of ``u_port_reset/D`` at its closing edge (``quad``)

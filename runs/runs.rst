@@ -167,6 +167,19 @@ Run                                      Stage reached            WNS      TNS  
 029 release 1.8, e12 118 MHz             sign-off, release bars   0.000    0        +0.051   n/a      0        0.677    42.5
 029 release 1.8, e12 130 MHz             sign-off, release bars   0.000    0        +0.051   n/a      0        0.677    46.8
 029 trial change, e12 (flow)             metal-only change        +1.921   0        +0.209   n/a      0        n/a      n/a
+030 chain from pos_pixel, base (flow)    first repair             -0.394   -14.814  n/a      n/a      n/a      n/a      n/a
+030 chain from registers, base (flow)    first repair             +0.235   0        +0.030   12,966   n/a      n/a      n/a
+030 chain from registers, quad (flow)    second repair            -0.302   -2.1     n/a      24,371   n/a      n/a      n/a
+030 table tree over, e12 (flow)          first repair, failed     n/a      n/a      n/a      n/a      n/a      n/a      n/a
+030 calib fenced, base (flow)            first repair             +0.211   0        +0.060   15,110   n/a      n/a      n/a
+030 calib fenced, quad (flow)            first repair             +0.128   0        +0.056   19,591   n/a      n/a      n/a
+030 tree chosen again, e12 (flow)        first repair             +0.101   0        +0.045   n/a      n/a      n/a      n/a
+031 whole run, base 118 MHz              sign-off                 0.000    0        +0.050   n/a      0        0.761    46.7
+031 whole run, base 130 MHz              sign-off                 0.000    0        +0.050   n/a      0        0.761    51.4
+031 whole run, quad 118 MHz              sign-off                 0.000    0        +0.053   n/a      0        0.803    48.0
+031 whole run, quad 130 MHz              sign-off                 0.000    0        +0.053   n/a      0        0.803    52.9
+031 whole run, e12 118 MHz               sign-off                 0.000    0        +0.050   n/a      0        0.680    42.7
+031 whole run, e12 130 MHz               sign-off                 0.000    0        +0.050   n/a      0        0.680    47.0
 ======================================== ======================== ======== ======== ======== ======== ======== ======== ========
 
-Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count. The 009 rows are trial layouts of the working tree, judged by sign-off's power check and, for the last two, by its timing, routing and antenna checks. The first whole run of record 010 passed sign-off but moved the pins, and its layouts were not released. The 011 rows are trial layouts of the working tree at 7.692 ns, judged by sign-off's timing checks alone; the record gives each one's source and flow. Rows of 012 give the grade in their name, setup at that grade's period. The 014 row is a trial of the base with a memory clock lead of 1.25 ns, not adopted, at 130 MHz. The 015 rows are the first base layout with spares, before the clocks of the spare flops were tied. The 017 rows are a trial change, not delivered, made on the base layout by the metal-only change stage and judged by sign-off's checks as record 017 lists them. The first whole run of record 018 passed sign-off but failed the clock agreement, and its layouts were not released. The 020 rows without the word change are the release 1.3 layouts rebuilt by that run, and those with it are the changed layouts that release 1.4 delivers. The 019 rows are the delivered change made on release 1.3's layouts, timed by the flow at the layout's period, and signed off at 130 MHz before the change's testbench cases existed, with every check passing but the record, which had no row for the change's configurations. From record 021 on, sign-off's setup slack is the data pin of the latch ``u_port_reset``, which borrows and so shows zero by construction; the flow rows give the worst register setup slack, and record 022 gives it at both grades. The 021 first layouts are those of the whole run of record 022, byte for byte. The trial rows are a metal-only change, not delivered, timed by the flow at the layout's period. The 023 rows are trial layouts of the working tree, timed by the flow at 7.692 ns; "failed" marks a layout whose repair after routing stopped because a memory tree could not reach its lead. The 023 row "late port groups kept" is the base with no lift of late groups; its quad twin was stopped before it finished, as was the next pair, with the lift held to nearby nets. The last two 023 rows are the flow of the release, whose whole run record 024 gives. The lead trial is the base with every memory tree 30 ps later, not delivered. The 025 rows are the trial change on release 1.6's layouts, timed by the flow at 130 MHz, and the 026 trial row the same change on the derivative. The other 026 rows are the derivative's layout of the working tree: its first tree was stopped at the tree stage, and its sign-off before the whole run passed every check but the record, which had no row for it yet. The whole run's quad 118 MHz sign-off of record 027 was stopped by the kernel for want of memory and run again alone in the same checkout. The 028 rows are the derivative's layouts of the working tree from the changed source, timed by the flow at 7.692 ns: the first stopped in the first repair after routing, whose timing before that repair the row gives, the second moved the register tree's root beside the clock port and was not kept, and its row gives the timing after the first repair, and the third drives the root from a buffer beside the port. Its sign-off rows ran in the working tree before the whole run of record 029. The 029 rows are the one whole run of release 1.8, in which no configuration ran again, and the trial row is the change on its derivative, timed by the flow at 130 MHz.
+Runs 1 to 7 of record 002 are the channel studies listed there in full. The router's 21 markers of records 003 and 005 are counted against the notch edge at the scan-position pins, and sign-off's routing and DRC checks find none there. Record 006 removes them. The 006 rows are trial layouts of the working tree, timed by the flow and by sign-off's timing checks alone, and their DRC column is the router's count. The 009 rows are trial layouts of the working tree, judged by sign-off's power check and, for the last two, by its timing, routing and antenna checks. The first whole run of record 010 passed sign-off but moved the pins, and its layouts were not released. The 011 rows are trial layouts of the working tree at 7.692 ns, judged by sign-off's timing checks alone; the record gives each one's source and flow. Rows of 012 give the grade in their name, setup at that grade's period. The 014 row is a trial of the base with a memory clock lead of 1.25 ns, not adopted, at 130 MHz. The 015 rows are the first base layout with spares, before the clocks of the spare flops were tied. The 017 rows are a trial change, not delivered, made on the base layout by the metal-only change stage and judged by sign-off's checks as record 017 lists them. The first whole run of record 018 passed sign-off but failed the clock agreement, and its layouts were not released. The 020 rows without the word change are the release 1.3 layouts rebuilt by that run, and those with it are the changed layouts that release 1.4 delivers. The 019 rows are the delivered change made on release 1.3's layouts, timed by the flow at the layout's period, and signed off at 130 MHz before the change's testbench cases existed, with every check passing but the record, which had no row for the change's configurations. From record 021 on, sign-off's setup slack is the data pin of the latch ``u_port_reset``, which borrows and so shows zero by construction; the flow rows give the worst register setup slack, and record 022 gives it at both grades. The 021 first layouts are those of the whole run of record 022, byte for byte. The trial rows are a metal-only change, not delivered, timed by the flow at the layout's period. The 023 rows are trial layouts of the working tree, timed by the flow at 7.692 ns; "failed" marks a layout whose repair after routing stopped because a memory tree could not reach its lead. The 023 row "late port groups kept" is the base with no lift of late groups; its quad twin was stopped before it finished, as was the next pair, with the lift held to nearby nets. The last two 023 rows are the flow of the release, whose whole run record 024 gives. The lead trial is the base with every memory tree 30 ps later, not delivered. The 025 rows are the trial change on release 1.6's layouts, timed by the flow at 130 MHz, and the 026 trial row the same change on the derivative. The other 026 rows are the derivative's layout of the working tree: its first tree was stopped at the tree stage, and its sign-off before the whole run passed every check but the record, which had no row for it yet. The whole run's quad 118 MHz sign-off of record 027 was stopped by the kernel for want of memory and run again alone in the same checkout. The 028 rows are the derivative's layouts of the working tree from the changed source, timed by the flow at 7.692 ns: the first stopped in the first repair after routing, whose timing before that repair the row gives, the second moved the register tree's root beside the clock port and was not kept, and its row gives the timing after the first repair, and the third drives the root from a buffer beside the port. Its sign-off rows ran in the working tree before the whole run of record 029. The 029 rows are the one whole run of release 1.8, in which no configuration ran again, and the trial row is the change on its derivative, timed by the flow at 130 MHz. The 030 rows are trial layouts of the working tree from the changed source, timed by the flow at 7.692 ns, their overflow that of global routing; the first stopped after its first repair, the base and ``quad`` rows without a fence are the layouts before ``calib`` was fenced, and the derivative's first stopped in the first repair after routing. The 031 rows are the one whole run of release 1.9, in which no configuration ran again; four earlier whole runs of the changed source stopped and are listed in record 031.
