@@ -72,7 +72,7 @@ Synthesized cells, sign-off                      24,805               27,305    
 Mutants caught, 118 and 130 MHz                  100%, 100%              100%, 100%              100%, 100%
 ================================================ ==================== ==================== ====================
 
-``make clock-skew`` on the three final layouts gave the skew limits of the integration notes, "Clocks": with ``clk_bus`` late at the fast corner the port reset latch's closing-edge hold allows SKEW_FALL_FAST_LATE ns (base), and at its rising edge SKEW_RISE_FAST_LATE ns late and SKEW_RISE_FAST_EARLY ns early at the fast corner.
+``make clock-skew`` on the three final layouts gave the skew limits of the integration notes, "Clocks": with ``clk_bus`` late at the fast corner the port reset latch's closing-edge hold allows 0.058 ns (base), and at its rising edge 0.248 ns late and 0.285 ns early at the fast corner (``e12``).
 
 Not run
 -------
